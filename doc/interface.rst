@@ -1,0 +1,287 @@
+Interface of the record gather unit
+===================================
+
+The record gather unit (``rgu``) takes work-graph records from two producer
+ports, sorts them into thread groups by ``{node, group}``, and launches each
+group on one of two launch ports in lane order. This page gives what is seen at
+the unit's ports and in its configuration registers, and the ports of the slice
+(``rgu_slice``), which is delivered as a hardened partition. It is written to be
+verified from: every outcome that a testbench checks is stated here, and where
+two requests meet on one resource the outcome or the freedom of order is given.
+
+All ports are synchronous to the rising edge of ``clk``. A transfer happens at a
+rising edge at which valid and ready are both high and ``rst_n`` is high. Every
+port is registered inside the unit, so no output depends combinationally on an
+input.
+
+Ports of the unit
+-----------------
+
+===================== ===== ===== ==================================================
+Port                  Dir   Width Meaning
+===================== ===== ===== ==================================================
+``clk``               in    1     core clock, 909 ps in functional mode
+``rst_n``             in    1     synchronous reset, active low
+``scan_en``           in    1     scan shift enable (0 in functional mode)
+``scan_in``           in    36    scan chain inputs
+``scan_out``          out   36    scan chain outputs
+``prdN_valid``        in    1     producer beat valid (N = 0, 1)
+``prdN_ready``        out   1     producer beat accepted when high with valid
+``prdN_kind``         in    1     0 for a record beat, 1 for a configuration packet
+``prdN_node``         in    6     work-graph node
+``prdN_group``        in    10    thread-group tag within the node
+``prdN_lane``         in    5     lane of the record within its group
+``prdN_half``         in    1     0 for dwords 0 to 7, 1 for dwords 8 to 15
+``prdN_data``         in    256   eight dwords, dword ``8*half+i`` in bits ``32i+31:32i``
+``lchN_valid``        out   1     launch beat valid
+``lchN_ready``        in    1     launch beat accepted when high with valid
+``lchN_first``        out   1     first beat of a group
+``lchN_last``         out   1     last beat of a group
+``lchN_data``         out   256   one dword pair of four lanes (see `Launch beats`_)
+``lchN_node``         out   6     node of the group
+``lchN_group``        out   10    tag of the group
+``lchN_lanes``        out   6     lanes per group of the node, 8 to 32
+``lchN_dwords``       out   5     dwords per record of the node, 1 to 16
+``lchN_lane_mask``    out   32    bit ``l`` set when lane ``l`` received any half
+``lchN_partial``      out   1     group closed by a flush or an eviction
+===================== ===== ===== ==================================================
+
+The descriptor fields (``lchN_node`` to ``lchN_partial``) are valid with
+``lchN_first`` and hold the same values on every beat of the group. While
+``lchN_valid`` is high and ``lchN_ready`` is low, every launch output holds.
+Record fields of a configuration packet (``prdN_node`` to ``prdN_half``) are
+ignored.
+
+Reset
+-----
+
+``rst_n`` resets the whole unit, the eight slices included. It must be held low
+for at least 8 consecutive rising edges of ``clk``, with the clock running. This
+length covers the reset pipeline (one register at the west edge, one towards
+each slice, one inside the slice) and the three levels of clock gates (unit,
+slice, and bank or group), each of which is forced open while its local reset is
+asserted; ``doc/plan.rst`` derives it. The reset may start in any state, in the
+middle of traffic, and on any cycle of a transfer.
+
+While ``rst_n`` is low, ``prdN_ready`` and ``lchN_valid`` are low, and an edge at
+which ``rst_n`` is low is no transfer, whatever valid and ready show. After the
+first edge that samples ``rst_n`` high, the ready outputs stay low until every
+stage behind the port is out of reset, and rise within 8 cycles. A beat that is
+valid in the first cycle after the reset ends is taken as soon as ready is high.
+Everything that was in the unit when the reset started is lost, and no beat of it
+appears on a launch port afterwards.
+
+After reset the node table holds 32 lanes by 16 dwords for every node, and the
+slice enable mask is ``0xFF``.
+
+Producer ports
+--------------
+
+A record is up to 16 dwords, sent as one beat (``half = 0``, dwords 0 to 7) or two
+beats (``half = 1`` adds dwords 8 to 15). The two halves of a record may come in
+either order, back to back or apart, and a producer may send only one of them.
+Each beat is handled on its own. Dwords of a beat beyond the record size of the
+node are ignored.
+
+A record beat is dropped, with no other effect, when its lane is at or above the
+lanes per group of its node, or when ``half = 1`` and the node's records have 8
+dwords or fewer. A dropped beat opens no group and marks nothing.
+
+Beats and packets of one port act in the order of that port. The two ports are
+independent, and the order in which the unit takes beats of different ports is
+free.
+
+Configuration packets
+---------------------
+
+A beat with ``prdN_kind = 1`` is a configuration packet. Its opcode is in
+``data[7:0]``.
+
+====== ================ ========================================================
+Opcode Name             Fields and action
+====== ================ ========================================================
+0x01   node size        ``data[13:8]`` node, ``data[21:16]`` lanes (8 to 32),
+                        ``data[28:24]`` dwords (1 to 16); sets the node's size
+0x02   slice mask       ``data[15:8]`` enable mask, one bit per slice, not zero;
+                        runs the mask change below
+0x03   flush node       ``data[13:8]`` node; closes every open group of the node
+0x04   flush all        closes every open group of every node
+====== ================ ========================================================
+
+A packet with another opcode, or with a field outside its range, changes
+nothing. The router takes a packet alone: in the cycle in which it takes a
+packet it takes nothing from the other port. So a record of either port is
+handled wholly before or wholly after the packet, and which of the two is free
+for a record of the other port that is valid at the same time.
+
+A node size change applies to groups that open after it. A group keeps the size
+it opened with for its whole life, and its launch descriptor shows that size.
+
+A flush closes the open groups of its node (or of all nodes) after every beat
+that the unit took from the same port before the flush, and before every beat
+that it takes from that port after. Each closed group that is not full is
+launched with ``lchN_partial = 1``.
+
+A slice mask change stops both producer ports (ready low), closes every open
+group in every enabled slice as a flush of all nodes does, waits until every
+slice has launched every group and holds no beat, and only then applies the new
+mask and opens the ports again. Every record taken before the packet is launched
+under the old mask. A mask packet runs this sequence even when the mask is
+unchanged.
+
+Node n is handled by the slice that is the ``(n mod E)``-th set bit of the
+enable mask, counting from bit 0, where E is the number of set bits. A disabled
+slice is clock-gated and receives nothing.
+
+Groups
+------
+
+A group is identified by ``{node, group}``. It opens with the first record beat
+of that tag that is not dropped and finds no open group of the same tag in its
+slice. It closes at exactly one of these events, in the order of beats at its
+slice:
+
+* its completing beat, after which every lane below its size has half 0 and, for
+  records of more than 8 dwords, half 1 (a full group, ``partial = 0``);
+* a flush of its node or of all nodes (``partial = 1``);
+* its eviction (``partial = 1``), described below.
+
+Once a group is closed its tag no longer matches. Any later beat with that tag
+opens a new group, which launches after the closed one.
+
+A repeated beat (a lane and half that the open group has already received)
+replaces the data of the earlier one and is counted once.
+
+Each slice holds at most eight groups, open or waiting to launch. When a beat
+needs a ninth group and all eight slots hold open groups, the oldest of them by
+opening order is evicted: it closes and is launched with ``partial = 1``, and the
+beat waits until that group has been read out. When any of the eight slots holds
+a closed group that is waiting or launching, the beat waits with no eviction.
+While a beat waits, its producer port's ready is low, and beats of the other
+port that go to other slices keep moving.
+
+Launch beats
+------------
+
+A group of N lanes and D dwords launches as ``ceil(D/2) * ceil(N/4)`` beats, in
+pair-major order: beat ``k`` carries dword pair ``p = k / Q`` of lanes ``4q`` to
+``4q+3``, with ``Q = ceil(N/4)`` and ``q = k mod Q``. Lane ``4q+j`` is in bits
+``64j+63:64j``, dword ``2p`` in the lower 32 bits and dword ``2p+1`` in the upper
+32 bits. A 32 by 16 group takes 64 beats, an 8 by 1 group 2 beats.
+
+A dword reads as zero when its lane is at or above N, when its index is at or
+above D, or when its lane did not receive the half that holds it (half 0 for
+dwords 0 to 7, half 1 for dwords 8 to 15). Every other dword is the last value
+that the group received for it. Data of an earlier group in the same slot never
+appears.
+
+``lchN_lane_mask`` has bit ``l`` set when lane ``l`` received any half. For a full
+group it is the low N bits.
+
+``lchN_first`` is high on beat 0 and ``lchN_last`` on the final beat, both on one
+beat when the group has one beat. A group keeps its port from its first beat to
+its last, and the beats of two groups never interleave on one port.
+
+Launch order
+------------
+
+The groups of one slice launch in the order in which they closed there. Groups
+of one node come from one slice and so launch in closing order, across both
+launch ports: a slice starts a group on one port only after the first beat of its
+previous group has been transferred on the other. The order between groups of
+different slices is free, and so is the port that a group takes.
+
+Latency and rate
+----------------
+
+With no other traffic in the unit, ``lchN_valid`` with ``lchN_first`` is high at
+most 11 cycles after the edge at which the group's completing beat was
+transferred at its producer port (planned: 8). A slice sustains at least 0.9
+write beat and 0.9 read beat per cycle under full write and read load, and the
+unit 1.8 of each. The testbench reports these as ``launch_latency_cycles``,
+``slice_write_beats_per_cycle``, ``slice_read_beats_per_cycle``,
+``unit_write_beats_per_cycle`` and ``unit_read_beats_per_cycle``.
+
+Requests that meet
+------------------
+
+================================== =========================================================
+Requests                           Outcome
+================================== =========================================================
+Both producer ports on one slice   Round-robin per record. The winner keeps the slice for
+                                   its next beat only when that beat is already valid and is
+                                   the other half of the same record; otherwise the other
+                                   port is served. The order between ports is free.
+Packet on one port, record on the  The packet is taken alone; the record is handled wholly
+other                              before or wholly after it, which of the two is free.
+Repeated beat of an open group     Its data replaces the earlier beat's; counted once.
+Beat for a closed group's tag      Opens a new group, which launches after the closed one.
+Write and read on one bank         The read is served; the write's word waits in the
+                                   deferral queue. Launch data is as if writes were never
+                                   delayed.
+Slot reused by a new group         Pairs the new group did not receive read as zero.
+Ninth group in a slice             Eviction of the oldest open group, or a wait while a
+                                   closed group holds a slot (see `Groups`_).
+Flush and a beat of the same port  Ordered by the port.
+Flush and a record of the other    Handled wholly before or after the flush, free.
+port
+Mask change and records            Records taken before the packet launch under the old
+                                   mask; records after it under the new one.
+Two slices on one launch port      Round-robin between slices; a group keeps the port from
+                                   first to last beat. Order between slices is free.
+One slice's groups on two ports    In closing order; see `Launch order`_.
+================================== =========================================================
+
+Scan
+----
+
+With ``scan_en = 1`` every flop of the unit is on a scan chain, every clock gate
+passes the clock, and every SRAM's chip enable is low. Slice ``s`` has chains
+``4s`` to ``4s+3`` and the top has chains 32 to 35, from ``scan_in[i]`` to
+``scan_out[i]``. The scan flops have an inverting output, so a bit shifted in
+comes out inverted after an odd number of flops. The functional state after a
+shift is undefined, and a reset must follow before functional use.
+
+Ports of the slice
+------------------
+
+The slice takes one write beat and gives one launch beat per cycle. Its ports
+are registered on both sides, like the unit's.
+
+==================== ===== ===== ====================================================
+Port                 Dir   Width Meaning
+==================== ===== ===== ====================================================
+``clk``, ``rst_n``   in    1, 1  clock and synchronous reset (from the top's reset
+                                 register)
+``scan_en``          in    1     scan shift enable
+``scan_in``          in    4     chain inputs
+``scan_out``         out   4     chain outputs
+``slice_en``         in    1     slice enabled; low stops the slice's clock
+``busy``             out   1     an open or waiting group, a beat or queued word, or
+                                 a launch beat inside the slice
+``wr_valid``         in    1     write beat valid
+``wr_ready``         out   1     write beat accepted when high with valid
+``wr_flush``         in    1     the beat is a flush of ``wr_node`` (no data)
+``wr_flush_all``     in    1     with ``wr_flush``: a flush of all nodes
+``wr_node``          in    6     node
+``wr_group``         in    10    tag
+``wr_lane``          in    5     lane
+``wr_half``          in    1     half
+``wr_lanes``         in    6     lanes per group of the node, from the node table
+``wr_dwords``        in    5     dwords per record of the node
+``wr_data``          in    256   eight dwords
+``rd_valid``         out   1     launch beat valid
+``rd_ready``         in    1     launch beat accepted when high with valid
+``rd_first``,        out   1, 1  first and last beat of a group
+``rd_last``
+``rd_data``          out   256   as ``lchN_data``
+``rd_node`` to       out         as the launch descriptor
+``rd_partial``
+==================== ===== ===== ====================================================
+
+The router sends a slice only beats that it has already checked: lanes below
+``wr_lanes``, and ``wr_half = 1`` only with ``wr_dwords`` above 8. ``busy`` is
+registered and rises no later than the second edge after a beat is transferred
+on ``wr_valid``, so the top waits that long after its last beat to a slice before
+it reads ``busy`` as idle. ``wr_ready`` is low and ``rd_valid`` is low while the
+slice is in reset.
