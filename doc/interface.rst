@@ -85,7 +85,11 @@ node are ignored.
 
 A record beat is dropped, with no other effect, when its lane is at or above the
 lanes per group of its node, or when ``half = 1`` and the node's records have 8
-dwords or fewer. A dropped beat opens no group and marks nothing.
+dwords or fewer. The node's size at the time the router takes the beat is used
+for this. A beat that passes this test but finds an open group of its tag with a
+smaller size (the node's size was changed while the group was open) is checked
+again against the group's own size, and dropped if it falls outside it. A dropped
+beat opens no group and marks nothing.
 
 Beats and packets of one port act in the order of that port. The two ports are
 independent, and the order in which the unit takes beats of different ports is
@@ -145,6 +149,8 @@ slice:
   records of more than 8 dwords, half 1 (a full group, ``partial = 0``);
 * a flush of its node or of all nodes (``partial = 1``);
 * its eviction (``partial = 1``), described below.
+
+Groups that one flush closes in a slice launch in the order in which they opened.
 
 Once a group is closed its tag no longer matches. Any later beat with that tag
 opens a new group, which launches after the closed one.
@@ -280,7 +286,9 @@ Port                 Dir   Width Meaning
 ==================== ===== ===== ====================================================
 
 The router sends a slice only beats that it has already checked: lanes below
-``wr_lanes``, and ``wr_half = 1`` only with ``wr_dwords`` above 8. ``busy`` is
+``wr_lanes``, and ``wr_half = 1`` only with ``wr_dwords`` above 8. ``wr_lanes`` and
+``wr_dwords`` size a group when its first beat opens it; a later beat of an open
+group is checked against the group's own size and dropped outside it. ``busy`` is
 registered and rises no later than the second edge after a beat is transferred
 on ``wr_valid``, so the top waits that long after its last beat to a slice before
 it reads ``busy`` as idle. ``wr_ready`` is low and ``rd_valid`` is low while the
