@@ -60,11 +60,12 @@ for at least 8 consecutive rising edges of ``clk``, with the clock running. This
 length covers the reset pipeline (one register at the west edge, one towards
 each slice, one inside the slice) and the three levels of clock gates (unit,
 slice, and bank or group), each of which is forced open while its local reset is
-asserted; ``doc/plan.rst`` derives it. The reset may start in any state, in the
+asserted. The plan derives it in its section on reset. The reset may start in any state, in the
 middle of traffic, and on any cycle of a transfer.
 
-While ``rst_n`` is low, ``prdN_ready`` and ``lchN_valid`` are low, and an edge at
-which ``rst_n`` is low is no transfer, whatever valid and ready show. After the
+``prdN_ready`` is low from the first edge that samples ``rst_n`` low, and
+``lchN_valid`` from the second, until the reset has ended. An edge at which
+``rst_n`` is low is no transfer, whatever valid and ready show. After the
 first edge that samples ``rst_n`` high, the ready outputs stay low until every
 stage behind the port is out of reset, and rise within 8 cycles. A beat that is
 valid in the first cycle after the reset ends is taken as soon as ready is high.
@@ -114,9 +115,10 @@ Opcode Name             Fields and action
 
 A packet with another opcode, or with a field outside its range, changes
 nothing. The router takes a packet alone: in the cycle in which it takes a
-packet it takes nothing from the other port. So a record of either port is
-handled wholly before or wholly after the packet, and which of the two is free
-for a record of the other port that is valid at the same time.
+packet it takes nothing from the other port. A packet is not taken between the two halves of
+a record that the other port sends back to back, so such a record is handled
+wholly before or wholly after the packet. Which of the two is free. Halves that
+a producer sends apart are separate beats, and a packet may fall between them.
 
 A node size change applies to groups that open after it. A group keeps the size
 it opened with for its whole life, and its launch descriptor shows that size.
@@ -128,8 +130,8 @@ launched with ``lchN_partial = 1``.
 
 A slice mask change stops both producer ports (ready low), closes every open
 group in every enabled slice as a flush of all nodes does, waits until every
-slice has launched every group and holds no beat, and only then applies the new
-mask and opens the ports again. Every record taken before the packet is launched
+group has been transferred on the launch ports and no beat is left in the unit,
+and only then applies the new mask and opens the ports again. Every record taken before the packet is launched
 under the old mask. A mask packet runs this sequence even when the mask is
 unchanged.
 

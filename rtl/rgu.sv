@@ -96,6 +96,7 @@ module rgu
   logic                  write_transfer;
   logic                  slices_busy;
   logic                  launch_occupied;
+  logic                  drain_busy;
 
   logic [SLICES-1:0]     slice_en;
   logic [SLICES-1:0]     slice_busy;
@@ -128,6 +129,10 @@ module rgu
   );
 
   assign activity = (port_occupied != '0) | buffers_busy | slices_busy | launch_occupied | hold;
+
+  // A mask change also waits for the launch path, so that a node moved to
+  // another slice cannot launch a new group ahead of an older one.
+  assign drain_busy = buffers_busy | launch_occupied;
 
   // producer port stages
   assign port_open = ports_open & ~hold;
@@ -196,7 +201,7 @@ module rgu
     .packet_mask   (packet_mask),
     .packet_lanes  (packet_lanes),
     .packet_dwords (packet_dwords),
-    .buffers_busy  (buffers_busy),
+    .buffers_busy  (drain_busy),
     .slice_busy    (slice_busy),
     .slices_busy   (slices_busy),
     .mask          (mask),

@@ -1,0 +1,250 @@
+Design review
+=============
+
+Each row is a fault shown with a failing case, with its severity, the change
+made, and the testbench run or flow step that covers it. The first thirteen
+rows are the findings of *Design review of the architecture plan*. The rest
+were found on the detailed plan by working cases through it, and their fixes
+are written into *Design plan of the record gather unit*. A case is named by its
+run and a short label.
+
+Architecture plan
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Both ports write one slice beat by beat (32 by 16 groups, pair 0 being
+       read). With single-word queue entries a beat often waits for room, and a
+       cycle model gave 0.70 to 0.79 beat per cycle at depth 4 and 0.86 at best
+       at depth 8, against 0.9.
+     - high
+     - Queue entries hold a whole deferred beat, the router keeps a record's
+       two beats together, and the scheduler model runs before the RTL, with a
+       redesign if no depth reaches 0.9.
+     - * ``model/scheduler.py`` rate table
+       * slice_rate: slice_rate
+   * - With 9-lane by 16-dword nodes a group takes 24 launch beats against 18
+       write beats, and full groups pile up. Evicting a half-received group
+       then splits it, and its later records reopen the tag and launch partial
+       again.
+     - high
+     - Evict only when all eight slots hold open groups, otherwise the beat
+       waits with ready low.
+     - * errors: backlog_no_evict
+       * errors: backlog_two_ports
+   * - The claim that every bank is free of reads every other cycle fails for
+       12, 20 and 28 lanes and at group boundaries, where a bank is read two
+       cycles running. The review's other points here are rows 4, 6 and 10.
+     - low
+     - The plan states the bound of two cycles running, on which the drain of
+       the queue rests.
+     - * errors: late_last_beat
+       * config: node_sizes (12, 20 and 28 lanes)
+   * - With the unit asleep, a beat accepted at edge c sets its valid flop but
+       not its gated data register. The gate opens at c+2, and the beat is
+       lost. The first access after reset fails the same way.
+     - high
+     - The producer port stage is on the ungated clock, with its data
+       registers behind gates enabled by the transfer.
+     - * idle: wake_after_idle
+       * reset: beat_after_reset
+   * - From a random start with the gate enables at 0, the synchronous reset
+       never reaches the flops behind the gates, and a tracker slot can come up
+       open with a garbage tag and later launch.
+     - high
+     - The first reset register and the unit gate's enable register are
+       ungated, each hand-placed gate is forced open while its local reset is
+       asserted, and the minimum reset length counts these levels.
+     - reset: reset_random_start, on RTL and netlists
+   * - A completing beat that waits whole in the scheduler stage leaves no
+       word in the queue. Its group then looks launchable and its first read
+       returns the slot's old data.
+     - high
+     - A closed group is launchable only when no beat of it is in the
+       scheduler stage and none of its words is queued.
+     - * errors: late_last_beat
+       * errors: tracker_ordering
+   * - A mask packet on port 0 and a new-group record on port 1 in one cycle
+       sent the record under the old mask, and the group was lost or the held
+       ports deadlocked.
+     - high
+     - A packet is taken alone. A mask change stops both ports, flushes all
+       slice in band, waits for idle and then applies.
+     - config: packet_race
+   * - A flushed or evicted group with half records in a reused slot launches
+       the earlier group's words for its missing halves, since the lane mask
+       alone does not zero them.
+     - medium
+     - Each pair whose lane did not receive its half reads as zero.
+     - errors: stale_zeroing
+   * - Router and launch registers balanced to the slice pins (about 280 ps)
+       against slice flops at 570 ps give 290 ps of skew across the boundary,
+       seen only by flat timing, and about 6,000 hold buffers at FF.
+     - high
+     - Top registers are balanced to the slice flops (550 ps, within 25 ps),
+       the top's tree is given the slice's latency, and the insertion budget is
+       550 ps (578 ps with the late derate).
+     - * flat timing script
+       * clock insertion and skew script over both levels
+   * - The kit's SRAM model ORs a write into the old word. A reused slot or
+       a repeated beat reads old OR new data, and X in four-state simulation.
+     - high
+     - The simulations use the project's own model of the macro, which
+       overwrites.
+     - errors: repeated_beats, at RTL and on netlists
+   * - Two ports that interleave beats into one slice break the scheduler's
+       half-step rhythm and settle at 0.79 beat per cycle at depth 4.
+     - medium
+     - Arbitration per record, and the depth chosen by rate, then by size.
+     - * ``model/scheduler.py``
+       * slice_rate: slice_rate
+   * - SRAM power for the drop analysis was taken at the unit average of
+       0.9 mW, but a legal full load drives one slice at its full rate with all
+       eight of its SRAMs accessed every cycle (3.0 mW each).
+     - medium
+     - 3.0 mW per SRAM in the specification's limits, and the workload drives
+       the named slice at its full rate.
+     - * workload: workload, for the activity
+       * static drop at both levels
+   * - Strips of 21 um give about 765 horizontal tracks for 580 to 640 bus
+       wires.
+     - medium
+     - Strips of 40 um (about 1,450 tracks) and a unit of 543 by 362 um.
+     - * config: bus_walk
+       * global routing congestion of the top
+
+Detailed plan
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - With halves marked received in the scheduler stage, the tracker decides
+       an eviction or a flush without an older beat that still waits there.
+       The eviction then splits a group that this beat completes, and the
+       flush lets the group launch before its last beat is written.
+     - high
+     - The tracker keeps the received mask and closes groups in beat order. A
+       closed group is launchable only with no beat of it in the scheduler
+       stage and no word of it queued.
+     - errors: tracker_ordering
+   * - A beat whose tag matches a full or flushed group that still waits to be
+       read has no defined outcome.
+     - medium
+     - A group stops matching when it closes, and a later beat with its tag
+       opens a new group in its own slot, launched after the closed one.
+     - errors: tag_reuse_after_close
+   * - Holding the router for a record's second beat blocks the other
+       producer for as long as that half fails to come, and forever if it
+       never comes.
+     - high
+     - Round-robin per record. The winner keeps the slice only if its next
+       beat is already at the head and is the other half of the same record.
+     - errors: one_half_arbitration
+   * - A mask change can disable a slice that has just been sent a record,
+       because the slice's registered busy rises after the decoder has seen
+       the router register empty.
+     - high
+     - After the last flush transfer the decoder waits three cycles before it
+       reads busy, then waits for idle, then applies the mask.
+     - config: mask_after_record
+   * - A group that closes with a word in the deferral queue is not yet
+       launchable, and a later group of the same node that closes without one
+       can be read first.
+     - high
+     - Groups enter the launch queue in closing order, and the head is read
+       only when launchable. Later groups cannot overtake it.
+     - errors: launch_order_two_ports
+   * - Two short groups of one slice can pass each other on the two launch
+       ports. The first waits in the skid buffer of a stalled port while the
+       second starts and ends on the other.
+     - high
+     - A slice starts a group on the other port only after its previous
+       group's first beat has been transferred.
+     - errors: launch_order_two_ports
+   * - The completing beat of group G is held in the tracker stage while a
+       beat of another group waits whole in the scheduler stage for a queue
+       entry. If the tracker closed G when it first
+       saw that beat, G would have no beat in the scheduler stage and no
+       queued word, and it would be read before its last beat is written.
+     - medium
+     - A record beat updates its own group only at the edge at which it leaves
+       the tracker stage.
+     - * errors: tracker_hold
+       * an assertion in the slice
+   * - A slice that has gone idle keeps its registered ``wr_ready`` high with
+       its gate closed, so the router's next beat transfers into an input
+       register that is not clocked, and the beat is lost. With that mended,
+       the first tracker update after the wake is still lost if its slot's
+       group gate was left closed.
+     - high
+     - The slice's input stage and its gate's enable register sit ahead of the
+       slice gate, the enable register sees ``wr_valid``, and the bank and
+       group gates are set open as the slice goes to sleep.
+     - * idle: slice_wake
+       * config: slice_mask (first beat to a newly enabled slice)
+   * - ``prdN_ready`` and ``lchN_valid`` cleared through the first reset
+       register go low one edge late. In a mid-traffic reset both are then high
+       after the first edge that sampled ``rst_n`` low. From a random start
+       with the unit gate closed, a launch valid register stays set until
+       edge 3.
+     - medium
+     - These registers are on the ungated clock and take the ``rst_n`` pin as
+       their synchronous clear.
+     - * reset: reset_random_start
+       * reset: reset_mid_traffic (outputs low from the first low edge)
+   * - An idle unit closes its gate one edge after the top's reset register
+       releases, so the slices' reset registers miss their release edge.
+       Either ``prdN_ready`` rises while the slices are still in reset, or, if
+       it waits for them, it never rises.
+     - medium
+     - A second ungated register holds the unit gate open one cycle longer,
+       and ready rises when it releases.
+     - * reset: idle_release
+       * an assertion that each slice leaves reset by the second edge after
+         release
+   * - Producer 0 sends half 0, half 1, half 0 and so on of one record to a
+       slice. Each beat is the other half of the one before, the router's hold
+       does not end, and producer 1 starves.
+     - medium
+     - A hold lasts one beat, and a held beat never earns a second hold.
+     - errors: alternating_halves
+   * - A size packet on port 0 is taken between the back-to-back halves of a
+       record on port 1. The record is then handled partly before and partly
+       after the packet, against the interface's rule for packets.
+     - low
+     - A packet waits while the other port holds a slice for a second half.
+       Halves sent apart stay separate beats.
+     - config: packet_between_halves
+   * - Node 3 is set to 8 by 4, group 7 opens, and node 3 is set to 32 by 16.
+       Lane 20 of group 7 now passes the router and lands in the 8-lane group,
+       which then shows bit 20 in ``lchN_lane_mask``. The interface defines no
+       outcome.
+     - medium
+     - The tracker drops a beat outside its group's own size, with the effect
+       of a beat dropped at the router.
+     - config: size_change_keeps_open_group (beats above the old size)
+   * - A mask change applies while a group of a node that moves to another
+       slice still waits in the north strip behind held launch ports. The
+       node's next group, from its new slice, can then launch first.
+     - medium
+     - The mask applies only when the top's launch path is empty as well.
+     - config: mask_with_launch_held
+   * - A flush that closes several groups of one node closes them at one beat,
+       and the launch order by closing order then says nothing about their
+       order.
+     - low
+     - A flush beat closes one group per cycle, oldest-opened first, and the
+       groups launch in that order.
+     - config: flush_order

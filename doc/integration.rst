@@ -1,0 +1,138 @@
+Integration notes for the record gather unit
+============================================
+
+The record gather unit is handed to the chip as one hard block, ``rgu``, of
+543 by 362 um with 64 SRAMs inside. It runs on one clock at 1.1 GHz and has a
+synchronous reset. What it does at its ports is specified in *Interface of the
+record gather unit*, and how it is built in *Design plan of the record gather
+unit*.
+
+Views
+-----
+
+The Makefile builds these views from a clean checkout and the installed tools.
+
+================ ==================================================================
+View             Contents
+================ ==================================================================
+GDS              the routed block merged with the kit's cells and SRAM layouts
+LEF              the abstract, with pins, obstructions on M1 to M7 and the power
+                 grid on M8 and M9
+Liberty          timing and power at the SS, TT and FF corners, from the routed
+                 block with extracted parasitics
+netlist          Verilog after scan insertion, with the eight slices and their SRAMs
+SPEF             parasitics of the top and of the slice (the kit has one RC set)
+SDC              one file for each mode, ``func`` and ``shift``
+================ ==================================================================
+
+Every port is registered inside the block, so the Liberty arcs start and end at
+registers. The SRAM has only a typical timing view, derated by 10% at all
+corners, and timing figures through it are estimates.
+
+Clock
+-----
+
+``clk`` is the only clock. It is ``core_clk`` at 909 ps in the ``func`` mode and
+``shift_clk`` at 10 ns in the ``shift`` mode. The pin is on M4 at the middle of
+the west edge, in line with the channel between the two slice rows.
+
+==================================================== ===============================
+Figure                                               Value
+==================================================== ===============================
+insertion delay, ``clk`` pin to every flop and SRAM  550 ps planned, 578 ps with the
+                                                     5% late derate, 595 ps limit
+skew over every flop and SRAM                        100 ps at most
+port registers                                       within 30 ps of their mean
+                                                     arrival
+==================================================== ===============================
+
+The insertion matches that of the register file and the wave launcher. The
+chip's tree should reach the block's ``clk`` pin about 550 ps ahead of the
+flops of those neighbours.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and it resets the whole
+block. It must be held low for at least 8 consecutive rising edges with the
+clock running. ``prdN_ready`` and ``lchN_valid`` are low from the first edge
+that samples ``rst_n`` low, and an edge with ``rst_n`` low transfers nothing.
+The ready outputs rise at the second edge after the first that samples
+``rst_n`` high. A reset must follow a scan shift before functional use. The chip
+should drive ``rst_n`` from a register on the same clock, since the pin has the
+same input budget as the other inputs.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's port registers,
+which the Liberty view includes in its arcs. Inputs are driven by a
+``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF.
+
+==================================================== ====== ============ =========== ===========
+Ports                                                Mode   Input delay  Output      Block keeps
+                                                            (min, max)   delay
+==================================================== ====== ============ =========== ===========
+``prdN_*``, ``lchN_ready``, ``rst_n``, ``scan_en``   func   0, 410 ps                499 ps
+``prdN_ready`` and the ``lchN_*`` outputs            func                0, 455 ps   454 ps
+all                                                  shift  0, 4.0 ns    0, 4.0 ns   6.0 ns
+==================================================== ====== ============ =========== ===========
+
+The producer ports expect the export path next door, and the launch ports allow
+for the wave launcher across the core.
+
+Power
+-----
+
+VDD and VSS come in on the block's M9 (vertical) and M8 (horizontal) stripes,
+which lie beside bumps at a 50 um pitch in a checkerboard of 11 by 7 sites,
+centred on the block. The floorplan step writes the exact bump sites, and the
+chip's bump grid must match them. The block's static drop budget is 3% per rail at 1.25
+times full load, 2.4% at full load, measured from the bumps (1.8% in the top,
+0.6% in each slice). The package and bump drop is outside it. For the drop
+analysis each SRAM draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
+
+Routing layers
+--------------
+
+The block uses M1 to M7 for signals (the slices up to M6, the top up to M7) and
+M8 and M9 for power only. The abstract obstructs M1 to M7 over the whole block,
+so no chip signal should cross it. Signal pins are on M5 on the south and north
+edges and on M4 on the west edge.
+
+=============================================== ================================
+Pins                                            Place
+=============================================== ================================
+``prd0_*``                                      south edge, west half
+``prd1_*``                                      south edge, east half
+``lch0_*``                                      north edge, west half
+``lch1_*``                                      north edge, east half
+clock, reset and scan pins                      west edge, ``clk`` in the middle
+=============================================== ================================
+
+Scan
+----
+
+The block has full scan in 36 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
+``4s`` to ``4s+3`` run through slice s, with about 1,000 flops each, and chains
+32 to 35 through the top, with about 2,700 each. The scan flops have an
+inverting output, so a bit comes out inverted after an odd number of flops, and
+the stitching reports each chain's length and parity. In the ``shift`` mode
+(``scan_en`` = 1) all clock gates pass the clock and all SRAM chip enables
+are low. In the ``func`` mode ``scan_en`` must be held at 0. There are no
+lock-up latches, since all flops use one clock edge.
+
+Configuration
+-------------
+
+The block is configured in band through the producer ports, with packets whose
+format and opcodes are given in *Interface of the record gather unit*, section
+Configuration packets. After reset each node has 32 lanes by 16 dwords, and
+all eight slices are enabled.
+
+What is not yet signed off
+--------------------------
+
+Until both levels reach SIGNOFF PASS, the views come from the best routed
+database, and the figures in these notes are the plan's. The README's table of
+targets against measured results says what is met and what is still open.
