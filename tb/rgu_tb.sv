@@ -1,0 +1,1310 @@
+// Self-checking testbench of the record gather unit
+module rgu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rgu_pkg::*;
+  import rgu_tb_pkg::*;
+
+  // unit under test
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  logic        prd_valid [2];
+  logic        prd_ready [2];
+  logic        prd_kind [2];
+  logic [5:0]  prd_node [2];
+  logic [9:0]  prd_group [2];
+  logic [4:0]  prd_lane [2];
+  logic        prd_half [2];
+  logic [255:0] prd_data [2];
+
+  logic        lch_valid [2];
+  logic        lch_ready [2];
+  logic        lch_first [2];
+  logic        lch_last [2];
+  logic [255:0] lch_data [2];
+  logic [5:0]  lch_node [2];
+  logic [9:0]  lch_group [2];
+  logic [5:0]  lch_lanes [2];
+  logic [4:0]  lch_dwords [2];
+  logic [31:0] lch_lane_mask [2];
+  logic        lch_partial [2];
+
+  rgu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .prd0_valid     (prd_valid[0]),
+    .prd0_ready     (prd_ready[0]),
+    .prd0_kind      (prd_kind[0]),
+    .prd0_node      (prd_node[0]),
+    .prd0_group     (prd_group[0]),
+    .prd0_lane      (prd_lane[0]),
+    .prd0_half      (prd_half[0]),
+    .prd0_data      (prd_data[0]),
+    .prd1_valid     (prd_valid[1]),
+    .prd1_ready     (prd_ready[1]),
+    .prd1_kind      (prd_kind[1]),
+    .prd1_node      (prd_node[1]),
+    .prd1_group     (prd_group[1]),
+    .prd1_lane      (prd_lane[1]),
+    .prd1_half      (prd_half[1]),
+    .prd1_data      (prd_data[1]),
+    .lch0_valid     (lch_valid[0]),
+    .lch0_ready     (lch_ready[0]),
+    .lch0_first     (lch_first[0]),
+    .lch0_last      (lch_last[0]),
+    .lch0_data      (lch_data[0]),
+    .lch0_node      (lch_node[0]),
+    .lch0_group     (lch_group[0]),
+    .lch0_lanes     (lch_lanes[0]),
+    .lch0_dwords    (lch_dwords[0]),
+    .lch0_lane_mask (lch_lane_mask[0]),
+    .lch0_partial   (lch_partial[0]),
+    .lch1_valid     (lch_valid[1]),
+    .lch1_ready     (lch_ready[1]),
+    .lch1_first     (lch_first[1]),
+    .lch1_last      (lch_last[1]),
+    .lch1_data      (lch_data[1]),
+    .lch1_node      (lch_node[1]),
+    .lch1_group     (lch_group[1]),
+    .lch1_lanes     (lch_lanes[1]),
+    .lch1_dwords    (lch_dwords[1]),
+    .lch1_lane_mask (lch_lane_mask[1]),
+    .lch1_partial   (lch_partial[1])
+  );
+
+  // run settings
+  string    test = "random";
+  int       seed = 1;
+  real      period_ns = 0.909;
+  longint   max_cycles = 250000;
+  int       max_errors = 1;
+  int       reset_edges_min = 8;
+
+  rgu_rng   rng;
+  rgu_model model;
+  rgu_source source [2];
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // producer drivers
+  item_t    queue [2][$];
+  item_t    current [2];
+  item_t    upcoming [2];
+  bit       holding [2] = '{0, 0};
+  bit       have_upcoming [2] = '{0, 0};
+  int       gap_left [2] = '{0, 0};
+  int       feed [2] = '{0, 0};
+
+  // launch ready: 0 always, 1 random with lch_percent, 2 stalled, 3 stall bursts
+  int       lch_mode [2] = '{0, 0};
+  int       lch_percent [2] = '{100, 100};
+  int       burst_left [2] = '{0, 0};
+  bit       burst_stall [2] = '{0, 0};
+
+  // bench state seen by the monitor
+  longint   cycle = 0;
+  bit       checking = 0;
+  int       low_edges = 0;
+  int       ready_run [2] = '{0, 0};
+  longint   transfers [2] = '{0, 0};
+  longint   launch_beats [2] = '{0, 0};
+  longint   last_transfer [2] = '{0, 0};
+  longint   ready_low_waits [2] = '{0, 0};
+  int       latency_max = -1;
+  bit       measure_latency = 0;
+
+  // launch monitors
+  rgu_group lch_group_ref [2];
+  bit       lch_active [2] = '{0, 0};
+  int       lch_index [2] = '{0, 0};
+  int       lch_beats [2] = '{0, 0};
+  int       lch_slice [2] = '{-1, -1};
+  bit       lch_stalled [2] = '{0, 0};
+  bit [317:0] lch_held [2] = '{'0, '0};
+  bit [5:0] desc_node [2] = '{0, 0};
+  bit [9:0] desc_group [2] = '{0, 0};
+  int       desc_lanes [2] = '{0, 0};
+  int       desc_dwords [2] = '{0, 0};
+  bit [31:0] desc_mask [2] = '{0, 0};
+  bit       desc_partial [2] = '{0, 0};
+  int       slice_last_port [8] = '{-1, -1, -1, -1, -1, -1, -1, -1};
+  longint   slice_first_done [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  // node sizes as the bench has set them
+  int       tb_lanes [64];
+  int       tb_dwords [64];
+  bit [7:0] tb_mask = 8'hFF;
+
+  // stream traffic for the rate runs
+  int       stream_nodes [2][$];
+  int       stream_style [2] = '{2, 2};
+  int       stream_gap [2] = '{0, 0};
+  int       stream_next [2] = '{0, 0};
+  int       stream_tag [64];
+
+  // ---------------------------------------------------------------- failures
+
+  task automatic finish_fail(string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  function automatic void check(bit ok, string message);
+    if (!ok) model.fail(message);
+  endfunction
+
+  // ---------------------------------------------------------------- drivers
+
+  function automatic void drive_port(int p);
+    prd_valid[p] = holding[p];
+    if (holding[p]) begin
+      prd_kind[p] = current[p].kind;
+      prd_node[p] = current[p].node;
+      prd_group[p] = current[p].group;
+      prd_lane[p] = current[p].lane;
+      prd_half[p] = current[p].half;
+      prd_data[p] = current[p].data;
+    end
+  endfunction
+
+  function automatic void stream_group(int p);
+    int n = stream_nodes[p][stream_next[p] % stream_nodes[p].size()];
+    item_t items[$] = group_items(rng, 6'(n), 10'(stream_tag[n]), tb_lanes[n], tb_dwords[n], stream_style[p],
+                                  stream_gap[p]);
+    stream_next[p]++;
+    foreach (items[i]) queue[p].push_back(items[i]);
+    stream_tag[n] = (stream_tag[n] + 1) % 1024;
+  endfunction
+
+  // the drivers act a little after the falling edge, so that the steps of a run,
+  // which wake on that edge, always come first
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    for (int p = 0; p < 2; p++) begin
+      if (feed[p] == 1) while (queue[p].size() < 16) stream_group(p);
+      if (feed[p] == 2) while (queue[p].size() < 4) queue[p].push_back(source[p].next_item());
+      if (!holding[p]) begin
+        if (!have_upcoming[p] && queue[p].size() != 0) begin
+          upcoming[p] = queue[p].pop_front();
+          have_upcoming[p] = 1;
+          gap_left[p] = upcoming[p].gap;
+        end
+        if (have_upcoming[p]) begin
+          if (gap_left[p] > 0) gap_left[p]--;
+          else begin
+            current[p] = upcoming[p];
+            holding[p] = 1;
+            have_upcoming[p] = 0;
+          end
+        end
+      end
+      drive_port(p);
+    end
+    for (int o = 0; o < 2; o++)
+      case (lch_mode[o])
+        0: lch_ready[o] = 1'b1;
+        1: lch_ready[o] = rng.chance(lch_percent[o]);
+        2: lch_ready[o] = 1'b0;
+        default: begin
+          if (burst_left[o] == 0) begin
+            burst_stall[o] = !burst_stall[o];
+            burst_left[o] = burst_stall[o] ? rng.range(5, 120) : rng.range(5, 200);
+          end
+          burst_left[o]--;
+          lch_ready[o] = !burst_stall[o];
+        end
+      endcase
+  end
+
+  // ---------------------------------------------------------------- monitors
+
+  function automatic bit [317:0] launch_outputs(int o);
+    return {lch_first[o], lch_last[o], lch_data[o], lch_node[o], lch_group[o], lch_lanes[o],
+            lch_dwords[o], lch_lane_mask[o], lch_partial[o]};
+  endfunction
+
+  function automatic void launch_start(int o);
+    rgu_group g;
+    int s;
+    desc_node[o] = lch_node[o];
+    desc_group[o] = lch_group[o];
+    desc_lanes[o] = lch_lanes[o];
+    desc_dwords[o] = lch_dwords[o];
+    desc_mask[o] = lch_lane_mask[o];
+    desc_partial[o] = lch_partial[o];
+    g = model.match(o, lch_node[o], lch_group[o], lch_lanes[o], lch_dwords[o], lch_lane_mask[o], lch_partial[o]);
+    lch_group_ref[o] = g;
+    lch_active[o] = 1;
+    lch_index[o] = 0;
+    lch_beats[o] = ((desc_dwords[o] + 1) / 2) * ((desc_lanes[o] + 3) / 4);
+    if (lch_beats[o] == 0) lch_beats[o] = 1;
+    s = -1;
+    if (g != null && !g.floating) s = g.slice;
+    lch_slice[o] = s;
+    if (s >= 0) begin
+      if (slice_last_port[s] >= 0 && slice_last_port[s] != o &&
+          !(slice_first_done[s] > 0 && slice_first_done[s] < cycle))
+        model.fail($sformatf("launch %0d: %s started before the first beat of the previous group of slice %0d left launch %0d",
+                             o, g.name(), s, slice_last_port[s]));
+      slice_last_port[s] = o;
+      slice_first_done[s] = 0;
+    end
+    if (g != null && measure_latency && g.full_close) begin
+      int latency = int'(cycle - 1 - g.close_cycle);
+      $display("latency %0d cycles: %s", latency, g.name());
+      if (latency > latency_max) latency_max = latency;
+    end
+  endfunction
+
+  function automatic void launch_monitor(int o);
+    if (lch_valid[o] !== 1'b1) begin
+      check(lch_valid[o] === 1'b0, $sformatf("launch %0d: valid is unknown", o));
+      check(!lch_stalled[o], $sformatf("launch %0d: valid fell while the port was stalled", o));
+      lch_stalled[o] = 0;
+      return;
+    end
+    check(!$isunknown(launch_outputs(o)), $sformatf("launch %0d: unknown value on a launch output with valid", o));
+    if (lch_stalled[o])
+      check(launch_outputs(o) == lch_held[o], $sformatf("launch %0d: outputs changed while the port was stalled", o));
+    if (!lch_active[o]) begin
+      if (!lch_first[o]) begin
+        model.fail($sformatf("launch %0d: beat outside a group (node %0d tag %0d)", o, lch_node[o], lch_group[o]));
+        return;
+      end
+      launch_start(o);
+    end else begin
+      check(lch_first[o] == (lch_index[o] == 0), $sformatf("launch %0d: first flag wrong on beat %0d", o, lch_index[o]));
+      check(lch_node[o] == desc_node[o] && lch_group[o] == desc_group[o] && lch_lanes[o] == desc_lanes[o] &&
+            lch_dwords[o] == desc_dwords[o] && lch_lane_mask[o] == desc_mask[o] && lch_partial[o] == desc_partial[o],
+            $sformatf("launch %0d: descriptor changed within the group (node %0d tag %0d)", o, desc_node[o], desc_group[o]));
+    end
+    if (lch_ready[o]) begin
+      rgu_group g = lch_group_ref[o];
+      if (g != null) begin
+        bit [255:0] expected = g.beat(lch_index[o], desc_lanes[o], desc_dwords[o]);
+        if (lch_data[o] != expected)
+          model.fail($sformatf("launch %0d: %s beat %0d data %h, expected %h", o, g.name(), lch_index[o],
+                               lch_data[o], expected));
+      end
+      check(lch_last[o] == (lch_index[o] == lch_beats[o] - 1),
+            $sformatf("launch %0d: last flag %0d on beat %0d of %0d (node %0d tag %0d)", o, lch_last[o],
+                      lch_index[o], lch_beats[o], desc_node[o], desc_group[o]));
+      if (lch_index[o] == 0 && lch_slice[o] >= 0) slice_first_done[lch_slice[o]] = cycle;
+      lch_index[o]++;
+      launch_beats[o]++;
+      if (lch_last[o] || lch_index[o] >= lch_beats[o]) lch_active[o] = 0;
+      lch_stalled[o] = 0;
+    end else begin
+      lch_stalled[o] = 1;
+      lch_held[o] = launch_outputs(o);
+    end
+  endfunction
+
+  function automatic void clear_launch_monitors();
+    for (int o = 0; o < 2; o++) begin
+      lch_active[o] = 0;
+      lch_stalled[o] = 0;
+      lch_group_ref[o] = null;
+    end
+    for (int s = 0; s < 8; s++) begin
+      slice_last_port[s] = -1;
+      slice_first_done[s] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > max_cycles) finish_fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+    if (rst_n !== 1'b1) begin
+      low_edges++;
+      // the reset pipeline may hold the registered outputs a few edges
+      if (checking && low_edges >= 6)
+        for (int p = 0; p < 2; p++) begin
+          check(prd_ready[p] === 1'b0, $sformatf("producer %0d: ready not low in reset", p));
+          check(lch_valid[p] === 1'b0, $sformatf("launch %0d: valid not low in reset", p));
+        end
+      for (int p = 0; p < 2; p++) ready_run[p] = 0;
+      lch_stalled[0] = 0;
+      lch_stalled[1] = 0;
+    end else begin
+      low_edges = 0;
+      if (checking) begin
+        for (int p = 0; p < 2; p++) begin
+          check(!$isunknown(prd_ready[p]), $sformatf("producer %0d: ready is unknown", p));
+          if (holding[p] && prd_ready[p] === 1'b1) begin
+            model.take(p, current[p]);
+            holding[p] = 0;
+            transfers[p]++;
+            last_transfer[p] = cycle;
+          end else if (holding[p])
+            ready_low_waits[p]++;
+          ready_run[p] = prd_ready[p] === 1'b1 ? ready_run[p] + 1 : 0;
+        end
+        launch_monitor(0);
+        launch_monitor(1);
+      end
+    end
+    if (model.errors >= max_errors) finish_fail(model.first_error);
+  end
+
+  // ---------------------------------------------------------------- steps
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic send(int p, item_t it);
+    queue[p].push_back(it);
+  endtask
+
+  // put a beat on an idle port in this very cycle
+  task automatic present(int p, item_t it);
+    current[p] = it;
+    holding[p] = 1;
+    drive_port(p);
+  endtask
+
+  task automatic send_packet(int p, bit [255:0] data, int gap = 0);
+    send(p, packet_item(rng, data, gap));
+    if (data[7:0] == 8'h01 && data[21:16] >= 8 && data[21:16] <= 32 && data[28:24] >= 1 && data[28:24] <= 16) begin
+      tb_lanes[data[13:8]] = data[21:16];
+      tb_dwords[data[13:8]] = data[28:24];
+    end
+    if (data[7:0] == 8'h02 && data[15:8] != 0) tb_mask = data[15:8];
+  endtask
+
+  task automatic send_group(int p, int node, int tag, int style = 2, int gap = 0);
+    item_t items[$] = group_items(rng, 6'(node), 10'(tag), tb_lanes[node], tb_dwords[node], style, gap);
+    foreach (items[i]) queue[p].push_back(items[i]);
+  endtask
+
+  function automatic bit port_idle(int p);
+    return queue[p].size() == 0 && !have_upcoming[p] && !holding[p];
+  endfunction
+
+  task automatic wait_sent(int p, int limit = 20000);
+    int waited = 0;
+    while (!port_idle(p)) begin
+      cycles(1);
+      if (++waited > limit) finish_fail($sformatf("producer %0d: beats not taken for %0d cycles", p, limit));
+    end
+  endtask
+
+  task automatic wait_both_sent(int limit = 20000);
+    wait_sent(0, limit);
+    wait_sent(1, limit);
+  endtask
+
+  // both ports idle with ready high for a while, so nothing of theirs waits inside
+  task automatic quiet(int length = 12, int limit = 20000);
+    int waited = 0;
+    wait_both_sent(limit);
+    while (ready_run[0] < length || ready_run[1] < length ||
+           cycle - last_transfer[0] < length || cycle - last_transfer[1] < length) begin
+      cycles(1);
+      if (++waited > limit) finish_fail($sformatf("ports not ready again after %0d cycles", limit));
+    end
+  endtask
+
+  // a mask packet orders the beats of both ports around it, when neither port has a
+  // beat valid at the same time
+  task automatic barrier(int p, bit [255:0] data);
+    quiet();
+    send_packet(p, data);
+    wait_sent(p);
+    quiet();
+  endtask
+
+  task automatic wait_launched(int limit = 20000);
+    int waited = 0;
+    while (model.pending_count() != 0 || lch_active[0] || lch_active[1]) begin
+      cycles(1);
+      if (++waited > limit) begin
+        $display("%0d groups never launched:", model.pending_count());
+        model.list_pending();
+        finish_fail($sformatf("%0d expected groups not launched within %0d cycles", model.pending_count(), limit));
+      end
+    end
+  endtask
+
+  task automatic all_ready();
+    lch_mode[0] = 0;
+    lch_mode[1] = 0;
+  endtask
+
+  // close everything, then every expected group must come out
+  task automatic drain(int limit = 20000);
+    feed[0] = 0;
+    feed[1] = 0;
+    all_ready();
+    wait_both_sent(limit);
+    barrier(rng.below(2), mask_packet(tb_mask));
+    wait_launched(limit);
+    cycles(20);
+  endtask
+
+  task automatic set_size(int p, int node, int lanes, int dwords);
+    send_packet(p, size_packet(node, lanes, dwords));
+  endtask
+
+  task automatic set_mask(int p, bit [7:0] enables);
+    barrier(p, mask_packet(enables));
+  endtask
+
+  task automatic case_start(string name);
+    $display("CASE %s at cycle %0d", name, cycle);
+  endtask
+
+  // reset held low for exactly `edges` rising edges; fresh beats are valid in the
+  // first cycle after it
+  task automatic apply_reset(int edges, bit fresh_beats);
+    int waited;
+    bit seen [2];
+    rst_n = 1'b0;
+    feed[0] = 0;
+    feed[1] = 0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    model.reset();
+    clear_launch_monitors();
+    for (int p = 0; p < 2; p++) begin
+      queue[p].delete();
+      have_upcoming[p] = 0;
+      holding[p] = 0;
+      source[p].restart();
+    end
+    for (int n = 0; n < 64; n++) begin
+      tb_lanes[n] = 32;
+      tb_dwords[n] = 16;
+    end
+    tb_mask = 8'hFF;
+    if (fresh_beats)
+      for (int p = 0; p < 2; p++) begin
+        current[p] = record_item(6'(8 * p + 1), 10'(p), 3 + p, p[0], rng.data(), 0);
+        holding[p] = 1;
+      end
+    for (int p = 0; p < 2; p++) drive_port(p);
+    rst_n = 1'b1;
+    checking = 1;
+    // ready must rise at one of the 8 edges after the first that samples rst_n high
+    waited = 0;
+    seen[0] = 0;
+    seen[1] = 0;
+    while (!(seen[0] && seen[1])) begin
+      @(negedge clk);
+      waited++;
+      for (int p = 0; p < 2; p++) if (ready_run[p] != 0) seen[p] = 1;
+      if (waited > 10 && !(seen[0] && seen[1]))
+        finish_fail($sformatf("producer ready not high within 8 cycles after reset (port 0 %0d, port 1 %0d)",
+                              seen[0], seen[1]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------- measurement
+
+  longint mark_cycle;
+  longint mark_writes;
+  longint mark_reads;
+
+  task automatic window_start();
+    mark_cycle = cycle;
+    mark_writes = transfers[0] + transfers[1];
+    mark_reads = launch_beats[0] + launch_beats[1];
+  endtask
+
+  task automatic window_end(output real writes, output real reads);
+    real span = real'(cycle - mark_cycle);
+    writes = real'(transfers[0] + transfers[1] - mark_writes) / span;
+    reads = real'(launch_beats[0] + launch_beats[1] - mark_reads) / span;
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  // port 0 keeps slice 0 at its full rate, port 1 spreads over the other seven
+  task automatic run_workload();
+    real writes, reads;
+    case_start("workload");
+    stream_nodes[0].delete();
+    stream_nodes[1].delete();
+    for (int n = 0; n < 64; n++)
+      if (n % 8 == 0) stream_nodes[0].push_back(n);
+      else stream_nodes[1].push_back(n);
+    stream_style[0] = 2;
+    stream_style[1] = 2;
+    all_ready();
+    feed[0] = 1;
+    feed[1] = 1;
+    cycles(1500);
+    window_start();
+    cycles(4000);
+    window_end(writes, reads);
+    $display("FIGURE unit_write_beats_per_cycle %0.3f", writes);
+    $display("FIGURE unit_read_beats_per_cycle %0.3f", reads);
+    drain();
+  endtask
+
+  // both ports on nodes of slice 0, over several record orders and sizes
+  task automatic run_slice_rate();
+    real writes, reads, min_writes, min_reads;
+    int styles [4] = '{0, 1, 2, 2};
+    min_writes = 2.0;
+    min_reads = 2.0;
+    stream_nodes[0] = '{0, 16, 32, 48};
+    stream_nodes[1] = '{8, 24, 40, 56};
+    for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n, 32, 16);
+    wait_both_sent();
+    all_ready();
+    for (int phase = 0; phase < 4; phase++) begin
+      case_start($sformatf("slice_rate order %0d%s", styles[phase], phase == 3 ? " 32x8" : " 32x16"));
+      if (phase == 3) begin
+        feed[0] = 0;
+        feed[1] = 0;
+        quiet();
+        for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n, 32, 8);
+        wait_both_sent();
+      end
+      stream_style[0] = styles[phase];
+      stream_style[1] = styles[phase];
+      feed[0] = 1;
+      feed[1] = 1;
+      cycles(600);
+      window_start();
+      cycles(2000);
+      window_end(writes, reads);
+      $display("slice rate, order %0d: %0.3f write, %0.3f read beats per cycle", styles[phase], writes, reads);
+      if (writes < min_writes) min_writes = writes;
+      if (reads < min_reads) min_reads = reads;
+    end
+    $display("FIGURE slice_write_beats_per_cycle %0.3f", min_writes);
+    $display("FIGURE slice_read_beats_per_cycle %0.3f", min_reads);
+    drain();
+  endtask
+
+  // single groups on an empty unit
+  task automatic run_latency();
+    int sizes [12][2] = '{'{8, 1}, '{8, 2}, '{9, 16}, '{12, 16}, '{16, 9}, '{20, 8}, '{28, 3}, '{32, 16},
+                         '{32, 8}, '{13, 5}, '{31, 15}, '{24, 12}};
+    case_start("latency");
+    all_ready();
+    for (int i = 0; i < 12; i++) begin
+      int node = 1 + 9 * i;
+      set_size(i % 2, node % 64, sizes[i][0], sizes[i][1]);
+    end
+    wait_both_sent();
+    cycles(20);
+    measure_latency = 1;
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < 12; i++) begin
+        int node = (1 + 9 * i) % 64;
+        send_group((i + round) % 2, node, 100 + round, round == 0 ? 2 : 3);
+        wait_both_sent();
+        wait_launched();
+        cycles(30);
+      end
+    measure_latency = 0;
+    $display("FIGURE launch_latency_cycles %0d", latency_max);
+    drain();
+  endtask
+
+  // a long idle, then single records on a sleeping unit
+  task automatic run_idle();
+    case_start("idle");
+    all_ready();
+    cycles(3000);
+    check(model.pending_count() == 0, "idle: launch expected from nothing");
+    case_start("wake_after_idle");
+    send(0, record_item(6'd2, 10'd7, 5, 1'b1, rng.data(), 0));
+    cycles(600);
+    send(1, record_item(6'd13, 10'd9, 0, 1'b0, rng.data(), 0));
+    cycles(600);
+    for (int l = 0; l < 32; l++)
+      for (int h = 0; h < 2; h++)
+        if (!(l == 5 && h == 1)) send(0, record_item(6'd2, 10'd7, l, h[0], rng.data(), 0));
+    for (int l = 1; l < 32; l++)
+      for (int h = 0; h < 2; h++) send(1, record_item(6'd13, 10'd9, l, h[0], rng.data(), 0));
+    send(1, record_item(6'd13, 10'd9, 0, 1'b1, rng.data(), 0));
+    wait_both_sent();
+    wait_launched();
+    cycles(800);
+    send(0, record_item(6'd30, 10'd1, 17, 1'b0, rng.data(), 0));
+    cycles(400);
+    drain();
+  endtask
+
+  // one producer port at half rate
+  task automatic run_partial();
+    case_start("partial");
+    stream_nodes[0].delete();
+    for (int n = 0; n < 16; n++) stream_nodes[0].push_back(n);
+    stream_gap[0] = 1;
+    stream_style[0] = 2;
+    all_ready();
+    feed[0] = 1;
+    cycles(5500);
+    feed[0] = 0;
+    stream_gap[0] = 0;
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- random traffic
+
+  task automatic epoch_setup(int epoch, bit allow_mask);
+    int owner [64];
+    int active;
+    bit [7:0] enables;
+    bit uses [2][8];
+    if (epoch > 0) begin
+      enables = tb_mask;
+      if (allow_mask && rng.chance(40)) enables = rng.chance(40) ? 8'hFF : 8'(rng.range(1, 255));
+      set_mask(rng.below(2), enables);
+    end
+    for (int n = 0; n < 64; n++) owner[n] = rng.chance(15) ? 0 : (rng.chance(15) ? 1 : rng.below(2));
+    for (int p = 0; p < 2; p++) begin
+      source[p].restart();
+      source[p].nodes.delete();
+      source[p].mask = tb_mask;
+    end
+    for (int p = 0; p < 2; p++) begin
+      active = rng.range(1, 8);
+      for (int tries = 0; tries < 64 && source[p].nodes.size() < active; tries++) begin
+        int n = rng.below(64);
+        bit seen = 0;
+        foreach (source[p].nodes[i]) if (source[p].nodes[i] == n) seen = 1;
+        if (owner[n] == p && !seen) source[p].nodes.push_back(n);
+      end
+    end
+    // new sizes only on nodes without open groups, which the mask change above ensures
+    for (int p = 0; p < 2; p++)
+      foreach (source[p].nodes[i])
+        if (rng.chance(50)) begin
+          int lanes = rng.chance(30) ? 32 : rng.range(8, 32);
+          int dwords = rng.chance(30) ? 16 : rng.range(1, 16);
+          set_size(p, source[p].nodes[i], lanes, dwords);
+        end
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < 8; s++) uses[p][s] = 0;
+    for (int p = 0; p < 2; p++)
+      foreach (source[p].nodes[i]) uses[p][rgu_model::map(6'(source[p].nodes[i]), tb_mask)] = 1;
+    for (int p = 0; p < 2; p++) begin
+      source[p].lanes = tb_lanes;
+      source[p].dwords = tb_dwords;
+      for (int s = 0; s < 8; s++) source[p].cap[s] = uses[1 - p][s] ? 3 : 11;
+      source[p].max_plans = rng.range(1, 12);
+      source[p].gap_pct = rng.chance(50) ? 0 : rng.range(5, 60);
+      source[p].gap_max = rng.range(1, 6);
+      source[p].repeat_pct = rng.chance(50) ? 0 : rng.range(1, 10);
+      source[p].drop_pct = rng.chance(50) ? 0 : rng.range(1, 8);
+      source[p].abandon_pct = rng.chance(50) ? 0 : rng.range(5, 40);
+      source[p].flush_pct = rng.chance(60) ? 0 : rng.range(1, 3);
+      source[p].bad_pct = rng.chance(70) ? 0 : 1;
+      source[p].new_pct = rng.range(5, 60);
+      source[p].tag_pool = rng.range(1, 6);
+      source[p].style = rng.chance(50) ? -1 : rng.below(4);
+    end
+    for (int o = 0; o < 2; o++) begin
+      lch_mode[o] = rng.below(4);
+      lch_percent[o] = rng.range(10, 95);
+    end
+    $display("epoch %0d at cycle %0d: mask %h, nodes %p / %p, launch modes %0d %0d", epoch, cycle, tb_mask,
+             source[0].nodes, source[1].nodes, lch_mode[0], lch_mode[1]);
+  endtask
+
+  task automatic random_traffic(int epochs, int length_min, int length_max, bit allow_mask);
+    for (int e = 0; e < epochs; e++) begin
+      epoch_setup(e, allow_mask);
+      feed[0] = 2;
+      feed[1] = 2;
+      if (source[0].nodes.size() == 0) feed[0] = 0;
+      if (source[1].nodes.size() == 0) feed[1] = 0;
+      cycles(rng.range(length_min, length_max));
+      feed[0] = 0;
+      feed[1] = 0;
+      all_ready();
+      wait_both_sent();
+    end
+  endtask
+
+  task automatic run_random();
+    case_start($sformatf("random seed %0d", seed));
+    random_traffic(12, 500, 1500, 1);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- reset
+
+  task automatic run_reset();
+    case_start("reset_random_start");
+    send_group(0, 1, 1, 2);
+    send_group(1, 9, 1, 2);
+    wait_both_sent();
+    wait_launched();
+    for (int r = 0; r < 5; r++) begin
+      int waited;
+      case_start($sformatf("reset_mid_traffic %0d", r));
+      // settings that the reset must return to their defaults
+      set_size(0, 1, 12, 3);
+      set_size(1, 9, 8, 5);
+      if (r == 4) set_mask(0, 8'h5A);
+      wait_both_sent();
+      if (r == 2) begin
+        // a reset in the middle of a mask change that waits on stalled launch ports
+        lch_mode[0] = 2;
+        lch_mode[1] = 2;
+        for (int n = 2; n < 8; n++) send_group(n % 2, n, 5, 2);
+        quiet();
+        send_packet(0, mask_packet(8'h3C));
+        cycles(rng.range(300, 400));
+      end else begin
+        random_traffic(1, 10, 10, 0);
+        for (int p = 0; p < 2; p++) source[p].gap_pct = 0;
+        lch_mode[0] = r == 3 ? 2 : 3;
+        lch_mode[1] = r == 3 ? 2 : 1;
+        lch_percent[1] = 30;
+        feed[0] = source[0].nodes.size() != 0 ? 2 : 0;
+        feed[1] = source[1].nodes.size() != 0 ? 2 : 0;
+        cycles(rng.range(200, 900));
+        // land the reset on a producer transfer when there is one
+        waited = 0;
+        while (!(holding[0] && prd_ready[0] === 1'b1) && waited < 200) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      apply_reset(reset_edges_min, 1);
+      case_start("beat_after_reset");
+      all_ready();
+      // the beats valid right after the reset open groups of the default size
+      for (int p = 0; p < 2; p++) begin
+        int node = 8 * p + 1;
+        for (int l = 0; l < 32; l++)
+          for (int h = 0; h < 2; h++)
+            if (!(l == 3 + p && h == p)) send(p, record_item(6'(node), 10'(p), l, h[0], rng.data(), 0));
+      end
+      wait_both_sent();
+      wait_launched();
+      send_group(0, 9, 1, 3);
+      send_group(1, 1, 1, 3);
+      send_group(0, 17, 1, 3);
+      wait_both_sent();
+      wait_launched();
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------- configuration
+
+  task automatic case_node_sizes();
+    int sizes [14][2] = '{'{8, 1}, '{8, 16}, '{9, 7}, '{12, 2}, '{13, 16}, '{16, 8}, '{17, 9}, '{20, 3},
+                         '{24, 12}, '{28, 5}, '{31, 15}, '{32, 1}, '{32, 8}, '{32, 16}};
+    case_start("node_sizes");
+    for (int i = 0; i < 14; i++) set_size(i % 2, i, sizes[i][0], sizes[i][1]);
+    for (int i = 0; i < 14; i++) send_group(i % 2, i, 1, i % 4);
+    wait_both_sent();
+    for (int i = 0; i < 14; i++) begin
+      int p = i % 2;
+      for (int l = 0; l < sizes[i][0]; l += 2) send(p, record_item(6'(i), 10'd2, l, 1'b0, rng.data(), 0));
+    end
+    wait_both_sent();
+    drain();
+  endtask
+
+  task automatic case_bad_packets();
+    case_start("bad_packets");
+    set_size(0, 20, 16, 4);
+    set_size(1, 21, 8, 2);
+    wait_both_sent();
+    for (int l = 0; l < 5; l++) send(1, record_item(6'd21, 10'd3, l, 1'b0, rng.data(), 0));
+    wait_sent(1);
+    quiet();
+    for (int i = 0; i < 24; i++) begin
+      bit [255:0] data = bad_packet(rng);
+      send_packet(0, data, rng.below(3));
+    end
+    send_packet(0, size_packet(20, 7, 4));
+    send_packet(0, size_packet(20, 33, 4));
+    send_packet(0, size_packet(20, 16, 0));
+    send_packet(0, size_packet(20, 16, 17));
+    send_packet(0, mask_packet(8'h00));
+    wait_sent(0);
+    quiet();
+    for (int l = 5; l < 8; l++) send(1, record_item(6'd21, 10'd3, l, 1'b0, rng.data(), 0));
+    send_group(0, 20, 1, 3);
+    wait_both_sent();
+    drain();
+  endtask
+
+  task automatic case_slice_masks();
+    bit [7:0] masks [12] = '{8'h01, 8'h80, 8'h81, 8'h0F, 8'hF0, 8'h55, 8'hAA, 8'h13, 8'h1F, 8'h3F, 8'hEF, 8'hFF};
+    for (int m = 0; m < 12; m++) begin
+      case_start($sformatf("slice_mask %h", masks[m]));
+      set_mask(m % 2, masks[m]);
+      for (int n = 0; n < 20; n++) set_size(n % 2, n, 8 + 4 * (n % 3), 1 + (n % 5));
+      for (int round = 0; round < 2; round++)
+        for (int n = 0; n < 20; n++) send_group(n % 2, n, round, 2);
+      wait_both_sent();
+      for (int n = 0; n < 20; n += 3) send(n % 2, record_item(6'(n), 10'd9, 1, 1'b0, rng.data(), 0));
+      wait_both_sent();
+      drain();
+    end
+  endtask
+
+  // a record to an idle slice right before a mask packet that disables it
+  task automatic case_mask_after_record();
+    for (int round = 0; round < 4; round++) begin
+      int victim = (2 + 3 * round) % 8;
+      int rp = round % 2;
+      int pp = round < 2 ? rp : 1 - rp;
+      case_start($sformatf("mask_after_record slice %0d, record on %0d, packet on %0d", victim, rp, pp));
+      set_mask(0, 8'hFF);
+      for (int n = 0; n < 64; n += 8) set_size(0, n + victim, 32, 16);
+      wait_sent(0);
+      quiet();
+      if (rp == pp) begin
+        send(rp, record_item(6'(victim), 10'd40, 3, 1'b1, rng.data(), 0));
+        send_packet(pp, mask_packet(8'hFF & ~(8'd1 << victim)));
+      end else begin
+        // the packet becomes valid in the cycle after the record is taken
+        send(rp, record_item(6'(victim), 10'd40, 3, 1'b1, rng.data(), 0));
+        while (!port_idle(rp)) cycles(1);
+        present(pp, packet_item(rng, mask_packet(8'hFF & ~(8'd1 << victim)), 0));
+        tb_mask = 8'hFF & ~(8'd1 << victim);
+      end
+      wait_both_sent();
+      wait_launched(600);
+      quiet();
+    end
+    set_mask(1, 8'hFF);
+    drain();
+  endtask
+
+  // packets on one port against single records on the other, at every offset
+  task automatic case_packet_race();
+    for (int kind = 0; kind < 5; kind++)
+      for (int pp = 0; pp < 2; pp++)
+        for (int offset = -3; offset <= 3; offset++) begin
+          int rp = 1 - pp;
+          int node = 4 + 8 * (offset + 3) % 64;
+          item_t r;
+          bit [255:0] data;
+          case_start($sformatf("packet_race kind %0d packet on %0d offset %0d", kind, pp, offset));
+          set_size(rp, node, 32, 16);
+          wait_both_sent();
+          quiet();
+          case (kind)
+            0: data = size_packet(node, 16, 8);
+            1: data = mask_packet(tb_mask == 8'hFF ? 8'h0F : 8'hFF);
+            2: data = mask_packet(tb_mask);
+            3: data = flush_packet(node);
+            default: data = flush_all_packet();
+          endcase
+          r = record_item(6'(node), 10'(200 + kind), 0, 1'b0, rng.data(), 3 + offset);
+          r.floating = 1;
+          r.alt_lanes = 32;
+          r.alt_dwords = 16;
+          r.alt2_lanes = kind == 0 ? 16 : 32;
+          r.alt2_dwords = kind == 0 ? 8 : 16;
+          send_packet(pp, data, 3);
+          send(rp, r);
+          wait_both_sent();
+          barrier(pp, mask_packet(tb_mask));
+          wait_launched(600);
+        end
+    set_mask(0, 8'hFF);
+    drain();
+  endtask
+
+  task automatic case_flush();
+    case_start("flush_node");
+    set_size(0, 30, 16, 9);
+    set_size(0, 38, 16, 9);
+    wait_sent(0);
+    for (int l = 0; l < 5; l++) send(0, record_item(6'd30, 10'd1, l, l[0], rng.data(), 0));
+    for (int l = 0; l < 3; l++) send(0, record_item(6'd30, 10'd2, l, 1'b0, rng.data(), 0));
+    for (int l = 0; l < 4; l++) send(0, record_item(6'd38, 10'd1, l, 1'b1, rng.data(), 0));
+    send_packet(0, flush_packet(30));
+    send_packet(0, flush_packet(30));
+    send_packet(0, flush_packet(46));
+    for (int l = 0; l < 16; l++)
+      for (int h = 0; h < 2; h++)
+        if (!(l < 4 && h == 1)) send(0, record_item(6'd38, 10'd1, l, h[0], rng.data(), 0));
+    wait_sent(0);
+    wait_launched();
+
+    case_start("flush_between_halves");
+    send(0, record_item(6'd30, 10'd3, 7, 1'b0, rng.data(), 0));
+    send_packet(0, flush_packet(30));
+    send(0, record_item(6'd30, 10'd3, 7, 1'b1, rng.data(), 0));
+    wait_sent(0);
+
+    case_start("flush_after_completion");
+    send_group(0, 38, 4, 3);
+    send_packet(0, flush_packet(38));
+    wait_sent(0);
+
+    case_start("flush_all_same_port");
+    drain();
+    for (int n = 30; n < 34; n++)
+      for (int l = 0; l < 6; l++) send(0, record_item(6'(n), 10'd5, 2 * l, l[0], rng.data(), 0));
+    send_packet(0, flush_all_packet());
+    for (int l = 0; l < 3; l++) send(0, record_item(6'd31, 10'd5, l, 1'b1, rng.data(), 0));
+    wait_sent(0);
+    drain();
+
+    // the order of a flush against the other port's records is free, so the group
+    // is a single record that is the same on either side of it
+    case_start("flush_from_other_port");
+    for (int round = 0; round < 2; round++) begin
+      item_t r = record_item(6'd30, 10'(5 + round), 9, 1'b1, rng.data(), 0);
+      r.floating = 1;
+      send(0, r);
+      wait_sent(0);
+      cycles(20);
+      send_packet(1, round == 0 ? flush_packet(30) : flush_all_packet());
+      wait_sent(1);
+      drain();
+    end
+
+    case_start("size_change_keeps_open_group");
+    set_size(0, 40, 32, 16);
+    wait_sent(0);
+    for (int l = 0; l < 4; l++)
+      for (int h = 0; h < 2; h++) send(0, record_item(6'd40, 10'd6, l, h[0], rng.data(), 0));
+    set_size(0, 40, 8, 4);
+    for (int l = 4; l < 7; l++) send(0, record_item(6'd40, 10'd6, l, 1'b0, {128'd0, 128'(rng.data())}, 0));
+    send_packet(0, flush_packet(40));
+    send_group(0, 40, 6, 2);
+    wait_sent(0);
+    drain();
+  endtask
+
+  // every value of every field once, on every node
+  task automatic case_bus_walk();
+    case_start("bus_walk");
+    for (int n = 0; n < 64; n++) set_size(n % 2, n, 8 + n % 25, 1 + n % 16);
+    wait_both_sent();
+    for (int n = 0; n < 64; n++) begin
+      int p = n % 2;
+      int bit_index = (n / 2) % 10;
+      bit [9:0] tag = n % 4 < 2 ? 10'(1 << bit_index) : ~10'(1 << bit_index);
+      item_t items[$] = group_items(rng, 6'(n), tag, tb_lanes[n], tb_dwords[n], n % 4, 0);
+      foreach (items[i])
+        if (!(p == 1 && items[i].lane == n % tb_lanes[n])) send(p, items[i]);
+      if (p == 1) send_packet(p, flush_packet(n));
+    end
+    wait_both_sent();
+    drain();
+  endtask
+
+  // a mask packet on one port while the other port's beats wait for a slot in a full
+  // slice; they were taken before the packet, so they launch under the old mask
+  task automatic case_mask_after_held_record();
+    for (int round = 0; round < 4; round++) begin
+      int p = round % 2;
+      int node = 2 + 8 * round + p;
+      case_start($sformatf("mask_after_held_record round %0d", round));
+      set_size(p, node, 32, 3);
+      wait_sent(p);
+      lch_mode[0] = 2;
+      lch_mode[1] = 2;
+      for (int t = 0; t < 8; t++) send_group(p, node, t, 2);
+      for (int l = 0; l < 2 + round; l++) send(p, record_item(6'(node), 10'd300, l, 1'b0, rng.data(), 0));
+      cycles(400);
+      // slow launches keep the slot wait going, yet let a port that holds ready low
+      // for a waiting beat become quiet in the end
+      lch_mode[0] = 1;
+      lch_mode[1] = 1;
+      lch_percent[0] = 2;
+      lch_percent[1] = 2;
+      quiet(12, 60000);
+      send_packet(1 - p, mask_packet(8'hFF));
+      wait_sent(1 - p, 60000);
+      all_ready();
+      wait_launched();
+    end
+  endtask
+
+  task automatic run_config();
+    case_node_sizes();
+    case_bad_packets();
+    case_flush();
+    case_slice_masks();
+    case_mask_after_record();
+    case_mask_after_held_record();
+    case_packet_race();
+    case_bus_walk();
+  endtask
+
+  // ---------------------------------------------------------------- errors
+
+  task automatic case_repeats();
+    case_start("repeated_beats");
+    set_size(0, 10, 12, 16);
+    wait_sent(0);
+    for (int l = 0; l < 12; l++)
+      for (int h = 0; h < 2; h++) begin
+        item_t repeat_beat;
+        if (l == 11 && h == 1) continue;
+        repeat_beat = record_item(6'd10, 10'd1, l, h[0], rng.data(), 0);
+        repeat_beat.gap = rng.below(2);
+        send(0, record_item(6'd10, 10'd1, l, h[0], {256{1'b1}}, 0));
+        send(0, repeat_beat);
+      end
+    for (int l = 0; l < 11; l += 3) send(0, record_item(6'd10, 10'd1, l, 1'b1, rng.data(), 0));
+    send(0, record_item(6'd10, 10'd1, 11, 1'b1, rng.data(), 0));
+    wait_sent(0);
+    wait_launched();
+  endtask
+
+  task automatic case_dropped();
+    case_start("dropped_beats");
+    set_size(1, 11, 8, 8);
+    set_size(1, 19, 20, 16);
+    wait_sent(1);
+    for (int l = 8; l < 32; l++) send(1, record_item(6'd11, 10'd1, l, 1'b0, rng.data(), 0));
+    for (int l = 0; l < 8; l++) send(1, record_item(6'd11, 10'd1, l, 1'b1, rng.data(), 0));
+    send(1, record_item(6'd11, 10'd77, 20, 1'b0, rng.data(), 0));
+    send(1, record_item(6'd11, 10'd78, 2, 1'b1, rng.data(), 0));
+    send(1, record_item(6'd19, 10'd79, 25, 1'b1, rng.data(), 0));
+    for (int l = 0; l < 8; l++) send(1, record_item(6'd11, 10'd1, l, 1'b0, rng.data(), 0));
+    send_group(1, 19, 1, 3);
+    wait_sent(1);
+    drain();
+  endtask
+
+  // slots filled with old data first, so that missing halves must read as zero
+  task automatic case_ninth_group();
+    case_start("stale_fill");
+    set_size(0, 2, 32, 16);
+    set_size(0, 10, 16, 12);
+    wait_sent(0);
+    lch_mode[0] = 2;
+    lch_mode[1] = 2;
+    for (int t = 0; t < 8; t++)
+      for (int l = 0; l < 32; l++)
+        for (int h = 0; h < 2; h++) send(0, record_item(6'd2, 10'(500 + t), l, h[0], {256{1'b1}}, 0));
+    wait_sent(0);
+    all_ready();
+    wait_launched();
+    case_start("ninth_group_eviction");
+    for (int t = 0; t < 8; t++) begin
+      int node = t % 2 == 0 ? 2 : 10;
+      for (int l = 0; l < 3 + t; l++) send(0, record_item(6'(node), 10'(t), l, (l + t) % 3 == 0, rng.data(), 0));
+    end
+    send(0, record_item(6'd2, 10'd8, 0, 1'b0, rng.data(), 0));
+    send(0, record_item(6'd2, 10'd0, 9, 1'b1, rng.data(), 0));
+    for (int l = 0; l < 16; l++) send(0, record_item(6'd10, 10'd1, l, 1'b0, rng.data(), 0));
+    for (int l = 0; l < 16; l++) send(0, record_item(6'd10, 10'd1, l, 1'b1, rng.data(), 0));
+    send(0, record_item(6'd10, 10'd9, 4, 1'b1, rng.data(), 0));
+    send(0, record_item(6'd2, 10'd10, 4, 1'b1, rng.data(), 0));
+    wait_sent(0);
+    case_start("stale_zeroing");
+    send_packet(0, flush_packet(2));
+    send_packet(0, flush_packet(10));
+    wait_sent(0);
+    wait_launched();
+    drain();
+  endtask
+
+  // full groups wait behind a stalled launch side; none may be evicted
+  task automatic case_backlog();
+    longint waits;
+    case_start("backlog_no_evict");
+    set_size(0, 12, 9, 16);
+    set_size(0, 20, 9, 16);
+    wait_sent(0);
+    lch_mode[0] = 2;
+    lch_mode[1] = 2;
+    waits = ready_low_waits[0];
+    for (int g = 0; g < 12; g++) send_group(0, g % 2 == 0 ? 12 : 20, g, 2);
+    cycles(1500);
+    check(ready_low_waits[0] > waits, "backlog: producer ready never fell with every slot full");
+    check(model.pending_count() + lch_active[0] + lch_active[1] >= 8, "backlog: fewer than eight groups closed");
+    lch_mode[0] = 1;
+    lch_mode[1] = 3;
+    lch_percent[0] = 30;
+    wait_sent(0);
+    wait_launched();
+    case_start("backlog_two_ports");
+    set_size(1, 28, 9, 16);
+    for (int g = 0; g < 10; g++) send_group(0, 12, 20 + g, 3);
+    for (int g = 0; g < 10; g++) send_group(1, 28, 20 + g, 3);
+    wait_both_sent();
+    drain();
+  endtask
+
+  task automatic case_backpressure();
+    case_start("launch_backpressure");
+    random_traffic(3, 500, 800, 0);
+    drain();
+  endtask
+
+  task automatic case_tag_reuse();
+    case_start("tag_reuse_after_close");
+    set_size(1, 13, 8, 1);
+    wait_sent(1);
+    for (int round = 0; round < 3; round++) begin
+      for (int l = 0; l < 8; l++) send(1, record_item(6'd13, 10'd3, l, 1'b0, rng.data(), 0));
+      send(1, record_item(6'd13, 10'd3, 5, 1'b0, rng.data(), 0));
+      for (int l = 0; l < 8; l++) if (l != 5) send(1, record_item(6'd13, 10'd3, l, 1'b0, rng.data(), 0));
+    end
+    for (int l = 0; l < 4; l++) send(1, record_item(6'd13, 10'd3, l, 1'b0, rng.data(), 0));
+    send_packet(1, flush_packet(13));
+    for (int l = 0; l < 8; l++) send(1, record_item(6'd13, 10'd3, l, 1'b0, rng.data(), 0));
+    wait_sent(1);
+    wait_launched();
+  endtask
+
+  // the last beat of a group is taken while reads load the banks, and is followed at
+  // once by a flush or by a beat that needs a ninth slot
+  task automatic case_tracker_ordering();
+    case_start("tracker_ordering");
+    set_size(0, 5, 32, 16);
+    set_size(0, 13, 32, 16);
+    set_size(0, 21, 32, 16);
+    set_size(1, 29, 32, 16);
+    wait_both_sent();
+    all_ready();
+    for (int round = 0; round < 6; round++) begin
+      if (round % 2 == 0) begin
+        // the last beat of node 21 is written while the group before it is read
+        send_group(0, 5, 300 + round, 2);
+        send_group(0, 21, round, round % 4);
+        send_packet(0, flush_packet(21));
+      end else begin
+        // seven open groups, an eighth completes, and a new tag follows at once
+        for (int t = 0; t < 7; t++) send(0, record_item(6'd13, 10'(t + 10 * round), 0, 1'b0, rng.data(), 0));
+        send_group(0, 21, round, round % 4);
+        send(0, record_item(6'd13, 10'(7 + 10 * round), 0, 1'b0, rng.data(), 0));
+        send(0, record_item(6'd13, 10'(8 + 10 * round), 0, 1'b0, rng.data(), 0));
+        send_packet(0, flush_packet(13));
+        send_packet(0, flush_packet(21));
+      end
+      wait_sent(0);
+    end
+    wait_launched();
+    case_start("late_last_beat");
+    stream_nodes[0] = '{5, 13, 21};
+    stream_nodes[1] = '{29};
+    stream_style[0] = 3;
+    stream_style[1] = 1;
+    for (int n = 0; n < 64; n++) stream_tag[n] = 600;
+    feed[0] = 1;
+    feed[1] = 1;
+    cycles(2500);
+    drain();
+  endtask
+
+  // one port sends single halves; the other must keep moving on the same slice
+  task automatic case_one_half();
+    for (int half = 0; half < 2; half++) begin
+      case_start($sformatf("one_half_arbitration half %0d", half));
+      set_size(0, 3, 32, 16);
+      set_size(1, 11, 32, 16);
+      wait_both_sent();
+      for (int t = 0; t < 3; t++)
+        for (int l = 0; l < 32; l++) send(0, record_item(6'd3, 10'(t), l, half[0], rng.data(), 0));
+      for (int t = 0; t < 4; t++) send_group(1, 11, t, 0);
+      wait_both_sent(3000);
+      send_packet(0, flush_packet(3));
+      wait_sent(0);
+      wait_launched(3000);
+    end
+  endtask
+
+  // tiny groups of one node with one launch port stalled
+  task automatic case_launch_order();
+    for (int round = 0; round < 3; round++) begin
+      case_start($sformatf("launch_order_two_ports round %0d", round));
+      set_size(0, 14, 8, 2);
+      wait_sent(0);
+      lch_mode[0] = round == 0 ? 2 : (round == 1 ? 0 : 1);
+      lch_mode[1] = round == 1 ? 2 : (round == 0 ? 0 : 1);
+      lch_percent[0] = 50;
+      lch_percent[1] = 50;
+      for (int g = 0; g < 12; g++) send_group(0, 14, 40 + g, 2);
+      cycles(300);
+      all_ready();
+      wait_sent(0);
+      wait_launched();
+    end
+  endtask
+
+  task automatic run_errors();
+    case_repeats();
+    case_dropped();
+    case_tag_reuse();
+    case_ninth_group();
+    case_backlog();
+    case_one_half();
+    case_launch_order();
+    case_tracker_ordering();
+    case_backpressure();
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    longint limit;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("reset_edges=%d", reset_edges_min));
+    if ($value$plusargs("max_cycles=%d", limit)) max_cycles = limit;
+    rng = new(seed);
+    model = new();
+    model.trace = $test$plusargs("trace");
+    source[0] = new(0, rng);
+    source[1] = new(1, rng);
+    for (int n = 0; n < 64; n++) begin
+      tb_lanes[n] = 32;
+      tb_dwords[n] = 16;
+      stream_tag[n] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      prd_valid[p] = 1'b0;
+      prd_kind[p] = 1'b0;
+      prd_node[p] = '0;
+      prd_group[p] = '0;
+      prd_lane[p] = '0;
+      prd_half[p] = 1'b0;
+      prd_data[p] = '0;
+      lch_ready[p] = 1'b0;
+    end
+    $display("rgu_tb: test %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
+    apply_reset(reset_edges_min, 0);
+    case (test)
+      "workload":   run_workload();
+      "slice_rate": run_slice_rate();
+      "latency":    run_latency();
+      "idle":       run_idle();
+      "partial":    run_partial();
+      "reset":      run_reset();
+      "config":     run_config();
+      "errors":     run_errors();
+      "random":     run_random();
+      default:      finish_fail($sformatf("unknown test %s", test));
+    endcase
+    drain();
+    if (model.errors != 0) finish_fail(model.first_error);
+    $display("%0d beats taken, %0d dropped, %0d groups launched (%0d partial, %0d evictions), %0d cycles",
+             model.taken[0] + model.taken[1], model.dropped, model.launched, model.partials, model.evictions, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
