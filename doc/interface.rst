@@ -93,8 +93,9 @@ again against the group's own size, and dropped if it falls outside it. A droppe
 beat opens no group and marks nothing.
 
 Beats and packets of one port act in the order of that port. The two ports are
-independent, and the order in which the unit takes beats of different ports is
-free.
+independent, and the order in which the unit handles records of different ports
+is free. A packet is ordered against the other port by the edge of its transfer
+(see `Configuration packets`_).
 
 Configuration packets
 ---------------------
@@ -115,24 +116,27 @@ Opcode Name             Fields and action
 
 A packet with another opcode, or with a field outside its range, changes
 nothing. The router takes a packet alone: in the cycle in which it takes a
-packet it takes nothing from the other port. A packet is not taken between the two halves of
-a record that the other port sends back to back, so such a record is handled
-wholly before or wholly after the packet. Which of the two is free. Halves that
-a producer sends apart are separate beats, and a packet may fall between them.
+packet it takes nothing from the other port. Every beat that the other port
+transferred at an earlier edge than the packet is handled before it, and every
+beat that it transfers at a later edge after it. For a beat of the other port
+that transfers at the same edge as the packet, the order is free. To keep this
+order, the other port's ready is low from the edge after a packet transfers
+until the router has taken the packet. The two halves of a record are separate
+beats, so a packet can fall between them.
 
 A node size change applies to groups that open after it. A group keeps the size
 it opened with for its whole life, and its launch descriptor shows that size.
 
 A flush closes the open groups of its node (or of all nodes) after every beat
-that the unit took from the same port before the flush, and before every beat
-that it takes from that port after. Each closed group that is not full is
-launched with ``lchN_partial = 1``.
+that was transferred before it and before every beat transferred after it, in
+the order given above. Each closed group that is not full is launched with
+``lchN_partial = 1``.
 
 A slice mask change stops both producer ports (ready low), closes every open
 group in every enabled slice as a flush of all nodes does, waits until every
 group has been transferred on the launch ports and no beat is left in the unit,
-and only then applies the new mask and opens the ports again. Every record taken before the packet is launched
-under the old mask. A mask packet runs this sequence even when the mask is
+and only then applies the new mask and opens the ports again. Every record
+transferred before the packet is launched under the old mask. A mask packet runs this sequence even when the mask is
 unchanged.
 
 Node n is handled by the slice that is the ``(n mod E)``-th set bit of the
@@ -220,8 +224,9 @@ Both producer ports on one slice   Round-robin per record. The winner keeps the 
                                    its next beat only when that beat is already valid and is
                                    the other half of the same record; otherwise the other
                                    port is served. The order between ports is free.
-Packet on one port, record on the  The packet is taken alone; the record is handled wholly
-other                              before or wholly after it, which of the two is free.
+Packet on one port, record on the  The packet is taken alone. Beats of the other port are
+other                              ordered against it by the edge of their transfer; at the
+                                   same edge the order is free.
 Repeated beat of an open group     Its data replaces the earlier beat's; counted once.
 Beat for a closed group's tag      Opens a new group, which launches after the closed one.
 Write and read on one bank         The read is served; the write's word waits in the
@@ -231,10 +236,11 @@ Slot reused by a new group         Pairs the new group did not receive read as z
 Ninth group in a slice             Eviction of the oldest open group, or a wait while a
                                    closed group holds a slot (see `Groups`_).
 Flush and a beat of the same port  Ordered by the port.
-Flush and a record of the other    Handled wholly before or after the flush, free.
+Flush and a record of the other    As any packet and a record of the other port.
 port
-Mask change and records            Records taken before the packet launch under the old
-                                   mask; records after it under the new one.
+Mask change and records            Records transferred before the packet launch under the
+                                   old mask, records transferred after it under the new
+                                   one; at the same edge either.
 Two slices on one launch port      Round-robin between slices; a group keeps the port from
                                    first to last beat. Order between slices is free.
 One slice's groups on two ports    In closing order; see `Launch order`_.

@@ -77,6 +77,8 @@ module rgu
   logic                  router_pop [2];
   logic                  port_pop [2];
   logic [1:0]            port_occupied;
+  logic [1:0]            port_record_held;
+  logic [1:0]            port_packet_next;
 
   logic [NODE_BITS-1:0]  lookup_node [2];
   logic [SIZE_BITS-1:0]  lookup_lanes [2];
@@ -156,33 +158,39 @@ module rgu
   assign port_pop[1] = router_pop[1] & unit_enable;
 
   rgu_producer_port u_producer_0 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .west_rst_n (west_rst_n),
-    .scan_en    (scan_en),
-    .open       (port_open),
-    .in_valid   (prd0_valid),
-    .in_ready   (prd0_ready),
-    .in_beat    (port_in_beat[0]),
-    .head_valid (port_head_valid[0]),
-    .head_beat  (port_head_beat[0]),
-    .pop        (port_pop[0]),
-    .occupied   (port_occupied[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .west_rst_n  (west_rst_n),
+    .scan_en     (scan_en),
+    .open        (port_open),
+    .stall       (port_packet_next[1]),
+    .in_valid    (prd0_valid),
+    .in_ready    (prd0_ready),
+    .in_beat     (port_in_beat[0]),
+    .head_valid  (port_head_valid[0]),
+    .head_beat   (port_head_beat[0]),
+    .pop         (port_pop[0]),
+    .occupied    (port_occupied[0]),
+    .record_held (port_record_held[0]),
+    .packet_next (port_packet_next[0])
   );
 
   rgu_producer_port u_producer_1 (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .west_rst_n (west_rst_n),
-    .scan_en    (scan_en),
-    .open       (port_open),
-    .in_valid   (prd1_valid),
-    .in_ready   (prd1_ready),
-    .in_beat    (port_in_beat[1]),
-    .head_valid (port_head_valid[1]),
-    .head_beat  (port_head_beat[1]),
-    .pop        (port_pop[1]),
-    .occupied   (port_occupied[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .west_rst_n  (west_rst_n),
+    .scan_en     (scan_en),
+    .open        (port_open),
+    .stall       (port_packet_next[0]),
+    .in_valid    (prd1_valid),
+    .in_ready    (prd1_ready),
+    .in_beat     (port_in_beat[1]),
+    .head_valid  (port_head_valid[1]),
+    .head_beat   (port_head_beat[1]),
+    .pop         (port_pop[1]),
+    .occupied    (port_occupied[1]),
+    .record_held (port_record_held[1]),
+    .packet_next (port_packet_next[1])
   );
 
   // configuration decoder
@@ -214,6 +222,7 @@ module rgu
     .clk            (unit_clock),
     .rst_n          (south_rst_n),
     .head_valid     (port_head_valid),
+    .record_held    (port_record_held),
     .head_beat      (port_head_beat),
     .pop            (router_pop),
     .lookup_node    (lookup_node),

@@ -3,7 +3,8 @@
 // arrives while the unit clock is stopped is taken at once. Each entry's data
 // flops sit behind a leaf gate that is open while the port is ready and that
 // entry is the next to be written, so the data goes straight from the pins
-// into a register.
+// into a register. While the other port's stage holds a packet, this port's
+// ready is low, which orders that packet against our beats by transfer edge.
 module rgu_producer_port
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -13,6 +14,7 @@ module rgu_producer_port
   input  logic           west_rst_n,
   input  logic           scan_en,
   input  logic           open,
+  input  logic           stall,
 
   input  logic           in_valid,
   output logic           in_ready,
@@ -21,13 +23,16 @@ module rgu_producer_port
   output logic           head_valid,
   output producer_beat_t head_beat,
   input  logic           pop,
-  output logic           occupied
+  output logic           occupied,
+  output logic           record_held,
+  output logic           packet_next
 );
 
   logic           clear;
   logic           take;
   logic [1:0]     entry_valid;
   logic [1:0]     valid_next;
+  logic [1:0]     kind_next;
   logic           write_pointer;
   logic           read_pointer;
   logic           ready_next;
@@ -43,15 +48,20 @@ module rgu_producer_port
 
   always_comb begin
     valid_next = entry_valid;
+    kind_next  = {entry_beat_1.kind, entry_beat_0.kind};
     if (pop) begin
       valid_next[read_pointer] = 1'b0;
     end
     if (take) begin
       valid_next[write_pointer] = 1'b1;
+      kind_next[write_pointer]  = in_beat.kind;
     end
   end
 
-  assign ready_next          = open & ~(valid_next[0] & valid_next[1]);
+  // packet still in the stage after this edge
+  assign packet_next = (valid_next[0] & kind_next[0]) | (valid_next[1] & kind_next[1]);
+
+  assign ready_next          = open & ~stall & ~(valid_next[0] & valid_next[1]);
   assign gate_enable_next[0] = clear | (ready_next & (write_pointer == take));
   assign gate_enable_next[1] = clear | (ready_next & (write_pointer != take));
 
@@ -100,6 +110,7 @@ module rgu_producer_port
   // head of the queue
   assign head_valid = entry_valid[read_pointer];
   assign head_beat  = read_pointer ? entry_beat_1 : entry_beat_0;
-  assign occupied   = entry_valid[0] | entry_valid[1];
+  assign occupied    = entry_valid[0] | entry_valid[1];
+  assign record_held = (entry_valid[0] & ~entry_beat_0.kind) | (entry_valid[1] & ~entry_beat_1.kind);
 
 endmodule

@@ -2,9 +2,10 @@
 // loads it into the register of the node's slice. Records of both ports move
 // in the same cycle unless they meet on one slice, where a round-robin picks
 // one per record and the winner keeps the slice for the other half of the
-// same record when that half is already waiting. A packet is taken alone, and
-// a flush packet then holds both ports until its flush beat has entered the
-// register of its slice, or of every enabled slice.
+// same record when that half is already waiting. A packet is taken alone and
+// only once the other port's stage holds no record, and a flush packet then
+// holds both ports until its flush beat has entered the register of its
+// slice, or of every enabled slice.
 module rgu_router
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -14,6 +15,7 @@ module rgu_router
 
   // producer port heads
   input  logic                  head_valid [2],
+  input  logic [1:0]            record_held,
   input  producer_beat_t        head_beat [2],
   output logic                  pop [2],
 
@@ -56,8 +58,6 @@ module rgu_router
   logic [SLICES-1:0]     room;
   logic                  packet_port;
   logic                  packet_turn;
-  logic                  packet_waited;
-  logic                  packet_rr;
   logic                  flush_pending;
   logic                  flush_every;
   logic [SLICES-1:0]     flush_done;
@@ -100,10 +100,11 @@ module rgu_router
     end
   end
 
-  // Packets: a packet that met a record once goes next, and a record
-  // whose first half has just gone gets that one cycle to send the other.
-  assign packet_port = (is_packet[0] & is_packet[1]) ? packet_rr : is_packet[1];
-  assign packet_turn = ~hold & ~flush_pending & (is_packet[0] | is_packet[1]) & (~is_record[~packet_port] | ~keep_armed[~packet_port] | packet_waited);
+  // Packets. The other port's ready is low while a packet waits, so its
+  // stage only drains, and every record it holds was transferred no later than
+  // the packet. Two packets at the heads came in at one edge, and port 0 goes first.
+  assign packet_port = ~is_packet[0];
+  assign packet_turn = ~hold & ~flush_pending & (is_packet[0] | is_packet[1]) & ~record_held[~packet_port];
   assign packet_take = packet_turn;
 
   assign packet_opcode = packet_port ? head_beat[1].data[7:0] : head_beat[0].data[7:0];
@@ -163,15 +164,9 @@ module rgu_router
   // arbitration state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packet_waited <= 1'b0;
-      packet_rr     <= 1'b0;
-      record_rr     <= 1'b0;
-      keep_armed    <= 2'b00;
+      record_rr  <= 1'b0;
+      keep_armed <= 2'b00;
     end else begin
-      packet_waited <= (is_packet[0] | is_packet[1]) & ~packet_turn;
-      if (packet_turn & is_packet[0] & is_packet[1]) begin
-        packet_rr <= ~packet_port;
-      end
       if (conflict) begin
         record_rr <= ~winner;
       end
