@@ -1,0 +1,67 @@
+# Record gather unit: simulation, models, layout of both levels and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage depends on a stamp that holds the checksums of its inputs and is
+# rewritten only when one of them differs.
+STAMPS = build/stamps
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+include flow/slice/slice.mk
+include flow/top/top.mk
+include flow/ci.mk
+
+.PHONY: help test ci model model-test bench-slice bench-top early
+
+help:
+	@echo "make test        bench, design and lock checks at both levels, model tests"
+	@echo "make ci          what CI runs: test, mutants, slice flow to placement, equivalence, early checks"
+	@echo "make model       scheduler rate table"
+	@echo "make place-slice / place-top    layout through global placement"
+
+# Models
+model:
+	python3 model/rates.py
+
+model-test:
+	python3 -m pytest -q tests/model
+
+# Sign-off command on the sources: lock, design and bench
+bench-slice:
+	signoff run signoff/rgu_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+bench-top:
+	signoff run signoff/rgu.toml --only lock,design,bench --out build/signoff/bench_top
+
+test: model-test bench-top bench-slice
+
+# Mutants of the RTL, caught by the bench
+mutants-top:
+	signoff run signoff/rgu.toml --only mutants --out build/signoff/mutants_top -j 8
+
+mutants-slice:
+	signoff run signoff/rgu_slice.toml --only mutants --out build/signoff/mutants_slice -j 8
+
+# CI: each step runs even when an earlier one failed, and the last line counts them
+CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
