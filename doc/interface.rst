@@ -63,8 +63,9 @@ slice, and bank or group), each of which is forced open while its local reset is
 asserted. The plan derives it in its section on reset. The reset may start in any state, in the
 middle of traffic, and on any cycle of a transfer.
 
-``prdN_ready`` is low from the first edge that samples ``rst_n`` low, and
-``lchN_valid`` from the second, until the reset has ended. An edge at which
+``rst_n`` is registered at the west edge before it reaches any other logic, so
+``prdN_ready`` is low from the second edge that samples ``rst_n`` low, and
+``lchN_valid`` from the third, until the reset has ended. An edge at which
 ``rst_n`` is low is no transfer, whatever valid and ready show. After the
 first edge that samples ``rst_n`` high, the ready outputs stay low until every
 stage behind the port is out of reset, and rise within 8 cycles. A beat that is
