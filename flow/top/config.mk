@@ -1,0 +1,52 @@
+# Design
+export DESIGN_NAME = rgu
+export DESIGN_NICKNAME = rgu
+export PLATFORM = asap7
+
+TOP_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/top
+export WORK_HOME = $(TOP_BUILD)/flow
+
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/rgu.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/rgu.sdc
+
+# Slice abstract, placed as a hard macro eight times
+export SLICE_LEF ?= $(PROJECT_DIR)/build/slice/rgu_slice.lef
+export SLICE_LIB ?= $(PROJECT_DIR)/build/slice/rgu_slice.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB)
+
+# Corner and cells
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export NUM_CORES ?= 4
+
+# Floorplan
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export RGU_FLOORPLAN = $(TOP_BUILD)/floorplan/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/regions.tcl
+
+# Routing layers; M8 and M9 carry only the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/boundary.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/release.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.45
+# Buffers that timing-driven placement keeps join no fence and end up in the channels, so the
+# placer only weights nets here and repair adds the buffers, which regroup.tcl puts in their fence.
+export GPL_KEEP_OVERFLOW = 0
+# Port buffers also join no fence, and the placer put them in the margins, far from their pins.
+# Every port is registered, so its register drives or takes the pin itself.
+export DONT_BUFFER_PORTS = 1
+export POST_RESIZE_TCL = $(TOP_DIR)/regroup.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

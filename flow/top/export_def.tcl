@@ -1,0 +1,3 @@
+# Layout as DEF, for tools that can't read the database
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)

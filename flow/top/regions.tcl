@@ -1,0 +1,45 @@
+# Fences for the strips and a soft blockage in the middle channel
+source $::env(RGU_FLOORPLAN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc dbu_box { box dbu } {
+  set result {}
+  foreach value $box {
+    lappend result [expr { round($value * $dbu) }]
+  }
+  return $result
+}
+
+# Producer side in the south strip, launch side in the north strip
+set fences [dict create \
+  south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/*}] \
+  north [list $::rgu_floorplan(north_strip) {u_launch/*}]]
+
+dict for {name fence} $fences {
+  lassign $fence box patterns
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[dbu_box $box $dbu]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach pattern $patterns {
+    foreach inst [$block getInsts] {
+      if { [string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL" } {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  utl::info FLW 911 "fence $name holds $count cells"
+}
+
+# The channel between the rows takes the clock trunk and a few repair buffers, not logic. A blockage
+# with a density limit fails the placement check on the fixed taps there, so this one is soft.
+lassign $::rgu_floorplan(slice_size) slice_width slice_height
+set channel_y [lindex $::rgu_floorplan(channel) 1]
+lassign $::rgu_floorplan(slice,0) x0 y0
+set x7 [lindex $::rgu_floorplan(slice,7) 0]
+set y_mid [expr { $y0 + $slice_height }]
+create_blockage -region [list $x0 $y_mid [expr { $x7 + $slice_width }] [expr { $y_mid + $channel_y }]] -soft
