@@ -30,6 +30,7 @@ export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
 # Floorplan: die, macro slots and channel settings come from floorplan.py
 export SLICE_FLOORPLAN = $(SLICE_BUILD)/floorplan/floorplan.tcl
@@ -39,16 +40,30 @@ export IO_CONSTRAINTS      = $(SLICE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
 
-# Routing layers
+# Routing layers; clock trunks on M5 and M6, whose resistance the estimates take (parasitics.tcl)
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M6
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl
 
 # Placement
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL               = $(SLICE_FLOW_DIR)/scan_enable.tcl
 
-# Clock tree: port budgets follow the built tree, so timing repair waits for the SDC to be read again
+# Clock tree
+# LVT buffers keep the insertion near the slice's 290 ps at SS; the tree builder otherwise takes RVT.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Port budgets follow the built tree, so timing repair waits for the SDC to be read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl
+
+# Timing repair, in ps
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# Routing
+# The kit has no antenna rules, so the antenna steps run and find nothing. Fillers come in each
+# threshold voltage, since each one continues its neighbours' implant.
+export PRE_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/fill.tcl

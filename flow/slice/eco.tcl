@@ -1,0 +1,104 @@
+# ECO on the routed slice, against setup, hold and limits on extracted wires
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Routed database of the base variant; the result is this variant's routed stage
+read_db $::env(ECO_SOURCE)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+# Misses against the repair margins: {setup hold limits}
+proc misses {setup_margin hold_margin} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      + [sta::max_fanout_violation_count]}]
+    puts [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps; slew, load and fanout misses %d" \
+              $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+              $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $limits]
+    return [list [expr {$setup < $setup_margin}] [expr {$hold < $hold_margin}] [expr {$limits > 0}]]
+}
+
+# Pins and places of each net, to find the nets whose wires no longer fit
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+extract $spef
+puts "Before the ECO:"
+lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_miss
+
+if {$setup_miss || $hold_miss || $limit_miss} {
+    set block [ord::get_db_block]
+    remove_fillers
+    set before [net_pins $block]
+
+    global_route -start_incremental
+    if {$limit_miss} {
+        repair_design
+    }
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin $setup_margin -verbose
+    }
+    if {$hold_miss} {
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
+    detailed_placement
+
+    # Changed nets lose their wires and are routed again; the others keep theirs.
+    set changed 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    puts "ECO: $changed nets to route again"
+    global_route -end_incremental
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        error "ECO: the design has unrouted nets"
+    }
+
+    extract $spef
+    puts "After the ECO:"
+    misses $setup_margin $hold_margin
+} else {
+    puts "ECO: nothing to repair"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
