@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (setup) and FF
+(hold) in the func mode, in ps; overflow is global-route overflow in tracks;
+DRC counts router violations; area is standard cells, taps and SRAMs. A dash
+means the stage did not give the figure. Records of single runs stand beside
+this table.
+
+==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
+Run  Level      Commit  Stage reached    WNS       TNS       Hold     Overflow DRC   Area (um2)     Record
+==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
+R01  slice      6dd11d0 rate model       --        --        --       --       --    --             ``model_rates.rst``
+R02  slice      7a79a04 placement        +112      0         -4       1 edge   --    9,428          ``slice_place.rst``
+R03  unit       1513e9d bench            --        --        --       --       --    --             ``bench.rst``
+R04  unit       4a04c6a bench            --        --        --       --       --    --             ``bench.rst``
+R05  slice      3d76b2b mutants          --        --        --       --       --    --             ``bench.rst``
+R06  top        d4e062b placement        -954      -1,582 ns --       224      --    --             ``top_place.rst``
+R07  slice      ac391c1 sign-off, timing +76       0         +14      0        0     9,744          ``slice_layout.rst``
+                        and layout
+==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
