@@ -10,9 +10,21 @@ SYNTH = gatesyn $(TOOLS_DIR)/synth.tcl -threads $(SYNTH_THREADS)
 PNR_EXE  = /usr/local/bin/laypnr
 PNR      = $(PNR_EXE) -exit
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+# Settings of the place-and-route tool's own for the top's timing repair
+PNR_REPAIR_TCL = $(TOOLS_DIR)/repair_settings.tcl
 
 # Simulation: $(SIM) -f FILES.f MODEL.c --top TB --seed N
 SIM = poppy sim
 
 # Equivalence: $(EQUIV) --config JOB
 EQUIV = eqcheck
+
+# Simulation of the project's own checks, on $(SIM_THREADS) threads
+SIM_THREADS ?= 2
+# $(call sim_run,FILES.f,TOP) compiles and runs a bench
+sim_run = $(SIM) -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# Netlists run on the kit's cell models without their timing
+SIM_NETLIST = -nospecify
+# $(call sim_activity,SAIF,SCOPE,FROM) writes the net activity of SCOPE from time FROM, in ticks of the
+# simulation's precision (1 ps for the testbench)
+sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
