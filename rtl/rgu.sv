@@ -3,6 +3,7 @@
 // arbiter with its port stages in the north strip. Only the port stages,
 // the first reset register and the unit gate's enable run on the free
 // clock. Everything else, the slices included, runs behind the unit gate.
+// The reset pin reaches only the west reset register.
 module rgu
   import rgu_pkg::*;
 (
@@ -78,7 +79,9 @@ module rgu
   logic                  port_pop [2];
   logic [1:0]            port_occupied;
   logic [1:0]            port_record_held;
-  logic [1:0]            port_packet_next;
+  logic [1:0]            port_packet_kept;
+  logic [1:0]            router_packet_held;
+  logic [1:0]            port_stall;
 
   logic [NODE_BITS-1:0]  lookup_node [2];
   logic [SIZE_BITS-1:0]  lookup_lanes [2];
@@ -95,6 +98,7 @@ module rgu
   logic [SIZE_BITS-1:0]  packet_lanes;
   logic [DWORD_BITS-1:0] packet_dwords;
   logic                  buffers_busy;
+  logic                  route_busy;
   logic                  write_transfer;
   logic                  slices_busy;
   logic                  launch_occupied;
@@ -117,8 +121,6 @@ module rgu
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .producer_valid_0 (prd0_valid),
-    .producer_valid_1 (prd1_valid),
     .activity         (activity),
     .write_transfer   (write_transfer),
     .unit_clock       (unit_clock),
@@ -130,7 +132,7 @@ module rgu
     .slice_rst_n      (slice_rst_n)
   );
 
-  assign activity = (port_occupied != '0) | buffers_busy | slices_busy | launch_occupied | hold;
+  assign activity = (port_occupied != '0) | route_busy | buffers_busy | slices_busy | launch_occupied | hold;
 
   // A mask change also waits for the launch path, so that a node moved to
   // another slice cannot launch a new group ahead of an older one.
@@ -157,13 +159,16 @@ module rgu
   assign port_pop[0] = router_pop[0] & unit_enable;
   assign port_pop[1] = router_pop[1] & unit_enable;
 
+  // a packet of the other port in its stage or route register
+  assign port_stall[0] = port_packet_kept[1] | router_packet_held[1];
+  assign port_stall[1] = port_packet_kept[0] | router_packet_held[0];
+
   rgu_producer_port u_producer_0 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .west_rst_n  (west_rst_n),
     .scan_en     (scan_en),
     .open        (port_open),
-    .stall       (port_packet_next[1]),
+    .stall       (port_stall[0]),
     .in_valid    (prd0_valid),
     .in_ready    (prd0_ready),
     .in_beat     (port_in_beat[0]),
@@ -172,16 +177,15 @@ module rgu
     .pop         (port_pop[0]),
     .occupied    (port_occupied[0]),
     .record_held (port_record_held[0]),
-    .packet_next (port_packet_next[0])
+    .packet_kept (port_packet_kept[0])
   );
 
   rgu_producer_port u_producer_1 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .west_rst_n  (west_rst_n),
     .scan_en     (scan_en),
     .open        (port_open),
-    .stall       (port_packet_next[0]),
+    .stall       (port_stall[1]),
     .in_valid    (prd1_valid),
     .in_ready    (prd1_ready),
     .in_beat     (port_in_beat[1]),
@@ -190,7 +194,7 @@ module rgu
     .pop         (port_pop[1]),
     .occupied    (port_occupied[1]),
     .record_held (port_record_held[1]),
-    .packet_next (port_packet_next[1])
+    .packet_kept (port_packet_kept[1])
   );
 
   // configuration decoder
@@ -225,6 +229,7 @@ module rgu
     .record_held    (port_record_held),
     .head_beat      (port_head_beat),
     .pop            (router_pop),
+    .packet_held    (router_packet_held),
     .lookup_node    (lookup_node),
     .lookup_lanes   (lookup_lanes),
     .lookup_dwords  (lookup_dwords),
@@ -243,6 +248,7 @@ module rgu
     .wr_ready       (wr_ready),
     .wr_beat        (wr_beat),
     .buffers_busy   (buffers_busy),
+    .route_busy     (route_busy),
     .write_transfer (write_transfer)
   );
 
@@ -507,7 +513,6 @@ module rgu
   rgu_launch_arbiter u_launch (
     .clk        (unit_clock),
     .rst_n      (north_rst_n),
-    .port_rst_n (north_rst_n & rst_n),
     .rd_valid   (rd_valid),
     .rd_ready   (rd_ready),
     .rd_beat    (rd_beat),

@@ -1,8 +1,9 @@
 // Reset pipeline and unit clock gate. The pin reset is registered on the
-// free-running clock and then once more on the unit clock for each strip and
-// each slice. The gate's enable register also sits on the free-running clock
-// and is fed by the raw producer valids, every sign of activity and the
-// reset, so the gate opens at the edge after a beat arrives and stays open
+// free-running clock before it reaches any other logic, and then once more on
+// the unit clock for each strip and each slice. The gate's enable register
+// also sits on the free-running clock and takes only registered terms: the
+// port stages' occupancy, every other sign of activity and the reset, so the
+// gate opens one edge after a beat has entered a port stage and stays open
 // while the reset is asserted and for a few cycles after it ends.
 module rgu_clock_reset
   import rgu_pkg::*;
@@ -11,8 +12,6 @@ module rgu_clock_reset
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic              producer_valid_0,
-  input  logic              producer_valid_1,
   input  logic              activity,
   input  logic              write_transfer,
 
@@ -51,8 +50,9 @@ module rgu_clock_reset
     end
   end
 
-  // A beat that has just entered a slice shows in its busy two edges later
-  // and here one edge after that, so the gate is held for three cycles.
+  // The transfer flag is registered beside each slice column. A beat that
+  // entered a slice shows in its busy two edges later and reaches the decoder
+  // one edge after that, so the gate is held for three cycles behind the flag.
   always_ff @(posedge clk) begin
     if (!west_rst_n) begin
       write_tail <= '0;
@@ -62,7 +62,7 @@ module rgu_clock_reset
   end
 
   // unit clock gate
-  assign enable_next = ~rst_n | ~west_rst_n | producer_valid_0 | producer_valid_1 | activity | (settle_count != '0) | (write_tail != '0);
+  assign enable_next = ~west_rst_n | activity | write_transfer | (settle_count != '0) | (write_tail != '0);
 
   always_ff @(posedge clk) begin
     unit_enable <= enable_next;

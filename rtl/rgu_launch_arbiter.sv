@@ -1,17 +1,16 @@
 // Launch arbiter in the north strip. Each slice's launch beats first enter a
 // register of their own. A free launch port reserves one slice, picked
-// round-robin among those whose next beat starts a group (already in the north
-// register, or entering an empty one), and from the next cycle moves that
-// slice's beats into its port stage until the group's last beat. A slice may start a group on the other port only once the first beat
-// of its previous group has left the unit, so the groups of a slice leave in
-// their closing order.
+// round-robin among those whose north register holds the first beat of a
+// group, and from the next cycle moves that slice's beats into its port stage
+// until the group's last beat. A slice may start a group on the other port
+// only once the first beat of its previous group has left the unit, so the
+// groups of a slice leave in their closing order.
 module rgu_launch_arbiter
   import rgu_pkg::*;
   import rgu_top_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  port_rst_n,
 
   // slice launch ports
   input  logic [SLICES-1:0]     rd_valid,
@@ -67,7 +66,8 @@ module rgu_launch_arbiter
       north_valid_next[slice] = rd_push[slice] | (north_valid[slice] & ~north_pop[slice]);
       owned_next[slice]       = (own_valid_next[0] & own_select_next[0][slice] & stage_room_next[0]) | (own_valid_next[1] & own_select_next[1][slice] & stage_room_next[1]);
       north_first[slice]      = north_beat[slice].first;
-      group_start[slice]      = north_valid[slice] ? north_first[slice] : (rd_push[slice] & rd_beat[slice].first);
+      // Only registered beats count, so that no slice output reaches the pick.
+      group_start[slice]      = north_valid[slice] & north_first[slice];
     end
   end
 
@@ -183,7 +183,7 @@ module rgu_launch_arbiter
       .WIDTH (STAGE_BITS)
     ) u_stage (
       .clk       (clk),
-      .rst_n     (port_rst_n),
+      .rst_n     (rst_n),
       .push      (move[port]),
       .push_data ({moved_slice[port], moved[port]}),
       .room      (stage_room[port]),

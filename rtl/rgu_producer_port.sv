@@ -3,14 +3,16 @@
 // arrives while the unit clock is stopped is taken at once. Each entry's data
 // flops sit behind a leaf gate that is open while the port is ready and that
 // entry is the next to be written, so the data goes straight from the pins
-// into a register. While the other port's stage holds a packet, this port's
-// ready is low, which orders that packet against our beats by transfer edge.
+// into a register. While the other port holds a packet, in its stage or in the
+// router, this port's ready is low, which orders that packet against our beats
+// by transfer edge. The stage is cleared by the west reset register, never by
+// the reset pin, so an edge that samples the pin low may still fill an entry,
+// and the next edge empties it.
 module rgu_producer_port
   import rgu_pkg::*;
   import rgu_top_pkg::*;
 (
   input  logic           clk,
-  input  logic           rst_n,
   input  logic           west_rst_n,
   input  logic           scan_en,
   input  logic           open,
@@ -25,16 +27,16 @@ module rgu_producer_port
   input  logic           pop,
   output logic           occupied,
   output logic           record_held,
-  output logic           packet_next
+  output logic           packet_kept
 );
 
   logic           clear;
   logic           take;
   logic [1:0]     entry_valid;
   logic [1:0]     valid_next;
-  logic [1:0]     kind_next;
   logic           write_pointer;
   logic           read_pointer;
+  logic           key_pointer;
   logic           ready_next;
   logic [1:0]     gate_enable;
   logic [1:0]     gate_enable_next;
@@ -42,24 +44,22 @@ module rgu_producer_port
   producer_beat_t entry_beat_0;
   producer_beat_t entry_beat_1;
 
-  // An edge that samples the pin reset low is no transfer.
-  assign clear = ~rst_n | ~west_rst_n;
-  assign take  = in_valid & in_ready & rst_n;
+  assign clear = ~west_rst_n;
+  assign take  = in_valid & in_ready;
 
   always_comb begin
     valid_next = entry_valid;
-    kind_next  = {entry_beat_1.kind, entry_beat_0.kind};
     if (pop) begin
       valid_next[read_pointer] = 1'b0;
     end
     if (take) begin
       valid_next[write_pointer] = 1'b1;
-      kind_next[write_pointer]  = in_beat.kind;
     end
   end
 
-  // packet still in the stage after this edge
-  assign packet_next = (valid_next[0] & kind_next[0]) | (valid_next[1] & kind_next[1]);
+  // A packet in the stage or taken at this edge. One popped at this edge is
+  // still counted, and the router adds the one it holds.
+  assign packet_kept = (entry_valid[0] & entry_beat_0.kind) | (entry_valid[1] & entry_beat_1.kind) | (take & in_beat.kind);
 
   assign ready_next          = open & ~stall & ~(valid_next[0] & valid_next[1]);
   assign gate_enable_next[0] = clear | (ready_next & (write_pointer == take));
@@ -71,11 +71,13 @@ module rgu_producer_port
       entry_valid   <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
+      key_pointer   <= 1'b0;
       in_ready      <= 1'b0;
     end else begin
       entry_valid   <= valid_next;
       write_pointer <= write_pointer ^ take;
       read_pointer  <= read_pointer ^ pop;
+      key_pointer   <= key_pointer ^ pop;
       in_ready      <= ready_next;
     end
   end
@@ -107,9 +109,16 @@ module rgu_producer_port
     entry_beat_1 <= in_beat;
   end
 
-  // head of the queue
-  assign head_valid = entry_valid[read_pointer];
-  assign head_beat  = read_pointer ? entry_beat_1 : entry_beat_0;
+  // Head of the queue. A copy of the read pointer selects the key fields, which
+  // the router looks up and compares, so that they don't wait for the buffers
+  // of the wide data select.
+  assign head_valid      = entry_valid[key_pointer];
+  assign head_beat.kind  = key_pointer ? entry_beat_1.kind : entry_beat_0.kind;
+  assign head_beat.node  = key_pointer ? entry_beat_1.node : entry_beat_0.node;
+  assign head_beat.group = key_pointer ? entry_beat_1.group : entry_beat_0.group;
+  assign head_beat.lane  = key_pointer ? entry_beat_1.lane : entry_beat_0.lane;
+  assign head_beat.half  = key_pointer ? entry_beat_1.half : entry_beat_0.half;
+  assign head_beat.data  = read_pointer ? entry_beat_1.data : entry_beat_0.data;
   assign occupied    = entry_valid[0] | entry_valid[1];
   assign record_held = (entry_valid[0] & ~entry_beat_0.kind) | (entry_valid[1] & ~entry_beat_1.kind);
 

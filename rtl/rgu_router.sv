@@ -1,11 +1,14 @@
-// Router: takes the head beat of each producer port, looks up its node and
-// loads it into the register of the node's slice. Records of both ports move
-// in the same cycle unless they meet on one slice, where a round-robin picks
-// one per record and the winner keeps the slice for the other half of the
-// same record when that half is already waiting. A packet is taken alone and
-// only once the other port's stage holds no record, and a flush packet then
-// holds both ports until its flush beat has entered the register of its
-// slice, or of every enabled slice.
+// Router: each producer port's head beat is first looked up in the node table
+// and loaded into that port's route register, with its target slice as a
+// one-hot mask, its size, and whether it is the other half of the beat just
+// routed. Each slice column then decides on its own, from these
+// registers and its own registered room, which port it takes from, and each
+// port works out the same grant for its pop. Records of both ports move in the
+// same cycle unless they meet on one slice, where a round-robin picks one per
+// record and the winner keeps the slice for the other half of the same record
+// when that half is already waiting. A packet is taken alone and only once the
+// other port holds no record, and a flush packet then holds both ports until
+// its flush beat has entered the column of its slice, or of every enabled one.
 module rgu_router
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -18,6 +21,7 @@ module rgu_router
   input  logic [1:0]            record_held,
   input  producer_beat_t        head_beat [2],
   output logic                  pop [2],
+  output logic [1:0]            packet_held,
 
   // configuration
   output logic [NODE_BITS-1:0]  lookup_node [2],
@@ -41,23 +45,30 @@ module rgu_router
   output write_beat_t           wr_beat [SLICES],
 
   output logic                  buffers_busy,
+  output logic                  route_busy,
   output logic                  write_transfer
 );
 
+  logic [1:0]            route_valid;
+  producer_beat_t        route_beat [2];
+  logic [SIZE_BITS-1:0]  route_lanes [2];
+  logic [DWORD_BITS-1:0] route_dwords [2];
+  logic [SLICES-1:0]     route_target [2];
+  logic [1:0]            route_drop;
+  logic [1:0]            route_match;
+  logic [1:0]            route_load;
+  logic [1:0]            head_match;
+
   logic [1:0]            is_record;
   logic [1:0]            is_packet;
-  logic [1:0]            drop;
-  logic [1:0]            match;
   logic [1:0]            keep;
   logic [1:0]            keep_armed;
-  logic [NODE_BITS-1:0]  last_node [2];
-  logic [GROUP_BITS-1:0] last_group [2];
-  logic [LANE_BITS-1:0]  last_lane [2];
-  logic [1:0]            last_half;
   write_beat_t           formed [2];
   logic [SLICES-1:0]     room;
   logic                  packet_port;
   logic                  packet_turn;
+  logic [1:0]            packet_pop;
+  logic [1:0]            record_pop;
   logic                  flush_pending;
   logic                  flush_every;
   logic [SLICES-1:0]     flush_done;
@@ -70,48 +81,95 @@ module rgu_router
   logic                  record_rr;
   logic                  conflict;
   logic [SLICES-1:0]     push;
-  logic [SLICES-1:0]     real_beat;
+  logic [SLICES-1:0]     transfer_q;
+  write_beat_t           column_beat [SLICES];
   logic [1:0]            take_flush;
   logic [1:0]            take_every;
 
-  // head decode
+  // node lookup of the heads
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      is_record[port]   = head_valid[port] & ~head_beat[port].kind;
-      is_packet[port]   = head_valid[port] & head_beat[port].kind;
       lookup_node[port] = head_beat[port].node;
-      drop[port]        = ({1'b0, head_beat[port].lane} >= lookup_lanes[port]) | (head_beat[port].half & (lookup_dwords[port] <= 5'd8));
-
-      match[port] = (head_beat[port].node == last_node[port]) & (head_beat[port].group == last_group[port]) & (head_beat[port].lane == last_lane[port]) & (head_beat[port].half != last_half[port]);
-      keep[port]  = keep_armed[port] & match[port];
-
-      formed[port].flush     = 1'b0;
-      formed[port].flush_all = 1'b0;
-      formed[port].node      = head_beat[port].node;
-      formed[port].group     = head_beat[port].group;
-      formed[port].lane      = head_beat[port].lane;
-      formed[port].half      = head_beat[port].half;
-      formed[port].lanes     = lookup_lanes[port];
-      formed[port].dwords    = lookup_dwords[port];
-      formed[port].data      = head_beat[port].data;
-
-      take_every[port] = (head_beat[port].data[7:0] == OP_FLUSH_ALL) | ((head_beat[port].data[7:0] == OP_SLICE_MASK) & (head_beat[port].data[15:8] != '0));
-      take_flush[port] = (head_beat[port].data[7:0] == OP_FLUSH_NODE) | take_every[port];
+      head_match[port]  = (head_beat[port].node == route_beat[port].node) & (head_beat[port].group == route_beat[port].group) & (head_beat[port].lane == route_beat[port].lane) & (head_beat[port].half != route_beat[port].half);
     end
   end
 
-  // Packets. The other port's ready is low while a packet waits, so its
-  // stage only drains, and every record it holds was transferred no later than
-  // the packet. Two packets at the heads came in at one edge, and port 0 goes first.
-  assign packet_port = ~is_packet[0];
-  assign packet_turn = ~hold & ~flush_pending & (is_packet[0] | is_packet[1]) & ~record_held[~packet_port];
-  assign packet_take = packet_turn;
+  // Route registers. A register loads while it is empty or its record moves
+  // on, but not in the cycle its packet is taken and not during a mask change,
+  // so that no lookup it holds is older than the last change of the table.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      route_load[port] = (~route_valid[port] | record_pop[port]) & ~hold;
+      pop[port]        = route_load[port] & head_valid[port];
+    end
+  end
 
-  assign packet_opcode = packet_port ? head_beat[1].data[7:0] : head_beat[0].data[7:0];
-  assign packet_node   = packet_port ? head_beat[1].data[13:8] : head_beat[0].data[13:8];
-  assign packet_mask   = packet_port ? head_beat[1].data[15:8] : head_beat[0].data[15:8];
-  assign packet_lanes  = packet_port ? head_beat[1].data[21:16] : head_beat[0].data[21:16];
-  assign packet_dwords = packet_port ? head_beat[1].data[28:24] : head_beat[0].data[28:24];
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (!rst_n) begin
+        route_valid[port] <= 1'b0;
+      end else if (route_load[port]) begin
+        route_valid[port] <= head_valid[port];
+      end else if (packet_pop[port]) begin
+        route_valid[port] <= 1'b0;
+      end
+    end
+  end
+
+  // The match flag compares with the beat that moves on as this one loads.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (pop[port]) begin
+        route_beat[port]   <= head_beat[port];
+        route_lanes[port]  <= lookup_lanes[port];
+        route_dwords[port] <= lookup_dwords[port];
+        route_target[port] <= SLICES'(1) << lookup_slice[port];
+        route_match[port]  <= route_valid[port] & head_match[port];
+      end
+    end
+  end
+
+  // Route register decode. The size check only decides whether a granted
+  // beat is pushed, so it stays off the lookup and the grant.
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      route_drop[port] = ({1'b0, route_beat[port].lane} >= route_lanes[port]) | (route_beat[port].half & (route_dwords[port] <= 5'd8));
+      is_record[port] = route_valid[port] & ~route_beat[port].kind;
+      is_packet[port] = route_valid[port] & route_beat[port].kind;
+      keep[port]      = keep_armed[port] & route_match[port];
+
+      formed[port].flush     = 1'b0;
+      formed[port].flush_all = 1'b0;
+      formed[port].node      = route_beat[port].node;
+      formed[port].group     = route_beat[port].group;
+      formed[port].lane      = route_beat[port].lane;
+      formed[port].half      = route_beat[port].half;
+      formed[port].lanes     = route_lanes[port];
+      formed[port].dwords    = route_dwords[port];
+      formed[port].data      = route_beat[port].data;
+
+      take_every[port] = (route_beat[port].data[7:0] == OP_FLUSH_ALL) | ((route_beat[port].data[7:0] == OP_SLICE_MASK) & (route_beat[port].data[15:8] != '0));
+      take_flush[port] = (route_beat[port].data[7:0] == OP_FLUSH_NODE) | take_every[port];
+    end
+  end
+
+  // Packets. The other port's ready is low while a packet waits, so that port
+  // only drains, and every record it holds was transferred no later than the
+  // packet. Two packets in the route registers came in at one edge, and port 0
+  // goes first.
+  assign packet_port = ~is_packet[0];
+  assign packet_turn = ~hold & ~flush_pending & (is_packet[0] | is_packet[1]) & ~(record_held[~packet_port] | is_record[~packet_port]);
+  assign packet_take = packet_turn;
+  assign packet_pop  = {packet_turn & packet_port, packet_turn & ~packet_port};
+
+  // packet still held after this edge
+  assign packet_held = is_packet & ~packet_pop;
+
+  assign packet_opcode = packet_port ? route_beat[1].data[7:0] : route_beat[0].data[7:0];
+  assign packet_node   = packet_port ? route_beat[1].data[13:8] : route_beat[0].data[13:8];
+  assign packet_mask   = packet_port ? route_beat[1].data[15:8] : route_beat[0].data[15:8];
+  assign packet_lanes  = packet_port ? route_beat[1].data[21:16] : route_beat[0].data[21:16];
+  assign packet_dwords = packet_port ? route_beat[1].data[28:24] : route_beat[0].data[28:24];
 
   // flush beats of the last packet
   always_ff @(posedge clk) begin
@@ -136,11 +194,12 @@ module rgu_router
   assign flush_targets = flush_every ? mask : (SLICES'(1) << flush_slice);
   assign flush_push    = {SLICES{flush_pending}} & flush_targets & ~flush_done & room;
 
-  // records, one request line per slice
+  // Records. Every term of a grant is a register, so a column and a port
+  // reach the same decision without asking each other.
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       live[port]    = is_record[port] & ~hold & ~flush_pending & ~packet_turn;
-      request[port] = {SLICES{live[port]}} & (SLICES'(1) << lookup_slice[port]);
+      request[port] = {SLICES{live[port]}} & route_target[port];
     end
   end
 
@@ -158,8 +217,8 @@ module rgu_router
   assign grant[1] = request[1] & room & ~(request[0] & {SLICES{~winner}});
   assign conflict = (request[0] & request[1] & room) != '0;
 
-  assign pop[0] = (grant[0] != '0) | (packet_turn & ~packet_port);
-  assign pop[1] = (grant[1] != '0) | (packet_turn & packet_port);
+  assign record_pop[0] = grant[0] != '0;
+  assign record_pop[1] = grant[1] != '0;
 
   // arbitration state
   always_ff @(posedge clk) begin
@@ -171,60 +230,56 @@ module rgu_router
         record_rr <= ~winner;
       end
       for (int port = 0; port < 2; port++) begin
-        if (grant[port] != '0) begin
+        if (record_pop[port]) begin
           keep_armed[port] <= ~keep[port];
-        end else if (pop[port] | ~head_valid[port]) begin
+        end else if (packet_pop[port] | ~route_valid[port]) begin
           keep_armed[port] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      if (grant[port] != '0) begin
-        last_node[port]  <= head_beat[port].node;
-        last_group[port] <= head_beat[port].group;
-        last_lane[port]  <= head_beat[port].lane;
-        last_half[port]  <= head_beat[port].half;
+  // Slice columns. Each holds two beats behind a registered room flag, so
+  // that no grant waits for the slice's ready. A dropped beat is granted like
+  // any other but not pushed.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_column
+    always_comb begin
+      column_beat[slice] = grant[1][slice] ? formed[1] : formed[0];
+      if (flush_pending) begin
+        column_beat[slice].flush     = 1'b1;
+        column_beat[slice].flush_all = flush_every;
+        column_beat[slice].node      = flush_node;
       end
     end
+
+    assign push[slice] = flush_push[slice] | (grant[0][slice] & ~route_drop[0]) | (grant[1][slice] & ~route_drop[1]);
+
+    rgu_skid_buffer #(
+      .WIDTH ($bits(write_beat_t))
+    ) u_column (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (push[slice]),
+      .push_data (column_beat[slice]),
+      .room      (room[slice]),
+      .room_next (),
+      .out_valid (wr_valid[slice]),
+      .out_data  (wr_beat[slice]),
+      .pop       (wr_valid[slice] & wr_ready[slice])
+    );
   end
 
-  // Slice registers. A dropped beat is loaded like any other but marked not
-  // valid, which keeps the size check out of the grant path. A register may
-  // take a beat in the cycle its slice takes the old one.
-  assign room = ~wr_valid | wr_ready;
-  assign push = grant[0] | grant[1] | flush_push;
-
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      real_beat[slice] = flush_push[slice] | (grant[0][slice] & ~drop[0]) | (grant[1][slice] & ~drop[1]);
-    end
-  end
-
+  // transfers into the slices, registered beside each column
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_valid <= '0;
+      transfer_q <= '0;
     end else begin
-      wr_valid <= real_beat | (wr_valid & ~wr_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (push[slice]) begin
-        wr_beat[slice] <= grant[1][slice] ? formed[1] : formed[0];
-        if (flush_push[slice]) begin
-          wr_beat[slice].flush     <= 1'b1;
-          wr_beat[slice].flush_all <= flush_every;
-          wr_beat[slice].node      <= flush_node;
-        end
-      end
+      transfer_q <= wr_valid & wr_ready;
     end
   end
 
   assign buffers_busy   = (wr_valid != '0) | flush_pending;
-  assign write_transfer = (wr_valid & wr_ready) != '0;
+  assign route_busy     = route_valid != '0;
+  assign write_transfer = transfer_q != '0;
 
 endmodule

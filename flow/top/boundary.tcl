@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_rows 6
 
+# Flops are scan flops by now, but the test also takes plain ones
 proc is_register { inst } {
-  return [string match "DFF*" [[$inst getMaster] getName]]
+  set name [[$inst getMaster] getName]
+  return [expr { [string match "SDFH*" $name] || [string match "DFF*" $name] }]
 }
 
 # Register behind a slice input: the pin's driver, or the register behind a driving inverter

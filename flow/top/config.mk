@@ -27,6 +27,8 @@ export NUM_CORES ?= 4
 export RGU_FLOORPLAN = $(TOP_BUILD)/floorplan/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+# Scan flops as in the slice, swapped on the database after the floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slice/scan_swap.tcl
 export POST_PDN_TCL = $(TOP_DIR)/regions.tcl
 
 # Routing layers; M8 and M9 carry only the supply
@@ -35,7 +37,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/boundary.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_done.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -46,7 +48,10 @@ export GPL_KEEP_OVERFLOW = 0
 # Port buffers also join no fence, and the placer put them in the margins, far from their pins.
 # Every port is registered, so its register drives or takes the pin itself.
 export DONT_BUFFER_PORTS = 1
-export POST_RESIZE_TCL = $(TOP_DIR)/regroup.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/repair.tcl
+
+# Timing repair, in ps
+export SETUP_SLACK_MARGIN = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -12,10 +12,14 @@ proc dbu_box { box dbu } {
   return $result
 }
 
-# Producer side in the south strip, launch side in the north strip
+# Launch side in the north strip, with the reset registers of the north strip and of row B. The
+# producer side and the other reset registers go in the south strip. The unit clock gate stays
+# outside, on the way from the clock pin to the trunk. Register names may keep their bus brackets
+# escaped, so both spellings are matched.
 set fences [dict create \
-  south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/*}] \
-  north [list $::rgu_floorplan(north_strip) {u_launch/*}]]
+  north [list $::rgu_floorplan(north_strip) {u_launch/* u_clock_reset/north_rst_n* {u_clock_reset/slice_rst_n\[[4-7]\]*} {u_clock_reset/slice_rst_n\\\[[4-7]\\\]*}}] \
+  south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/* u_clock_reset/*}]]
+set outside {u_clock_reset/u_unit_gate*}
 
 dict for {name fence} $fences {
   lassign $fence box patterns
@@ -26,7 +30,8 @@ dict for {name fence} $fences {
   set count 0
   foreach pattern $patterns {
     foreach inst [$block getInsts] {
-      if { [string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL" } {
+      set inst_name [$inst getName]
+      if { [string match $pattern $inst_name] && [$inst getGroup] eq "NULL" && ![string match $outside $inst_name] } {
         $group addInst $inst
         incr count
       }

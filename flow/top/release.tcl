@@ -1,7 +1,8 @@
 # Boundary registers may move again in legalisation and repair
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst getPlacementStatus] eq "FIRM" && [string match "DFF*" [[$inst getMaster] getName]] } {
+  set master [[$inst getMaster] getName]
+  if { [$inst getPlacementStatus] eq "FIRM" && ([string match "SDFH*" $master] || [string match "DFF*" $master]) } {
     $inst setPlacementStatus PLACED
     incr count
   }

@@ -10,7 +10,7 @@ TOP_RTL    ?= rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv rtl/rgu_clock_gate.sv rtl/rgu_sk
               rtl/rgu_producer_port.sv rtl/rgu_config.sv rtl/rgu_router.sv rtl/rgu_launch_arbiter.sv \
               rtl/rgu_clock_reset.sv rtl/rgu.sv
 TOP_SDC    ?= constraints/rgu.sdc
-TOP_HOOKS   = $(wildcard flow/top/*.tcl) flow/top/config.mk
+TOP_HOOKS   = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/slice/scan_swap.tcl $(PNR_REPAIR_TCL)
 TECH_LEF_ASAP7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_THREADS ?= 4
 
@@ -25,7 +25,7 @@ $(SLICE_LIB): $(SLICE_LEF) ;
 TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_arbiter rgu_clock_reset
 
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk NUM_CORES=$(TOP_THREADS) \
-           SDC_FILE=$(CURDIR)/$(TOP_SDC) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
+           SDC_FILE=$(CURDIR)/$(TOP_SDC) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
 
 .PHONY: synth-top floorplan-top place-top congestion-top picture-top
 
