@@ -2,11 +2,14 @@ Design review
 =============
 
 Each row is a fault shown with a failing case, with its severity, the change
-made, and the testbench run or flow step that covers it. The first thirteen
-rows are the findings of *Design review of the architecture plan*. The rest
-were found on the detailed plan by working cases through it, and their fixes
-are written into *Design plan of the record gather unit*. A case is named by its
-run and a short label.
+made, and the testbench case, run or flow step that covers it. The first
+thirteen rows are the findings of *Design review of the architecture plan*. The
+next fifteen were found on the detailed plan by working cases through it, and
+the last three by the testbench, the rate model and the first placement of the
+top. Their fixes are written into *Design plan of the record gather unit*. A
+case of the testbench is named by its run and its name, and a numbered run
+(R01 and on) is a row of the run table in *Runs*. Where nothing covers a fault
+yet, the row says so.
 
 Architecture plan
 -----------------
@@ -27,7 +30,7 @@ Architecture plan
      - Queue entries hold a whole deferred beat, the router keeps a record's
        two beats together, and the scheduler model runs before the RTL, with a
        redesign if no depth reaches 0.9.
-     - * ``model/scheduler.py`` rate table
+     - * run R01 (rate model)
        * slice_rate: slice_rate
    * - With 9-lane by 16-dword nodes a group takes 24 launch beats against 18
        write beats, and full groups pile up. Evicting a half-received group
@@ -70,13 +73,16 @@ Architecture plan
        scheduler stage and none of its words is queued.
      - * errors: late_last_beat
        * errors: tracker_ordering
+       * a mutant that makes slot 3 launchable with a staged beat survived in
+         R05, so the cover is weak
    * - A mask packet on port 0 and a new-group record on port 1 in one cycle
        sent the record under the old mask, and the group was lost or the held
        ports deadlocked.
      - high
      - A packet is taken alone. A mask change stops both ports, flushes all
-       slice in band, waits for idle and then applies.
-     - config: packet_race
+       slices in band, waits for idle and then applies.
+     - * config: packet_race
+       * config: mask_after_held_record
    * - A flushed or evicted group with half records in a reused slot launches
        the earlier group's words for its missing halves, since the lane mask
        alone does not zero them.
@@ -90,19 +96,22 @@ Architecture plan
      - Top registers are balanced to the slice flops (550 ps, within 25 ps),
        the top's tree is given the slice's latency, and the insertion budget is
        550 ps (578 ps with the late derate).
-     - * flat timing script
-       * clock insertion and skew script over both levels
+     - * the slice's tree in R07 (flops 250 to 286 ps, SRAMs 261 to 275 ps
+         at SS)
+       * netlist runs (the bench cannot see skew)
+       * flat timing and the unit's insertion and skew are not yet covered
    * - The kit's SRAM model ORs a write into the old word. A reused slot or
        a repeated beat reads old OR new data, and X in four-state simulation.
      - high
      - The simulations use the project's own model of the macro, which
        overwrites.
-     - errors: repeated_beats, at RTL and on netlists
+     - * errors: repeated_beats
+       * netlist runs
    * - Two ports that interleave beats into one slice break the scheduler's
        half-step rhythm and settle at 0.79 beat per cycle at depth 4.
      - medium
      - Arbitration per record, and the depth chosen by rate, then by size.
-     - * ``model/scheduler.py``
+     - * run R01 (rate model)
        * slice_rate: slice_rate
    * - SRAM power for the drop analysis was taken at the unit average of
        0.9 mW, but a legal full load drives one slice at its full rate with all
@@ -111,13 +120,16 @@ Architecture plan
      - 3.0 mW per SRAM in the specification's limits, and the workload drives
        the named slice at its full rate.
      - * workload: workload, for the activity
-       * static drop at both levels
+       * the slice's static drop in R07 (0.51% and 0.54%)
+       * the top's static drop is not yet covered
    * - Strips of 21 um give about 765 horizontal tracks for 580 to 640 bus
        wires.
      - medium
-     - Strips of 40 um (about 1,450 tracks) and a unit of 543 by 362 um.
+     - Strips sized for the buses at 45% of the M4 and M6 tracks (38.88 um
+       south, 41.04 um north) and a unit of 563 by 375 um.
      - * config: bus_walk
-       * global routing congestion of the top
+       * global routing of the top, which still overflowed by 224 tracks in
+         the north strip in R06, so not yet covered
 
 Detailed plan
 -------------
@@ -181,52 +193,57 @@ Detailed plan
      - medium
      - A record beat updates its own group only at the edge at which it leaves
        the tracker stage.
-     - * errors: tracker_hold
-       * an assertion in the slice
+     - Not yet covered by a case of its own. errors: tracker_ordering and
+       errors: late_last_beat can reach it.
    * - A slice that has gone idle keeps its registered ``wr_ready`` high with
        its gate closed, so the router's next beat transfers into an input
        register that is not clocked, and the beat is lost. With that mended,
        the first tracker update after the wake is still lost if its slot's
        group gate was left closed.
      - high
-     - The slice's input stage and its gate's enable register sit ahead of the
-       slice gate, the enable register sees ``wr_valid``, and the bank and
-       group gates are set open as the slice goes to sleep.
-     - * idle: slice_wake
-       * config: slice_mask (first beat to a newly enabled slice)
+     - The slice gate follows ``slice_en`` alone, so an enabled slice never
+       stops its own clock. ``wr_ready`` falls at the edge that closes the
+       gate. The slot gates of every open slot and of the two lowest free slots
+       stay open, and a bank gate opens with its access.
+     - * idle: wake_after_idle
+       * config: slice_mask (first beats to a newly enabled slice)
    * - ``prdN_ready`` and ``lchN_valid`` cleared through the first reset
        register go low one edge late. In a mid-traffic reset both are then high
        after the first edge that sampled ``rst_n`` low. From a random start
        with the unit gate closed, a launch valid register stays set until
        edge 3.
      - medium
-     - These registers are on the ungated clock and take the ``rst_n`` pin as
-       their synchronous clear.
+     - The interface now gives the edges. ``prdN_ready`` is low from the
+       second edge that samples ``rst_n`` low and ``lchN_valid`` from the
+       third, cleared by the west-edge and north strip reset registers.
      - * reset: reset_random_start
-       * reset: reset_mid_traffic (outputs low from the first low edge)
+       * reset: reset_mid_traffic, which checks the outputs only from the
+         sixth low edge, so the second and third edges are not yet covered
    * - An idle unit closes its gate one edge after the top's reset register
        releases, so the slices' reset registers miss their release edge.
        Either ``prdN_ready`` rises while the slices are still in reset, or, if
        it waits for them, it never rises.
      - medium
-     - A second ungated register holds the unit gate open one cycle longer,
-       and ready rises when it releases.
-     - * reset: idle_release
-       * an assertion that each slice leaves reset by the second edge after
-         release
+     - The unit gate is held open for six cycles after the west-edge reset
+       register releases, and the ports open only once every slice is out of
+       reset.
+     - reset: reset_random_start (the first reset of every run is on an idle
+       unit). There is no case of its own.
    * - Producer 0 sends half 0, half 1, half 0 and so on of one record to a
        slice. Each beat is the other half of the one before, the router's hold
        does not end, and producer 1 starves.
      - medium
      - A hold lasts one beat, and a held beat never earns a second hold.
-     - errors: alternating_halves
+     - Not yet covered.
    * - A size packet on port 0 is taken between the back-to-back halves of a
        record on port 1. The record is then handled partly before and partly
        after the packet, against the interface's rule for packets.
      - low
-     - A packet waits while the other port holds a slice for a second half.
-       Halves sent apart stay separate beats.
-     - config: packet_between_halves
+     - The interface now orders a packet against the other port by the edge
+       of its transfer. The halves are separate beats, so a packet that
+       transfers between them is handled between them.
+     - config: packet_race, with single records only. Halves on the other
+       port are not yet covered.
    * - Node 3 is set to 8 by 4, group 7 opens, and node 3 is set to 32 by 16.
        Lane 20 of group 7 now passes the router and lands in the 8-lane group,
        which then shows bit 20 in ``lchN_lane_mask``. The interface defines no
@@ -240,11 +257,52 @@ Detailed plan
        node's next group, from its new slice, can then launch first.
      - medium
      - The mask applies only when the top's launch path is empty as well.
-     - config: mask_with_launch_held
+     - Not yet covered by a case of its own. The random run changes masks
+       under launch backpressure and can reach it.
    * - A flush that closes several groups of one node closes them at one beat,
        and the launch order by closing order then says nothing about their
        order.
      - low
-     - A flush beat closes one group per cycle, oldest-opened first, and the
-       groups launch in that order.
-     - config: flush_order
+     - Groups closed at one edge take their places in the closing order by
+       their opening order, and they launch in that order.
+     - config: flush_*, but a mutant of the opening order survived in R05, so
+       the order itself is not yet covered
+
+Testbench, rate model and top placement
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A record already transferred on one port was routed after a later mask
+       packet of the other port. Port 0's records of one group waited in the
+       port stage while their slice was full, port 1's mask packet came 141
+       cycles later and was taken first, and its flush closed the group
+       without a lane that then opened a new group under the new mask (R03).
+     - high
+     - Packets are ordered against the other port by the edge of their
+       transfer. The other port's ready is low from the next edge until the
+       router takes the packet, and the router takes a packet only when the
+       other port's stage holds no record.
+     - * config
+       * errors (both failed in R03 and pass in R04)
+   * - The raw ``rst_n`` pin reached handshake logic across the die and missed
+       timing into the launch arbiter by 465 ps at the first placement of the
+       top (R06).
+     - high
+     - The reset is registered at the west edge before any other logic, and
+       the interface gives the edges at which the outputs fall.
+     - * the reset run
+       * the next placement of the top, not yet run
+   * - Two producers in half-major order on 32 by 16 groups hold a slice at
+       0.766 beat per cycle at the planned queue depth of 4 (R01).
+     - high
+     - ``DEFER_DEPTH`` is 8, the only depth that keeps 0.9 in every case of
+       the rate model (worst 0.914).
+     - * slice_rate: slice_rate (0.919 and 0.923 in R04)
+       * run R01 (rate model)

@@ -20,53 +20,82 @@ reads it back as one dword pair of four lanes per beat. The launch beats leave
 through the slice's north edge to the north strip, where the launch arbiter
 gives each launch port to one slice at a time. Configuration packets come in on
 the producer ports and are handled by the decoder in the south strip. The unit
-holds 64 SRAMs (``fakeram_256x64`` behind ``rgu_sram``) and about 209,000
-instances, 24,000 in each slice and 17,000 in the top.
+holds 64 SRAMs (``fakeram_256x64`` behind ``rgu_sram``). A routed slice has
+23,893 instances with its SRAMs, not counting taps and fill, and the top had
+22,372 cells at its first synthesis.
 
 Slice
 -----
+
+Input register
+~~~~~~~~~~~~~~
+
+The slice's input register has two entries of 291 bits, written in turn by the
+router's beats and read in turn by the tracker. An entry never moves once it is
+written, so taking a beat only flips a pointer, which keeps the tracker's late
+decision off the wide data registers. ``wr_ready`` comes from a flop that is
+set while an entry will be free after the edge and the slice is enabled and out
+of reset, so the router sees one beat per cycle taken in steady flow.
 
 Tracker
 ~~~~~~~
 
 The tracker has eight slots. A slot is free, open or closed, and a closed slot
-either waits in the launch queue or is being read. Each slot holds the tag
-``{node, group}``, the size that the group opened with (N lanes, D dwords), a
-received mask of 32 lanes by two halves, and its opening age.
+either waits to be read or is being read. Each slot holds the tag
+``{node, group}``, the size that the group opened with (N lanes, D dwords) and
+a received mask of 32 lanes by two halves. One bit per slot says whether it is
+used, open, closed and waiting, partial, and launchable. The order of the slots
+is kept in two order vectors of 28 bits, one bit for each pair of slots. One
+records which of the two opened first and the other which closed first, so the
+tracker needs no age counters and no FIFO.
 
-In the tracker stage (cycle 3) a record beat is compared with the tags of the
-open slots. Closed slots no longer match, and a beat whose tag belongs to a
-closed group opens a new group in another slot. On a miss the beat opens
-its group in a free slot, with ``wr_lanes`` and ``wr_dwords`` as the size. The
-beat is then checked against its group's own size. A beat with a lane at or
-above N, or with half 1 when D is 8 or less, is dropped here with no effect.
-The router has already dropped such beats against the node table, but the table
-may have changed since the group opened.
+The tracker works on the head of the slice's input register (cycle 3). A record
+beat is compared with the tags of the open slots. The tags of both input
+entries are compared, and the head pointer only picks the result, which keeps
+the compare off the pointer. Closed slots no longer match, so a beat whose tag
+belongs to a closed group opens a new group in another slot. On a miss the beat
+opens its group in the lowest free slot, with ``wr_lanes`` and ``wr_dwords`` as
+the size. On a hit the beat is checked against its group's own size. A beat
+with a lane at or above N, or with half 1 when D is 8 or less, is then taken
+and dropped with no effect. The router has already dropped such beats against
+the node table, but the table may have changed since the group opened.
 
 A record beat updates its group (received mask, opening and closing) at the
-edge at which it moves from the tracker stage into the scheduler stage. While
-the tracker stage is held by an occupied scheduler stage, nothing is updated
-for the beat it holds. The full test of the interface's Groups section thus
-sees all beats taken before, including one that still waits in the scheduler
-stage. A repeated beat writes its words again and is counted once.
+edge at which it moves from the tracker into the scheduler stage. While the
+scheduler stage holds a beat that waits, nothing is updated for the beat at the
+tracker. The full test of the interface's Groups section thus sees all beats
+taken before, including one that still waits in the scheduler stage. A repeated
+beat writes its words again and is counted once.
 
 A group closes at its completing beat, at a flush of its node or of all nodes,
-or at its eviction, and it enters the launch queue at that edge. The launch
-queue is an eight-deep FIFO of slot numbers, and the groups of a slice are read
-in the order in which they closed. A flush beat closes the open groups that it
-covers one per cycle, oldest-opened first, and leaves the tracker stage with
-the last of them. A closed group becomes launchable when no beat of it is in
-the scheduler stage and none of its words is in the deferral queue. The read
-sequencer keeps a launchable bit per slot, loaded from the scheduler's decision
-of the cycle before.
+or at its eviction, and it joins the closing order at that edge. A flush beat
+leaves the tracker at an edge at which the scheduler stage can take a beat, and
+it closes every open group that it covers at that one edge. Groups closed at
+the same edge take their places in the closing order by their opening order,
+which is what the interface asks of one flush. A register holds the head of the
+closing order as a one-hot slot mask. When the read sequencer starts the head,
+the register moves to the oldest of the groups still waiting, and with none
+waiting it takes the first of the groups that close in that cycle. The groups
+of a slice are therefore read exactly in the order in which they closed.
 
-A beat that needs a slot when none is free waits in the tracker stage. If all
-eight slots hold open groups, the oldest-opened one is evicted. It closes as
-partial and enters the launch queue, and the beat waits until a slot is free.
-If any slot holds a closed group, nothing is evicted, because that slot frees
-itself once read and an eviction would only split a group. The tracker may hold
-such a beat until the scheduler stage is empty before it decides. A slot is
-freed when its last read is issued.
+A closed group becomes launchable when no beat of it is in the scheduler stage
+and none of its words is in the deferral queue. The tracker keeps a launchable
+bit per slot, loaded at each edge from the scheduler's view of the slots that
+still hold a staged beat or a queued word after that edge. The read sequencer
+is offered the head only when its launchable bit is set.
+
+A beat that needs a slot when none is free waits at the tracker. If all eight
+slots hold open groups, the oldest-opened one is evicted. It closes as partial
+and joins the closing order, and the beat waits until a slot is free. If any
+slot holds a closed group, nothing is evicted, because that slot frees itself
+once read and an eviction would only split a group. Like every tracker
+decision, the eviction is taken only at an edge at which the scheduler stage
+can take a beat. A slot is freed when its last read is issued.
+
+Each slot's fields sit behind the slot's own clock gate. Its enable register is
+set for every slot that can be written in the next cycle, which is each open
+slot, the two lowest free slots and a slot that is being released. This keeps
+the late accept of the scheduler out of the gate enables.
 
 Write path and bank mapping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,12 +108,13 @@ banks at one address. A read beat carries pair ``p`` of lanes 4q to 4q+3, and
 lane ``4q + j`` comes from bank ``(p + 4q + j) mod 8`` at address
 ``{s, 4q + j}``, which is four different banks at four addresses. Pairs at or
 above ``ceil(D/2)`` are neither written nor read, and an SRAM's chip enable is
-high only in a cycle in which it is accessed. The tracker stage works out the
-write rotation ``(4h + l) mod 8`` and the word mask, and they travel with the
-beat.
+high only in a cycle in which it is accessed. The tracker works out the beat's
+bank mask and turns its words by ``l mod 4``, so that word position ``m`` holds
+the word for bank ``m`` or ``m + 4``. Every later stage then picks a bank's
+word without a multiplexer of its own.
 
 As an example, take a 32 by 16 group in slot 2 that is written while the group
-in slot 0 is read.
+in slot 0 is read. The cycles are those of the scheduler's decision.
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +151,24 @@ banks on average.
 Bank scheduler and deferral queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The deferral queue has ``DEFER_DEPTH`` entries (2 to 8, default 4). An entry
-holds a deferred beat's data, slot, lane, half and rotation, and the mask of
-its words not yet written, and one entry holds up to four words. The scheduler
-decides each cycle, in this order:
+The deferral queue has ``DEFER_DEPTH`` entries, eight in the slice (see
+`Scheduler rate model`_). An entry holds a deferred beat's turned words, slot,
+lane and half, and the mask of the banks whose words are not yet written. One
+entry thus holds up to four words, 273 bits in all. An age vector of one bit per
+pair of entries, 28 bits at depth 8, says which of two entries is older, and a
+new entry is younger than every other. The scheduler decides each cycle, in
+this order:
 
 1. The read beat issued in this cycle takes its four banks.
 2. Each remaining bank takes the oldest queued word for it. An entry has at
    most one word per bank, and a bank thus chooses among at most
    ``DEFER_DEPTH`` words.
-3. The words of the beat in the scheduler stage whose banks are still free are
-   written.
-4. Words of that beat that are left take one free entry. With no free entry
-   the beat writes nothing and waits whole in the scheduler stage.
+3. The words of the beat in the scheduler stage whose banks have neither a read
+   nor a queued word are written. A staged word never passes a queued word of
+   its bank.
+4. Words of that beat that are left take the lowest free entry. With no free
+   entry the beat writes nothing and waits whole in the scheduler stage. An
+   entry that drains in this cycle is not free until the next.
 
 A beat whose slot, lane and half match a queue entry waits whole until that
 entry has drained, so a repeated beat never lands before its older copy.
@@ -144,46 +179,136 @@ running (three for 12, 20 and 28 lanes, one otherwise), and at a group
 boundary up to four are. No bank is read three cycles running, so the queue
 always drains.
 
-The scheduler drives the SRAM pins directly, and the SRAMs sample the write at
-the end of the cycle. The decision is about 12 levels deep, fed only from
-registers, which leaves room for the 5-to-1 data selection, about 50 um of wire
-and the SRAM's 50 ps setup. The chip enables are held low during reset.
+The decision is registered per bank. At the end of the decision cycle each
+bank's chip enable, write enable, address and write data are loaded into the
+bank registers, and the bank gate's enable register is loaded with the same
+chip enable. The bank registers drive the SRAM pins in the next cycle, at whose
+end the SRAM samples them, and the bank gate passes exactly that edge. The
+decision, the selection of a bank's word among the eight entries and the staged
+beat, and the address selection therefore end at flops and do not share a
+cycle with the wire to the SRAM and its setup. The cost is one cycle of
+latency. A read reaches the SRAM one edge after its issue, which makes the
+slice 5 cycles long from its input register to ``rd_valid`` (see `Pipeline and
+latency`_).
+
+The order of writes and reads is kept. A group becomes launchable at the edge
+at which its last word enters the bank registers, its first read is issued in
+the next cycle at the earliest, and that read reaches the SRAM one edge after
+the write. The bank registers are on the slice clock behind inferred gates, and
+the chip enables are cleared by the slice's reset.
 
 Read sequencer, transposed read and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read sequencer starts the head of the launch queue when it is launchable
+The read sequencer starts the head of the closing order when it is launchable
 and the output buffer has room. It copies the group's descriptor and received
 mask, so that the slot can be freed at its last read and reused at once. It
 issues beats pair-major, ``p`` outer and ``q`` inner, in the order of the
-interface's Launch beats section. The next beat's bank set and the eight bank
-addresses are held in registers (the bank registers), which keeps the issue a
-few gates deep.
+interface's Launch beats section. After the first beat the issue uses only
+the sequencer's own registers (slot, pair, quad and the copied size). A group
+has at least 8 lanes, so a first beat reads all four lanes of pair 0, and its
+banks do not wait for the group's size. The dword mask for zeroing is worked
+out at the issue and travels with the read.
 
-The SRAMs sample the read addresses at the end of the issue cycle, and their
-data is valid in the next cycle only. In that cycle the transposed read path
-rotates the eight bank outputs by ``(p + 4q) mod 8`` and keeps four, and lane
-``4q + j`` thus takes bank ``(p + 4q + j) mod 8``. It zeroes the dwords that the
-Launch beats section reads as zero and loads the beat into the output buffer. A
-reused slot still holds its earlier group's words, and the zeroing matters for
-any group that is not full. The path is the SRAM's clock-to-output (218 ps,
-240 ps with the 10% derate of its typical-only timing view), a three-level
-8-to-1 selection, the zeroing gate, about 50 um of wire to the north band and
-about 80 ps of setup and uncertainty, about 500 ps of the 909.
+Two stages follow a read. At the end of the issue cycle the scheduler loads the
+read's addresses into the bank registers, and at the end of the next cycle the
+SRAMs sample them. Their data is valid in the cycle after that. There the
+transposed read path turns the eight bank outputs by ``(p + 4q) mod 8`` in
+three levels (by 4, 2 and 1) and keeps four, so lane ``4q + j`` takes bank
+``(p + 4q + j) mod 8``. It zeroes the dwords that the Launch beats section
+reads as zero and loads the beat into the output buffer. A reused slot still
+holds its earlier group's words, so the zeroing matters for any group that is
+not full. The path is the SRAM's clock-to-output (218 ps, 240 ps with the 10%
+derate of its typical-only timing view), the three levels of selection, the
+zeroing gate, about 50 um of wire to the north band and about 80 ps of setup
+and uncertainty, about 500 ps of the 909. The first placement left it +169 ps
+of slack.
 
-The output buffer holds three beats, and its head is the rd output register. A
-read is issued only when the beats in the buffer and the read already in
-flight take at most two entries, so a new read finds room even if ``rd_ready``
-stays low. In steady flow one entry holds the beat on the rd port and one read
-is in flight, and the rule then keeps one beat per cycle from registered state.
-With two entries the issue would need the current cycle's ``rd_ready``.
-Backpressure on a launch port therefore never loses SRAM data.
+The output buffer holds four beats, the ``rd_*`` output register and three
+backlog entries behind it. A beat goes straight to the output register when
+that register is free and the backlog is empty, otherwise to the backlog. The
+arriving beat is written into the next backlog entry in either case, so that
+the entry enables do not wait for ``rd_ready``, and ``rd_ready`` only gates the
+output register's load and the pointers. The descriptor is loaded with a first
+beat only and holds over the group. A read is issued only when the beats in the
+buffer and the reads in flight in both stages are at most three, so a beat
+leaving the SRAMs always finds an entry even if ``rd_ready`` stays low. In
+steady flow one beat is on the rd port and two reads are in flight, and the
+rule then keeps one beat per cycle from registered state. With three entries
+the issue would need the current cycle's ``rd_ready``. Backpressure on a launch
+port therefore never loses SRAM data.
 
 ``busy`` is a register, loaded each cycle with whether the slice holds
-anything, which is a beat in the input, tracker or scheduler stage, an open or
-closed slot, a queued word, a read in flight or a beat in the output buffer. It
-rises at the first edge after a beat is transferred on ``wr_valid``, one edge
-earlier than the top assumes.
+anything, which is a beat in the input register, a used slot, a staged beat or
+queued word, a read in flight or a beat in the output buffer. It rises at the
+edge after a beat is transferred on ``wr_valid``, one edge earlier than the
+interface's bound, which the top assumes.
+
+Slice reset
+~~~~~~~~~~~
+
+The slice's ``rst_n`` pin comes from the slice's reset register in the top. It
+is sampled by two flops on the slice's clock pin, ahead of the slice gate. The
+reset register (``rst_q``) loads the inverted pin, and the slice gate's enable
+register loads ``slice_en`` or the inverted pin, so the slice gate is open from
+the edge after the first that samples the pin low. The bank and slot gate
+enable registers are set by ``rst_q``, which opens those gates one edge later.
+``wr_ready`` and ``rd_valid`` also look at the pin, so they fall at the first
+edge that samples it low whenever the slice clock passes that edge.
+
+Edge s is the first edge at which the slice samples its pin low, and edge r the
+first at which it samples it high.
+
+====== ========================================================================
+Edge   What happens at this edge
+====== ========================================================================
+s      ``rst_q`` and the slice gate's enable set, ``wr_ready`` and ``rd_valid``
+       cleared if the slice gate was open
+s+1    every slice register with a reset is reset, including the input
+       register, slot states and closing head, scheduler stage, queue, bank
+       enables, read sequencer, output buffer and ``busy``, and the bank and
+       slot gate enables are set
+s+2    bank and slot gates pass the clock
+r      ``rst_q`` released, the slice gate's enable follows ``slice_en`` again
+r+1    the slice runs, and ``wr_ready`` rises
+====== ========================================================================
+
+All slice state that needs a reset is reset at edge s+1, so the slice needs its
+pin low for one edge. The flops behind the slot gates (tags, sizes and received
+masks) and the SRAMs hold no reset, since no slot is used after reset and the
+order vectors are set whenever a slot opens.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slice is timed alone, with the top's share of each boundary path given as
+an input or output delay, counted from the mean clock arrival at the slice's
+registers. The router register in the south strip drives ``wr_*`` up to about
+150 um north on M7 to a slice of row B, and the ``rd_*`` outputs of a row A
+slice run about 150 um north over row B to the north strip (151.2 um in both
+cases, see `Floorplan`_). At SS a register's clock-to-output is about 55 ps,
+and a ``BUFx4`` driving 150 um of M7 (12.5 ohm and 0.15 fF per um) takes about
+62 ps plus 22 ps in the wire, so one crossing costs about 150 ps with the 5%
+derate. Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs drive 10 fF.
+
+==================================== ========= ============ ====================
+Ports                                Direction Delay (func) Top's estimated part
+==================================== ========= ============ ====================
+``wr_*``                             in        350 ps       about 200 ps
+``wr_ready``                         out       500 ps       about 400 ps
+``rd_*``                             out       350 ps       about 160 ps
+``rd_ready``                         in        450 ps       about 320 ps
+``rst_n``, ``slice_en``, ``scan_in`` in        350 ps
+``busy``, ``scan_out``               out       500 ps
+==================================== ========= ============ ====================
+
+Every minimum delay is 0, and in the shift mode every port has 4000 ps both
+ways. ``scan_en`` is constant in each mode. The minimum of 0 costs hold buffers
+on the input paths (1,180 in the routed slice), because the timer takes the
+input with the early derate against the capturing flop's late clock. We keep
+it, since the top's fastest register gives 22 ps of clock-to-output at FF with
+the early derate and the top's registers may be clocked up to 25 ps before the
+slice's flops.
 
 Top
 ---
@@ -192,19 +317,19 @@ Port stages
 ~~~~~~~~~~~
 
 Each producer port register is a two-entry skid buffer. Its valid bits, the
-``prdN_ready`` register and the skid control are on the ungated clock and take
-the ``rst_n`` pin as their synchronous clear. The data registers sit on the
+``prdN_ready`` register and the skid control are on the ungated clock and are
+cleared by the west-edge reset register, so ``prdN_ready`` is low from the
+second edge that samples ``rst_n`` low. The data registers sit on the
 same ungated branch, behind gates that synthesis infers from their load enable.
 A beat that arrives while the unit gate is closed is taken at once, and the
 unit gate's enable register sees ``prdN_valid`` at the same edge, so the router
-register is clocked at the next edge. An edge at which ``rst_n`` is low loads
-nothing.
+register is clocked at the next edge.
 
-Each launch port register is a two-entry skid buffer too. Its valid bits are on
-the ungated clock with the ``rst_n`` pin as their clear, so ``lchN_valid`` is
-low from the first edge that samples ``rst_n`` low, whatever the state of the
-unit gate. The rest of the launch port is on the unit-gated clock. Each entry
-carries the index of the slice that its beat came from.
+Each launch port register is a two-entry skid buffer too. Its valid bits are
+cleared by the north strip's reset register, so ``lchN_valid`` is low from the
+third edge that samples ``rst_n`` low. The rest of the launch port is on the
+unit-gated clock. Each entry carries the index of the slice that its beat came
+from.
 
 Router
 ~~~~~~
@@ -234,12 +359,17 @@ the other port waits at most two beats for the slice. The one-beat limit also
 covers a producer that repeats the two halves of one record alternately.
 
 A configuration packet at a port's head is taken only in a cycle in which the
-router takes nothing from the other port and the other port holds no slice for
-a second half. A waiting packet goes ahead of the other port's next record, and
-packets at both heads are taken in turn. A flush packet loads a flush beat
-(``wr_flush``, with ``wr_flush_all`` for all nodes) into the router register of
-the node's slice, or of each enabled slice as it becomes free, and the router
-takes nothing else until all copies are loaded. A flush therefore reaches each
+router takes nothing from the other port, and only once the other port's stage
+holds no record. From the edge after a packet transfers, the other port's ready
+is low until the router has taken the packet. Beats that the other port
+transferred at an earlier edge are thus handled before the packet, and none
+transfers after it until it is taken, which is the order of the interface's
+Configuration packets section. Packets at both heads are taken in turn.
+
+A flush packet loads a flush beat (``wr_flush``, with ``wr_flush_all`` for all
+nodes) into the router register of the node's slice, or of each enabled slice
+as it becomes free, and the router takes nothing else until all copies are
+loaded. A flush therefore reaches each
 slice behind the records taken before it.
 
 Decoder and the mask change
@@ -303,22 +433,26 @@ Cycle Level      Work                                           Register loaded 
 0     top        transfer at the producer port                  producer port register
 1     top        node lookup, drop test, slice select, arbiter  router register
 2     slice      wire over row A for row B                      slice input register
-3     slice      tag match, slot, mask, full test, bank targets tracker result, launch queue
-4     slice      bank scheduler                                 SRAM write, launchable bit
-5     slice      head launchable, first read issued             SRAM read address
-6     slice      SRAM data, rotation, zeroing                   rd output register
-7     top        wire over row B for row A                      slice buffer, north strip
-8     top        launch arbitration                             launch port, ``lchN_first``
+3     slice      tag match, slot, mask, full test, bank targets scheduler stage, slot state
+4     slice      bank decision                                  bank registers, launchable bit
+5     slice      SRAM write, head launchable, first read issued bank registers (read)
+6     slice      read addresses at the SRAMs                    SRAM read
+7     slice      SRAM data, rotation, zeroing                   ``rd_*`` output register
+8     top        wire over row B for row A                      slice buffer, north strip
+9     top        launch arbitration                             launch port, ``lchN_first``
 ===== ========== ============================================== ===============================
 
-The unit's latency without contention is therefore 8 cycles against the
-specification's 11, and the slice uses all 5 cycles of its budget (cycles 2 to
-6). The three spare cycles are for registers that placement may need on the
-long wires from the south strip to row B or from row A to the north strip. Such
-a register counts as in flight for the mask change and adds one cycle to its
-fixed wait. The latency run of the testbench measures the figure. The clock
-gates never add to it, because an open group keeps its slice busy and so keeps
-its gates open when the completing beat arrives.
+The unit's latency without contention is therefore 9 cycles against the
+specification's 11, and the latency run measured 9. The slice takes 5 cycles
+from its input register (edge 2) to ``rd_valid`` (edge 7), one more than a
+scheduler that drives the SRAM pins directly, because the bank decision is
+registered (see `Bank scheduler and deferral queue`_). The two spare cycles are
+for registers that placement may need on the long wires from the south strip to
+row B or from row A to the north strip. Such a register counts as in flight
+for the mask change and adds one cycle to its fixed wait. The slice's clock
+gates never add to the latency. The slice gate is open while the slice is
+enabled, an open group's slot gate stays open, and a bank gate opens with its
+access from the same registered decision.
 
 Clocks and gating
 -----------------
@@ -327,11 +461,10 @@ There is one clock domain. ``clk`` enters at the middle of the west edge, on
 the line of the channel between the slice rows, and passes an input buffer and
 the unit gate. The trunk runs east along that channel to the middle of the
 slice array and splits twice, to the west margin and the three channels, where
-spurs of about 74 um reach the clock pins at the middle of the slices' west
-edges. Branches balanced to
-the slices' flops feed the strips, and a short ungated branch feeds the port
-stages, the reset registers, the unit gate's enable register and the launch
-valid bits.
+spurs of about 76 um reach the clock pins at the middle of the slices' west
+edges. Branches balanced to the slices' flops feed the strips, and a short
+ungated branch feeds the port stages, the reset registers, the unit gate's
+enable register and the launch valid bits.
 
 =================================== ======== ======== ==========================
 Budget                              Top      Slice    Unit
@@ -347,91 +480,85 @@ slice pins. Paths across the boundary then see no skew, and the top's tree
 builder is given the slice's pin-to-flop latency from its timing view. The port
 registers sit within 30 ps of their mean arrival. The level budgets of 20 and
 60 ps leave 20 ps of the unit's 100 for the spread between slice copies. Clock
-pins are built to the 60 ps slew allowed at the typical corner.
+pins are built to the 60 ps slew allowed at the typical corner. The routed
+slice reaches its flops in 250 to 286 ps at SS (269 ps on average) and its SRAM
+clock pins in 261 to 275 ps, with LVT buffers in its tree.
 
-=========== ============================ ===================================== ===================
+=========== ============================ ===================================== ======================
 Gate level  Gates                        Enable register, clocked by           Forced open by
-=========== ============================ ===================================== ===================
-unit        one, after the input buffer  activity at the ports, stages,        ``reset_top`` and
-                                         decoder and slices, ungated           ``reset_hold``
-slice       one at each slice clock pin  ``slice_en`` and activity, slice pin  ``reset_local``
-bank        one per SRAM clock           next-cycle access, slice-gated        ``reset_local``
-group       one per tracker slot         next-cycle update, slice-gated        ``reset_local``
+=========== ============================ ===================================== ======================
+unit        one, after the input buffer  activity at the ports, stages,        the west-edge reset
+                                         decoder and slices, ungated           register
+slice       one at each slice clock pin  ``slice_en``, slice pin               the slice's ``rst_n``
+                                                                               pin
+bank        one per SRAM clock           the SRAM's access in the next cycle,  ``rst_q``
+                                         slice-gated
+slot        one per tracker slot         a slot that can be written in the     ``rst_q``
+                                         next cycle, slice-gated
 leaf        inferred by synthesis        the register's load enable            the reset
-=========== ============================ ===================================== ===================
+=========== ============================ ===================================== ======================
 
 Hand-placed gates are instances of ``rgu_clock_gate`` with ``scan_en`` on
-``test_enable``, and a bank gate clocks one SRAM with its bank registers. Every
-hand-placed gate's enable comes straight from a register, and the gate is
-forced open while its local reset is asserted, because a synchronous reset
-cannot reach flops whose clock is stopped. For an inferred gate the reset is
-part of the load enable. The unit gate's enable register is balanced with the
-port registers at 550 ps while the gate is clocked about 450 ps earlier, which
-leaves that enable path about 350 ps. The slice gate's enable register is about
-260 ps late against its gate in the same way.
+``test_enable``. The slice has 17 of them, its slice gate, eight bank gates and
+eight slot gates, and synthesis adds 409 inferred gates. A bank gate clocks its
+SRAM alone. Every hand-placed gate's enable comes straight from a register, and
+the gate is forced open while its local reset is asserted, because a
+synchronous reset cannot reach flops whose clock is stopped. For an inferred
+gate the reset is part of the load enable. The unit gate's enable register is
+balanced with the port registers at 550 ps while the gate is clocked about
+450 ps earlier, which leaves that enable path about 350 ps. The slice gate's
+enable register is late against its gate in the same way, by most of the
+slice's insertion delay.
 
-The slice's input stage (valid bits, ``wr_ready`` and skid control) and the
-slice gate's enable register sit on the slice's clock pin ahead of the slice
-gate. A beat sent to a sleeping slice is therefore taken at once. The enable
-register sees ``wr_valid``, and the slice gate then passes the next edge for
-the tracker stage. As a slice goes to sleep, its bank and group gate
-enables are set open, and the first edge after a wake reaches all slots. An
-open bank gate without an access costs only clock power, since the chip enables
-stay exact. At least 90% of the flops must sit behind a clock gate. Only about
-20 flops of the top are ungated, of roughly 43,000 in the unit.
+Only the reset register and the slice gate's enable register of a slice sit on
+the slice's clock pin ahead of the slice gate. The slice gate follows
+``slice_en`` alone, so an enabled slice never stops its own clock, and an idle
+enabled slice saves power through the unit gate and its bank, slot and leaf
+gates. ``wr_ready`` has ``slice_en`` in its input and falls at the edge that
+closes the slice gate, so a disabled slice takes nothing. When the slice is
+enabled again, the gate passes the next edge and ``wr_ready`` rises there. The
+slot gates of every open slot and of the two lowest free slots stay open, so
+the first write after a wake finds its slot clocked. At least 90% of the flops
+must sit behind a clock gate. In the slice 5,956 of the 5,958 flops do. Only
+about 20 flops of the top are ungated, of about 58,000 in the unit.
 
 Reset
 -----
 
-The reset is synchronous. Four registers carry it, besides the producer port
-stages and launch valid bits, which take the ``rst_n`` pin as their clear. The
-pin's path to the launch valid bits at the far corner, about 700 um, is the
-longest input path of the unit and is buffered on M7 within the 499 ps that
-the input budget leaves.
+The reset is synchronous, and ``rst_n`` passes three registers on its way to
+the slice logic. The west-edge register is the only logic that sees the pin.
+The next level, on the unit clock, has one register for each strip and one for
+each slice, and the last is the slice's own ``rst_q`` (see `Slice reset`_).
 
-================== ========== ================== ==========================================
-Register           Clock      Input              Resets, or holds open
-================== ========== ================== ==========================================
-``reset_top``      ungated    ``rst_n`` pin      the top, and the unit gate
-``reset_hold``     ungated    ``reset_top``      the unit gate for one cycle more, ready
-``slice_reset[s]`` unit-gated ``reset_top``      the ``rst_n`` pin of slice s
-``reset_local``    slice pin  slice ``rst_n``    the slice, and the slice's own gates
-================== ========== ================== ==========================================
+=================================== ============ ====================== ===========================================
+Register                            Clock        Input                  Resets, or holds open
+=================================== ============ ====================== ===========================================
+west-edge register                  ungated      ``rst_n`` pin          the port stages, the unit gate, the next level
+strip registers (south, north)      unit-gated   west-edge register     the strips' logic, the launch valid bits
+slice registers (one per slice)     unit-gated   west-edge register     the ``rst_n`` pin of each slice
+``rst_q``, slice gate enable        slice pin    slice ``rst_n``        the slice and the slice's own gates
+=================================== ============ ====================== ===========================================
 
-``prdN_ready`` rises once ``reset_top`` and ``reset_hold`` have both released.
-The table follows a reset of 8 edges from a random start in which all gate
-enable registers are 0 and all reset registers are released. Edge 1 is the first
-edge that samples ``rst_n`` low, and edge 9 the first that samples it high.
+The port stages are cleared from the west-edge register, so ``prdN_ready`` is
+low from the second edge that samples ``rst_n`` low, and the launch valid bits
+from the north strip's register, so ``lchN_valid`` is low from the third. The
+unit gate is held open while the west-edge register is set and for six cycles
+after it releases, so that every slice sees its release edge.
 
-==== ====== ============ ==================================================================
-Edge Pin    Gates open   What happens at this edge
-==== ====== ============ ==================================================================
-1    low    none         ``reset_top`` set, port stages and launch valid bits cleared
-2    low    none         unit gate enable set
-3    low    unit         top logic reset, ``slice_reset`` set
-4    low    unit         ``reset_local`` set in all slices
-5    low    unit         slice gate enables set
-6    low    unit, slice  slice logic reset, bank and group gate enables set
-7    low    all          slot and bank registers reset, so all flops are now reset
-8    low    all          held
-9    high   all          ``reset_top`` released
-10   high   all          ``reset_hold`` and ``slice_reset`` released, and the top runs
-11   high   all          ``reset_local`` released, and ``prdN_ready`` rises
-12   high   as needed    the slices run, and the first beat can transfer
-==== ====== ============ ==================================================================
-
-Two conditions set the minimum length L. The last flops, behind the bank and
-group gates, are reset at edge 7, and ``reset_local`` is still set there only if
-``rst_n`` was low at edge 4, so L must be at least 4. The top runs from edge
-L + 2, and it must not sample a slice output (``rd_valid``, ``busy``) before
-that output has been reset, at edge 7 at the latest, so L must be at least 6.
-The unit gate stays open through edge L + 3, the edge that releases
-``reset_local``, because ``reset_hold`` keeps it open one cycle past
-``reset_top``. Without that cycle an idle unit would stop the slices' clock
-before they saw their release. The specification's 8 edges therefore cover the
-pipeline with two to spare, enough for two more reset registers on the way to a
-slice, each of which delays each later step by one edge. The ready outputs
-rise at the second edge after the first that samples ``rst_n`` high.
+Two conditions set the minimum length L, with edge 1 the first edge that
+samples ``rst_n`` low and edge L+1 the first that samples it high. From a random
+start with every gate enable at 0, a slice samples its pin low at edge 4 at the
+latest, one edge each for the west-edge register, the unit gate's enable and
+the slice's register in the top. The slice is then reset at edge 5, its outputs
+included. Its pin is released at edge L+2, so the slice needs L of at least 2
+to see its pin low once. The strips run from edge L+3 and must not sample a
+slice output (``rd_valid``, ``wr_ready``, ``busy``) before it has been reset,
+so L must be at least 3. The slice's reset register releases at edge L+3 and
+the slice runs from edge L+4, so its ``wr_ready`` rises three edges after the
+first high edge, within the interface's 8 cycles for the ready outputs. The
+specification's 8 edges therefore cover the pipeline with five to spare. Each
+further reset register on the way to a slice moves the slice's reset one edge
+later and takes one of them.
 
 Scan
 ----
@@ -444,7 +571,7 @@ stitching records each chain's length and parity.
 ========= ====== ========================================= ================
 Level     Chains Ports                                     Flops per chain
 ========= ====== ========================================= ================
-slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   about 1,000
+slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   1,489 or 1,490
 top       4      ``scan_in[32+i]`` to ``scan_out[32+i]``   about 2,700
 ========= ====== ========================================= ================
 
@@ -458,27 +585,49 @@ synchronizers and no lock-up latches. The RTL has the scan ports with
 Floorplan
 ---------
 
-The slice's area follows from its cells and SRAMs at the 54% starting
-utilization. About 3,300 um² of standard cells and 8 x 16.72 x 42.0 = 5,618 um²
-of SRAM need 8,918 / 0.54 = 16,500 um², and we take 122 x 135 um (16,470 um²,
-54.1%). The unit's width is four slices and three 12 um channels (524 um), and
-the 3:2 shape leaves about 9.5 um for each of the west margin, which takes the
-clock and test pins, and the east margin, 543 um in all. Its height is two slice rows, the 12 um channel between them and two
-40 um strips, 362 um in all. That is 3:2 and 0.197 mm².
+The slice's floorplan generator sizes the slice from its synthesized netlist.
+It takes the cells after the scan swap, the taps and 8 x 16.72 x 42.0 =
+5,618 um² of SRAM at 54% utilization, with a core of the planned 135 to 122
+shape and a 1.08 um margin. The slice came out at 126.52 by 139.86 um (53.9% at
+the start of placing), larger than the planned 122 by 135 um, because it holds
+5,958 flops against the 4,500 first planned. Most of the difference is the
+eight-entry queue, and the rest the bank registers of the registered decision
+and the fourth entry of the output buffer (see `Sizes`_).
 
-The strips are set by wiring. The two producer buses of about 280 wires each
-run along the south strip to the eight router registers, and the two launch
-buses of about 320 wires collect from the eight slice buffers in the north
-strip, so 580 to 640 horizontal wires cross a strip. In 40 um, M4 (48 nm pitch)
-and M6 (64 nm) give 833 + 625 = 1,458 tracks, of which the buses take about
-44%. The top's cells, about 4,500 um², fill about a tenth of the two strips.
+The top's floorplan generator derives the unit from the slice's abstract. Its
+positions are snapped to a grid of 0.432 um across (sites and M5 tracks) and
+2.16 um up (rows and M4 tracks).
+
+=================================== ===========================================
+Item                                Value
+=================================== ===========================================
+slice abstract                      126.52 x 139.86 um
+slice pitch                         138.24 um across, 151.20 um up
+channels                            11.72 um between columns, 11.34 um between
+                                    rows
+south strip                         38.88 um, two write buses of 293 wires
+north strip                         41.04 um, two launch buses of 320 wires
+west and east margins               9.07 and 8.69 um, 2.16 um core margin
+die                                 563.33 x 375.30 um at 3:2, 0.211 mm²
+=================================== ===========================================
+
+The pitch is the slice plus at most 12 um, snapped down to the grid. The strips
+are set by wiring. Both producer beats run the length of the south strip to
+every column's router registers, and both launch buses the length of the north
+strip, so a strip carries two slice buses side by side. In 40 um, M4 (48 nm
+pitch) and M6 (64 nm) give 833 + 625 = 1,458 horizontal tracks, 1,416 beside
+the top's M6 straps. The buses may take 45% of them, which gives 36.8 um for
+586 wires and 40.2 um for 640, snapped up to 38.88 and 41.04 um. The die is
+then widened to 3:2, and the extra width is split between the west margin,
+which takes the clock and test pins, and the east margin. The top's cells,
+about 4,500 um², fill about a tenth of the two strips.
 
 All slices are placed in R0, slice s in column s mod 4 and row s / 4, with row A
-(slices 0 to 3) on the south strip and row B (slices 4 to 7) above it, at a
-pitch of 134 um across and 147 um up. Positions are snapped to the rows and the
-M4 and M5 tracks. The south strip holds the producer port
-registers, the router, the decoder and the reset registers. The north strip
-holds the slice buffers, the launch arbiter and the launch port registers.
+(slices 0 to 3) on the south strip and row B (slices 4 to 7) above it. A bus
+from the south strip to a slice of row B, or from a slice of row A to the north
+strip, crosses 151.2 um. The south strip holds the producer port registers, the
+router, the decoder and the reset registers. The north strip holds the slice
+buffers, the launch arbiter and the launch port registers.
 
 ============================================================ ================== =====
 Pins                                                         Edge               Layer
@@ -488,45 +637,51 @@ Pins                                                         Edge               
 ``lch0_*``, ``lch1_*``                                       north, west half   M5
                                                              and east half
 ``clk`` (middle), ``rst_n``, scan ports                      west               M4
-slice ``wr_*``                                               slice south        M5
-slice ``rd_*``                                               slice north        M5
-slice ``clk``, ``rst_n``, ``slice_en``, ``busy``              slice west         M4
+slice ``wr_*`` (293)                                         slice south        M5
+slice ``rd_*`` (320)                                         slice north        M5
+slice ``clk`` (middle), ``rst_n``, ``slice_en``, ``busy``    slice west         M4
 slice scan ports                                             slice west         M4
 ============================================================ ================== =====
 
 Inside the slice the eight SRAMs stand in four columns of two in a band across
 the middle, bank b in column b / 2 and row b mod 2. The macro has all its signal
 pins on one long edge (M4), so columns 0 and 2 are mirrored (MY) to face
-columns 1 and 3 across two pin channels. Of the 53 um that the four columns
-leave across the slice, each channel takes 30% (about 16 um), the gap between
-the pairs 16%, and the two sides the rest. A channel serves 278 signal pins,
-whose wires turning north or south on M3 and M5 take about 7 um, and the rest
-holds the hold buffers that the SRAM inputs need (50 ps at all corners) and the
-bank gates. The two SRAMs of a column are 1.08 um apart, and a halo of 1.08 um
-(four rows) keeps cells off each macro. The band of 85 um leaves about 25 um
-south of it for the input stage, tracker, scheduler and deferral queue, and
-about 25 um north of it for the read sequencer, rotation and output buffer.
+columns 1 and 3 across two pin channels. Of the 57.5 um that the four columns
+leave across the core, each pin channel takes 30% (about 17 um between the
+macros), the gap between the pairs 16% (about 9 um), and the two sides the
+rest. A pin channel serves four SRAMs of 139 signal pins each, besides their
+clocks, and holds the hold buffers that the SRAM inputs need (50 ps at all
+corners) beside their wires. Soft blockages over the pin channels and
+the gap keep global placement out of them while leaving room for repair
+buffers. The two SRAMs of a column are 1.2 um apart, and a halo of 1.08 um
+(four rows) keeps cells off each macro. The band of 85.2 um leaves 27.0 um south
+of it for the input register, tracker, scheduler, deferral queue and bank
+registers, and 25.5 um north of it for the read sequencer, rotation and output
+buffer.
 
-Slices route on M1 to M6. The top routes on M1 to M7, and its buses to row B and
-from row A run north on M7 over the other row, about 610 wires over each column
-against about 1,900 M7 tracks. M8 and M9 carry only power.
+Slices route signals on M2 to M6, with the clock trunks on M5 and M6. The top
+routes on M2 to M7, and its buses to row B and from row A run north on M7 over
+the other row, about 610 wires over each column against about 1,900 M7
+tracks. M8 and M9 carry only power.
 
 Power
 -----
 
 M9 (vertical) and M8 (horizontal) carry VDD and VSS from bumps at a 50 um pitch
-across the unit, in a checkerboard of 11 by 7 sites centred on the unit. Each
-bump column has a VDD and a VSS stripe of M9 beside it, and each bump row a
-pair of M8 stripes. M7 straps join them to the slices' M6 straps, which are the
-slice's power pins. In
-the slice the cell rows have M1 and M2 rails with M5 and M6 straps above, and
-M5 straps cross each SRAM's M4 rails.
+across the unit, in a checkerboard of 11 by 8 sites centred on the unit, with
+VDD where the column and row indices add up to an even number. Each bump column
+has a VDD and a VSS stripe of M9 beside it, and each bump row a pair of M8
+stripes, 1.6 um wide and 3.2 um apart. M7 straps of 0.544 um at a 5.4 um pitch
+join them to the slices' M6 straps, which are the slice's power pins. In the
+slice the cell rows have M1 and M2 rails with M5 and M6 straps above, and M5
+straps cross each SRAM's M4 rails.
 
 The static drop limit is 3% per rail at 1.25 times full load. Drop scales with
 current, so at the full-load workload, where it is measured, the two levels
 share 3% / 1.25 = 2.4%. The top takes 1.8% from the bumps to the slices' M6
 pins and the slice 0.6% from its pins to the rails, since the top's path is the
-longer one. These are the specification's limits for the two levels.
+longer one. These are the specification's limits for the two levels. The routed
+slice reads 0.51% on VDD and 0.54% on VSS.
 
 A legal full load can drive one slice at its full rate, with one producer port
 and one launch port on nodes of that slice. A write beat then takes four banks
@@ -544,57 +699,95 @@ full load, and at partial load (one producer port at half rate) at most 40%.
 At idle the unit gate is closed. SLVT cells are at most 25% of instances, and
 LVT is used first.
 
-Size estimates
---------------
+Sizes
+-----
 
-============================== ========================================= =======
-Slice registers                Contents                                  Flops
-============================== ========================================= =======
-input stage                    two entries of 291 bits                   582
-tracker                        eight slots of 96 bits                    768
-scheduler stage                data, slot, lane, half, rotation, mask    272
-deferral queue                 four entries of 272 bits, age order       1,100
-launch queue                   eight slot numbers, launchable bits       40
-read sequencer                 position, descriptor and mask copy        140
-bank registers, read in flight addresses, rotation, zeroing mask         80
-output buffer                  three entries of 318 bits                 954
-control                        busy, ready, reset, 17 gate enables       20
-total                                                                    3,956
-============================== ========================================= =======
+The slice's flops as synthesized by the flow at ``DEFER_DEPTH`` 8, against the
+detailed estimate at the depth of 4 first planned:
+
+================ ======================================================= ======== =======
+Slice registers  Contents                                                Estimate Built
+================ ======================================================= ======== =======
+input register   two entries of 291 bits, pointers, ``wr_ready``         582      587
+tracker          eight slots of 91 bits, state bits, closing head, order 808      840
+                 vectors
+scheduler stage  words, slot, lane, half, bank mask                      272      274
+deferral queue   eight entries of 273 bits, age vector                   1,100    2,212
+bank registers   chip and write enable, address, data, gate enable       80       600
+read sequencer   position, descriptor and mask copy, two read stages     140      162
+output buffer    output register and three backlog entries               954      1,280
+control          ``busy``, ``rst_q``, slice gate enable                  20       3
+total                                                                    3,956    5,958
+================ ======================================================= ======== =======
+
+The estimate's launch queue (40 flops) is counted here with the tracker. It had
+no bank registers for write data (512 flops), since its scheduler drove the
+SRAM pins directly, and only three output entries.
 
 ===================== ==========================================================
-Item                  Estimate
+Item                  Figure
 ===================== ==========================================================
-slice                 about 4,000 flops (4,500 first planned) and 24,000
-                      instances, 3,300 um² of cells (SDFHx1 is 0.36 um²) and
-                      5,618 um² of SRAM in 122 x 135 um at 54%
+slice                 5,958 flops, 18,028 standard cells and 8 SRAMs after
+                      synthesis, 23,893 instances with the SRAMs after routing
+                      (taps and fill not counted), 9,428 um² of cells, taps and
+                      SRAMs at placement in 126.52 x 139.86 um
 top                   about 10,700 flops (port stages 1,120, router registers
                       2,340, node table 700, slice buffers 5,100, launch ports
-                      1,290, control 150) and about 4,500 um²
-unit                  543 x 362 um, 0.197 mm², about 209,000 instances, 64 SRAMs
+                      1,290, control 150) and about 4,500 um² planned, 22,372
+                      cells at the first synthesis
+unit                  563.33 x 375.30 um, 0.211 mm², 64 SRAMs
 ===================== ==========================================================
 
-The slice figures are at the default depth of four queue entries, and each
-further entry adds about 275 flops, about 5,100 in all at a depth of 8. The
-two-entry slice buffers put the top above the 3,500 um² first planned, and its
-instance count stays well inside the specification's ceiling of 34,000. The
-first synthesis of each level gives the counts.
-
-Choice of DEFER_DEPTH
----------------------
-
-The deferral queue's depth is set after the first synthesis of the slice. Among
-the depths from 2 to 8 at which the scheduler model and the slice_rate run keep
-both slice rates at or above 0.9 beat per cycle, we take the one whose
-synthesized slice comes nearest to 24,000 instances. If no depth reaches 0.9,
-the scheduler is redesigned before the RTL is frozen.
+The two-entry slice buffers put the top above the 3,500 um² first planned, and
+its instance count stays inside the specification's ceiling of 34,000.
 
 Scheduler rate model
 --------------------
 
-The table of sustained rates for each ``DEFER_DEPTH`` comes from
-``model/scheduler.py``, run with one and two producers, lane-major, half-major
-and random lane order, and 32 by 16 and 32 by 8 groups.
+The deferral queue's depth is set by the scheduler's cycle model
+(``python3 model/rates.py``), run over every depth from 2 to 8 with one and two
+producers on the slice, lane-major, half-major and random lane order, and 32 by
+16 and 32 by 8 groups, with the launch side always ready. Among the depths at
+which the model keeps both slice rates at or above 0.9 beat per cycle in every
+case, we take the one whose synthesized slice comes nearest to 24,000
+instances, and the slice_rate run of the testbench must confirm the rate. If no
+depth reached 0.9, the scheduler would be redesigned before the RTL is frozen.
+
+===== ================ ================
+Depth Worst write rate Worst read rate
+===== ================ ================
+2     0.703            0.703
+3     0.736            0.736
+4     0.766            0.766
+5     0.805            0.805
+6     0.837            0.837
+7     0.877            0.877
+8     0.914            0.914
+===== ================ ================
+
+The worst case at every depth is two producers in half-major order on 32 by 16
+groups. Both then hit the same four banks twice running, and each bank carries
+a backlog of about four words for sixteen cycles. Depth 8 is the only depth
+that keeps 0.9 in every case, so ``DEFER_DEPTH`` is 8, and the size rule has
+nothing to choose. A variant in which a beat may take an entry that drains in
+the same cycle reached 0.9 at depth 7, but it lengthens the bank decision, and
+we did not take it. The bench measured 0.919 write and 0.923 read beats per
+cycle on one slice at depth 8.
+
+The first synthesis of the slice at each depth, without inferred clock gates,
+gave the counts below, and a quick synthesis with inferred gates the last
+column.
+
+===== ================================ ============================
+Depth Without inferred gates           With inferred gates
+===== ================================ ============================
+2     17,942 cells, 4,293 flops        12,287 cells
+4     19,978 cells, 4,844 flops        13,565 cells
+8     25,361 cells, 5,958 flops        17,067 cells
+===== ================================ ============================
+
+The flow's synthesis at depth 8 gives 18,028 standard cells and 8 SRAMs, and
+the routed slice 23,893 instances with its SRAMs, near the 24,000 planned.
 
 Verification plan
 -----------------
@@ -604,7 +797,7 @@ and checks each launched beat against its own scoreboard. The slice is tested
 where it stands, by this testbench. The kit's SRAM model ORs a write into the
 old word, so the simulations use ``tb/models/fakeram_256x64.v``, which
 overwrites and gives unknown data after a cycle with the chip enable low. The
-runs below take under 40 s together.
+runs below take under a minute together (49 s).
 
 ========== =====================================================================
 Run        Drives and checks
