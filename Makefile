@@ -5,6 +5,11 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# Yosys, which the sign-off command runs, can spin for hours in its
+# multi-threaded opt_clean on the flattened unit (seen in the mutant check);
+# on one thread the same pass takes seconds.
+export YOSYS_MAX_THREADS := 1
+
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp that holds the checksums of its inputs and is
 # rewritten only when one of them differs.
@@ -20,6 +25,7 @@ FORCE:
 
 include flow/slice/slice.mk
 include flow/top/top.mk
+include scripts/checks.mk
 include flow/ci.mk
 
 .PHONY: help test ci model model-test bench-slice bench-top early
@@ -29,6 +35,7 @@ help:
 	@echo "make ci          what CI runs: test, mutants, slice flow to placement, equivalence, early checks"
 	@echo "make model       scheduler rate table"
 	@echo "make place-slice / place-top    layout through global placement"
+	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 
 # Models
 model:
