@@ -19,6 +19,7 @@
     "rtl/rgu_router.sv",
     "rtl/rgu_launch_arbiter.sv",
     "rtl/rgu_clock_reset.sv",
+    "rtl/rgu_scan_io.sv",
     "rtl/rgu.sv"
   ],
   "inc": [],
@@ -52,6 +53,7 @@
       "+test=reset",
       "+test=config",
       "+test=errors",
+      "+test=slots",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

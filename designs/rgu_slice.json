@@ -36,6 +36,7 @@
       "rtl/rgu_router.sv",
       "rtl/rgu_launch_arbiter.sv",
       "rtl/rgu_clock_reset.sv",
+      "rtl/rgu_scan_io.sv",
       "rtl/rgu.sv",
       "tb/rgu_tb_pkg.sv",
       "tb/rgu_tb.sv"
@@ -53,6 +54,7 @@
       "+test=reset",
       "+test=config",
       "+test=errors",
+      "+test=slots",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

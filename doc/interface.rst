@@ -57,11 +57,12 @@ Reset
 
 ``rst_n`` resets the whole unit, the eight slices included. It must be held low
 for at least 8 consecutive rising edges of ``clk``, with the clock running. This
-length covers the reset pipeline (one register at the west edge, one towards
-each slice, one inside the slice) and the three levels of clock gates (unit,
-slice, and bank or group), each of which is forced open while its local reset is
-asserted. The plan derives it in its section on reset. The reset may start in any state, in the
-middle of traffic, and on any cycle of a transfer.
+length covers the reset pipeline (registers at the west edge, a relay and a
+register beside the pin of each slice, one inside the slice) and the three
+levels of clock gates (unit, slice, and bank or group), each of which is forced
+open while its local reset is asserted. The plan derives it in its section on
+reset. The reset may start in any state, in the middle of traffic, and on any
+cycle of a transfer.
 
 ``rst_n`` is registered at the west edge before it reaches any other logic, so
 ``prdN_ready`` is low from the second edge that samples ``rst_n`` low, and
@@ -209,7 +210,7 @@ Latency and rate
 
 With no other traffic in the unit, ``lchN_valid`` with ``lchN_first`` is high at
 most 11 cycles after the edge at which the group's completing beat was
-transferred at its producer port (planned: 8). A slice sustains at least 0.9
+transferred at its producer port. A slice sustains at least 0.9
 write beat and 0.9 read beat per cycle under full write and read load, and the
 unit 1.8 of each. The testbench reports these as ``launch_latency_cycles``,
 ``slice_write_beats_per_cycle``, ``slice_read_beats_per_cycle``,

@@ -1,9 +1,10 @@
 // The top of the record gather unit: producer port stages, the router and
 // configuration decoder in the south strip, eight slices, and the launch
 // arbiter with its port stages in the north strip. Only the port stages,
-// the first reset register and the unit gate's enable run on the free
-// clock. Everything else, the slices included, runs behind the unit gate.
-// The reset pin reaches only the west reset register.
+// the west reset registers and slice relays, the unit gate's enable and the
+// scan I/O flops run on the free clock. Everything else, the slices
+// included, runs behind the unit gate. The reset pin reaches only the west
+// reset registers.
 module rgu
   import rgu_pkg::*;
 (
@@ -64,7 +65,7 @@ module rgu
 
   logic                  unit_clock;
   logic                  unit_enable;
-  logic                  west_rst_n;
+  logic [1:0]            port_rst_n;
   logic                  ports_open;
   logic                  south_rst_n;
   logic                  north_rst_n;
@@ -106,6 +107,9 @@ module rgu
 
   logic [SLICES-1:0]     slice_en;
   logic [SLICES-1:0]     slice_busy;
+  logic [SLICES-1:0]     busy_stage;
+  logic [4*SLICES-1:0]   slice_scan_in;
+  logic [4*SLICES-1:0]   slice_scan_out;
   logic [SLICES-1:0]     wr_valid;
   logic [SLICES-1:0]     wr_ready;
   write_beat_t           wr_beat [SLICES];
@@ -125,7 +129,7 @@ module rgu
     .write_transfer   (write_transfer),
     .unit_clock       (unit_clock),
     .unit_enable      (unit_enable),
-    .west_rst_n       (west_rst_n),
+    .port_rst_n       (port_rst_n),
     .ports_open       (ports_open),
     .south_rst_n      (south_rst_n),
     .north_rst_n      (north_rst_n),
@@ -165,7 +169,7 @@ module rgu
 
   rgu_producer_port u_producer_0 (
     .clk         (clk),
-    .west_rst_n  (west_rst_n),
+    .west_rst_n  (port_rst_n[0]),
     .scan_en     (scan_en),
     .open        (port_open),
     .stall       (port_stall[0]),
@@ -182,7 +186,7 @@ module rgu
 
   rgu_producer_port u_producer_1 (
     .clk         (clk),
-    .west_rst_n  (west_rst_n),
+    .west_rst_n  (port_rst_n[1]),
     .scan_en     (scan_en),
     .open        (port_open),
     .stall       (port_stall[1]),
@@ -214,7 +218,7 @@ module rgu
     .packet_lanes  (packet_lanes),
     .packet_dwords (packet_dwords),
     .buffers_busy  (drain_busy),
-    .slice_busy    (slice_busy),
+    .slice_busy    (busy_stage),
     .slices_busy   (slices_busy),
     .mask          (mask),
     .slice_en      (slice_en),
@@ -252,13 +256,19 @@ module rgu
     .write_transfer (write_transfer)
   );
 
+  // Busy registers beside the slices. The decoder allows for this edge in its
+  // drain wait, and the unit gate's write tail in its length.
+  always_ff @(posedge unit_clock) begin
+    busy_stage <= slice_busy;
+  end
+
   // slices
   rgu_slice u_slice_0 (
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3:0]),
-    .scan_out     (scan_out[3:0]),
+    .scan_in      (slice_scan_in[3:0]),
+    .scan_out     (slice_scan_out[3:0]),
     .slice_en     (slice_en[0]),
     .busy         (slice_busy[0]),
     .wr_valid     (wr_valid[0]),
@@ -289,8 +299,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[7:4]),
-    .scan_out     (scan_out[7:4]),
+    .scan_in      (slice_scan_in[7:4]),
+    .scan_out     (slice_scan_out[7:4]),
     .slice_en     (slice_en[1]),
     .busy         (slice_busy[1]),
     .wr_valid     (wr_valid[1]),
@@ -321,8 +331,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:8]),
-    .scan_out     (scan_out[11:8]),
+    .scan_in      (slice_scan_in[11:8]),
+    .scan_out     (slice_scan_out[11:8]),
     .slice_en     (slice_en[2]),
     .busy         (slice_busy[2]),
     .wr_valid     (wr_valid[2]),
@@ -353,8 +363,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[15:12]),
-    .scan_out     (scan_out[15:12]),
+    .scan_in      (slice_scan_in[15:12]),
+    .scan_out     (slice_scan_out[15:12]),
     .slice_en     (slice_en[3]),
     .busy         (slice_busy[3]),
     .wr_valid     (wr_valid[3]),
@@ -385,8 +395,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[4]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[19:16]),
-    .scan_out     (scan_out[19:16]),
+    .scan_in      (slice_scan_in[19:16]),
+    .scan_out     (slice_scan_out[19:16]),
     .slice_en     (slice_en[4]),
     .busy         (slice_busy[4]),
     .wr_valid     (wr_valid[4]),
@@ -417,8 +427,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[5]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[23:20]),
-    .scan_out     (scan_out[23:20]),
+    .scan_in      (slice_scan_in[23:20]),
+    .scan_out     (slice_scan_out[23:20]),
     .slice_en     (slice_en[5]),
     .busy         (slice_busy[5]),
     .wr_valid     (wr_valid[5]),
@@ -449,8 +459,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[6]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[27:24]),
-    .scan_out     (scan_out[27:24]),
+    .scan_in      (slice_scan_in[27:24]),
+    .scan_out     (slice_scan_out[27:24]),
     .slice_en     (slice_en[6]),
     .busy         (slice_busy[6]),
     .wr_valid     (wr_valid[6]),
@@ -481,8 +491,8 @@ module rgu
     .clk          (unit_clock),
     .rst_n        (slice_rst_n[7]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[31:28]),
-    .scan_out     (scan_out[31:28]),
+    .scan_in      (slice_scan_in[31:28]),
+    .scan_out     (slice_scan_out[31:28]),
     .slice_en     (slice_en[7]),
     .busy         (slice_busy[7]),
     .wr_valid     (wr_valid[7]),
@@ -525,9 +535,11 @@ module rgu
   assign lch_ready[0] = lch0_ready;
   assign lch_ready[1] = lch1_ready;
 
+  // First and last are qualified by valid, so that they are known from
+  // reset on although the launch registers' data carry no reset.
   assign lch0_valid     = lch_valid[0];
-  assign lch0_first     = lch_beat[0].first;
-  assign lch0_last      = lch_beat[0].last;
+  assign lch0_first     = lch_valid[0] & lch_beat[0].first;
+  assign lch0_last      = lch_valid[0] & lch_beat[0].last;
   assign lch0_data      = lch_beat[0].data;
   assign lch0_node      = lch_beat[0].node;
   assign lch0_group     = lch_beat[0].group;
@@ -537,8 +549,8 @@ module rgu
   assign lch0_partial   = lch_beat[0].partial;
 
   assign lch1_valid     = lch_valid[1];
-  assign lch1_first     = lch_beat[1].first;
-  assign lch1_last      = lch_beat[1].last;
+  assign lch1_first     = lch_valid[1] & lch_beat[1].first;
+  assign lch1_last      = lch_valid[1] & lch_beat[1].last;
   assign lch1_data      = lch_beat[1].data;
   assign lch1_node      = lch_beat[1].node;
   assign lch1_group     = lch_beat[1].group;
@@ -547,7 +559,15 @@ module rgu
   assign lch1_lane_mask = lch_beat[1].lane_mask;
   assign lch1_partial   = lch_beat[1].partial;
 
-  // The flow stitches the top's own chains.
+  // slice chains through the scan I/O flops; the flow stitches the top's own chains
+  rgu_scan_io u_scan_io (
+    .clk            (clk),
+    .scan_in        (scan_in[31:0]),
+    .slice_scan_in  (slice_scan_in),
+    .slice_scan_out (slice_scan_out),
+    .scan_out       (scan_out[31:0])
+  );
+
   assign scan_out[35:32] = '0;
 
 endmodule

@@ -1,10 +1,11 @@
-// Reset pipeline and unit clock gate. The pin reset is registered on the
-// free-running clock before it reaches any other logic, and then once more on
-// the unit clock for each strip and each slice. The gate's enable register
-// also sits on the free-running clock and takes only registered terms: the
-// port stages' occupancy, every other sign of activity and the reset, so the
-// gate opens one edge after a beat has entered a port stage and stays open
-// while the reset is asserted and for a few cycles after it ends.
+// Reset distribution and unit clock gate. The pin reset is registered at the
+// west edge, once for each destination group, and each copy then passes one
+// more register near its destination: on the free-running clock in each port
+// stage, on the unit clock in each strip, and a relay on the free-running
+// clock followed by a register on the unit clock for each slice. The gate's
+// enable register sits on the free-running clock and takes only registered
+// terms, so the gate opens one edge after a beat has entered a port stage and
+// stays open while the reset is asserted and for a few cycles after it ends.
 module rgu_clock_reset
   import rgu_pkg::*;
 (
@@ -17,7 +18,7 @@ module rgu_clock_reset
 
   output logic              unit_clock,
   output logic              unit_enable,
-  output logic              west_rst_n,
+  output logic [1:0]        port_rst_n,
   output logic              ports_open,
   output logic              south_rst_n,
   output logic              north_rst_n,
@@ -27,17 +28,33 @@ module rgu_clock_reset
   // The gate stays open this many cycles after the reset ends, and the ports
   // open after the first OPEN_AFTER of them.
   localparam logic [2:0] SETTLE_CYCLES = 3'd6;
-  localparam logic [2:0] OPEN_AFTER    = 3'd3;
+  localparam logic [2:0] OPEN_AFTER    = 3'd4;
 
-  logic [2:0] settle_count;
-  logic [2:0] write_tail;
-  logic       enable_next;
+  logic              west_rst_n;
+  logic              south_copy_rst_n;
+  logic              north_copy_rst_n;
+  logic [SLICES-1:0] slice_copy_rst_n;
+  logic [SLICES-1:0] slice_relay_rst_n;
+  logic [2:0]        settle_count;
+  logic [3:0]        write_tail;
+  logic              enable_next;
 
-  // west edge register and settle count
+  // west edge registers, one for each destination group
   always_ff @(posedge clk) begin
-    west_rst_n <= rst_n;
+    west_rst_n       <= rst_n;
+    port_rst_n       <= {2{rst_n}};
+    south_copy_rst_n <= rst_n;
+    north_copy_rst_n <= rst_n;
+    slice_copy_rst_n <= {SLICES{rst_n}};
   end
 
+  // The slice relays run on the free-running clock, so that they act in the
+  // edge in which the unit gate's enable is still being set.
+  always_ff @(posedge clk) begin
+    slice_relay_rst_n <= slice_copy_rst_n;
+  end
+
+  // settle count
   always_ff @(posedge clk) begin
     if (!west_rst_n) begin
       settle_count <= SETTLE_CYCLES;
@@ -50,14 +67,15 @@ module rgu_clock_reset
     end
   end
 
-  // The transfer flag is registered beside each slice column. A beat that
-  // entered a slice shows in its busy two edges later and reaches the decoder
-  // one edge after that, so the gate is held for three cycles behind the flag.
+  // The router's flag shows that a column held a beat at the last edge, which
+  // may have entered its slice there. That beat's busy reaches the decoder at
+  // most four edges later (two in the slice, one in the register beside it,
+  // one in the decoder), so the gate is held for four cycles behind the flag.
   always_ff @(posedge clk) begin
     if (!west_rst_n) begin
       write_tail <= '0;
     end else begin
-      write_tail <= {write_tail[1:0], write_transfer};
+      write_tail <= {write_tail[2:0], write_transfer};
     end
   end
 
@@ -75,11 +93,11 @@ module rgu_clock_reset
     .gclk        (unit_clock)
   );
 
-  // second reset stage, on the unit clock
+  // registers at the destinations, on the unit clock
   always_ff @(posedge unit_clock) begin
-    south_rst_n <= west_rst_n;
-    north_rst_n <= west_rst_n;
-    slice_rst_n <= {SLICES{west_rst_n}};
+    south_rst_n <= south_copy_rst_n;
+    north_rst_n <= north_copy_rst_n;
+    slice_rst_n <= slice_relay_rst_n;
   end
 
 endmodule

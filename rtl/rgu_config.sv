@@ -38,9 +38,10 @@ module rgu_config
   output logic                  hold
 );
 
-  // Busy rises at most two edges after a beat enters a slice and takes one
-  // more edge to reach busy_q, so four cycles with the buffers empty cover it.
-  localparam logic [2:0] DRAIN_WAIT  = 3'd4;
+  // Busy rises at most two edges after a beat enters a slice and takes two
+  // more edges, through the register beside the slice, to reach busy_q, so
+  // five cycles with the buffers empty cover it.
+  localparam logic [2:0] DRAIN_WAIT  = 3'd5;
   localparam logic [2:0] SETTLE_WAIT = 3'd2;
 
   typedef enum logic [1:0] {

@@ -197,6 +197,17 @@ module rgu_launch_arbiter
     assign lch_valid[port]   = stage_valid[port];
   end
 
-  assign occupied = (north_valid != '0) | (stage_valid != '0);
+  // The flag is registered here, so that the decoder and the unit gate's
+  // enable in the south strip take no OR across the north strip. It lags the
+  // registers by one edge, which the slice's busy covers: a beat leaves the
+  // slice at the edge at which it enters a north register, and the slice's
+  // busy reaches the decoder two edges after that.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= 1'b0;
+    end else begin
+      occupied <= (north_valid != '0) | (stage_valid != '0);
+    end
+  end
 
 endmodule

@@ -5,9 +5,10 @@
 // entry is the next to be written, so the data goes straight from the pins
 // into a register. While the other port holds a packet, in its stage or in the
 // router, this port's ready is low, which orders that packet against our beats
-// by transfer edge. The stage is cleared by the west reset register, never by
-// the reset pin, so an edge that samples the pin low may still fill an entry,
-// and the next edge empties it.
+// by transfer edge. Ready is cleared by this port's west reset register, and
+// the rest of the stage by a second reset register beside it, so the first
+// two edges that sample the pin low may still fill an entry, and the third
+// empties the stage.
 module rgu_producer_port
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -30,6 +31,7 @@ module rgu_producer_port
   output logic           packet_kept
 );
 
+  logic           local_rst_n;
   logic           clear;
   logic           take;
   logic [1:0]     entry_valid;
@@ -44,7 +46,11 @@ module rgu_producer_port
   producer_beat_t entry_beat_0;
   producer_beat_t entry_beat_1;
 
-  assign clear = ~west_rst_n;
+  always_ff @(posedge clk) begin
+    local_rst_n <= west_rst_n;
+  end
+
+  assign clear = ~local_rst_n;
   assign take  = in_valid & in_ready;
 
   always_comb begin
@@ -72,13 +78,20 @@ module rgu_producer_port
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       key_pointer   <= 1'b0;
-      in_ready      <= 1'b0;
     end else begin
       entry_valid   <= valid_next;
       write_pointer <= write_pointer ^ take;
       read_pointer  <= read_pointer ^ pop;
       key_pointer   <= key_pointer ^ pop;
-      in_ready      <= ready_next;
+    end
+  end
+
+  // Ready falls at the second edge that samples the pin low.
+  always_ff @(posedge clk) begin
+    if (!west_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ready_next;
     end
   end
 

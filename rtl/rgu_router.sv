@@ -81,7 +81,7 @@ module rgu_router
   logic                  record_rr;
   logic                  conflict;
   logic [SLICES-1:0]     push;
-  logic [SLICES-1:0]     transfer_q;
+  logic                  column_held;
   write_beat_t           column_beat [SLICES];
   logic [1:0]            take_flush;
   logic [1:0]            take_every;
@@ -269,17 +269,19 @@ module rgu_router
     );
   end
 
-  // transfers into the slices, registered beside each column
+  // A column held a beat at the last edge, and it may have entered its slice
+  // there. The flag is one register, so the unit gate's enable takes no OR
+  // across the strip for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      transfer_q <= '0;
+      column_held <= 1'b0;
     end else begin
-      transfer_q <= wr_valid & wr_ready;
+      column_held <= wr_valid != '0;
     end
   end
 
   assign buffers_busy   = (wr_valid != '0) | flush_pending;
   assign route_busy     = route_valid != '0;
-  assign write_transfer = transfer_q != '0;
+  assign write_transfer = column_held;
 
 endmodule
