@@ -27,8 +27,8 @@ export NUM_CORES ?= 4
 export RGU_FLOORPLAN = $(TOP_BUILD)/floorplan/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/slices.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
-# Scan flops as in the slice, swapped on the database after the floorplan
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slice/scan_swap.tcl
+# Scan flops as in the slice, swapped on the database after the floorplan, but for the scan I/O flops
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 export POST_PDN_TCL = $(TOP_DIR)/regions.tcl
 
 # Routing layers; M8 and M9 carry only the supply

@@ -1,7 +1,7 @@
 # Pin placement
 # Producer ports on the south edge and launch ports on the north edge, port 0 on the west half and
-# port 1 on the east half, each spread evenly in bus order. The clock and test pins go on the west
-# edge, where place_pins chooses their places; clk is fixed on the line of the trunk.
+# port 1 on the east half, each spread evenly in bus order. The clock, reset and test pins go on the west
+# edge, where place_pins chooses the test pins' places; clk is fixed on the line of the trunk and rst_n beside it.
 source $::env(RGU_FLOORPLAN)
 lassign $::rgu_floorplan(die) die_x0 die_y0 die_x1 die_y1
 set middle [expr { ($die_x0 + $die_x1) / 2 }]
@@ -37,4 +37,8 @@ set row_a_top [expr { $row_a_y + [lindex $::rgu_floorplan(slice_size) 1] }]
 set clock_y [expr { round(($row_a_top + $row_b_y) / 2 / 0.048) * 0.048 + 0.012 }]
 place_pin -pin_name clk -layer M4 -location [list $die_x0 $clock_y] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [lmap port [get_ports {rst_n scan_*}] { get_full_name $port }] -region left:*
+# The reset enters beside it, halfway between the west reset registers of the two strips
+set reset_y [expr { $clock_y + 1.92 }]
+place_pin -pin_name rst_n -layer M4 -location [list $die_x0 $reset_y] -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [lmap port [get_ports {scan_*}] { get_full_name $port }] -region left:*

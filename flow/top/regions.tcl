@@ -14,12 +14,35 @@ proc dbu_box { box dbu } {
 
 # Launch side in the north strip, with the reset registers of the north strip and of row B. The
 # producer side and the other reset registers go in the south strip. The unit clock gate stays
-# outside, on the way from the clock pin to the trunk. Register names may keep their bus brackets
-# escaped, so both spellings are matched.
+# outside, on the way from the clock pin to the trunk, and so do the busy registers of row B and
+# the scan I/O flops, which are top cells. Register names may keep their bus brackets escaped, so
+# both spellings are matched.
 set fences [dict create \
-  north [list $::rgu_floorplan(north_strip) {u_launch/* u_clock_reset/north_rst_n* {u_clock_reset/slice_rst_n\[[4-7]\]*} {u_clock_reset/slice_rst_n\\\[[4-7]\\\]*}}] \
-  south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/* u_clock_reset/*}]]
+  north [list $::rgu_floorplan(north_strip) {u_launch/* u_clock_reset/north_* {u_clock_reset/slice_*rst_n\[[4-7]\]*} {u_clock_reset/slice_*rst_n\\\[[4-7]\\\]*}}] \
+  south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/* u_clock_reset/* {busy_stage\[[0-3]\]*} {busy_stage\\\[[0-3]\\\]*}}]]
 set outside {u_clock_reset/u_unit_gate*}
+
+# Synthesis puts an inverter behind most registers. An inverter or buffer that a fenced register
+# drives joins that register's fence, or the reset registers of row B would drive their slices
+# through the south strip.
+proc follow_registers { block group } {
+  set count 0
+  foreach inst [$group getInsts] {
+    if { ![[$inst getMaster] isSequential] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        set follower [$load getInst]
+        set master [[$follower getMaster] getName]
+        if { [$load isInputSignal] && [$follower getGroup] eq "NULL" && ([string match INV* $master] || [string match BUF* $master]) } {
+          $group addInst $follower
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
 
 dict for {name fence} $fences {
   lassign $fence box patterns
@@ -37,6 +60,7 @@ dict for {name fence} $fences {
       }
     }
   }
+  incr count [follow_registers $block $group]
   utl::info FLW 911 "fence $name holds $count cells"
 }
 

@@ -9,12 +9,17 @@ set first_chain 32
 set chains 4
 set rows_per_band 8
 
+set dbu [$block getDbUnitsPerMicron]
+set m4_pitch 0.048
+set m4_offset 0.012
+
 set die [$block getDieArea]
 set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
 
+# The scan I/O flops are plain flops on the slice chains and stay out of these.
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match u_scan_io/* [$inst getName]] } {
     set box [$inst getBBox]
     lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
@@ -77,6 +82,13 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $input
+  }
+
+  # The IO placer put the chain's pins before the stitch gave them loads, so they move to the west
+  # edge in line with the chain's first and last flop.
+  foreach {pin entry} [list scan_in [lindex $order 0] scan_out [lindex $order end]] {
+    set y [expr { round(([lindex $entry 2] / double($dbu)) / $m4_pitch) * $m4_pitch + $m4_offset }]
+    place_pin -pin_name [format {%s[%d]} $pin $index] -layer M4 -location [list 0 $y] -force_to_die_boundary
   }
   utl::info FLW 941 "scan chain $index: $size flops"
 }

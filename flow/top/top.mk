@@ -1,4 +1,4 @@
-# Top targets: synthesis, floorplan and placement of rgu
+# Top targets: synthesis, floorplan, placement, clock tree, routing and final layout of rgu
 
 ifndef PNR_FLOW
 include tools/tools.mk
@@ -8,9 +8,11 @@ TOP_BUILD   = build/top
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/base
 TOP_RTL    ?= rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv rtl/rgu_clock_gate.sv rtl/rgu_skid_buffer.sv \
               rtl/rgu_producer_port.sv rtl/rgu_config.sv rtl/rgu_router.sv rtl/rgu_launch_arbiter.sv \
-              rtl/rgu_clock_reset.sv rtl/rgu.sv
+              rtl/rgu_clock_reset.sv rtl/rgu_scan_io.sv rtl/rgu.sv
 TOP_SDC    ?= constraints/rgu.sdc
-TOP_HOOKS   = $(wildcard flow/top/*.tcl) flow/top/config.mk flow/slice/scan_swap.tcl $(PNR_REPAIR_TCL)
+# Settings and hooks of the stages after placement, which the placement does not depend on
+TOP_ROUTE_HOOKS = flow/top/route.mk flow/top/clock_trunk.tcl flow/top/post_cts.tcl flow/top/clock_report.tcl
+TOP_HOOKS   = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard flow/top/*.tcl)) flow/top/config.mk flow/slice/scan_swap.tcl $(PNR_REPAIR_TCL)
 TECH_LEF_ASAP7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_THREADS ?= 4
 
@@ -22,12 +24,12 @@ SLICE_LIB ?= build/slice/rgu_slice.lib
 $(SLICE_LIB): $(SLICE_LEF) ;
 
 # The strip fences find their cells by these modules, so synthesis keeps them whole.
-TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_arbiter rgu_clock_reset
+TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_arbiter rgu_clock_reset rgu_scan_io
 
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk NUM_CORES=$(TOP_THREADS) \
            SDC_FILE=$(CURDIR)/$(TOP_SDC) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
 
-.PHONY: synth-top floorplan-top place-top congestion-top picture-top
+.PHONY: synth-top floorplan-top place-top congestion-top picture-top cts-top route-top final-top picture-routed-top
 
 synth-top: $(TOP_BUILD)/synth/rgu.v
 
@@ -67,3 +69,58 @@ picture-top: $(TOP_RESULTS)/3_place.odb
 	  SC_LEF="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
 	  LAYOUT_DEF=$(TOP_BUILD)/def/3_place.def LAYOUT_PNG=$(TOP_BUILD)/rgu_placed.png \
 	  openroad -no_init -exit flow/top/picture.tcl
+
+# Clock tree, routing and final layout, in a flow variant of their own that starts from a copy of
+# the placement, so that a new placement does not change a run under way
+TOP_ROUTE_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/route
+TOP_ROUTE_LOGS    = $(TOP_BUILD)/flow/logs/asap7/rgu/route
+TOP_ROUTE_FLOW    = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk FLOW_VARIANT=route NUM_CORES=$(TOP_THREADS) \
+                    REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL)
+TOP_VIEWS         = build/slice/views/rgu_slice.lef build/slice/views/rgu_slice_slow.lib build/slice/views/rgu_slice_fast.lib
+TOP_FINAL         = $(TOP_BUILD)/final
+
+cts-top: $(TOP_ROUTE_RESULTS)/4_cts.odb
+
+STAMP_top-cts = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/top/config.mk $(TOP_ROUTE_HOOKS) \
+                flow/top/regroup.tcl $(TOP_SDC) $(TOP_VIEWS)
+
+$(TOP_ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/top-cts.sha
+	mkdir -p $(@D) $(TOP_BUILD)/def
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(@D)/
+	$(TOP_ROUTE_FLOW) do-cts
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(TOP_BUILD)/def/4_cts.def $(PNR) flow/top/export_def.tcl
+
+# Global routing first: the flow stops there on overflow, and the congestion report tells where.
+route-top: $(TOP_ROUTE_RESULTS)/5_route.odb
+
+STAMP_top-route = $(TOP_ROUTE_RESULTS)/4_cts.odb flow/top/route.mk flow/slice/fill.tcl
+
+$(STAMPS)/top-route.sha: | $(TOP_ROUTE_RESULTS)/4_cts.odb
+
+$(TOP_ROUTE_RESULTS)/5_route.odb: $(STAMPS)/top-route.sha
+	$(TOP_ROUTE_FLOW) do-5_1_grt || { grep -h "overflow\|GRT-0" $(TOP_ROUTE_LOGS)/5_1_grt.log | tail -20; exit 1; }
+	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	for stage in 5_1_grt 5_route; do \
+	  LAYOUT_ODB=$(TOP_ROUTE_RESULTS)/$$stage.odb LAYOUT_DEF=$(TOP_BUILD)/def/$$stage.def $(PNR) flow/top/export_def.tcl || exit 1; \
+	done
+
+# Final database, DEF and GDS with the eight slices merged in
+final-top: $(TOP_FINAL)/rgu.gds
+
+STAMP_top-final = $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/route.mk flow/top/layer_rc.tcl build/slice/final/rgu_slice.gds
+
+$(STAMPS)/top-final.sha: | $(TOP_ROUTE_RESULTS)/5_route.odb
+
+$(TOP_FINAL)/rgu.gds: $(STAMPS)/top-final.sha
+	$(TOP_ROUTE_FLOW) do-finish do-gds
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_ROUTE_RESULTS)/6_final.odb $(TOP_FINAL)/rgu.odb
+	cp $(TOP_ROUTE_RESULTS)/6_final.def $(TOP_FINAL)/rgu.def
+	cp $(TOP_ROUTE_RESULTS)/6_final.gds $@
+
+picture-routed-top: $(TOP_BUILD)/rgu_routed.png
+
+$(TOP_BUILD)/rgu_routed.png: $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF_ASAP7) SLICE_LEF=$(SLICE_LEF) \
+	  SC_LEF="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  LAYOUT_DEF=$(TOP_BUILD)/def/5_route.def LAYOUT_PNG=$@ openroad -no_init -exit flow/top/picture.tcl

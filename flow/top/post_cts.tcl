@@ -1,0 +1,25 @@
+# Port budgets against the built tree
+# The SDC is read again once the tree stands, so that its port delays count from the mean clock
+# arrival at the registers; timing is repaired only then.
+set top_flow [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+source $top_flow/clock_report.tcl
+puts "Tree as built:"
+clock_report
+
+# Setup, then hold at both corners; new buffers join the fence they were put in
+if { [info exists ::env(REPAIR_SETTINGS_TCL)] } {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+source $top_flow/regroup.tcl
+repair_timing_helper
+source $top_flow/regroup.tcl
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "After repair:"
+clock_report

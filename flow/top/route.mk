@@ -1,0 +1,48 @@
+# Layout of the top after placement: clock tree, routing and final layout
+# The placed design comes from config.mk's flow; these settings only add to it.
+
+ROUTE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# Slice views of the routed slice, one Liberty file a corner
+SLICE_VIEWS ?= $(abspath $(ROUTE_DIR)/../../build/slice/views)
+export SLICE_LIB = $(SLICE_VIEWS)/rgu_slice_slow.lib
+
+include $(ROUTE_DIR)/config.mk
+
+# Corners: setup at SS, hold at FF
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_fast.lib
+
+# Clock wires on M5 to M7, estimated with M5 (the slice's parasitics.tcl)
+export MIN_CLK_ROUTING_LAYER = M5
+export LAYER_PARASITICS_FILE = $(ROUTE_DIR)/../slice/parasitics.tcl
+
+# Clock tree
+# clock_trunk.tcl builds the trunk to the slices by hand; the tree builder then balances the top's
+# registers against the slices' own insertion, which their Liberty views carry.
+export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
+# Buffers ahead of the top's registers, about 25 ps each at SS
+export CLOCK_REGISTER_CHAIN = 8
+# Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
+export CLOCK_GATE_STRETCH = 40
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 25 -repair_clock_nets
+
+# Port budgets follow the built tree, so timing repair waits for the SDC to be read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ROUTE_DIR)/post_cts.tcl
+# The flow unsets SDC_FILE after synthesis, so the constraints go by a name of their own
+export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
+
+# Timing repair, in ps
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: fillers before detailed routing, as in the slice
+# Repair at global routing waits until the tree meets its targets: with the tree's present skew it
+# would only add hold buffers.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/../slice/fill.tcl
+
+# Final layout with the eight slice copies merged in
+export ADDITIONAL_GDS = $(abspath $(ROUTE_DIR)/../../build/slice/final/rgu_slice.gds)
