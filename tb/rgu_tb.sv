@@ -326,22 +326,33 @@ module rgu_tb;
     end
   endfunction
 
+  // outputs left by the previous edge, the given number of low edges into a reset
+  function automatic void reset_outputs_low(int edges_done);
+    for (int p = 0; p < 2; p++) begin
+      if (edges_done >= 2)
+        check(prd_ready[p] === 1'b0,
+              $sformatf("producer %0d: ready not low after low edge %0d of a reset", p, edges_done));
+      if (edges_done >= 3)
+        check(lch_valid[p] === 1'b0,
+              $sformatf("launch %0d: valid not low after low edge %0d of a reset", p, edges_done));
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     model.cycle = cycle;
     if (cycle > max_cycles) finish_fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+    // Outputs are sampled as the previous edge left them, so ready must be low
+    // from the third low edge on and valid from the fourth. This holds from any
+    // start state, the first reset included.
     if (rst_n !== 1'b1) begin
       low_edges++;
-      // the reset pipeline may hold the registered outputs a few edges
-      if (checking && low_edges >= 6)
-        for (int p = 0; p < 2; p++) begin
-          check(prd_ready[p] === 1'b0, $sformatf("producer %0d: ready not low in reset", p));
-          check(lch_valid[p] === 1'b0, $sformatf("launch %0d: valid not low in reset", p));
-        end
+      reset_outputs_low(low_edges - 1);
       for (int p = 0; p < 2; p++) ready_run[p] = 0;
       lch_stalled[0] = 0;
       lch_stalled[1] = 0;
     end else begin
+      if (low_edges > 0) reset_outputs_low(low_edges);
       low_edges = 0;
       if (checking) begin
         for (int p = 0; p < 2; p++) begin
@@ -555,6 +566,8 @@ module rgu_tb;
     window_end(writes, reads);
     $display("FIGURE unit_write_beats_per_cycle %0.3f", writes);
     $display("FIGURE unit_read_beats_per_cycle %0.3f", reads);
+    check(writes >= 1.8 && reads >= 1.8,
+          $sformatf("unit rate %0.3f write, %0.3f read beats per cycle, below 1.8", writes, reads));
     drain();
   endtask
 
@@ -592,6 +605,8 @@ module rgu_tb;
     end
     $display("FIGURE slice_write_beats_per_cycle %0.3f", min_writes);
     $display("FIGURE slice_read_beats_per_cycle %0.3f", min_reads);
+    check(min_writes >= 0.9 && min_reads >= 0.9,
+          $sformatf("slice rate %0.3f write, %0.3f read beats per cycle, below 0.9", min_writes, min_reads));
     drain();
   endtask
 
@@ -618,6 +633,7 @@ module rgu_tb;
       end
     measure_latency = 0;
     $display("FIGURE launch_latency_cycles %0d", latency_max);
+    check(latency_max >= 0 && latency_max <= 11, $sformatf("launch latency %0d cycles, above 11", latency_max));
     drain();
   endtask
 
@@ -753,7 +769,7 @@ module rgu_tb;
     send_group(1, 9, 1, 2);
     wait_both_sent();
     wait_launched();
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < 6; r++) begin
       int waited;
       case_start($sformatf("reset_mid_traffic %0d", r));
       // settings that the reset must return to their defaults
@@ -768,6 +784,17 @@ module rgu_tb;
         for (int n = 2; n < 8; n++) send_group(n % 2, n, 5, 2);
         quiet();
         send_packet(0, mask_packet(8'h3C));
+        cycles(rng.range(300, 400));
+      end else if (r == 5) begin
+        // both ports write slice 0 half-major against its reads, which keeps the
+        // deferral queue full
+        stream_nodes[0] = '{0, 16};
+        stream_nodes[1] = '{8, 24};
+        stream_style[0] = 1;
+        stream_style[1] = 1;
+        all_ready();
+        feed[0] = 1;
+        feed[1] = 1;
         cycles(rng.range(300, 400));
       end else begin
         random_traffic(1, 10, 10, 0);
@@ -1256,6 +1283,214 @@ module rgu_tb;
     case_backpressure();
   endtask
 
+  // ---------------------------------------------------------------- slots
+
+  // Each case works on one slice with mask 0xFF, so node n + 8k belongs to
+  // slice n. The traffic assumes that a slice takes its lowest free slot, which
+  // places groups in chosen slots and lets freed slots take younger groups below
+  // older ones. No check depends on it.
+
+  // a one-beat group opens, and the slice has taken it before the next beat comes
+  task automatic open_alone(int p, item_t it);
+    send(p, it);
+    wait_sent(p);
+    cycles(6);
+  endtask
+
+  // for every pair of slots a younger group sits below an older one, and a flush
+  // of both must launch the older first
+  task automatic case_flush_order(int slice);
+    bit [5:0] pair_node = 6'(32 + slice);
+    bit [5:0] filler = 6'(40 + slice);
+    case_start($sformatf("flush_opening_order slice %0d", slice));
+    set_size(0, pair_node, 8, 1);
+    set_size(0, filler, 8, 1);
+    wait_sent(0);
+    all_ready();
+    for (int high = 1; high < 8; high++)
+      for (int low = 0; low < high; low++) begin
+        for (int t = 0; t < high; t++) send(0, record_item(filler, 10'(t), 0, 1'b0, rng.data(), 0));
+        send(0, record_item(pair_node, 10'd1, 0, 1'b0, rng.data(), 0));
+        for (int l = 1; l < 8; l++) send(0, record_item(filler, 10'(low), l, 1'b0, rng.data(), 0));
+        wait_sent(0);
+        wait_launched();
+        cycles(4);
+        send(0, record_item(pair_node, 10'd2, 1, 1'b0, rng.data(), 0));
+        send_packet(0, flush_packet(pair_node));
+        send_packet(0, flush_packet(filler));
+        wait_sent(0);
+        wait_launched();
+      end
+  endtask
+
+  // For every ordered pair of slots the oldest of eight open groups sits in one
+  // and the second oldest in the other. Flushes of filler nodes free the other
+  // slots between the steps. Two new tags, sent apart, must then evict exactly
+  // these two, in age order.
+  task automatic case_eviction_order(int slice);
+    bit [5:0] oldest_node = 6'(32 + slice);
+    bit [5:0] second_node = 6'(40 + slice);
+    bit [5:0] filler [3] = '{6'(48 + slice), 6'(56 + slice), 6'(24 + slice)};
+    case_start($sformatf("eviction_order slice %0d", slice));
+    set_size(0, oldest_node, 8, 1);
+    set_size(0, second_node, 8, 1);
+    foreach (filler[f]) set_size(0, filler[f], 8, 1);
+    wait_sent(0);
+    all_ready();
+    for (int oldest = 0; oldest < 8; oldest++)
+      for (int second = 0; second < 8; second++) begin
+        if (second == oldest) continue;
+        for (int k = 0; k < 8; k++)
+          send(0, record_item(k == oldest ? oldest_node : filler[0], 10'(k), 0, 1'b0, rng.data(), 0));
+        send_packet(0, flush_packet(filler[0]));
+        wait_sent(0);
+        wait_launched();
+        cycles(4);
+        for (int k = 0; k < 8; k++)
+          if (k != oldest) send(0, record_item(k == second ? second_node : filler[1], 10'(k), 0, 1'b0, rng.data(), 0));
+        send_packet(0, flush_packet(filler[1]));
+        wait_sent(0);
+        wait_launched();
+        cycles(4);
+        // an eviction of more than one group must show before the next tag
+        for (int k = 0; k < 10; k++)
+          if (k != oldest && k != second) begin
+            send(0, record_item(filler[2], 10'(k), 0, 1'b0, rng.data(), 0));
+            if (k >= 8) begin
+              wait_sent(0);
+              wait_launched();
+              cycles(12);
+            end
+          end
+        send_packet(0, flush_packet(filler[2]));
+        wait_sent(0);
+        wait_launched();
+      end
+  endtask
+
+  // a group in each slot completes with a beat of its first launch beat, while
+  // the slice has nothing else to read
+  task automatic case_last_beat_slots(int slice);
+    bit [5:0] node = 6'(48 + slice);
+    bit [5:0] filler = 6'(40 + slice);
+    case_start($sformatf("last_beat_every_slot slice %0d", slice));
+    set_size(0, filler, 8, 1);
+    set_size(0, node, 8, 2);
+    wait_sent(0);
+    all_ready();
+    for (int slot = 0; slot < 8; slot++) begin
+      int last = slot % 4;
+      for (int t = 0; t < slot; t++) send(0, record_item(filler, 10'(t), 0, 1'b0, rng.data(), 0));
+      for (int l = 7; l >= 0; l--)
+        if (l != last) send(0, record_item(node, 10'(slot), l, 1'b0, rng.data(), 0));
+      send(0, record_item(node, 10'(slot), last, 1'b0, rng.data(), 0));
+      wait_sent(0);
+      wait_launched();
+      send_packet(0, flush_packet(filler));
+      wait_sent(0);
+      wait_launched();
+    end
+  endtask
+
+  // A group in each slot completes while the slice reads a 32 by 16 group and
+  // port 1 repeats beats of another group of the slice. Every late beat here
+  // writes banks 0 to 3, which the read takes every other cycle, so the deferral
+  // queue fills and the completing beat waits in the scheduler. Node n is read,
+  // node n + 8 completes, node n + 56 never completes and node n + 40 fills the
+  // slots below.
+  task automatic case_held_last_beat(int slice);
+    // beats as 2 lane + half, all on banks 0 to 3
+    int colliding [8] = '{16, 9, 32, 25, 48, 41, 57, 0};
+    bit [5:0] read_node = 6'(slice);
+    bit [5:0] node = 6'(8 + slice);
+    bit [5:0] other = 6'(56 + slice);
+    bit [5:0] filler = 6'(40 + slice);
+    set_size(0, read_node, 32, 16);
+    set_size(0, node, 32, 16);
+    set_size(0, filler, 8, 1);
+    set_size(1, other, 32, 16);
+    wait_both_sent();
+    all_ready();
+    for (int slot = 0; slot < 8; slot++) begin
+      int delay = 12 + 12 * (slot % 2);
+      bit [9:0] tag = 10'(100 + slot);
+      bit placed_read = 0;
+      bit placed_other = 0;
+      int fillers = 0;
+      item_t read_items[$];
+      case_start($sformatf("held_last_beat slice %0d slot %0d", slice, slot));
+
+      // openers, in slot order
+      for (int k = 0; k < 8; k++) begin
+        if (k == slot) open_alone(0, record_item(node, tag, 31, 1'b1, rng.data(), 0));
+        else if (!placed_read) begin
+          open_alone(0, record_item(read_node, tag, 31, 1'b1, rng.data(), 0));
+          placed_read = 1;
+        end else if (!placed_other) begin
+          open_alone(1, record_item(other, tag, 31, 1'b1, rng.data(), 0));
+          placed_other = 1;
+        end else if (k < slot) begin
+          open_alone(0, record_item(filler, 10'(fillers), 0, 1'b0, rng.data(), 0));
+          fillers++;
+        end
+      end
+
+      // the completing group short of its colliding beats, then the group to read
+      for (int b = 0; b < 63; b++) begin
+        bit is_late = 0;
+        foreach (colliding[i]) if (colliding[i] == b) is_late = 1;
+        if (!is_late) send(0, record_item(node, tag, b / 2, b[0], rng.data(), 0));
+      end
+      read_items = group_items(rng, read_node, tag, 32, 16, 2, 0);
+      foreach (read_items[i])
+        if (!(read_items[i].lane == 31 && read_items[i].half)) send(0, read_items[i]);
+      wait_sent(0);
+
+      // the colliding beats, lane 0 half 0 last, against repeated colliding beats
+      for (int round = 0; round < 5; round++)
+        foreach (colliding[i])
+          send(1, record_item(other, tag, colliding[i] / 2, colliding[i][0], rng.data(), 0));
+      foreach (colliding[i])
+        send(0, record_item(node, tag, colliding[i] / 2, colliding[i][0], rng.data(), i == 0 ? delay : 0));
+      wait_both_sent();
+      send_packet(1, flush_packet(other));
+      send_packet(0, flush_packet(filler));
+      wait_both_sent();
+      wait_launched();
+    end
+  endtask
+
+  // Both ports stream whole 32 by 16 groups to the slice in runs of beats on the
+  // same banks, while it reads the groups that complete. No beat is repeated, so
+  // a queued word that is lost or written out of order shows in the launch data.
+  task automatic case_deep_queue(int slice);
+    case_start($sformatf("deep_queue slice %0d", slice));
+    for (int k = 0; k < 4; k++) set_size(k % 2, 8 * k + slice, 32, 16);
+    wait_both_sent();
+    all_ready();
+    stream_nodes[0] = '{slice, 16 + slice};
+    stream_nodes[1] = '{8 + slice, 24 + slice};
+    stream_style[0] = 4;
+    stream_style[1] = 4;
+    feed[0] = 1;
+    feed[1] = 1;
+    cycles(600);
+    feed[0] = 0;
+    feed[1] = 0;
+    wait_both_sent();
+    wait_launched();
+  endtask
+
+  task automatic run_slots();
+    for (int slice = 0; slice < 8; slice++) begin
+      case_flush_order(slice);
+      case_eviction_order(slice);
+      case_last_beat_slots(slice);
+      case_held_last_beat(slice);
+      case_deep_queue(slice);
+    end
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1296,6 +1531,7 @@ module rgu_tb;
       "reset":      run_reset();
       "config":     run_config();
       "errors":     run_errors();
+      "slots":      run_slots();
       "random":     run_random();
       default:      finish_fail($sformatf("unknown test %s", test));
     endcase

@@ -358,10 +358,15 @@ package rgu_tb_pkg;
       if (g.full()) close(s, index, 0, port, at, epoch);
     endfunction
 
+    // Groups that one flush or mask change closes launch in opening order. The
+    // bench knows that order only for groups that one port opened, since beats
+    // of the two ports meet at the slice in a free order.
     static function bit precedes(rgu_group a, rgu_group b);
       if (a.floating || b.floating) return 0;
       if (a.epoch != b.epoch) return a.epoch < b.epoch;
-      return a.close_port == b.close_port && a.close_seq < b.close_seq;
+      if (a.close_port != b.close_port) return 0;
+      if (a.close_seq != b.close_seq) return a.close_seq < b.close_seq;
+      return a.port == b.port && a.opened < b.opened;
     endfunction
 
     // a group appears on a launch port: find it, check its order and descriptor
@@ -498,11 +503,19 @@ package rgu_tb_pkg;
   endfunction
 
   // beat order of one group: 0 lane-major, 1 half-major, 2 random lanes with halves
-  // together, 3 any order
+  // together, 3 any order, 4 by first bank (4 half + lane mod 8), so that runs of
+  // beats write the same banks
   function automatic int_q order_beats(rgu_rng rng, int lanes, int dwords, int style);
     int halves = dwords > 8 ? 2 : 1;
     int lane_order[$];
     int beats[$];
+    if (style == 4) begin
+      for (int bank = 0; bank < 8; bank++)
+        for (int l = 0; l < lanes; l++)
+          for (int h = 0; h < halves; h++)
+            if ((4 * h + l) % 8 == bank) beats.push_back(2 * l + h);
+      return beats;
+    end
     for (int l = 0; l < lanes; l++) lane_order.push_back(l);
     if (style >= 2)
       for (int i = lanes - 1; i > 0; i--) begin
