@@ -1,0 +1,18 @@
+name,figure,value
+rgu_slice,bench_launch_latency_cycles,11
+rgu_slice,bench_slice_read_beats_per_cycle,0.918
+rgu_slice,bench_slice_write_beats_per_cycle,0.914
+rgu_slice,bench_unit_read_beats_per_cycle,1.969
+rgu_slice,bench_unit_write_beats_per_cycle,2
+rgu_slice,cell_area_um2,4009.76
+rgu_slice,core_area_um2,17124.6
+rgu_slice,die_area_um2,17695.4
+rgu_slice,excepted_endpoints,0
+rgu_slice,exceptions,2
+rgu_slice,hold_slack_ns,0.014055
+rgu_slice,period_ns,0.909
+rgu_slice,power_mw,62.0292
+rgu_slice,setup_slack_ns,0.075776
+rgu_slice,synth_cells,18028
+rgu_slice,timed_endpoints,26510
+rgu_slice,wire_length_um,281343
