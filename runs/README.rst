@@ -18,7 +18,7 @@ R05  slice      3d76b2b mutants          --        --        --       --       -
 R06  top        d4e062b placement        -954      -1,582 ns --       224      --    --             ``top_place.rst``
 R07  slice      ac391c1 sign-off, timing +76       0         +14      0        0     9,744          ``slice_layout.rst``
                         and layout
-R08  top        bc52d33 placement        -20.8     -20.8     -15      461 cells --    --             ``top_place2.rst``
+R08  top        bc52d33 placement        -20.8     -20.8     -15      461      --    --             ``top_place2.rst``
 R09  both       2cd91d3 own checks       --        --        --       --       --    --             ``own_checks.rst``
 R10  slice      b8bc60e whole sign-off,  +76       0         +14      0        0     9,744          ``slice_signoff.rst``
                         SIGNOFF PASS
