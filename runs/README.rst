@@ -22,4 +22,6 @@ R08  top        bc52d33 placement        -20.8     -20.8     -15      461      -
 R09  both       2cd91d3 own checks       --        --        --       --       --    --             ``own_checks.rst``
 R10  slice      b8bc60e whole sign-off,  +76       0         +14      0        0     9,744          ``slice_signoff.rst``
                         SIGNOFF PASS
+R11  top        bc52d33 detailed route,  -705      -851 ns   -658     2,197    1,197 --             ``top_route_trial.rst``
+                        not closed
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

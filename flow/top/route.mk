@@ -19,8 +19,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(ROUTE_DIR)/../slice/parasitics.tcl
 
 # Clock tree
-# clock_trunk.tcl builds the trunk to the slices by hand; the tree builder then balances the top's
-# registers against the slices' own insertion, which their Liberty views carry.
+# clock_trunk.tcl builds the trunk to the slices, the delay chains and the strip taps by hand; the
+# tree builder grows the strips' trees from the taps.
 export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
 # Buffers ahead of the top's registers, about 25 ps each at SS
 export CLOCK_REGISTER_CHAIN = 8
@@ -43,6 +43,7 @@ export HOLD_SLACK_MARGIN = 10
 # would only add hold buffers.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/../slice/fill.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/routed.tcl
 
 # Final layout with the eight slice copies merged in
 export ADDITIONAL_GDS = $(abspath $(ROUTE_DIR)/../../build/slice/final/rgu_slice.gds)

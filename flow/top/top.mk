@@ -11,7 +11,8 @@ TOP_RTL    ?= rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv rtl/rgu_clock_gate.sv rtl/rgu_sk
               rtl/rgu_clock_reset.sv rtl/rgu_scan_io.sv rtl/rgu.sv
 TOP_SDC    ?= constraints/rgu.sdc
 # Settings and hooks of the stages after placement, which the placement does not depend on
-TOP_ROUTE_HOOKS = flow/top/route.mk flow/top/clock_trunk.tcl flow/top/post_cts.tcl flow/top/clock_report.tcl
+TOP_ROUTE_HOOKS = flow/top/route.mk flow/top/clock_trunk.tcl flow/top/post_cts.tcl flow/top/clock_report.tcl \
+                  flow/top/routed.tcl
 TOP_HOOKS   = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard flow/top/*.tcl)) flow/top/config.mk flow/slice/scan_swap.tcl $(PNR_REPAIR_TCL)
 TECH_LEF_ASAP7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_THREADS ?= 4
@@ -93,7 +94,7 @@ $(TOP_ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/top-cts.sha
 # Global routing first: the flow stops there on overflow, and the congestion report tells where.
 route-top: $(TOP_ROUTE_RESULTS)/5_route.odb
 
-STAMP_top-route = $(TOP_ROUTE_RESULTS)/4_cts.odb flow/top/route.mk flow/slice/fill.tcl
+STAMP_top-route = $(TOP_ROUTE_RESULTS)/4_cts.odb flow/top/route.mk flow/slice/fill.tcl flow/top/routed.tcl
 
 $(STAMPS)/top-route.sha: | $(TOP_ROUTE_RESULTS)/4_cts.odb
 
@@ -120,7 +121,8 @@ $(TOP_FINAL)/rgu.gds: $(STAMPS)/top-final.sha
 
 picture-routed-top: $(TOP_BUILD)/rgu_routed.png
 
-$(TOP_BUILD)/rgu_routed.png: $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/picture.tcl
+# The routed DEF comes from the router's own step, so that a route with faults can be drawn too.
+$(TOP_BUILD)/rgu_routed.png: $(TOP_ROUTE_RESULTS)/5_2_route.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF_ASAP7) SLICE_LEF=$(SLICE_LEF) \
 	  SC_LEF="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
-	  LAYOUT_DEF=$(TOP_BUILD)/def/5_route.def LAYOUT_PNG=$@ openroad -no_init -exit flow/top/picture.tcl
+	  LAYOUT_DEF=$< LAYOUT_PNG=$@ openroad -no_init -exit flow/top/picture.tcl

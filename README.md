@@ -13,35 +13,43 @@ floorplan and clocking); `doc/integration.rst` is for the chip team.
 
 The routed slice (R07): eight SRAMs in four mirrored columns of two, the input,
 tracker and scheduler in the south band and the read path in the north band.
+The placed unit is in `runs/rgu_top_placed.png`.
 
-**Status: not signed off.** The slice has passed the sign-off command's timing
-and layout groups; the top is placed but misses timing. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The slice (`rgu_slice`) passes the whole
+sign-off command (SIGNOFF PASS, R10). The top is placed with timing closed to
+-20.8 ps (R08) but has no routed layout or sign-off run yet, and the unit
+misses two targets of the project's own checks (partial-load power and the
+unit clock tree). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run in `runs/README.rst` that gave them and its commit.
+Figures name the run in `runs/README.rst` that gave them, and its commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice setup at SS, func | >= 0 ps | +76 ps | R07 (ac391c1) |
-| Slice hold at FF, func | >= 0 ps | +14 ps | R07 (ac391c1) |
-| Top setup at SS, placed | >= -45 ps | -954 ps before repair | R06 (d4e062b) |
-| Slice clock insertion / skew | 290 / 60 ps planned | 268 / 35 ps | R07 (ac391c1) |
-| Unit clock insertion / skew | 595 / 100 ps | not measured yet | |
-| SLVT share | <= 25% | 4.2% (slice) | R07 (ac391c1) |
-| Flops behind clock gates | >= 90% | 99.97% (slice) | R02 (7a79a04) |
-| Slice utilization at placement | 54% | 53.9% | R02 (7a79a04) |
-| Static IR drop, slice share | <= 0.6% | 0.54% | R07 (ac391c1) |
-| Static IR drop, top share | <= 1.8% | not measured yet | |
-| Idle / partial power vs full load | <= 15% / 40% | not measured yet | |
-| SRAM enabled only when accessed | every cycle | not measured yet | |
-| Launch latency, no contention | <= 11 cycles | 9 | R04 (4a04c6a) |
-| Slice write / read rate | >= 0.9 beat/cycle | 0.919 / 0.923 | R04 (4a04c6a) |
-| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R04 (4a04c6a) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R10 (b8bc60e) |
+| Slice setup at SS / hold, func | >= 0 ps | +76 / +14 ps | R10 (b8bc60e) |
+| Top setup at SS, placed | >= -45 ps | -20.8 ps | R08 (bc52d33) |
+| Top sign-off | SIGNOFF PASS | not run | |
+| Slice clock insertion / skew | 290 / 60 ps planned | 269 / 36 ps | R07 (ac391c1) |
+| Unit clock insertion / skew | <= 595 / 100 ps | 2,053 / 1,455 ps on a trial tree (miss) | R09 (2cd91d3) |
+| SLVT share | <= 25% | slice 4.2%, top 21.3%, unit 8.2% | R09 (2cd91d3) |
+| Flops behind clock gates | >= 90% | slice 99.97%, unit 99.81% | R09 (2cd91d3) |
+| Slice utilization at placement | 54% | 53.9% | R09 (2cd91d3) |
+| Static IR drop, slice share | <= 0.6% | 0.54% | R10 (b8bc60e) |
+| Static IR drop, top share | <= 1.8% | not measured | |
+| Idle power vs full load | <= 15% | unit 2.4% | R09 (2cd91d3) |
+| Partial-load power vs full load | <= 40% | unit 44.5% (miss) | R09 (2cd91d3) |
+| SRAM enabled only when accessed | every cycle | 0 of 593,860 enables unused | R09 (2cd91d3) |
+| Launch latency, no contention | <= 11 cycles | 11 | R10 (b8bc60e) |
+| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R10 (b8bc60e) |
+| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R10 (b8bc60e) |
 | Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
 | Unit outline | 3:2 | 563.3 x 375.3 um | R06 (d4e062b) |
-| Slice / top instances | 24,000 / 17,000 planned | 23,893 / 22,372 | R07, R06 |
+| Slice / top size | 24,000 / 17,000 instances planned | 23,893 / 30,744 | R07, R08 |
+
+Power, IR drop and timing through the SRAMs rest on the kit's typical-only
+SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
 
 ## Building and testing
 
