@@ -5,8 +5,8 @@ Each row is a fault shown with a failing case, with its severity, the change
 made, and the testbench case, run or flow step that covers it. The first
 thirteen rows are the findings of *Design review of the architecture plan*. The
 next fifteen were found on the detailed plan by working cases through it, and
-the last three by the testbench, the rate model and the first placement of the
-top. Their fixes are written into *Design plan of the record gather unit*. A
+the last seven by the testbench, the rate model, the layout runs of the top and
+the project's own checks. Their fixes are written into *Design plan of the record gather unit*. A
 case of the testbench is named by its run and its name, and a numbered run
 (R01 and on) is a row of the run table in *Runs*. Where nothing covers a fault
 yet, the row says so.
@@ -128,8 +128,9 @@ Architecture plan
      - Strips sized for the buses at 45% of the M4 and M6 tracks (38.88 um
        south, 41.04 um north) and a unit of 563 by 375 um.
      - * config: bus_walk
-       * global routing of the top, which still overflowed by 224 tracks in
-         the north strip in R06, so not yet covered
+       * routing of the top, not yet covered: global routing left 461 cells
+         one track over in R08, and the trial routing of R11 stopped with
+         1,197 violations at the south edge of the slice row
 
 Detailed plan
 -------------
@@ -168,8 +169,9 @@ Detailed plan
        because the slice's registered busy rises after the decoder has seen
        the router register empty.
      - high
-     - After the last flush transfer the decoder waits three cycles before it
-       reads busy, then waits for idle, then applies the mask.
+     - Once the columns and the launch path are empty, the decoder waits five
+       cycles before it reads busy, then waits for idle, then applies the
+       mask.
      - config: mask_after_record
    * - A group that closes with a word in the deferral queue is not yet
        launchable, and a later group of the same node that closes without one
@@ -217,8 +219,9 @@ Detailed plan
        second edge that samples ``rst_n`` low and ``lchN_valid`` from the
        third, cleared by the west-edge and north strip reset registers.
      - * reset: reset_random_start
-       * reset: reset_mid_traffic, which checks the outputs only from the
-         sixth low edge, so the second and third edges are not yet covered
+       * reset: reset_mid_traffic
+       * every run checks ``prdN_ready`` from the second and ``lchN_valid``
+         from the third low edge of each reset
    * - An idle unit closes its gate one edge after the top's reset register
        releases, so the slices' reset registers miss their release edge.
        Either ``prdN_ready`` rises while the slices are still in reset, or, if
@@ -268,8 +271,8 @@ Detailed plan
      - config: flush_*, but a mutant of the opening order survived in R05, so
        the order itself is not yet covered
 
-Testbench, rate model and top placement
----------------------------------------
+Testbench, rate model, layout and own checks
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +301,7 @@ Testbench, rate model and top placement
      - The reset is registered at the west edge before any other logic, and
        the interface gives the edges at which the outputs fall.
      - * the reset run
-       * the next placement of the top, not yet run
+       * the top's placement in R08, where no reset path fails
    * - Two producers in half-major order on 32 by 16 groups hold a slice at
        0.766 beat per cycle at the planned queue depth of 4 (R01).
      - high
@@ -306,3 +309,42 @@ Testbench, rate model and top placement
        the rate model (worst 0.914).
      - * slice_rate: slice_rate (0.919 and 0.923 in R04)
        * run R01 (rate model)
+   * - The top's placement still had single-cycle wires across the die once
+       the router was restructured (R08). The west reset register fanned out
+       over 540 um to the slices (-648 ps), slice 7's ``busy`` ran about
+       400 um to the decoder (-284 ps), a slice's reset register stood far
+       from its pin (-277 ps), and the slice scan ports ran up to 430 um to
+       the west pins (-193 ps out, -107 ps in).
+     - high
+     - The reset is copied at the west edge and relayed to a register beside
+       each slice's pin, each slice's ``busy`` is registered beside the slice
+       and the mask drain waits for that register, and each slice chain passes
+       a plain flop near the west pins in each direction.
+     - * the top's placement in R08 (-20.8 ps, on ``lch1_ready`` alone)
+       * reset and config runs
+   * - The first trial of the top's clock tree reached the slice clock pins at
+       271 to 272 ps but the top's own registers at 472 to 1,390 ps, against
+       550 ps planned for both. Hold repair then added 10,731 buffers, and
+       detailed routing stopped with 1,197 violations (R11).
+     - high
+     - Open. The next step is a hand-built horizontal trunk in each strip
+       with local trees, stronger buffers on the long runs, and a split of
+       the producer port gates.
+     - Not yet covered. The own clock check fails on the trial tree (2,053 ps
+       insertion, 1,455 ps skew, R09).
+   * - At partial load (one producer port at half rate) the unit's
+       standard-cell power is 44.5% of full load, against 40% (R09). A slice
+       that gets about one beat in 16 cycles still takes 2.6 to 2.7 mW,
+       against 3.6 mW for a busy one, because the slice gate is open while the
+       slice is enabled and the slot gates stay open for every open group.
+     - medium
+     - Open.
+     - The own partial-load power check, which fails (R09).
+   * - The slice's ``rd_first`` and ``rd_last`` are unknown while ``rd_valid``
+       is low after reset, because the output register's data have no reset.
+     - low
+     - None in the slice. The top reads them only with ``rd_valid``, and its
+       own ``lchN_first`` and ``lchN_last``, which were unknown in the same
+       way, are now ANDed with ``lchN_valid``.
+     - The four-state reset check, which counts the slice's two outputs
+       without failing on them (R09, R10).

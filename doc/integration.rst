@@ -2,10 +2,10 @@ Integration notes for the record gather unit
 ============================================
 
 The record gather unit is handed to the chip as one hard block, ``rgu``, of
-543 by 362 um with 64 SRAMs inside. It runs on one clock at 1.1 GHz and has a
-synchronous reset. What it does at its ports is specified in *Interface of the
-record gather unit*, and how it is built in *Design plan of the record gather
-unit*.
+563.33 by 375.30 um with 64 SRAMs inside. It runs on one clock at 1.1 GHz and
+has a synchronous reset. What it does at its ports is specified in *Interface
+of the record gather unit*, and how it is built in *Design plan of the record
+gather unit*.
 
 Views
 -----
@@ -55,12 +55,13 @@ Reset
 
 ``rst_n`` is active low and synchronous to ``clk``, and it resets the whole
 block. It must be held low for at least 8 consecutive rising edges with the
-clock running. ``prdN_ready`` and ``lchN_valid`` are low from the first edge
-that samples ``rst_n`` low, and an edge with ``rst_n`` low transfers nothing.
-The ready outputs rise at the second edge after the first that samples
-``rst_n`` high. A reset must follow a scan shift before functional use. The chip
-should drive ``rst_n`` from a register on the same clock, since the pin has the
-same input budget as the other inputs.
+clock running. The pin is registered at the west edge, so ``prdN_ready`` is low
+from the second edge that samples ``rst_n`` low and ``lchN_valid`` from the
+third, and an edge with ``rst_n`` low transfers nothing. The ready outputs rise
+at the fifth edge after the first that samples ``rst_n`` high. A reset must
+follow a scan shift before functional use. The chip should drive ``rst_n`` from
+a register on the same clock, since the pin has the same input budget as the
+other inputs.
 
 Port timing
 -----------
@@ -81,11 +82,16 @@ all                                                  shift  0, 4.0 ns    0, 4.0 
 The producer ports expect the export path next door, and the launch ports allow
 for the wave launcher across the core.
 
+With no other traffic, a group's first launch beat is valid 11 cycles after the
+edge at which its completing beat is taken at a producer port, which is the
+interface's limit. The group's earlier beats keep the block's clock running, so
+this holds after idle periods as well.
+
 Power
 -----
 
 VDD and VSS come in on the block's M9 (vertical) and M8 (horizontal) stripes,
-which lie beside bumps at a 50 um pitch in a checkerboard of 11 by 7 sites,
+which lie beside bumps at a 50 um pitch in a checkerboard of 11 by 8 sites,
 centred on the block. The floorplan step writes the exact bump sites, and the
 chip's bump grid must match them. The block's static drop budget is 3% per rail at 1.25
 times full load, 2.4% at full load, measured from the bumps (1.8% in the top,
@@ -113,14 +119,22 @@ clock, reset and scan pins                      west edge, ``clk`` in the middle
 Scan
 ----
 
-The block has full scan in 36 chains, ``scan_in[i]`` to ``scan_out[i]``. Chains
-``4s`` to ``4s+3`` run through slice s, with about 1,000 flops each, and chains
-32 to 35 through the top, with about 2,700 each. The scan flops have an
-inverting output, so a bit comes out inverted after an odd number of flops, and
-the stitching reports each chain's length and parity. In the ``shift`` mode
-(``scan_en`` = 1) all clock gates pass the clock and all SRAM chip enables
-are low. In the ``func`` mode ``scan_en`` must be held at 0. There are no
-lock-up latches, since all flops use one clock edge.
+The block has full scan in 36 chains, ``scan_in[i]`` to ``scan_out[i]``.
+
+=========== ============= =============================================
+Chains      Through       Length in shift
+=========== ============= =============================================
+``4s`` to   slice s       1,489 or 1,490 scan flops, and a plain flop
+``4s+3``                  at each end near the west pins
+32 to 35    the top       2,836 scan flops
+=========== ============= =============================================
+
+The plain flops at the ends of a slice chain add two shift cycles but do not
+invert. The scan flops have an inverting output, so a bit comes out inverted
+after an odd number of them, and the stitching reports each chain's length and
+parity. In the ``shift`` mode (``scan_en`` = 1) all clock gates pass the clock
+and all SRAM chip enables are low. In the ``func`` mode ``scan_en`` must be held
+at 0. There are no lock-up latches, since all flops use one clock edge.
 
 Configuration
 -------------
@@ -130,9 +144,13 @@ format and opcodes are given in *Interface of the record gather unit*, section
 Configuration packets. After reset each node has 32 lanes by 16 dwords, and
 all eight slices are enabled.
 
-What is not yet signed off
---------------------------
+Sign-off status
+---------------
 
-Until both levels reach SIGNOFF PASS, the views come from the best routed
-database, and the figures in these notes are the plan's. The README's table of
-targets against measured results says what is met and what is still open.
+The slice is signed off, with SIGNOFF PASS on the whole sign-off command. The
+top is not. It is placed with one endpoint 20.8 ps short of timing, but its
+clock tree does not yet balance its own registers to the slices' flops and its
+routing has not closed. No view of the whole block is final, and the figures
+in these notes are the plan's. Measured results, and which targets are met or
+still open, are kept in the table of the section Targets and results of the
+project's README.

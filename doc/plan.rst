@@ -21,8 +21,8 @@ through the slice's north edge to the north strip, where the launch arbiter
 gives each launch port to one slice at a time. Configuration packets come in on
 the producer ports and are handled by the decoder in the south strip. The unit
 holds 64 SRAMs (``fakeram_256x64`` behind ``rgu_sram``). A routed slice has
-23,893 instances with its SRAMs, not counting taps and fill, and the top had
-22,372 cells at its first synthesis.
+23,893 instances with its SRAMs, not counting taps and fill, and the top has
+30,744 cells after synthesis, 11,408 of them registers.
 
 Slice
 -----
@@ -316,110 +316,153 @@ Top
 Port stages
 ~~~~~~~~~~~
 
-Each producer port register is a two-entry skid buffer. Its valid bits, the
-``prdN_ready`` register and the skid control are on the ungated clock and are
-cleared by the west-edge reset register, so ``prdN_ready`` is low from the
-second edge that samples ``rst_n`` low. The data registers sit on the
-same ungated branch, behind gates that synthesis infers from their load enable.
-A beat that arrives while the unit gate is closed is taken at once, and the
-unit gate's enable register sees ``prdN_valid`` at the same edge, so the router
-register is clocked at the next edge.
+Each producer port has a two-entry queue in the south strip. An entry never
+moves once it is written, and a write and a read pointer pick the entries. The
+valid bits, the pointers and the ``prdN_ready`` register run on the
+free-running clock, and each entry's data register sits behind a leaf gate of
+its own on the same clock. The gate's enable register is set while the port
+will be ready and the entry is the next to be written, so a beat goes from the
+pins straight into a register whether the unit gate is open or not.
+``prdN_ready`` is registered. It is high when the ports are open (out of reset
+and no mask change), no packet of the other port is waiting, and an entry will
+be free after the edge.
 
-Each launch port register is a two-entry skid buffer too. Its valid bits are
-cleared by the north strip's reset register, so ``lchN_valid`` is low from the
-third edge that samples ``rst_n`` low. The rest of the launch port is on the
-unit-gated clock. Each entry carries the index of the slice that its beat came
-from.
+A beat that arrives while the unit gate is closed is taken at once. The unit
+gate's enable register sees the occupied stage at the next edge, so the router
+takes the beat one cycle later than with the unit awake, and the stage only
+releases its head at an edge that also clocks the router. The head's key
+fields (kind, node, group, lane and half) are selected by a copy of the read
+pointer, which keeps the router's lookup and compare off the buffers of the
+256-bit data select.
+
+Each launch port has a two-entry skid buffer in the north strip, on the unit
+clock, cleared by the north strip's reset register. Its head register drives
+the ``lchN_*`` outputs, and each entry carries the index of the slice that its
+beat came from. ``lchN_first`` and ``lchN_last`` are ANDed with ``lchN_valid``
+at the output. The launch data registers have no reset, and without the AND
+both flags would be unknown after a reset until the first beat.
 
 Router
 ~~~~~~
 
-The router works in cycle 1 on the head beat of each port. It reads the node
-table, drops the beats that the interface's Producer ports section drops, and
-finds the node's slice as the ``(n mod E)``-th set bit of the enable mask. The
-decoder keeps the rank of each enabled slice and E in registers, which makes
-this a small lookup. The lookup must stay after the port register, because a
-packet taken from the other port changes the table for beats already waiting in
-a port stage. Each slice has its own router register in the south strip below
-its column, which drives the slice's ``wr_*`` pins with ``wr_lanes`` and
-``wr_dwords`` from the table. A router register takes a beat when it is empty
-or when its beat transfers in the same cycle.
+The router has a route register for each port and a column buffer for each
+slice. In cycle 1 the head of each port stage is looked up in the node table,
+and the port's route register loads the beat with the node's size and its
+slice as a one-hot target. It also loads a flag that is set when the beat is
+the other half (same node, group and lane, other half) of the beat that this
+route register passes on at the same edge. A route register loads when it is
+empty or when its record moves on. It does not load in the cycle in which its
+packet is taken or during a mask change, so no lookup that it holds is older
+than the last change of the table.
 
-When both ports have a head beat for one slice, the slice's arbiter picks one
-per record:
+Each slice has a column buffer in the south strip below its column, a
+two-entry skid buffer whose head register drives the slice's ``wr_*`` pins.
+Its room flag is a register that promises room at the next edge whatever the
+slice does, so no grant waits for ``wr_ready``. In cycle 2 each column grants
+one of the route registers that target it, and the beat enters the column at
+the end of the cycle. Every term of a grant is a register (the route registers'
+valid bits, targets and flags, the room flags and the round-robin pointer), so
+a column and a port reach the same decision without a round trip across the
+strip. The drop test of the interface's Producer ports section is made on the
+route register with the size looked up with the beat. A dropped beat is
+granted like any other but is not pushed.
 
-1. A port that won the slice in the previous cycle by round-robin keeps it for
-   one more beat if its head is now the other half of that record (same node,
-   group and lane, other half). A held beat never earns a second hold.
-2. Otherwise the port named by the slice's round-robin pointer wins, and the
-   pointer moves to the other port.
+Each route register targets one slice, so the two can meet on at most one
+column in a cycle, and one pointer serves all eight. When both request a
+column that has room, the winner is picked per record:
 
-A second half that comes later, or never, is handled as a beat of its own, so
-the other port waits at most two beats for the slice. The one-beat limit also
-covers a producer that repeats the two halves of one record alternately.
+1. A port whose flag is set wins, unless the beat that it passed on had
+   itself won by its flag. A held beat thus never earns a second hold.
+2. Otherwise, and when both ports qualify, the port named by the pointer wins.
 
-A configuration packet at a port's head is taken only in a cycle in which the
-router takes nothing from the other port, and only once the other port's stage
-holds no record. From the edge after a packet transfers, the other port's ready
-is low until the router has taken the packet. Beats that the other port
-transferred at an earlier edge are thus handled before the packet, and none
-transfers after it until it is taken, which is the order of the interface's
-Configuration packets section. Packets at both heads are taken in turn.
+After each such meeting the pointer moves to the port that lost. A second half
+that comes later, or never, is handled as a beat of its own, so the other port
+waits at most two beats for the column. The one-beat limit also covers a
+producer that sends the two halves of one record alternately.
 
-A flush packet loads a flush beat (``wr_flush``, with ``wr_flush_all`` for all
-nodes) into the router register of the node's slice, or of each enabled slice
-as it becomes free, and the router takes nothing else until all copies are
-loaded. A flush therefore reaches each
-slice behind the records taken before it.
+A configuration packet in a route register is taken only when no mask change
+or flush is in progress and the other port has no record in its stage or its
+route register. In the cycle in which a packet is taken, no record moves. The
+other port's ready register is cleared at the edge at which a packet
+transfers, and it stays low until the router has taken the packet. Every record
+that the other port transferred before the packet is thus routed before it, and
+none transfers after it until it is taken, which is the order of the
+interface's Configuration packets section. Two packets can only be held
+together if they transferred at one edge, and port 0's is taken first.
+
+A flush packet, and the flush-all of a mask packet, leaves a pending flush when
+it is taken. Its flush beat (``wr_flush``, with ``wr_flush_all`` for all nodes)
+is pushed into the column of the node's slice, or into the column of each
+enabled slice as that column has room, and the router takes nothing else until
+every copy is in. A flush therefore reaches each slice behind the records taken
+before it.
 
 Decoder and the mask change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decoder holds the node table (64 entries of lanes and dwords, 32 by 16
-after reset), the enable mask (``0xFF`` after reset) and the rank registers. A
-node size packet writes its entry at the edge after the router takes it, so the
-next beat that the router takes sees the new size. A slice mask packet runs
-this sequence:
+after reset), the node map (the slice of each node, node n on slice n after
+reset) and the enable mask (``0xFF`` after reset). A node size packet writes
+its entry at the edge at which the router takes it. The packet's route register
+is empty after that edge and looks its next beat up in the new table, and the
+other port holds no record then, so every record transferred after the packet
+sees the new size. A slice mask packet runs this sequence:
 
-1. The router stops taking beats from both ports.
-2. A flush-all beat is loaded into the router register of each enabled slice.
-3. After the last flush beat has transferred into its slice, the decoder waits
-   three cycles.
-4. It then waits until no router register holds a beat, no slice's busy is
-   high, and the launch path of the top (the slice buffers in the north strip
-   and both launch port registers) is empty.
-5. The new mask, ranks and E are loaded, ``slice_en`` follows, and the router
-   takes beats again.
+1. When the router takes the packet, the decoder holds the router, which loads
+   no route register and moves no record, and the router pushes a flush-all
+   beat into the column of each enabled slice.
+2. A count of ``DRAIN_WAIT`` cycles (5) runs while no column holds a beat, no
+   flush is pending, and the launch path (the north registers and both launch
+   port stages) is empty. It starts again whenever one of them is busy.
+3. Once the count has ended, the decoder waits until no enabled slice's busy is
+   high.
+4. The new mask is loaded, and the node map is rewritten from the ranks of the
+   new mask, so that node n goes to the ``(n mod E)``-th set bit. ``slice_en``
+   follows at the next edge.
+5. The router stays held for three more cycles, so that a newly enabled slice
+   has its gate open before its first beat, and then takes beats again.
 
-The fixed wait covers the path from a router register to the busy that the
-decoder reads. A slice's busy rises no later than the second edge after a beat
-is transferred into it, and the top registers busy once more. With the last
-transfer at edge t, busy reaches the decoder at edge t+3, and the mask loads at
-edge t+4 at the earliest. Without the wait, the decoder could see the router
-registers empty and all busy signals low just after a record went into an idle
-slice, and disable that slice with the record inside. Step 4 includes the
-launch path because a node can move to another slice, and a group of it still
-in the north strip could then be overtaken by its next group from the new
-slice.
+The fixed wait covers the way from a column to the busy that the decoder reads.
+A slice's busy rises no later than the second edge after a beat is transferred
+into it. It is then registered beside the slice, because a slice output cannot
+cross the die in one cycle, and again in the decoder. With the last beat
+leaving its column at edge t, busy is in the decoder's register by edge t+4,
+the count ends at edge t+5, and the mask loads at edge t+7 at the earliest.
+Without the wait, the decoder could see the columns empty and every busy low
+just after a record went into an idle slice, and disable that slice with the
+record inside. Step 2 includes the launch path because a node can move to
+another slice, and a group of it still in the north strip could then be
+overtaken by its next group from the new slice. The launch path's occupancy is
+one register in the north strip, which lags the north registers by one edge.
+The slice's staged busy covers that edge, since a beat leaves its slice at the
+edge at which it enters a north register.
 
 Launch arbiter
 ~~~~~~~~~~~~~~
 
-Each slice's launch beats enter a two-entry buffer in the north strip above
-its column. The launch arbiter gives a free launch port to one slice at a time,
-round-robin over the slices whose buffer head is a first beat, and the slice
-keeps the port up to its group's last beat. When both ports are free in one
-cycle, port 0 chooses first and port 1 among the rest.
+Each slice's launch beats enter a north register of their own in the north
+strip above the slice's column. Its ``rd_ready`` is a register that promises
+room at the next edge, which there is when the north register will be empty or
+when a launch port that has reserved the slice has room and moves the beat on
+at that edge. A free launch port reserves one slice, picked round-robin among
+the slices whose north register holds the first beat of a group, and from the
+next cycle moves that slice's beats into its port stage up to the group's last
+beat. Only beats already in the north registers are candidates, so no slice
+output reaches the pick. Each port has its own round-robin pointer. While port
+0 is free, port 1 passes over every slice that port 0 could take, so the two
+never reserve one slice. With two slices ready and both ports free, port 0
+reserves one and port 1 the other a cycle later.
 
 The groups of one slice keep their closing order across the two ports by one
 rule. A slice may start a group on the port other than that of its previous
 group only after the previous group's first beat has been transferred at the
 unit's port (``lchN_valid``, ``lchN_ready`` and ``lchN_first`` high). Each
 slice keeps a flag with the port of its previous first beat, set when that beat
-enters the port register and cleared by its transfer, which the entry's slice
-index identifies. On the same port the FIFO keeps the order anyway. Without the
-rule, two short groups of one slice could pass each other, the first waiting in
-a stalled port's skid buffer while the second starts and ends on the other.
+moves into the port stage and cleared by its transfer, which the entry's slice
+index identifies. On the same port the stage keeps the order anyway. Without
+the rule, two short groups of one slice could pass each other, the first
+waiting in a stalled port's skid buffer while the second starts and ends on the
+other.
 
 Pipeline and latency
 --------------------
@@ -427,32 +470,40 @@ Pipeline and latency
 Cycle k ends at edge k, which loads the register named. At edge 0 the group's
 completing beat transfers at its producer port.
 
-===== ========== ============================================== ===============================
-Cycle Level      Work                                           Register loaded at the end
-===== ========== ============================================== ===============================
-0     top        transfer at the producer port                  producer port register
-1     top        node lookup, drop test, slice select, arbiter  router register
-2     slice      wire over row A for row B                      slice input register
-3     slice      tag match, slot, mask, full test, bank targets scheduler stage, slot state
-4     slice      bank decision                                  bank registers, launchable bit
-5     slice      SRAM write, head launchable, first read issued bank registers (read)
-6     slice      read addresses at the SRAMs                    SRAM read
-7     slice      SRAM data, rotation, zeroing                   ``rd_*`` output register
-8     top        wire over row B for row A                      slice buffer, north strip
-9     top        launch arbitration                             launch port, ``lchN_first``
-===== ========== ============================================== ===============================
+===== ===== ================================================ ===============================
+Cycle Level Work                                             Register loaded at the end
+===== ===== ================================================ ===============================
+0     top   transfer at the producer port                    port stage entry
+1     top   node lookup, target slice and size               route register
+2     top   drop test, column grant                          column buffer
+3     slice wire over row A for row B                        slice input register
+4     slice tag match, slot, mask, full test, bank targets   scheduler stage, slot state
+5     slice bank decision                                    bank registers, launchable bit
+6     slice SRAM write, head launchable, first read issued   bank registers (read)
+7     slice read addresses at the SRAMs                      SRAM read
+8     slice SRAM data, rotation, zeroing                     ``rd_*`` output register
+9     top   wire over row B for row A                        north register
+10    top   round-robin pick among first beats               port reservation
+11    top   move from the reserved slice                     launch port stage,
+                                                             ``lchN_first``
+===== ===== ================================================ ===============================
 
-The unit's latency without contention is therefore 9 cycles against the
-specification's 11, and the latency run measured 9. The slice takes 5 cycles
-from its input register (edge 2) to ``rd_valid`` (edge 7), one more than a
-scheduler that drives the SRAM pins directly, because the bank decision is
-registered (see `Bank scheduler and deferral queue`_). The two spare cycles are
-for registers that placement may need on the long wires from the south strip to
-row B or from row A to the north strip. Such a register counts as in flight
-for the mask change and adds one cycle to its fixed wait. The slice's clock
-gates never add to the latency. The slice gate is open while the slice is
-enabled, an open group's slot gate stays open, and a bank gate opens with its
-access from the same registered decision.
+The unit's latency without contention is therefore 11 cycles, the
+specification's limit, and the latency run measured 11. The slice takes 5
+cycles from its input register (edge 3) to ``rd_valid`` (edge 8). The first
+plan needed 8 cycles and left three spare. One went to the registered bank
+decision (see `Bank scheduler and deferral queue`_), one to the route register,
+which took the node lookup out of the grant, and one to the launch reservation,
+which took the slice outputs out of the pick. No cycle is left, so a register
+that the long wires from the south strip to row B or from row A to the north
+strip might still need would have to replace one of these stages.
+
+The completing beat never finds the unit asleep, because the group's earlier
+beats keep its slice busy and the staged busy keeps the unit gate open. A
+beat that wakes the unit is taken by the router one cycle late (see `Port
+stages`_). The slice's clock gates never add to the latency. The slice gate is
+open while the slice is enabled, an open group's slot gate stays open, and a
+bank gate opens with its access from the same registered decision.
 
 Clocks and gating
 -----------------
@@ -463,8 +514,8 @@ the unit gate. The trunk runs east along that channel to the middle of the
 slice array and splits twice, to the west margin and the three channels, where
 spurs of about 76 um reach the clock pins at the middle of the slices' west
 edges. Branches balanced to the slices' flops feed the strips, and a short
-ungated branch feeds the port stages, the reset registers, the unit gate's
-enable register and the launch valid bits.
+ungated branch feeds the port stages, the west-edge reset registers and slice
+relays, the unit gate's enable register and the scan I/O flops.
 
 =================================== ======== ======== ==========================
 Budget                              Top      Slice    Unit
@@ -482,13 +533,18 @@ registers sit within 30 ps of their mean arrival. The level budgets of 20 and
 60 ps leave 20 ps of the unit's 100 for the spread between slice copies. Clock
 pins are built to the 60 ps slew allowed at the typical corner. The routed
 slice reaches its flops in 250 to 286 ps at SS (269 ps on average) and its SRAM
-clock pins in 261 to 275 ps, with LVT buffers in its tree.
+clock pins in 261 to 275 ps, with LVT buffers in its tree. The first trial of
+the top's tree reached the slice pins at 271 to 272 ps but left the top's own
+registers at 472 to 1,390 ps, so the strips need trunks of their own.
 
 =========== ============================ ===================================== ======================
 Gate level  Gates                        Enable register, clocked by           Forced open by
 =========== ============================ ===================================== ======================
-unit        one, after the input buffer  activity at the ports, stages,        the west-edge reset
-                                         decoder and slices, ungated           register
+unit        one, after the input buffer  registered activity (see below),      the west-edge reset
+                                         ungated                               register, the settle
+                                                                               count
+port entry  one per producer port entry  the port will be ready and the entry  the port stage's reset
+                                         is the next to be written, ungated    register
 slice       one at each slice clock pin  ``slice_en``, slice pin               the slice's ``rst_n``
                                                                                pin
 bank        one per SRAM clock           the SRAM's access in the next cycle,  ``rst_q``
@@ -500,7 +556,8 @@ leaf        inferred by synthesis        the register's load enable            t
 
 Hand-placed gates are instances of ``rgu_clock_gate`` with ``scan_en`` on
 ``test_enable``. The slice has 17 of them, its slice gate, eight bank gates and
-eight slot gates, and synthesis adds 409 inferred gates. A bank gate clocks its
+eight slot gates, and synthesis adds 409 inferred gates. The top has five, the
+unit gate and the four port entry gates. A bank gate clocks its
 SRAM alone. Every hand-placed gate's enable comes straight from a register, and
 the gate is forced open while its local reset is asserted, because a
 synchronous reset cannot reach flops whose clock is stopped. For an inferred
@@ -509,6 +566,18 @@ balanced with the port registers at 550 ps while the gate is clocked about
 450 ps earlier, which leaves that enable path about 350 ps. The slice gate's
 enable register is late against its gate in the same way, by most of the
 slice's insertion delay.
+
+The unit gate's enable register takes only terms that come from registers, so
+no input pin and no slice output reaches it in one cycle. The terms are the
+port stages' valid bits, the route registers, the column buffers and a pending
+flush, the staged busy of the enabled slices, the launch path's occupancy, the
+mask change's hold, the reset and its settle count, and one register that
+records that a column held a beat at the last edge. That beat may just have
+entered its slice, and its busy reaches the decoder up to four edges later (two
+in the slice, one beside it and one in the decoder), so the column flag holds
+the gate open for four more cycles. A beat that arrives while the unit sleeps
+goes into the ungated port stage at once, and the router sees it one cycle
+later.
 
 Only the reset register and the slice gate's enable register of a slice sit on
 the slice's clock pin ahead of the slice gate. The slice gate follows
@@ -519,44 +588,85 @@ closes the slice gate, so a disabled slice takes nothing. When the slice is
 enabled again, the gate passes the next edge and ``wr_ready`` rises there. The
 slot gates of every open slot and of the two lowest free slots stay open, so
 the first write after a wake finds its slot clocked. At least 90% of the flops
-must sit behind a clock gate. In the slice 5,956 of the 5,958 flops do. Only
-about 20 flops of the top are ungated, of about 58,000 in the unit.
+must sit behind a clock gate. In the slice 5,956 of the 5,958 flops do. In the
+top 112 of the 11,408 flops are ungated: the 64 scan I/O flops, the west-edge
+reset registers and slice relays, the settle count, the unit gate's enable and
+the port stages' control. Of the unit's 59,072 flops, 99.81% are gated.
 
 Reset
 -----
 
-The reset is synchronous, and ``rst_n`` passes three registers on its way to
-the slice logic. The west-edge register is the only logic that sees the pin.
-The next level, on the unit clock, has one register for each strip and one for
-each slice, and the last is the slice's own ``rst_q`` (see `Slice reset`_).
+The reset is synchronous, and the ``rst_n`` pin reaches nothing but 13
+registers on the free-running clock at the west edge, one copy for each group
+of destinations. Each copy then passes one more register near its destination,
+and a slice's copy two. No register fans out across the die, and each slice's
+last register stands beside its ``rst_n`` pin, which needs about 410 ps of
+setup.
 
-=================================== ============ ====================== ===========================================
-Register                            Clock        Input                  Resets, or holds open
-=================================== ============ ====================== ===========================================
-west-edge register                  ungated      ``rst_n`` pin          the port stages, the unit gate, the next level
-strip registers (south, north)      unit-gated   west-edge register     the strips' logic, the launch valid bits
-slice registers (one per slice)     unit-gated   west-edge register     the ``rst_n`` pin of each slice
-``rst_q``, slice gate enable        slice pin    slice ``rst_n``        the slice and the slice's own gates
-=================================== ============ ====================== ===========================================
+==================== ===== ============================= ==========================================
+Register             Clock Place                         Resets, or holds open
+==================== ===== ============================= ==========================================
+``west_rst_n``       free  west end of the south strip   the settle count and the unit gate
+``port_rst_n[1:0]``  free  west end of the south strip   ``prdN_ready``, and the port stage's reset
+                                                         register
+port stage register  free  in the port stage             the port stage and its entry gates
+south and north      free  west end of each strip        ``south_rst_n`` and ``north_rst_n``
+copies
+``south_rst_n``      unit  south strip                   the route registers, columns and decoder
+``north_rst_n``      unit  north strip                   the north registers, launch arbiter and
+                                                         launch port stages
+slice copies (8)     free  west end of the strip on the  the slice relays
+                           slice's side
+slice relays (8)     free  halfway to the slice          the slice registers
+slice registers (8)  unit  beside the slice's ``rst_n``  the slice (see `Slice reset`_)
+                           pin
+==================== ===== ============================= ==========================================
 
-The port stages are cleared from the west-edge register, so ``prdN_ready`` is
-low from the second edge that samples ``rst_n`` low, and the launch valid bits
-from the north strip's register, so ``lchN_valid`` is low from the third. The
-unit gate is held open while the west-edge register is set and for six cycles
-after it releases, so that every slice sees its release edge.
+The relays run on the free-running clock, so that they move on while the reset
+is still opening the unit gate. The unit gate is held open while
+``west_rst_n`` is low and then for a settle count of six cycles, through edge
+L+8, and the ports open four cycles into that count.
 
-Two conditions set the minimum length L, with edge 1 the first edge that
-samples ``rst_n`` low and edge L+1 the first that samples it high. From a random
-start with every gate enable at 0, a slice samples its pin low at edge 4 at the
-latest, one edge each for the west-edge register, the unit gate's enable and
-the slice's register in the top. The slice is then reset at edge 5, its outputs
-included. Its pin is released at edge L+2, so the slice needs L of at least 2
-to see its pin low once. The strips run from edge L+3 and must not sample a
-slice output (``rd_valid``, ``wr_ready``, ``busy``) before it has been reset,
-so L must be at least 3. The slice's reset register releases at edge L+3 and
-the slice runs from edge L+4, so its ``wr_ready`` rises three edges after the
-first high edge, within the interface's 8 cycles for the ready outputs. The
-specification's 8 edges therefore cover the pipeline with five to spare. Each
+Edge 1 is the first edge that samples ``rst_n`` low and edge L+1 the first
+that samples it high.
+
+====== ======================================================================
+Edge   What happens at this edge
+====== ======================================================================
+1      the west-edge registers take the low pin
+2      ``prdN_ready`` falls, the port stage registers and the slice relays go
+       low, the settle count is loaded, and the unit gate's enable is set
+       (``south_rst_n`` and ``north_rst_n`` go low here too if the unit gate
+       was open)
+3      the port stages are emptied, ``south_rst_n``, ``north_rst_n`` and the
+       slice registers are low, and ``lchN_valid`` falls
+4      the strips' logic is reset, and every slice samples its pin low (edge s
+       of `Slice reset`_)
+5      every slice register with a reset is reset, ``busy`` included
+L+1    the west-edge registers take the high pin
+L+2    the strip reset registers, port stage registers and slice relays go high
+L+3    the strips run, and the slice registers go high
+L+4    every slice samples its pin high (edge r)
+L+5    the slices run and raise ``wr_ready``, and the ports are opened
+L+6    ``prdN_ready`` rises
+L+8    the last edge that the settle count holds the unit gate open for
+====== ======================================================================
+
+``lchN_valid`` falls at edge 3 although the launch port stages are on the unit
+clock. A launch stage that holds a beat keeps the launch path's occupancy set,
+which keeps the unit gate open, so ``north_rst_n`` takes the low copy at edge 2.
+``prdN_ready`` rises five edges after the first high sample, within the
+interface's 8 cycles, and one edge after the slices are ready.
+
+The RTL needs L of at least 4. The slices are reset at edge 5, and their busy
+passes the register beside each slice, which has no reset, into the decoder's
+register, which runs from edge L+3. The register beside the slice must then
+hold a reset busy after edge L+2, which it loads from the busy that edge L+1
+left, so L+1 must be at least 5. With a shorter reset the decoder and the unit
+gate's enable could take a busy that the reset has not reached, which is
+unknown in a four-state simulation. The other slice outputs (``wr_ready``,
+``rd_valid``) are cleared by edge 5 and first sampled at edge L+3, which would
+allow L of 3. The specification's 8 edges therefore leave four to spare. Each
 further reset register on the way to a slice moves the slice's reset one edge
 later and takes one of them.
 
@@ -568,19 +678,29 @@ chain inverts once per flop. The flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement, and the
 stitching records each chain's length and parity.
 
-========= ====== ========================================= ================
+========= ====== ========================================= ======================
 Level     Chains Ports                                     Flops per chain
-========= ====== ========================================= ================
-slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   1,489 or 1,490
-top       4      ``scan_in[32+i]`` to ``scan_out[32+i]``   about 2,700
-========= ====== ========================================= ================
+========= ====== ========================================= ======================
+slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   1,489 or 1,490, and 2
+                                                           scan I/O flops
+top       4      ``scan_in[32+i]`` to ``scan_out[32+i]``   2,836
+========= ====== ========================================= ======================
+
+A slice's ``scan_out`` has about 226 ps of clock-to-output, and the up to
+430 um from a slice to the west pins does not fit the pin budgets in one cycle
+either way. Each slice chain therefore passes one plain flop near the west pins on its way
+in and one on its way out (``u_scan_io``, 64 flops on the free-running clock).
+These flops are functional logic, not scan flops, and stay out of the top's
+chains. A slice chain is thus two cycles longer in shift and keeps its parity.
+The top's other 11,344 flops form its four chains of 2,836.
 
 ``scan_en`` is the test enable of all clock gates, which pass the clock in
 shift, and ``rgu_sram`` holds each SRAM's chip enable low while it is
 high. ``scan_en`` gets a buffer tree of its own. The shift clock is 100 MHz
 (``shift_clk`` on ``clk``). With one clock and one edge there are no
-synchronizers and no lock-up latches. The RTL has the scan ports with
-``scan_out`` tied low, and the flow adds the chains.
+synchronizers and no lock-up latches. The RTL connects the slice chains
+through the scan I/O flops and ties ``scan_out[35:32]`` low, and the flow
+stitches the top's chains.
 
 Floorplan
 ---------
@@ -613,7 +733,7 @@ die                                 563.33 x 375.30 um at 3:2, 0.211 mm²
 
 The pitch is the slice plus at most 12 um, snapped down to the grid. The strips
 are set by wiring. Both producer beats run the length of the south strip to
-every column's router registers, and both launch buses the length of the north
+every column buffer, and both launch buses the length of the north
 strip, so a strip carries two slice buses side by side. In 40 um, M4 (48 nm
 pitch) and M6 (64 nm) give 833 + 625 = 1,458 horizontal tracks, 1,416 beside
 the top's M6 straps. The buses may take 45% of them, which gives 36.8 um for
@@ -625,9 +745,15 @@ about 4,500 um², fill about a tenth of the two strips.
 All slices are placed in R0, slice s in column s mod 4 and row s / 4, with row A
 (slices 0 to 3) on the south strip and row B (slices 4 to 7) above it. A bus
 from the south strip to a slice of row B, or from a slice of row A to the north
-strip, crosses 151.2 um. The south strip holds the producer port registers, the
-router, the decoder and the reset registers. The north strip holds the slice
-buffers, the launch arbiter and the launch port registers.
+strip, crosses 151.2 um. The south strip holds the port stages, the route
+registers, the column buffers below each column and the decoder. The north
+strip holds the north registers above each column, the launch arbiter and the
+launch port stages. The west-edge reset copies sit at the west end of each
+strip, each slice's reset register beside its ``rst_n`` pin in the strip on its
+side, and its relay halfway between. The busy register of a row A slice sits
+beside its pin in the south strip, and that of a row B slice in the channel
+between the rows, halfway to the decoder. The scan I/O flops sit in the west
+margin.
 
 ============================================================ ================== =====
 Pins                                                         Edge               Layer
@@ -724,6 +850,29 @@ The estimate's launch queue (40 flops) is counted here with the tracker. It had
 no bank registers for write data (512 flops), since its scheduler drove the
 SRAM pins directly, and only three output entries.
 
+The top's flops as synthesized by the flow, against the plan's estimate:
+
+============== ===================================================== ====== ======
+Top registers  Contents                                              Plan   Built
+============== ===================================================== ====== ======
+port stages    two entries of 279 bits per port, pointers, ready,    1,120  1,134
+               gate enables
+router         two route registers of 299 bits, eight column         2,340  5,300
+               buffers of two 291-bit entries, pointer, flush state
+decoder        node table, node map, mask change, busy register      700    961
+launch         eight north registers of 318 bits, two port stages of 6,390  3,901
+               two 321-bit entries, reservations, first-beat flags
+reset and busy west-edge copies, relays, slice and strip registers,  150    48
+               settle count, unit gate enable, busy beside slices
+scan I/O       one flop each way on the 32 slice chains              0      64
+total                                                                10,700 11,408
+============== ===================================================== ====== ======
+
+The plan had one router register per slice and a two-entry slice buffer in the
+north strip. The column buffers and route registers add about 2,900 flops to
+the router, and a north register of one entry per slice saves about 2,500 in
+the north strip.
+
 ===================== ==========================================================
 Item                  Figure
 ===================== ==========================================================
@@ -731,15 +880,15 @@ slice                 5,958 flops, 18,028 standard cells and 8 SRAMs after
                       synthesis, 23,893 instances with the SRAMs after routing
                       (taps and fill not counted), 9,428 um² of cells, taps and
                       SRAMs at placement in 126.52 x 139.86 um
-top                   about 10,700 flops (port stages 1,120, router registers
-                      2,340, node table 700, slice buffers 5,100, launch ports
-                      1,290, control 150) and about 4,500 um² planned, 22,372
-                      cells at the first synthesis
+top                   11,408 flops and 30,744 cells after synthesis, against
+                      about 10,700 flops, 17,000 instances and 4,500 um²
+                      planned
 unit                  563.33 x 375.30 um, 0.211 mm², 64 SRAMs
 ===================== ==========================================================
 
-The two-entry slice buffers put the top above the 3,500 um² first planned, and
-its instance count stays inside the specification's ceiling of 34,000.
+The top's synthesized cells exceed the 17,000 instances planned but stay
+inside the specification's ceiling of 34,000, which leaves about 3,300 for the
+buffers of placement, the clock tree and hold repair.
 
 Scheduler rate model
 --------------------
