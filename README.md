@@ -41,6 +41,7 @@ Figures name the run in `runs/README.rst` that gave them, and its commit.
 | Idle power vs full load | <= 15% | unit 2.4% | R09 (2cd91d3) |
 | Partial-load power vs full load | <= 40% | unit 44.5% (miss) | R09 (2cd91d3) |
 | SRAM enabled only when accessed | every cycle | 0 of 593,860 enables unused | R09 (2cd91d3) |
+| Mutants caught, all / control | >= 85% / 70% | top 27/30, 18/20; slice 30/30, 18/20 | R12 (f760cab) |
 | Launch latency, no contention | <= 11 cycles | 11 | R10 (b8bc60e) |
 | Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R10 (b8bc60e) |
 | Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R10 (b8bc60e) |
