@@ -60,6 +60,18 @@ mutants-top:
 mutants-slice:
 	signoff run signoff/rgu_slice.toml --only mutants --out build/signoff/mutants_slice -j 8
 
+# Sign-off: every level rebuilt from the sources to GDS, the command's whole run
+# at each level (the slice first, since the top reads its views), and the own checks
+.PHONY: signoff signoff-slice signoff-top
+
+signoff-slice: final-slice views-slice
+	signoff run signoff/rgu_slice.toml -j 8 --out build/signoff/rgu_slice
+
+signoff-top: signoff-slice final-top
+	signoff run signoff/rgu.toml -j 8 --out build/signoff/rgu
+
+signoff: signoff-slice signoff-top checks
+
 # CI: each step runs even when an earlier one failed, and the last line counts them
 CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice ci-flow
 
