@@ -17,11 +17,16 @@ set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set spur_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
 
-# The strip fences are exclusive for placement. Clock buffers join no fence, so the tree builder
-# could only put them outside the strips, far from their registers; from here on other cells may
-# enter the strips, while the fenced cells stay inside.
+# The strip fences are exclusive for placement, and clock buffers join no fence, so the tree
+# builder could only put them outside the strips, far from their registers. The placement is done,
+# so the fences are taken down here.
 foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+  }
+  odb::dbRegion_destroy $region
 }
 
 lassign $::rgu_floorplan(slice_size) slice_width slice_height
@@ -68,7 +73,9 @@ proc add_chain { name net keep x length } {
   }
   set input $net
   for { set stage 0 } { $stage < $length } { incr stage } {
-    set cell [add_buffer ${name}_$stage $::chain_master [expr { $x + 1.5 * $stage }] $input]
+    # The last stage drives the long wires to the strips
+    set master [expr { $stage == $length - 1 ? $::trunk_master : $::chain_master }]
+    set cell [add_buffer ${name}_$stage $master [expr { $x + 1.5 * $stage }] $input]
     set input [[$cell findITerm Y] getNet]
   }
   foreach load $loads {
@@ -78,6 +85,7 @@ proc add_chain { name net keep x length } {
   return $input
 }
 set ::chain_master $chain_master
+set ::trunk_master $trunk_master
 set ::clock_cells {}
 
 # Spur places: the west margin for the first column, else the channel west of the slice
@@ -98,7 +106,8 @@ set stretch [expr { round($::env(CLOCK_GATE_STRETCH) * $::dbu) }]
 set copies 0
 set moved 0
 foreach gate [$block getInsts] {
-  if { ![string match ICG* [[$gate getMaster] getName]] || ![string match {*clockgate$*} [$gate getName]] } {
+  if { ![string match ICG* [[$gate getMaster] getName]] ||
+       !([string match {*clockgate$*} [$gate getName]] || [string match {u_producer_*/u_gate_*} [$gate getName]]) } {
     continue
   }
   set output [[$gate findITerm GCLK] getNet]
@@ -184,8 +193,8 @@ set register_root [add_chain clock_register_delay $gated {} [expr { $middle_x + 
 
 # Strip taps
 # Horizontal layers are closed over the slices, so a clock wire that runs along a row of slices
-# takes a long way round. Each chain therefore ends in one buffer for each strip, on M7 straight
-# above or below the gate, and the tree builder grows the strips' trees from these.
+# takes a long way round. Each chain therefore goes on M7 straight down or up to a trunk along the
+# middle of each strip, and the tree builder grows short trees from the trunks' taps.
 proc put_at { inst x y } {
   set best ""
   foreach row [$::block getRows] {
@@ -198,6 +207,23 @@ proc put_at { inst x y } {
   $inst setOrient [lindex $best 2]
   $inst setLocation [expr { round($x * $::dbu) }] [lindex $best 1]
   $inst setPlacementStatus PLACED
+}
+
+# Strip trunks
+# Each strip gets a balanced binary trunk along its middle, from a buffer at the strip's centre
+# down to taps that each serve one stretch of the strip, so that the tree builder only grows short
+# local trees from the taps.
+proc add_strip_trunk { name input x0 x1 y levels } {
+  set x [expr { ($x0 + $x1) / 2.0 }]
+  set master [expr { $levels > 1 ? $::trunk_master : $::spur_master }]
+  set cell [add_buffer $name $master $x $input]
+  put_at $cell $x $y
+  set net [[$cell findITerm Y] getNet]
+  if { $levels == 0 } {
+    return [list [list $x0 $x1 $net]]
+  }
+  return [concat [add_strip_trunk ${name}_0 $net $x0 $x $y [expr { $levels - 1 }]] \
+                 [add_strip_trunk ${name}_1 $net $x $x1 $y [expr { $levels - 1 }]]]
 }
 
 proc add_taps { net name x } {
@@ -216,21 +242,39 @@ proc add_taps { net name x } {
   set roots {}
   dict for {side loads} $taps {
     if { ![llength $loads] } { continue }
-    set tap [add_buffer ${name}_$side $::trunk_master $x $net]
-    if { $side ne "channel" } {
-      lassign $::rgu_floorplan(${side}_strip) x0 y0 x1 y1
-      put_at $tap $x [expr { ($y0 + $y1) / 2.0 }]
+    if { $side eq "channel" } {
+      set tap [add_buffer ${name}_$side $::trunk_master $x $net]
+      set tap_net [[$tap findITerm Y] getNet]
+      foreach load $loads {
+        $load disconnect
+        $load connect $tap_net
+      }
+      # The channel's registers sit beside the chain, so they wait as long as the strips' trunks
+      lappend roots [add_chain ${name}_delay $tap_net {} [expr { $x + 1.5 }] $::env(CLOCK_CHANNEL_CHAIN)]
+      continue
     }
-    set tap_net [[$tap findITerm Y] getNet]
+    lassign $::rgu_floorplan(${side}_strip) x0 y0 x1 y1
+    set stretches [add_strip_trunk ${name}_$side $net $x0 $x1 [expr { ($y0 + $y1) / 2.0 }] $::strip_levels]
     foreach load $loads {
+      set load_x [expr { [lindex [[$load getInst] getLocation] 0] / double($::dbu) }]
+      foreach stretch $stretches {
+        lassign $stretch low high tap_net
+        if { $load_x < $high || $stretch eq [lindex $stretches end] } { break }
+      }
       $load disconnect
       $load connect $tap_net
     }
-    lappend roots $tap_net
+    foreach stretch $stretches {
+      set tap_net [lindex $stretch 2]
+      if { [llength [$tap_net getITerms]] > 1 } {
+        lappend roots $tap_net
+      }
+    }
   }
   return $roots
 }
-set ::trunk_master $trunk_master
+set ::spur_master $spur_master
+set ::strip_levels [expr { [info exists ::env(CLOCK_STRIP_LEVELS)] ? $::env(CLOCK_STRIP_LEVELS) : 3 }]
 set tree_roots [concat [add_taps $port_root clock_port_tap [expr { $middle_x - 6.0 }]] \
                        [add_taps $register_root clock_register_tap [expr { $middle_x + 6.0 }]]]
 

@@ -23,7 +23,9 @@ export LAYER_PARASITICS_FILE = $(ROUTE_DIR)/../slice/parasitics.tcl
 # tree builder grows the strips' trees from the taps.
 export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
 # Buffers ahead of the top's registers, about 25 ps each at SS
-export CLOCK_REGISTER_CHAIN = 8
+export CLOCK_REGISTER_CHAIN = 2
+# Further buffers ahead of the registers in the channel, which the strip trunks do not reach
+export CLOCK_CHANNEL_CHAIN = 7
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
