@@ -25,4 +25,5 @@ R10  slice      b8bc60e whole sign-off,  +76       0         +14      0        0
 R11  top        bc52d33 detailed route,  -705      -851 ns   -658     2,197    1,197 --             ``top_route_trial.rst``
                         not closed
 R12  both       f760cab CI, clean clone  --        --        --       --       --    --             ``ci_trial.rst``
+R13  top        c080428 clock tree       -61       --        +10      --       --    --             ``top_cts_trial2.rst``
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -32,7 +32,7 @@ Figures name the run in `runs/README.rst` that gave them, and its commit.
 | Top setup at SS, placed | >= -45 ps | -20.8 ps | R08 (bc52d33) |
 | Top sign-off | SIGNOFF PASS | not run | |
 | Slice clock insertion / skew | 290 / 60 ps planned | 269 / 36 ps | R07 (ac391c1) |
-| Unit clock insertion / skew | <= 595 / 100 ps | 2,053 / 1,455 ps on a trial tree (miss) | R09 (2cd91d3) |
+| Unit clock insertion / skew | <= 595 / 100 ps | first trial tree 2,053 / 1,455 ps (miss, R09); second tree: top registers 446 to 544 ps, slice pins 272 ps, own check not yet rerun | R09 (2cd91d3), R13 (c080428) |
 | SLVT share | <= 25% | slice 4.2%, top 21.3%, unit 8.2% | R09 (2cd91d3) |
 | Flops behind clock gates | >= 90% | slice 99.97%, unit 99.81% | R09 (2cd91d3) |
 | Slice utilization at placement | 54% | 53.9% | R09 (2cd91d3) |
