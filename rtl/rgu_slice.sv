@@ -1,8 +1,10 @@
 // One slice of the record gather unit: it sorts write beats into eight group
 // slots held in eight SRAM banks and launches each closed group in lane order.
-// The clock passes a slice gate that follows slice_en, and inside it a gate
-// per SRAM bank and per tracker slot. Only the reset register and the slice
-// gate's enable run on the clock as it enters the slice.
+// The clock passes a slice gate, open while slice_en is high and the slice has
+// work, and inside it a gate per SRAM bank and per tracker slot. The reset
+// register, the slice gate's enable and the input register run on the clock
+// as it enters the slice, so that a beat is taken while the slice gate is
+// closed and the gate opens at the edge that takes it.
 module rgu_slice
   import rgu_pkg::*;
 #(
@@ -49,15 +51,26 @@ module rgu_slice
   localparam int KEY_BITS     = NODE_BITS + GROUP_BITS;
   localparam int WRITE_BITS   = 2 + NODE_BITS + GROUP_BITS + LANE_BITS + 1 + SIZE_BITS + DWORD_BITS + BEAT_BITS;
 
-  logic rst_q;
-  logic slice_gate_q;
-  logic slice_clk;
-  logic busy_q;
+  logic       rst_q;
+  logic       slice_gate_q;
+  logic       slice_clk;
+  logic       busy_q;
+  logic       active;
+  logic [1:0] active_tail_q;
 
   // reset and slice gate, on the slice's input clock
+  // The gate is open in every cycle after one in which the slice has work (a beat
+  // taken or held by the input register, a beat or word in the scheduler, a group
+  // waiting to launch, a read in flight or a beat in the output buffer) and for
+  // two cycles more, so that the registers that follow the last change (busy, the
+  // launch head and the slot gate enables) settle before the clock stops.
   always_ff @(posedge clk) begin
     rst_q        <= ~rst_n;
-    slice_gate_q <= slice_en | ~rst_n;
+    slice_gate_q <= ~rst_n | (slice_en & (active | (|active_tail_q)));
+    if (rst_q)
+      active_tail_q <= '0;
+    else
+      active_tail_q <= {active_tail_q[0], active};
   end
 
   rgu_clock_gate u_slice_gate (
@@ -67,8 +80,9 @@ module rgu_slice
     .gclk        (slice_clk)
   );
 
-  // input register; wr_ready and rd_valid also look at the rst_n pin, so they
-  // drop at the first edge of a reset, one edge before the reset register acts
+  // input register, on the slice's input clock; wr_ready and rd_valid also look
+  // at the rst_n pin, so they drop at the first edge of a reset, one edge before
+  // the reset register acts
   logic                  head_valid;
   logic                  head_take;
   logic [WRITE_BITS-1:0] head_beat;
@@ -90,7 +104,7 @@ module rgu_slice
     .WIDTH    (WRITE_BITS),
     .KEY_BITS (KEY_BITS)
   ) u_input (
-    .clk         (slice_clk),
+    .clk         (clk),
     .rst         (rst_q),
     .open        (slice_en & rst_n),
     .in_valid    (wr_valid),
@@ -130,6 +144,7 @@ module rgu_slice
   logic                  release_valid;
   logic [2:0]            release_slot;
   logic                  slots_used;
+  logic                  slots_queued;
 
   rgu_slice_tracker u_tracker (
     .clk               (slice_clk),
@@ -168,7 +183,8 @@ module rgu_slice
     .launch_start      (launch_start),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
-    .slots_used        (slots_used)
+    .slots_used        (slots_used),
+    .slots_queued      (slots_queued)
   );
 
   // bank scheduler
@@ -323,6 +339,11 @@ module rgu_slice
   end
 
   assign busy = busy_q;
+
+  // work for the slice clock; the input register's push counts, since the slice
+  // clock must run at the next edge to take the new head
+  assign active = (wr_valid & wr_ready) | head_valid | slots_queued | scheduler_pending | reader_pending
+                | (buffer_count != 3'd0);
 
   // the flow inserts and stitches the scan chains
   assign scan_out = '0;

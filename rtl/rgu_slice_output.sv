@@ -161,8 +161,10 @@ module rgu_slice_output
 
   assign count = back_count_q + 3'(valid_q);
 
-  // the read sequencer's count keeps a free entry for every arriving beat
-  assert property (@(posedge clk) disable iff (rst) beat_valid |-> back_count_q != 3'(BACK));
+  // the read sequencer's count keeps a free entry for every arriving beat; the
+  // rst_n pin also disables it, since from a random start the reset register
+  // holds any value until the first edge of a reset
+  assert property (@(posedge clk) disable iff (rst || !rst_n) beat_valid |-> back_count_q != 3'(BACK));
 
   assign rd_valid = valid_q;
   assign rd_first = first_q;

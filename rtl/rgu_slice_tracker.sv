@@ -52,7 +52,8 @@ module rgu_slice_tracker
   input  logic                  release_valid,
   input  logic [2:0]            release_slot,
 
-  output logic                  slots_used
+  output logic                  slots_used,
+  output logic                  slots_queued
 );
 
   localparam int MASK_BITS = 2 * LANES;
@@ -368,6 +369,7 @@ module rgu_slice_tracker
   assign launch_slot    = encode(head_q);
   assign launch_partial = |(head_q & partial_q);
 
-  assign slots_used = |used_q;
+  assign slots_used   = |used_q;
+  assign slots_queued = |queued_q;
 
 endmodule
