@@ -103,13 +103,13 @@ SLICE_ECO_RESULTS = $(SLICE_BUILD)/flow/results/asap7/rgu_slice/eco
 eco-slice: $(SLICE_ECO_RESULTS)/5_route.odb
 
 STAMP_slice-eco = $(SLICE_RESULTS)/5_route.odb flow/slice/config.mk flow/slice/slice.mk flow/slice/parasitics.tcl \
-                  flow/slice/eco.tcl
+                  flow/eco.tcl
 
 $(STAMPS)/slice-eco.sha: | $(SLICE_RESULTS)/5_route.odb
 
 $(SLICE_ECO_RESULTS)/5_route.odb: $(STAMPS)/slice-eco.sha
-	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS)
+	$(SLICE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(CURDIR)/$(SLICE_RESULTS) ECO_SDC_FILE=$(CURDIR)/$(SLICE_SDC)
 	DEF_FROM=$@ DEF_TO=$(SLICE_BUILD)/def/5_4_eco.def $(PNR) flow/slice/write_def.tcl
 
 # Final database, DEF and merged GDS for sign-off

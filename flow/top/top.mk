@@ -30,7 +30,8 @@ TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_arbiter rgu_clo
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk NUM_CORES=$(TOP_THREADS) \
            SDC_FILE=$(CURDIR)/$(TOP_SDC) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
 
-.PHONY: synth-top floorplan-top place-top congestion-top picture-top cts-top route-top final-top picture-routed-top
+.PHONY: synth-top floorplan-top place-top congestion-top picture-top cts-top route-top eco-top final-top \
+        picture-routed-top
 
 synth-top: $(TOP_BUILD)/synth/rgu.v
 
@@ -106,18 +107,33 @@ $(TOP_ROUTE_RESULTS)/5_route.odb: $(STAMPS)/top-route.sha
 	done
 
 # Final database, DEF and GDS with the eight slices merged in
+# ECO on the routed database, written as the routed stage of its own variant
+TOP_ECO_FLOW    = $(TOP_ROUTE_FLOW) FLOW_VARIANT=eco
+TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/eco
+
+eco-top: $(TOP_ECO_RESULTS)/5_route.odb
+
+STAMP_top-eco = $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/route.mk flow/eco.tcl $(PNR_REPAIR_TCL)
+
+$(STAMPS)/top-eco.sha: | $(TOP_ROUTE_RESULTS)/5_route.odb
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(STAMPS)/top-eco.sha
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(CURDIR)/$(TOP_ROUTE_RESULTS) ECO_SDC_FILE=$(CURDIR)/$(TOP_SDC)
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(TOP_BUILD)/def/5_4_eco.def $(PNR) flow/top/export_def.tcl
+
 final-top: $(TOP_FINAL)/rgu.gds
 
-STAMP_top-final = $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/route.mk flow/top/layer_rc.tcl build/slice/final/rgu_slice.gds
+STAMP_top-final = $(TOP_ECO_RESULTS)/5_route.odb flow/top/route.mk flow/top/layer_rc.tcl build/slice/final/rgu_slice.gds
 
-$(STAMPS)/top-final.sha: | $(TOP_ROUTE_RESULTS)/5_route.odb
+$(STAMPS)/top-final.sha: | $(TOP_ECO_RESULTS)/5_route.odb
 
 $(TOP_FINAL)/rgu.gds: $(STAMPS)/top-final.sha
-	$(TOP_ROUTE_FLOW) do-finish do-gds
+	$(TOP_ECO_FLOW) do-finish do-gds
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_ROUTE_RESULTS)/6_final.odb $(TOP_FINAL)/rgu.odb
-	cp $(TOP_ROUTE_RESULTS)/6_final.def $(TOP_FINAL)/rgu.def
-	cp $(TOP_ROUTE_RESULTS)/6_final.gds $@
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_FINAL)/rgu.odb
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_FINAL)/rgu.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
 picture-routed-top: $(TOP_BUILD)/rgu_routed.png
 

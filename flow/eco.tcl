@@ -1,4 +1,4 @@
-# ECO on the routed slice, against setup, hold and limits on extracted wires
+# ECO on a routed layout, against setup, hold and limits on extracted wires
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Routed database of the base variant; the result is this variant's routed stage
 read_db $::env(ECO_SOURCE)/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SLICE_SDC_FILE)
+read_sdc $::env(ECO_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -17,10 +17,13 @@ set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# The kit has one set of extraction rules, so every corner reads the same parasitics.
 proc extract {spef} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    read_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
 }
 
 # Misses against the repair margins: {setup hold limits}
@@ -60,6 +63,9 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     set before [net_pins $block]
 
     global_route -start_incremental
+    if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+        source $::env(REPAIR_SETTINGS_TCL)
+    }
     if {$limit_miss} {
         repair_design
     }
