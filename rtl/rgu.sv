@@ -64,7 +64,7 @@ module rgu
   import rgu_top_pkg::*;
 
   logic                  unit_clock;
-  logic                  unit_enable;
+  logic                  port_enable;
   logic [1:0]            port_rst_n;
   logic                  ports_open;
   logic                  south_rst_n;
@@ -128,7 +128,7 @@ module rgu
     .activity         (activity),
     .write_transfer   (write_transfer),
     .unit_clock       (unit_clock),
-    .unit_enable      (unit_enable),
+    .port_enable      (port_enable),
     .port_rst_n       (port_rst_n),
     .ports_open       (ports_open),
     .south_rst_n      (south_rst_n),
@@ -160,8 +160,8 @@ module rgu
   assign port_in_beat[1].data  = prd1_data;
 
   // A pop is only allowed at an edge that also clocks the router.
-  assign port_pop[0] = router_pop[0] & unit_enable;
-  assign port_pop[1] = router_pop[1] & unit_enable;
+  assign port_pop[0] = router_pop[0] & port_enable;
+  assign port_pop[1] = router_pop[1] & port_enable;
 
   // a packet of the other port in its stage or route register
   assign port_stall[0] = port_packet_kept[1] | router_packet_held[1];

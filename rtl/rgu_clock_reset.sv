@@ -17,7 +17,7 @@ module rgu_clock_reset
   input  logic              write_transfer,
 
   output logic              unit_clock,
-  output logic              unit_enable,
+  output logic              port_enable,
   output logic [1:0]        port_rst_n,
   output logic              ports_open,
   output logic              south_rst_n,
@@ -38,6 +38,7 @@ module rgu_clock_reset
   logic [2:0]        settle_count;
   logic [3:0]        write_tail;
   logic              enable_next;
+  logic              unit_enable;
 
   // west edge registers, one for each destination group
   always_ff @(posedge clk) begin
@@ -82,8 +83,11 @@ module rgu_clock_reset
   // unit clock gate
   assign enable_next = ~west_rst_n | activity | write_transfer | (settle_count != '0) | (write_tail != '0);
 
+  // The gate's own enable register is clocked early, with the gate, and the
+  // port stages' pops take a copy that is clocked with them.
   always_ff @(posedge clk) begin
     unit_enable <= enable_next;
+    port_enable <= enable_next;
   end
 
   rgu_clock_gate u_unit_gate (
