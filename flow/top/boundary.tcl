@@ -319,3 +319,20 @@ foreach entry $scan_registers {
   incr placed [place_near $block $register $core_x $y $rows $site]
 }
 utl::info FLW 935 "$placed of [llength $scan_registers] scan I/O flops and inverters placed"
+
+# Unit clock gate
+# The gate goes where the trunk hook will put it, in the middle of the channel between the rows,
+# so that its enable register, which stands outside the fences, is placed beside it.
+lassign $::rgu_floorplan(slice_size) slice_width slice_height
+set channel_low [expr { round(([lindex $::rgu_floorplan(slice,0) 1] + $slice_height) * $dbu) }]
+set channel_high [expr { round([lindex $::rgu_floorplan(slice,4) 1] * $dbu) }]
+set first_spur [expr { ([lindex $::rgu_floorplan(core) 0] + [lindex $::rgu_floorplan(slice,0) 0]) / 2.0 }]
+set last_spur [expr { [lindex $::rgu_floorplan(slice,3) 0] - [lindex $::rgu_floorplan(channel) 0] / 2.0 }]
+set gate_x [expr { round((($first_spur + $last_spur) / 2.0 - 3.0) * $dbu) }]
+set gate [$block findInst u_clock_reset/u_unit_gate.u_icg]
+set channel_rows [band_rows $block $channel_low $channel_high 100 0]
+set middle_row [lindex $channel_rows [expr { [llength $channel_rows] / 2 }] 0]
+if { $gate eq "NULL" || ![place_near $block $gate $gate_x $middle_row $channel_rows $site] } {
+  utl::error FLW 938 "unit clock gate not placed"
+}
+utl::info FLW 939 "unit clock gate placed at [$gate getLocation]"
