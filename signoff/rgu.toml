@@ -1,4 +1,4 @@
-include = "signoff/rgu.limits.toml"
+include = ["signoff/rgu.limits.toml", "signoff/rgu_power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -183,7 +183,9 @@ for b in bumps:
     x = b["x"] - strap_offset if b["net"] == "VDD" else b["x"] + strap_offset
     sources[b["net"]].append(f'["M9", {x:.2f}, {b["y"]:.2f}]')
 (out / "power_sources.toml").write_text(
-    "".join(f"sources.{net} = [{', '.join(points)}]\n" for net, points in sources.items()))
+    "# Supply feed points at the bumps, one on the M9 strap beside each bump.\n"
+    "# Written by flow/top/floorplan.py; the sign-off configuration includes the committed copy.\n"
+    "[power]\n" + "".join(f"sources.{net} = [{', '.join(points)}]\n" for net, points in sources.items()))
 
 print(f"slice {slice_width:.3f} x {slice_height:.3f} um, pins south {slice_pins['south']} north {slice_pins['north']} west {slice_pins['west']}")
 raw_tracks = 40 / pitch["M4"] + 40 / pitch["M6"]

@@ -44,6 +44,8 @@ $(TOP_BUILD)/synth/rgu.v: $(TOP_RTL) rtl/rgu_slice.sv $(TOP_SDC) tools/synth.tcl
 
 $(TOP_BUILD)/floorplan/floorplan.tcl: flow/top/floorplan.py $(SLICE_LEF)
 	python3 flow/top/floorplan.py --slice-lef $(SLICE_LEF) --tech-lef $(TECH_LEF_ASAP7) --out $(@D)
+	cmp -s $(@D)/power_sources.toml signoff/rgu_power_sources.toml || \
+	  { echo "The bump plan changed: copy $(@D)/power_sources.toml to signoff/rgu_power_sources.toml"; exit 1; }
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
