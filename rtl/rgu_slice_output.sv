@@ -167,8 +167,9 @@ module rgu_slice_output
   assert property (@(posedge clk) disable iff (rst || !rst_n) beat_valid |-> back_count_q != 3'(BACK));
 
   assign rd_valid = valid_q;
-  assign rd_first = first_q;
-  assign rd_last  = last_q;
+  // first and last are qualified by valid, so that they are never unknown after reset
+  assign rd_first = first_q & valid_q;
+  assign rd_last  = last_q & valid_q;
   assign rd_data  = data_q;
   assign {rd_node, rd_group, rd_lanes, rd_dwords, rd_lane_mask, rd_partial} = desc_q;
 
