@@ -16,6 +16,7 @@ source $::env(FASTROUTE_TCL)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_margin $::env(ECO_SLEW_MARGIN)
 
 # The kit has one set of extraction rules, so every corner reads the same parasitics.
 proc extract {spef} {
@@ -57,6 +58,12 @@ extract $spef
 puts "Before the ECO:"
 lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_miss
 
+# Sign-off's extraction reads slews up to 5% above this one, so slews are always repaired against
+# the limit less the margin.
+if {$slew_margin > 0} {
+    set limit_miss 1
+}
+
 if {$setup_miss || $hold_miss || $limit_miss} {
     set block [ord::get_db_block]
     remove_fillers
@@ -67,7 +74,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
         source $::env(REPAIR_SETTINGS_TCL)
     }
     if {$limit_miss} {
-        repair_design
+        repair_design -slew_margin $slew_margin -verbose
     }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -verbose

@@ -63,6 +63,9 @@ export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 
+# ECO on the routed database: slews repaired to this percentage below the limit
+export ECO_SLEW_MARGIN = 10
+
 # Routing
 # The kit has no antenna rules, so the antenna steps run and find nothing. Fillers come in each
 # threshold voltage, since each one continues its neighbours' implant.

@@ -40,6 +40,9 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 # Timing repair, in ps
 export HOLD_SLACK_MARGIN = 10
 
+# ECO on the routed database: slews repaired to this percentage below the limit
+export ECO_SLEW_MARGIN = 10
+
 # Routing: fillers before detailed routing, as in the slice
 # Repair at global routing waits until the tree meets its targets: with the tree's present skew it
 # would only add hold buffers.
