@@ -68,6 +68,10 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     set block [ord::get_db_block]
     remove_fillers
     set before [net_pins $block]
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
 
     global_route -start_incremental
     if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
@@ -82,7 +86,20 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
+    # Only new and resized cells are legalized; the others stay, and so do their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Changed nets lose their wires and are routed again; the others keep theirs.
     set changed 0

@@ -44,9 +44,9 @@ export HOLD_SLACK_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 
 # Routing: fillers before detailed routing, as in the slice
-# Repair at global routing waits until the tree meets its targets: with the tree's present skew it
-# would only add hold buffers.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired at global routing, so that the ECO after detailed routing has only the rest;
+# repair after detailed routing rerouted 13,000 nets around the north strip's congestion and lost
+# over 200 ps.
 export PRE_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/../slice/fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/routed.tcl
 
