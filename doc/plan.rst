@@ -250,8 +250,8 @@ Slice reset
 The slice's ``rst_n`` pin comes from the slice's reset register in the top. It
 is sampled by two flops on the slice's clock pin, ahead of the slice gate. The
 reset register (``rst_q``) loads the inverted pin, and the slice gate's enable
-register loads ``slice_en`` or the inverted pin, so the slice gate is open from
-the edge after the first that samples the pin low. The bank and slot gate
+register loads the inverted pin or ``slice_en`` with activity, so the slice
+gate is open from the edge after the first that samples the pin low. The bank and slot gate
 enable registers are set by ``rst_q``, which opens those gates one edge later.
 ``wr_ready`` and ``rd_valid`` also look at the pin, so they fall at the first
 edge that samples it low whenever the slice clock passes that edge.
@@ -262,14 +262,15 @@ first at which it samples it high.
 ====== ========================================================================
 Edge   What happens at this edge
 ====== ========================================================================
-s      ``rst_q`` and the slice gate's enable set, ``wr_ready`` and ``rd_valid``
-       cleared if the slice gate was open
+s      ``rst_q`` and the slice gate's enable set, ``wr_ready`` cleared, and
+       ``rd_valid`` cleared if the slice gate was open
 s+1    every slice register with a reset is reset, including the input
        register, slot states and closing head, scheduler stage, queue, bank
        enables, read sequencer, output buffer and ``busy``, and the bank and
        slot gate enables are set
 s+2    bank and slot gates pass the clock
-r      ``rst_q`` released, the slice gate's enable follows ``slice_en`` again
+r      ``rst_q`` released, the slice gate's enable follows ``slice_en`` and
+       activity again
 r+1    the slice runs, and ``wr_ready`` rises
 ====== ========================================================================
 
@@ -501,9 +502,10 @@ strip might still need would have to replace one of these stages.
 The completing beat never finds the unit asleep, because the group's earlier
 beats keep its slice busy and the staged busy keeps the unit gate open. A
 beat that wakes the unit is taken by the router one cycle late (see `Port
-stages`_). The slice's clock gates never add to the latency. The slice gate is
-open while the slice is enabled, an open group's slot gate stays open, and a
-bank gate opens with its access from the same registered decision.
+stages`_). The slice's clock gates never add to the latency. The slice gate
+opens at the edge that takes a beat into the input register, which runs ahead
+of the gate, an open group's slot gate stays open, and a bank gate opens with
+its access from the same registered decision.
 
 Clocks and gating
 -----------------
@@ -545,7 +547,7 @@ unit        one, after the input buffer  registered activity (see below),      t
                                                                                count
 port entry  one per producer port entry  the port will be ready and the entry  the port stage's reset
                                          is the next to be written, ungated    register
-slice       one at each slice clock pin  ``slice_en``, slice pin               the slice's ``rst_n``
+slice       one at each slice clock pin  ``slice_en`` and activity, slice pin  the slice's ``rst_n``
                                                                                pin
 bank        one per SRAM clock           the SRAM's access in the next cycle,  ``rst_q``
                                          slice-gated
@@ -563,7 +565,11 @@ the gate is forced open while its local reset is asserted, because a
 synchronous reset cannot reach flops whose clock is stopped. For an inferred
 gate the reset is part of the load enable. The unit gate's enable register is
 balanced with the port registers at 550 ps while the gate is clocked about
-450 ps earlier, which leaves that enable path about 350 ps. The slice gate's
+450 ps earlier, which leaves that enable path about 350 ps. The register is
+therefore placed beside the gate, outside the strip fences, with the gate as
+its only load, and the port stages' pops take a copy of it in the south strip.
+In the first trees, where one register served both and sat in the south strip,
+its wire to the gate made that path miss by 61 to 122 ps. The slice gate's
 enable register is late against its gate in the same way, by most of the
 slice's insertion delay.
 
@@ -579,13 +585,21 @@ the gate open for four more cycles. A beat that arrives while the unit sleeps
 goes into the ungated port stage at once, and the router sees it one cycle
 later.
 
-Only the reset register and the slice gate's enable register of a slice sit on
-the slice's clock pin ahead of the slice gate. The slice gate follows
-``slice_en`` alone, so an enabled slice never stops its own clock, and an idle
-enabled slice saves power through the unit gate and its bank, slot and leaf
-gates. ``wr_ready`` has ``slice_en`` in its input and falls at the edge that
-closes the slice gate, so a disabled slice takes nothing. When the slice is
-enabled again, the gate passes the next edge and ``wr_ready`` rises there. The
+The reset register, the slice gate's enable register, two activity flags and
+the input register sit on the slice's clock pin ahead of the slice gate. The
+input register's control is ungated and its two entries have inferred gates
+enabled by the write. The slice gate is open in the cycle after any in which
+the slice has work (a beat taken or held by the input register, a closed group
+waiting to launch, a beat or word in the scheduler, a read in flight or a beat
+in the output buffer) and for two cycles more. Those two cycles let the
+registers that follow the last change settle (``busy``, the closing head, the
+launchable flags and the slot gate enables) before the clock stops. A beat that
+arrives while the gate is closed is taken by the input register at once, and
+the gate opens at that edge, so the tracker sees the beat at the same edge as
+in a running slice. A lightly loaded slice then runs its clock only for the
+few cycles that each beat needs, which is what keeps the partial load within
+its limit. ``wr_ready`` has ``slice_en`` in its input, so a disabled slice
+takes nothing, and it rises at the edge after ``slice_en`` rises. The
 slot gates of every open slot and of the two lowest free slots stay open, so
 the first write after a wake finds its slot clocked. At least 90% of the flops
 must sit behind a clock gate. In the slice 5,956 of the 5,958 flops do. In the
