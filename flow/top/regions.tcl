@@ -14,13 +14,13 @@ proc dbu_box { box dbu } {
 
 # Launch side in the north strip, with the reset registers of the north strip and of row B. The
 # producer side and the other reset registers go in the south strip. The unit clock gate stays
-# outside, on the way from the clock pin to the trunk, with its enable register beside it, and so
-# do the busy registers of row B and the scan I/O flops, which are top cells. Register names may keep their bus brackets escaped, so
+# outside, on the way from the clock pin to the trunk, and so do the busy registers of row B and
+# the scan I/O flops, which are top cells. Register names may keep their bus brackets escaped, so
 # both spellings are matched.
 set fences [dict create \
   north [list $::rgu_floorplan(north_strip) {u_launch/* u_clock_reset/north_* {u_clock_reset/slice_*rst_n\[[4-7]\]*} {u_clock_reset/slice_*rst_n\\\[[4-7]\\\]*}}] \
   south [list $::rgu_floorplan(south_strip) {u_producer_0/* u_producer_1/* u_config/* u_router/* u_clock_reset/* {busy_stage\[[0-3]\]*} {busy_stage\\\[[0-3]\\\]*}}]]
-set outside {u_clock_reset/u_unit_gate* u_clock_reset/unit_enable*}
+set outside {u_clock_reset/u_unit_gate*}
 
 # Synthesis puts an inverter behind most registers. An inverter or buffer that a fenced register
 # drives joins that register's fence, or the reset registers of row B would drive their slices
@@ -44,13 +44,6 @@ proc follow_registers { block group } {
   return $count
 }
 
-proc is_outside { name patterns } {
-  foreach pattern $patterns {
-    if { [string match $pattern $name] } { return 1 }
-  }
-  return 0
-}
-
 dict for {name fence} $fences {
   lassign $fence box patterns
   set region [odb::dbRegion_create $block $name]
@@ -61,7 +54,7 @@ dict for {name fence} $fences {
   foreach pattern $patterns {
     foreach inst [$block getInsts] {
       set inst_name [$inst getName]
-      if { [string match $pattern $inst_name] && [$inst getGroup] eq "NULL" && ![is_outside $inst_name $outside] } {
+      if { [string match $pattern $inst_name] && [$inst getGroup] eq "NULL" && ![string match $outside $inst_name] } {
         $group addInst $inst
         incr count
       }
