@@ -26,4 +26,6 @@ R11  top        bc52d33 detailed route,  -705      -851 ns   -658     2,197    1
                         not closed
 R12  both       f760cab CI, clean clone  --        --        --       --       --    --             ``ci_trial.rst``
 R13  top        c080428 clock tree       -61       --        +10      --       --    --             ``top_cts_trial2.rst``
+R14  slice      1a5467d whole sign-off,  +53.6     0         +14.5    6        0     9,708          ``slice_signoff2.rst``
+                        SIGNOFF PASS
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

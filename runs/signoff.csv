@@ -4,15 +4,15 @@ rgu_slice,bench_slice_read_beats_per_cycle,0.918
 rgu_slice,bench_slice_write_beats_per_cycle,0.914
 rgu_slice,bench_unit_read_beats_per_cycle,1.969
 rgu_slice,bench_unit_write_beats_per_cycle,2
-rgu_slice,cell_area_um2,4009.76
+rgu_slice,cell_area_um2,4089.89
 rgu_slice,core_area_um2,17124.6
 rgu_slice,die_area_um2,17695.4
 rgu_slice,excepted_endpoints,0
 rgu_slice,exceptions,2
-rgu_slice,hold_slack_ns,0.014055
+rgu_slice,hold_slack_ns,0.014524
 rgu_slice,period_ns,0.909
-rgu_slice,power_mw,62.0292
-rgu_slice,setup_slack_ns,0.075776
-rgu_slice,synth_cells,18028
-rgu_slice,timed_endpoints,26510
-rgu_slice,wire_length_um,281343
+rgu_slice,power_mw,62.3708
+rgu_slice,setup_slack_ns,0.053637
+rgu_slice,synth_cells,18163
+rgu_slice,timed_endpoints,26518
+rgu_slice,wire_length_um,282410
