@@ -320,34 +320,3 @@ foreach entry $scan_registers {
 }
 utl::info FLW 935 "$placed of [llength $scan_registers] scan I/O flops and inverters placed"
 
-# Unit clock gate and its enable register
-# The gate goes where the trunk hook will put it, in the middle of the channel between the rows.
-# Its enable register collects terms from the whole unit in the south strip, and goes in the
-# strip's top rows straight below the gate, so that its wire to the gate is the shortest that
-# leaves its inputs in the strip.
-lassign $::rgu_floorplan(slice_size) slice_width slice_height
-set channel_low [expr { round(([lindex $::rgu_floorplan(slice,0) 1] + $slice_height) * $dbu) }]
-set channel_high [expr { round([lindex $::rgu_floorplan(slice,4) 1] * $dbu) }]
-set first_spur [expr { ([lindex $::rgu_floorplan(core) 0] + [lindex $::rgu_floorplan(slice,0) 0]) / 2.0 }]
-set last_spur [expr { [lindex $::rgu_floorplan(slice,3) 0] - [lindex $::rgu_floorplan(channel) 0] / 2.0 }]
-set gate_x [expr { round((($first_spur + $last_spur) / 2.0 - 3.0) * $dbu) }]
-set gate [$block findInst u_clock_reset/u_unit_gate.u_icg]
-set channel_rows [band_rows $block $channel_low $channel_high 100 0]
-set middle_row [lindex $channel_rows [expr { [llength $channel_rows] / 2 }] 0]
-if { $gate eq "NULL" || ![place_near $block $gate $gate_x $middle_row $channel_rows $site] } {
-  utl::error FLW 938 "unit clock gate not placed"
-}
-utl::info FLW 939 "unit clock gate placed at [$gate getLocation]"
-
-set south_top [expr { round([lindex $::rgu_floorplan(south_strip) 3] * $dbu) }]
-set south_bottom [expr { round([lindex $::rgu_floorplan(south_strip) 1] * $dbu) }]
-set enable_rows [band_rows $block $south_bottom $south_top 4 1]
-set placed 0
-foreach inst [$block getInsts] {
-  if { [string match u_clock_reset/unit_enable* [$inst getName]] && [is_register $inst] } {
-    incr placed [place_near $block $inst $gate_x [lindex $enable_rows 0 0] $enable_rows $site]
-  }
-}
-if { $placed != 1 } {
-  utl::error FLW 940 "unit gate enable register not placed"
-}
