@@ -565,11 +565,11 @@ the gate is forced open while its local reset is asserted, because a
 synchronous reset cannot reach flops whose clock is stopped. For an inferred
 gate the reset is part of the load enable. The unit gate's enable register is
 balanced with the port registers at 550 ps while the gate is clocked about
-450 ps earlier, which leaves that enable path about 350 ps. The register is
-therefore placed beside the gate, outside the strip fences, with the gate as
-its only load, and the port stages' pops take a copy of it in the south strip.
-In the first trees, where one register served both and sat in the south strip,
-its wire to the gate made that path miss by 61 to 122 ps. The slice gate's
+450 ps earlier, which leaves that enable path about 350 ps. The register sits
+in the south strip with its inputs and has the gate as its only load, since the
+port stages' pops take a copy of it. Repair after the tree then drives its long
+wire to the gate in the middle of the channel. In the first trees, where one
+register served both, that path missed by 61 to 122 ps. The slice gate's
 enable register is late against its gate in the same way, by most of the
 slice's insertion delay.
 
