@@ -44,9 +44,9 @@ export HOLD_SLACK_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 
 # Routing: fillers before detailed routing, as in the slice
-# Timing is repaired at global routing, so that the ECO after detailed routing has only the rest;
-# repair after detailed routing rerouted 13,000 nets around the north strip's congestion and lost
-# over 200 ps.
+# No repair at global routing: there its design repair added 28,000 buffers against the estimated
+# wires and global routing then failed on congestion. The ECO repairs on extracted wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/../slice/fill.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROUTE_DIR)/routed.tcl
 
