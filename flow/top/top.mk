@@ -50,7 +50,7 @@ $(TOP_BUILD)/floorplan/floorplan.tcl: flow/top/floorplan.py $(SLICE_LEF)
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/synth/rgu.v $(TOP_BUILD)/floorplan/floorplan.tcl $(TOP_HOOKS) \
-                                $(TOP_SDC) $(SLICE_LIB)
+                                $(TOP_SDC) $(SLICE_LIB) $(PNR_REPAIR_TCL)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
 	mkdir -p $(TOP_BUILD)/def
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(TOP_BUILD)/def/2_floorplan.def $(PNR) flow/top/export_def.tcl
@@ -86,7 +86,7 @@ TOP_FINAL         = $(TOP_BUILD)/final
 cts-top: $(TOP_ROUTE_RESULTS)/4_cts.odb
 
 STAMP_top-cts = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/top/config.mk $(TOP_ROUTE_HOOKS) \
-                flow/top/regroup.tcl $(TOP_SDC) $(TOP_VIEWS)
+                flow/top/regroup.tcl $(TOP_SDC) $(TOP_VIEWS) $(PNR_REPAIR_TCL)
 
 $(TOP_ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/top-cts.sha
 	mkdir -p $(@D) $(TOP_BUILD)/def
