@@ -12,6 +12,8 @@ PNR      = $(PNR_EXE) -exit
 PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 # Settings of the place-and-route tool's own for the top's timing repair
 PNR_REPAIR_TCL = $(TOOLS_DIR)/repair_settings.tcl
+# and for the ECO on the routed top
+PNR_ECO_TCL = $(TOOLS_DIR)/eco_settings.tcl
 
 # Simulation: $(SIM) -f FILES.f MODEL.c --top TB --seed N
 SIM = poppy sim
