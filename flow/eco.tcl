@@ -15,7 +15,7 @@ source $::env(FASTROUTE_TCL)
 
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set slew_margin $::env(ECO_SLEW_MARGIN)
 
 # The kit has one set of extraction rules, so every corner reads the same parasitics.
@@ -74,8 +74,10 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     }
 
     global_route -start_incremental
-    if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
-        source $::env(REPAIR_SETTINGS_TCL)
+    foreach settings {REPAIR_SETTINGS_TCL ECO_SETTINGS_TCL} {
+        if {[info exists ::env($settings)]} {
+            source $::env($settings)
+        }
     }
     if {$limit_miss} {
         repair_design -slew_margin $slew_margin -verbose

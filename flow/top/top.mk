@@ -115,13 +115,13 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/eco
 
 eco-top: $(TOP_ECO_RESULTS)/5_route.odb
 
-STAMP_top-eco = $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/route.mk flow/eco.tcl $(PNR_REPAIR_TCL)
+STAMP_top-eco = $(TOP_ROUTE_RESULTS)/5_route.odb flow/top/route.mk flow/eco.tcl $(PNR_REPAIR_TCL) $(PNR_ECO_TCL)
 
 $(STAMPS)/top-eco.sha: | $(TOP_ROUTE_RESULTS)/5_route.odb
 
 $(TOP_ECO_RESULTS)/5_route.odb: $(STAMPS)/top-eco.sha
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(CURDIR)/$(TOP_ROUTE_RESULTS) ECO_SDC_FILE=$(CURDIR)/$(TOP_SDC)
+	  ECO_SOURCE=$(CURDIR)/$(TOP_ROUTE_RESULTS) ECO_SDC_FILE=$(CURDIR)/$(TOP_SDC) ECO_SETTINGS_TCL=$(PNR_ECO_TCL)
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(TOP_BUILD)/def/5_4_eco.def $(PNR) flow/top/export_def.tcl
 
 final-top: $(TOP_FINAL)/rgu.gds
