@@ -571,24 +571,24 @@ module rgu_tb;
     drain();
   endtask
 
-  // both ports on nodes of slice 0, over several record orders and sizes
-  task automatic run_slice_rate();
-    real writes, reads, min_writes, min_reads;
+  // both ports on the nodes of one slice, over several record orders and sizes
+  task automatic slice_load(int slice, output real min_writes, output real min_reads);
+    real writes, reads;
     int styles [4] = '{0, 1, 2, 2};
     min_writes = 2.0;
     min_reads = 2.0;
-    stream_nodes[0] = '{0, 16, 32, 48};
-    stream_nodes[1] = '{8, 24, 40, 56};
-    for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n, 32, 16);
+    stream_nodes[0] = '{slice, 16 + slice, 32 + slice, 48 + slice};
+    stream_nodes[1] = '{8 + slice, 24 + slice, 40 + slice, 56 + slice};
+    for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n + slice, 32, 16);
     wait_both_sent();
     all_ready();
     for (int phase = 0; phase < 4; phase++) begin
-      case_start($sformatf("slice_rate order %0d%s", styles[phase], phase == 3 ? " 32x8" : " 32x16"));
+      case_start($sformatf("slice_rate slice %0d order %0d%s", slice, styles[phase], phase == 3 ? " 32x8" : " 32x16"));
       if (phase == 3) begin
         feed[0] = 0;
         feed[1] = 0;
         quiet();
-        for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n, 32, 8);
+        for (int n = 0; n < 64; n += 8) set_size(n % 16 == 0 ? 0 : 1, n + slice, 32, 8);
         wait_both_sent();
       end
       stream_style[0] = styles[phase];
@@ -599,15 +599,26 @@ module rgu_tb;
       window_start();
       cycles(2000);
       window_end(writes, reads);
-      $display("slice rate, order %0d: %0.3f write, %0.3f read beats per cycle", styles[phase], writes, reads);
+      $display("slice %0d rate, order %0d: %0.3f write, %0.3f read beats per cycle", slice, styles[phase], writes, reads);
       if (writes < min_writes) min_writes = writes;
       if (reads < min_reads) min_reads = reads;
     end
-    $display("FIGURE slice_write_beats_per_cycle %0.3f", min_writes);
-    $display("FIGURE slice_read_beats_per_cycle %0.3f", min_reads);
-    check(min_writes >= 0.9 && min_reads >= 0.9,
-          $sformatf("slice rate %0.3f write, %0.3f read beats per cycle, below 0.9", min_writes, min_reads));
-    drain();
+  endtask
+
+  // The figures come from slice 0. Every slice takes the same load, so that each
+  // slice's deferral queue is exercised at full depth.
+  task automatic run_slice_rate();
+    real writes, reads;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_load(slice, writes, reads);
+      if (slice == 0) begin
+        $display("FIGURE slice_write_beats_per_cycle %0.3f", writes);
+        $display("FIGURE slice_read_beats_per_cycle %0.3f", reads);
+      end
+      check(writes >= 0.9 && reads >= 0.9,
+            $sformatf("slice %0d rate %0.3f write, %0.3f read beats per cycle, below 0.9", slice, writes, reads));
+      drain();
+    end
   endtask
 
   // single groups on an empty unit
