@@ -1,8 +1,9 @@
 // Reset distribution and unit clock gate. The pin reset is registered at the
 // west edge, once for each destination group, and each copy then passes one
 // more register near its destination: on the free-running clock in each port
-// stage, on the unit clock in each strip, and a relay on the free-running
-// clock followed by a register on the unit clock for each slice. The gate's
+// stage and in the north strip, on the unit clock in the south strip, and a
+// relay on the free-running clock followed by a register on the unit clock for
+// each slice. The gate's
 // enable register sits on the free-running clock and takes only registered
 // terms, so the gate opens one edge after a beat has entered a port stage and
 // stays open while the reset is asserted and for a few cycles after it ends.
@@ -83,8 +84,8 @@ module rgu_clock_reset
   // unit clock gate
   assign enable_next = ~west_rst_n | activity | write_transfer | (settle_count != '0) | (write_tail != '0);
 
-  // The gate's own enable register is clocked early, with the gate, and the
-  // port stages' pops take a copy that is clocked with them.
+  // The port stages' pops take a copy of the enable, so that the gate's own
+  // register drives the gate alone.
   always_ff @(posedge clk) begin
     unit_enable <= enable_next;
     port_enable <= enable_next;
@@ -97,11 +98,17 @@ module rgu_clock_reset
     .gclk        (unit_clock)
   );
 
-  // registers at the destinations, on the unit clock
+  // registers at the destinations, on the unit clock but for the north
+  // strip's: that one runs free, so that the launch stages are reset at the
+  // first edge that the forced-open gate passes, and lchN_valid is low after
+  // the third edge of a reset even when the unit was asleep
   always_ff @(posedge unit_clock) begin
     south_rst_n <= south_copy_rst_n;
-    north_rst_n <= north_copy_rst_n;
     slice_rst_n <= slice_relay_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    north_rst_n <= north_copy_rst_n;
   end
 
 endmodule
