@@ -80,7 +80,7 @@ if {$setup_miss || $hold_miss || $limit_miss} {
         }
     }
     if {$limit_miss} {
-        repair_design -slew_margin $slew_margin -verbose
+        repair_design -slew_margin $slew_margin -case_ports -verbose
     }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -verbose

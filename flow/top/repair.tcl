@@ -2,6 +2,42 @@
 # Buffers from each step join the fence they were put in before the next step places more, and
 # detailed placement then legalises them inside it.
 set top_flow [file dirname [file normalize [info script]]]
+source $::env(RGU_FLOORPLAN)
+source $top_flow/regroup.tcl
+
+# Buffers at ports that meet logic
+# Most ports are registered, and their register drives or takes the pin itself. A few also feed
+# logic beside their register, or come from a gate; each of these gets a buffer at its pin, since
+# sign-off wants a buffer or a register between every switching port and logic. The buffer goes
+# just inside the strip, and joins the strip's fence below.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" } {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] && ![$master isBlock] } {
+      set logic 1
+    }
+  }
+  if { !$logic } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set y [expr { min(max($y, [lindex $::rgu_floorplan(core) 1] + 1.0), [lindex $::rgu_floorplan(core) 3] - 1.0) }]
+  insert_buffer -net [$net getName] -buffer_cell [$port_buffer getName] -location [list $x $y] \
+    -buffer_name port_buffer_[$bterm getName]
+  lappend buffered [$bterm getName]
+}
+utl::info FLW 941 "[llength $buffered] ports buffered at their pins: $buffered"
 source $top_flow/regroup.tcl
 
 # scan_en tree; repair leaves a net under case analysis alone unless told

@@ -40,8 +40,11 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 # Timing repair, in ps
 export HOLD_SLACK_MARGIN = 10
 
-# ECO on the routed database: slews repaired to this percentage below the limit
+# ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
+# margin in ps. Sign-off reads slews a few percent above the flow, and read hold about 3 ps below it
+# at three ends after an ECO with a margin of 3 ps.
 export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
