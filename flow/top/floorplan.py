@@ -121,7 +121,7 @@ for i in range(bump_columns):
                       "x": bump_x0 + i * bump_pitch, "y": bump_y0 + j * bump_pitch})
 
 # M8 and M9 strap pairs straddle each bump line, VDD first; offsets are centre lines
-strap_width = 1.6
+strap_width = 10.0
 strap_gap = 3.2
 strap_offset = strap_gap / 2 + strap_width / 2
 

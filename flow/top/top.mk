@@ -88,6 +88,8 @@ cts-top: $(TOP_ROUTE_RESULTS)/4_cts.odb
 STAMP_top-cts = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/top/config.mk $(TOP_ROUTE_HOOKS) \
                 flow/top/regroup.tcl $(TOP_SDC) $(TOP_VIEWS) $(PNR_REPAIR_TCL)
 
+$(STAMPS)/top-cts.sha: | $(TOP_RESULTS)/3_place.odb
+
 $(TOP_ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/top-cts.sha
 	mkdir -p $(@D) $(TOP_BUILD)/def
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(@D)/
