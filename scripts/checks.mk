@@ -51,10 +51,10 @@ PARTITION_SLOW     = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_slow.
 PARTITION_TYPICAL  = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_typical.lib) $(PARTITION_SLOW))
 
 .PHONY: checks check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing
 
 checks: check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing
 
 # Cell models and netlists of the layouts
 $(CELL_MODELS): scripts/cell_models.py
@@ -161,3 +161,17 @@ check-xprop-reset: $(CELL_MODELS) $(SLICE_BUILD)/synth/rgu_slice.v
 	set -o pipefail; $(call sim_run,$(CHECKS)/xprop/unit.f,xprop_unit_tb) $(SIM_NETLIST) 2>&1 \
 	  | tee $(CHECKS)/xprop/unit.log | grep -E "^(PASS|FAIL|ERROR)|rgu:" \
 	  || { grep -q "^FAIL" $(CHECKS)/xprop/unit.log || echo "FAIL xprop_reset: the unit's run failed, see $(CHECKS)/xprop/unit.log"; exit 1; }
+
+# Setup and hold of the unit, timed flat at every corner and mode: the top's final netlist and extracted
+# parasitics, with the slice's own netlist and parasitics in each of its copies
+check-flat-timing:
+	@test -f $(top_odb_final) || { echo "FAIL flat_timing: not timed: no final layout of the top ($(top_odb_final))"; exit 1; }
+	$(call layout_netlist,$(top_odb_final),$(CHECKS)/flat/rgu.v)
+	rm -f $(CHECKS)/flat/rgu.spef
+	EXTRACT_FROM=$(top_odb_final) EXTRACT_RULES=$(CHECK_RULES) EXTRACT_TO=$(CHECKS)/flat/rgu.spef \
+	  $(PNR) scripts/extract_parasitics.tcl > $(CHECKS)/flat/extract.log 2>&1 \
+	  || { echo "FAIL flat_timing: no parasitics extracted from $(top_odb_final), see $(CHECKS)/flat/extract.log"; exit 1; }
+	python3 scripts/check_flat_timing.py --work $(CHECKS)/flat --platform $(ASAP7_DIR) \
+	  --top-netlist $(CHECKS)/flat/rgu.v --top-spef $(CHECKS)/flat/rgu.spef --sdc $(TOP_SDC) \
+	  --slice-netlist $(SLICE_BUILD)/views/rgu_slice.v --slice-spef $(SLICE_BUILD)/views/rgu_slice.spef \
+	  --slice-sdc $(SLICE_SDC)
