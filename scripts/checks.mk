@@ -65,13 +65,18 @@ layout_netlist = mkdir -p $(dir $(2)) && NETLIST_FROM=$(1) NETLIST_TO=$(2) $(PNR
                  || { echo "FAIL netlist: none written from $(1), see $(2).log"; exit 1; }
 
 # Clock tree: insertion and skew over both levels, and clock-path slews where the constraints limit them
+# The routed top's wires come from the layout tool's own extraction: OpenROAD's extraction of the
+# top's DEF left the clock trunk's wires out (114.9 ps to the slice pins, against 274 ps).
 check-clock-tree:
+	$(if $(call routed,$(TOP_CLOCK_STAGE)),mkdir -p $(CHECKS)/clock && EXTRACT_FROM=$(top_odb_$(TOP_CLOCK_STAGE)) \
+	  EXTRACT_RULES=$(CHECK_RULES) EXTRACT_TO=$(CHECKS)/clock/rgu.spef $(PNR) scripts/extract_parasitics.tcl \
+	  > $(CHECKS)/clock/extract.log 2>&1 || { echo "FAIL clock_tree: no parasitics of the top (see $(CHECKS)/clock/extract.log)"; exit 1; })
 	python3 scripts/check_clock_tree.py --work $(CHECKS)/clock --platform $(ASAP7_DIR) --constraints constraints \
 	  --parasitics $(CHECK_WIRES) --extract-rules $(CHECK_RULES) $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --slice-def "$(slice_def_$(SLICE_CLOCK_STAGE))" --slice-sdc $(SLICE_SDC) \
 	  $(if $(call routed,$(SLICE_CLOCK_STAGE)),--slice-routed) \
 	  $(addprefix --slice-spef ,$(call SLICE_SPEF,$(SLICE_CLOCK_STAGE))) \
-	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(TOP_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-routed) \
+	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(TOP_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-spef $(CHECKS)/clock/rgu.spef) \
 	  $(addprefix --partition-lef ,$(PARTITION_LEF)) $(addprefix --partition-lib slow=,$(PARTITION_SLOW)) \
 	  $(foreach corner,typical fast,$(addprefix --partition-lib $(corner)=,$(wildcard $(SLICE_BUILD)/views/rgu_slice_$(corner).lib)))
 
