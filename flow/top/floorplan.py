@@ -120,10 +120,15 @@ for i in range(bump_columns):
         bumps.append({"net": "VDD" if (i + j) % 2 == 0 else "VSS",
                       "x": bump_x0 + i * bump_pitch, "y": bump_y0 + j * bump_pitch})
 
-# M8 and M9 strap pairs straddle each bump line, VDD first; offsets are centre lines
-strap_width = 10.0
+# M8 and M9 straddle each bump line with a bundle of straps of each supply, VDD first; M8 and M9
+# are thin (0.4 ohm a square) and no wider than 2 um, so each bundle has four. Offsets are centre
+# lines.
+strap_width = 2.0
 strap_gap = 3.2
+strap_count = 4
+strap_space = 1.0
 strap_offset = strap_gap / 2 + strap_width / 2
+strap_step = strap_width + strap_space
 
 plan = {
     "die": [0.0, 0.0, die_width, die_height],
@@ -171,6 +176,8 @@ tcl = [
     f"set ::rgu_floorplan(strap_pitch) {bump_pitch:.3f}",
     f"set ::rgu_floorplan(strap_width) {strap_width:.3f}",
     f"set ::rgu_floorplan(strap_gap) {strap_gap:.3f}",
+    f"set ::rgu_floorplan(strap_count) {strap_count}",
+    f"set ::rgu_floorplan(strap_space) {strap_space:.3f}",
     f"set ::rgu_floorplan(m9_first) {plan['straps']['m9_first']:.3f}",
     f"set ::rgu_floorplan(m8_first) {plan['straps']['m8_first']:.3f}",
 ]
@@ -180,10 +187,12 @@ for s in slices:
 
 sources = {"VDD": [], "VSS": []}
 for b in bumps:
-    x = b["x"] - strap_offset if b["net"] == "VDD" else b["x"] + strap_offset
-    sources[b["net"]].append(f'["M9", {x:.2f}, {b["y"]:.2f}]')
+    side = -1 if b["net"] == "VDD" else 1
+    for k in range(strap_count):
+        x = b["x"] + side * (strap_offset + k * strap_step)
+        sources[b["net"]].append(f'["M9", {x:.2f}, {b["y"]:.2f}]')
 (out / "power_sources.toml").write_text(
-    "# Supply feed points at the bumps, one on the M9 strap beside each bump.\n"
+    "# Supply feed points at the bumps, one on each M9 strap of the bump's own supply beside it.\n"
     "# Written by flow/top/floorplan.py; the sign-off configuration includes the committed copy.\n"
     "[power]\n" + "".join(f"sources.{net} = [{', '.join(points)}]\n" for net, points in sources.items()))
 

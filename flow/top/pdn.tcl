@@ -17,14 +17,19 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # M7 runs over the slices too and joins their M6 straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 
-# M8 and M9 pairs under each row and column of bumps
+# M8 and M9 bundles beside each row and column of bumps
 set strap_width $::rgu_floorplan(strap_width)
 set strap_gap $::rgu_floorplan(strap_gap)
 set strap_pitch $::rgu_floorplan(strap_pitch)
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
-  -offset [expr { $::rgu_floorplan(m8_first) - $core_y }]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch \
-  -offset [expr { $::rgu_floorplan(m9_first) - $core_x }]
+set strap_step [expr { $strap_width + $::rgu_floorplan(strap_space) }]
+for { set k 0 } { $k < $::rgu_floorplan(strap_count) } { incr k } {
+  set spacing [expr { $strap_gap + 2 * $k * $strap_step }]
+  # A bundle's outer straps of the first row may fall below the core: the pattern then starts a pitch on
+  add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $spacing -pitch $strap_pitch \
+    -offset [expr { fmod($::rgu_floorplan(m8_first) - $k * $strap_step - $core_y + $strap_pitch, $strap_pitch) }]
+  add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $spacing -pitch $strap_pitch \
+    -offset [expr { fmod($::rgu_floorplan(m9_first) - $k * $strap_step - $core_x + $strap_pitch, $strap_pitch) }]
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
