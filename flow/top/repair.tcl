@@ -6,10 +6,10 @@ source $::env(RGU_FLOORPLAN)
 source $top_flow/regroup.tcl
 
 # Buffers at ports that meet logic
-# Most ports are registered, and their register drives or takes the pin itself. A few also feed
-# logic beside their register, or come from a gate; each of these gets a buffer at its pin, since
-# sign-off wants a buffer or a register between every switching port and logic. The buffer goes
-# just inside the strip, and joins the strip's fence below.
+# Most ports are registered, and their register, or the inverter behind its QN, drives or takes the
+# pin itself. A few also feed logic beside their register, or come from a gate; each of these gets a
+# buffer at its pin, since sign-off wants a buffer or a register between every switching port and
+# logic. The buffer goes just inside the strip, and joins the strip's fence below.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -22,7 +22,8 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if { ![$master isSequential] && ![$master isBlock] } {
+    if { ![$master isSequential] && ![$master isBlock] && ![string match {INV*} [$master getName]] \
+           && ![string match {BUF*} [$master getName]] } {
       set logic 1
     }
   }
