@@ -80,7 +80,18 @@ if {$setup_miss || $hold_miss || $limit_miss} {
         }
     }
     if {$limit_miss} {
+        # Sign-off also reads slews on nets that case analysis holds constant, such as the scan
+        # enable's, which timing here leaves without transitions; they are repaired unheld.
+        if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+            foreach port $::env(ECO_SLEW_HELD_PORTS) {
+                unset_case_analysis [get_ports $port]
+            }
+        }
         repair_design -slew_margin $slew_margin -case_ports -verbose
+        if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+            read_sdc $::env(ECO_SDC_FILE)
+            set_propagated_clock [all_clocks]
+        }
     }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -verbose

@@ -41,10 +41,13 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
-# margin in ps. Sign-off reads slews a few percent above the flow, and read hold about 3 ps below it
-# at three ends after an ECO with a margin of 3 ps.
+# margin in ps. Sign-off reads slews a few percent above the flow, and read hold up to 15 ps below
+# it on port and slice-output paths after ECOs with margins of 3 and 5 ps.
 export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 15
+# Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
+# most of 233 pins over the limit at sign-off
+export ECO_SLEW_HELD_PORTS = scan_en
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
