@@ -99,6 +99,29 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     if {$hold_miss} {
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
+
+    # Sign-off reads hold on paths from ports and from the slices' pins up to 15 ps below this
+    # timing, so each such end under its own margin gets a buffer in front, in up to two rounds.
+    if {[info exists ::env(ECO_BOUNDARY_HOLD_MARGIN)]} {
+        for {set round 0} {$round < 2} {incr round} {
+            set ends {}
+            foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_BOUNDARY_HOLD_MARGIN) \
+                              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set start [get_full_name [get_property $path startpoint]]
+                set cell [get_cells -quiet -of_objects [get_pins -quiet $start]]
+                if {[llength [get_ports -quiet $start]] || ([llength $cell] && [[sta::sta_to_db_inst $cell] isBlock])} {
+                    lappend ends [get_full_name [get_property $path endpoint]]
+                }
+            }
+            puts "ECO: [llength $ends] ends from ports and blocks under the boundary hold margin"
+            foreach end [lsort -unique $ends] {
+                insert_buffer -load_pins [list $end] -buffer_cell $::env(ECO_HOLD_BUFFER) -buffer_name boundary_hold
+            }
+            if {![llength $ends]} {
+                break
+            }
+        }
+    }
     # Only new and resized cells are legalized; the others stay, and so do their wires.
     set locked {}
     foreach inst [$block getInsts] {

@@ -44,7 +44,12 @@ export HOLD_SLACK_MARGIN = 10
 # margin in ps. Sign-off reads slews a few percent above the flow, and read hold up to 15 ps below
 # it on port and slice-output paths after ECOs with margins of 3 and 5 ps.
 export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 15
+export ECO_HOLD_MARGIN = 5
+# and, for the ends of paths from ports and slice pins, which sign-off read up to 15 ps below the
+# flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
+# every end took 11,883 hold buffers and cost 90 ps of setup.
+export ECO_BOUNDARY_HOLD_MARGIN = 20
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
