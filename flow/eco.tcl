@@ -56,15 +56,21 @@ proc net_pins {block} {
 
 extract $spef
 puts "Before the ECO:"
-lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_miss
+# Rounds: hold buffers and rerouting can leave setup misses that a further round repairs.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [misses $setup_margin $hold_margin] setup_miss hold_miss limit_miss
 
-# Sign-off's extraction reads slews up to 5% above this one, so slews are always repaired against
-# the limit less the margin.
-if {$slew_margin > 0} {
-    set limit_miss 1
-}
+    # Sign-off's extraction reads slews up to 5% above this one, so slews are repaired against the
+    # limit less the margin in the first round.
+    if {$round == 1 && $slew_margin > 0} {
+        set limit_miss 1
+    }
+    if {!($setup_miss || $hold_miss || $limit_miss)} {
+        puts "ECO: nothing to repair in round $round"
+        break
+    }
 
-if {$setup_miss || $hold_miss || $limit_miss} {
     set block [ord::get_db_block]
     remove_fillers
     set before [net_pins $block]
@@ -160,11 +166,9 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     }
 
     extract $spef
-    puts "After the ECO:"
-    misses $setup_margin $hold_margin
-} else {
-    puts "ECO: nothing to repair"
+    puts "After round $round of the ECO:"
 }
+misses $setup_margin $hold_margin
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -50,6 +50,8 @@ export ECO_HOLD_MARGIN = 5
 # every end took 11,883 hold buffers and cost 90 ps of setup.
 export ECO_BOUNDARY_HOLD_MARGIN = 20
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# Two rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes
+export ECO_ROUNDS = 2
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
