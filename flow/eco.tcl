@@ -109,7 +109,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Sign-off reads hold on paths from ports and from the slices' pins up to 15 ps below this
     # timing, so each such end under its own margin gets a buffer in front, in up to two rounds.
     if {[info exists ::env(ECO_BOUNDARY_HOLD_MARGIN)]} {
-        for {set round 0} {$round < 2} {incr round} {
+        for {set pass 0} {$pass < 2} {incr pass} {
             set ends {}
             foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_BOUNDARY_HOLD_MARGIN) \
                               -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
