@@ -94,33 +94,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
         repair_design -slew_margin $slew_margin -case_ports -verbose
-
-        # Slews that design repair leaves over the limit less the margin, mostly behind registers on
-        # long wires, get a stronger driver: a buffer after the net's driver.
-        if {[info exists ::env(ECO_SLEW_BUFFER)]} {
-            set_max_transition [expr {(1.0 - $slew_margin / 100.0) * $::env(ECO_SLEW_LIMIT)}] [current_design]
-            sta::redirect_string_begin
-            report_check_types -max_slew -violators
-            set report [sta::redirect_string_end]
-            set nets {}
-            foreach line [split $report "\n"] {
-                if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin]} {
-                    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-                    if {[llength $net]} {
-                        lappend nets [get_full_name $net]
-                    }
-                }
-            }
-            set buffered 0
-            foreach net [lsort -unique $nets] {
-                set db_net [$block findNet $net]
-                if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
-                insert_buffer -net $net -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name slew_driver
-                incr buffered
-            }
-            puts "ECO: $buffered signal nets over the slew limit get a buffer after their driver"
-        }
-        if {[info exists ::env(ECO_SLEW_HELD_PORTS)] || [info exists ::env(ECO_SLEW_BUFFER)]} {
+        if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
             read_sdc $::env(ECO_SDC_FILE)
             set_propagated_clock [all_clocks]
         }

@@ -55,10 +55,6 @@ export ECO_ROUNDS = 2
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
-# Slews that design repair leaves get this buffer after their net's driver: sign-off read 9 pins up to
-# 401 ps, behind launch registers, which design repair had not mended
-export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
-export ECO_SLEW_LIMIT = 320
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
