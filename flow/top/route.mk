@@ -41,9 +41,10 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
-# margin in ps. Sign-off reads slews a few percent above the flow, and read hold up to 15 ps below
-# it on port and slice-output paths after ECOs with margins of 3 and 5 ps.
-export ECO_SLEW_MARGIN = 10
+# margin in ps. Sign-off read slews up to 25% above the flow's on long wires behind launch registers
+# (401 ps where the flow saw under 288), and hold up to 15 ps below it on port and slice-output
+# paths after ECOs with margins of 3 and 5 ps.
+export ECO_SLEW_MARGIN = 25
 export ECO_HOLD_MARGIN = 5
 # and, for the ends of paths from ports and slice pins, which sign-off read up to 15 ps below the
 # flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
