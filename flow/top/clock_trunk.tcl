@@ -254,7 +254,16 @@ proc add_taps { net name x } {
       continue
     }
     lassign $::rgu_floorplan(${side}_strip) x0 y0 x1 y1
-    set stretches [add_strip_trunk ${name}_$side $net $x0 $x1 [expr { ($y0 + $y1) / 2.0 }] $::strip_levels]
+    # The free clock's few registers in the north strip (reset relays) sit at its west end and would
+    # come about 20 ps ahead of the gated registers there, so their trunk starts behind a short chain.
+    set input $net
+    if { $name eq "clock_port_tap" && $side eq "north" } {
+      for { set stage 0 } { $stage < $::env(CLOCK_PORT_NORTH_CHAIN) } { incr stage } {
+        set cell [add_buffer ${name}_north_delay_$stage $::chain_master [expr { $x + 1.5 * $stage }] $input]
+        set input [[$cell findITerm Y] getNet]
+      }
+    }
+    set stretches [add_strip_trunk ${name}_$side $input $x0 $x1 [expr { ($y0 + $y1) / 2.0 }] $::strip_levels]
     foreach load $loads {
       set load_x [expr { [lindex [[$load getInst] getLocation] 0] / double($::dbu) }]
       foreach stretch $stretches {

@@ -26,6 +26,9 @@ export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
 export CLOCK_REGISTER_CHAIN = 2
 # Further buffers ahead of the registers in the channel, which the strip trunks do not reach
 export CLOCK_CHANNEL_CHAIN = 7
+# and ahead of the free clock's trunk in the north strip, whose reset relays came at 431 to 438 ps
+# against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers)
+export CLOCK_PORT_NORTH_CHAIN = 2
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -51,8 +54,9 @@ export ECO_HOLD_MARGIN = 5
 # every end took 11,883 hold buffers and cost 90 ps of setup.
 export ECO_BOUNDARY_HOLD_MARGIN = 20
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-# Two rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes
-export ECO_ROUNDS = 2
+# Three rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes,
+# and after the second, slews up to 558 ps on nets of the second round's new buffers
+export ECO_ROUNDS = 3
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
