@@ -121,12 +121,12 @@ for i in range(bump_columns):
                       "x": bump_x0 + i * bump_pitch, "y": bump_y0 + j * bump_pitch})
 
 # M8 and M9 straddle each bump line with a bundle of straps of each supply, VDD first; M8 and M9
-# are thin (0.4 ohm a square) and no wider than 2 um, so each bundle has four. Offsets are centre
-# lines.
+# are thin (0.4 ohm a square) and no wider than 2 um, so each bundle has two, 4 um apart (at a 1 um
+# space the grid generator kept only every other strap). Offsets are centre lines.
 strap_width = 2.0
 strap_gap = 3.2
-strap_count = 4
-strap_space = 1.0
+strap_count = 2
+strap_space = 4.0
 strap_offset = strap_gap / 2 + strap_width / 2
 strap_step = strap_width + strap_space
 

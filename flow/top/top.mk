@@ -31,7 +31,7 @@ TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk NUM_CORES=$(TO
            SDC_FILE=$(CURDIR)/$(TOP_SDC) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
 
 .PHONY: synth-top floorplan-top place-top congestion-top picture-top cts-top route-top eco-top final-top \
-        picture-routed-top
+        picture-routed-top picture-final-top
 
 synth-top: $(TOP_BUILD)/synth/rgu.v
 
@@ -138,6 +138,13 @@ $(TOP_FINAL)/rgu.gds: $(STAMPS)/top-final.sha
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_FINAL)/rgu.odb
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_FINAL)/rgu.def
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+picture-final-top: $(TOP_BUILD)/rgu_final.png
+
+$(TOP_BUILD)/rgu_final.png: $(TOP_FINAL)/rgu.gds flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF_ASAP7) SLICE_LEF=$(SLICE_LEF) \
+	  SC_LEF="$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  LAYOUT_DEF=$(TOP_FINAL)/rgu.def LAYOUT_PNG=$@ openroad -no_init -exit flow/top/picture.tcl
 
 picture-routed-top: $(TOP_BUILD)/rgu_routed.png
 
