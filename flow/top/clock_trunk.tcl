@@ -254,12 +254,11 @@ proc add_taps { net name x } {
       continue
     }
     lassign $::rgu_floorplan(${side}_strip) x0 y0 x1 y1
-    # The north strip's registers came 50 to 80 ps ahead of the south strip's, so each root's north
-    # trunk starts behind a short chain.
+    # The free clock's few registers in the north strip (reset relays) sit at its west end and would
+    # come about 20 ps ahead of the gated registers there, so their trunk starts behind a short chain.
     set input $net
-    set north_chain [expr { $name eq "clock_port_tap" ? $::env(CLOCK_PORT_NORTH_CHAIN) : $::env(CLOCK_REGISTER_NORTH_CHAIN) }]
-    if { $side eq "north" } {
-      for { set stage 0 } { $stage < $north_chain } { incr stage } {
+    if { $name eq "clock_port_tap" && $side eq "north" } {
+      for { set stage 0 } { $stage < $::env(CLOCK_PORT_NORTH_CHAIN) } { incr stage } {
         set cell [add_buffer ${name}_north_delay_$stage $::chain_master [expr { $x + 1.5 * $stage }] $input]
         set input [[$cell findITerm Y] getNet]
       }
@@ -274,32 +273,11 @@ proc add_taps { net name x } {
       $load disconnect
       $load connect $tap_net
     }
-    # A stretch with few registers gets a shallow local tree and comes early (the west reset
-    # registers at 436 ps against a mean of 512 ps for the port registers), so its registers wait
-    # behind a short chain at the stretch.
-    set strip_y [expr { ($y0 + $y1) / 2.0 }]
     foreach stretch $stretches {
-      lassign $stretch low high tap_net
-      set loads {}
-      foreach term [$tap_net getITerms] {
-        if { [$term isInputSignal] } { lappend loads $term }
-      }
-      if { ![llength $loads] } { continue }
-      if { [llength $loads] > $::env(CLOCK_SMALL_TAP) } {
+      set tap_net [lindex $stretch 2]
+      if { [llength [$tap_net getITerms]] > 1 } {
         lappend roots $tap_net
-        continue
       }
-      set input $tap_net
-      for { set stage 0 } { $stage < $::env(CLOCK_SMALL_TAP_CHAIN) } { incr stage } {
-        set cell [add_buffer [$tap_net getName]_small_$stage $::chain_master 0 $input]
-        put_at $cell [expr { ($low + $high) / 2.0 + 1.5 * $stage }] $strip_y
-        set input [[$cell findITerm Y] getNet]
-      }
-      foreach load $loads {
-        $load disconnect
-        $load connect $input
-      }
-      lappend roots $input
     }
   }
   return $roots

@@ -29,13 +29,6 @@ export CLOCK_CHANNEL_CHAIN = 7
 # and ahead of the free clock's trunk in the north strip, whose reset relays came at 431 to 438 ps
 # against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers)
 export CLOCK_PORT_NORTH_CHAIN = 2
-# Sign-off's port skew (45 ps about the port registers' mean) found the launch registers of the
-# north strip at about 459 ps and the west reset registers at 436 ps, against a mean of 512 ps: the
-# gated north trunk also starts behind a chain, and stretches of a strip with this many registers
-# or fewer get a chain of their own
-export CLOCK_REGISTER_NORTH_CHAIN = 2
-export CLOCK_SMALL_TAP = 16
-export CLOCK_SMALL_TAP_CHAIN = 2
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
