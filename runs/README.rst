@@ -28,4 +28,8 @@ R12  both       f760cab CI, clean clone  --        --        --       --       -
 R13  top        c080428 clock tree       -61       --        +10      --       --    --             ``top_cts_trial2.rst``
 R14  slice      1a5467d whole sign-off,  +53.6     0         +14.5    6        0     9,708          ``slice_signoff2.rst``
                         SIGNOFF PASS
+R15  top        3dee987 whole sign-off,  +18.6     0         +8.5     1,704    0     150,383        ``top_layout.rst``
+                        SIGNOFF FAIL
+R16  both       3dee987 own checks       -33.8     -0.13 ns  +9.5     --       --    --             ``own_checks2.rst``
+                        (flat, SS)
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
