@@ -327,24 +327,47 @@ Testbench, rate model, layout and own checks
        550 ps planned for both. Hold repair then added 10,731 buffers, and
        detailed routing stopped with 1,197 violations (R11).
      - high
-     - Open. The next step is a hand-built horizontal trunk in each strip
-       with local trees, stronger buffers on the long runs, and a split of
-       the producer port gates.
-     - Not yet covered. The own clock check fails on the trial tree (2,053 ps
-       insertion, 1,455 ps skew, R09).
+     - Fixed. Each strip has a hand-built trunk with local trees, the strip
+       fences are taken down before the tree, and the producer port gates
+       are split (R13).
+     - The own clock check on the routed top: unit sinks 434 to 523 ps,
+       skew 89 ps (R15).
    * - At partial load (one producer port at half rate) the unit's
        standard-cell power is 44.5% of full load, against 40% (R09). A slice
        that gets about one beat in 16 cycles still takes 2.6 to 2.7 mW,
        against 3.6 mW for a busy one, because the slice gate is open while the
        slice is enabled and the slot gates stay open for every open group.
      - medium
-     - Open.
-     - The own partial-load power check, which fails (R09).
+     - Fixed. The slice gate now opens only after cycles in which the slice
+       has work, and for two cycles more, as the plan's slice gate does; the
+       input register runs ahead of the gate, so a beat that arrives while the
+       gate is closed is taken at once and latency is unchanged.
+     - The own partial-load power check (R16).
    * - The slice's ``rd_first`` and ``rd_last`` are unknown while ``rd_valid``
        is low after reset, because the output register's data have no reset.
      - low
-     - None in the slice. The top reads them only with ``rd_valid``, and its
-       own ``lchN_first`` and ``lchN_last``, which were unknown in the same
-       way, are now ANDed with ``lchN_valid``.
-     - The four-state reset check, which counts the slice's two outputs
-       without failing on them (R09, R10).
+     - Fixed. The slice ANDs them with ``rd_valid``, as the top does for its
+       own ``lchN_first`` and ``lchN_last``.
+     - The four-state reset check (R16).
+   * - From a sleeping or unknown start, the launch stages were reset only at
+       the fourth edge of a reset, since their reset register sat behind the
+       unit gate, which the reset opens one edge late. The netlist run of the
+       power check saw ``lchN_valid`` unknown after the third edge, which the
+       specification rules out.
+     - medium
+     - Fixed. The north strip's reset register runs on the free clock.
+     - The bench's reset checks in the netlist runs of the power check and of
+       sign-off's gate-level simulation (R15, R16).
+   * - The unit gate's enable register also fed the port stages' pops, so it
+       sat in the south strip, and its long wire to the gate missed setup by
+       61 to 122 ps after the tree.
+     - medium
+     - Fixed. The pops take a copy of the register, and the gate's own
+       register has the gate as its only load.
+     - The top's sign-off timing (R15).
+   * - The top's M8 and M9 supply stripes of 1.6 um gave a static drop of
+       39% on VDD at the full-load workload, against 1.8% for the top. M8 and
+       M9 are 0.4 ohm a square in the kit and no wider than 2 um.
+     - high
+     - Fixed. Each bump line has bundles of four 2 um stripes of each supply.
+     - The top's sign-off drop analysis (R15).
