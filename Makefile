@@ -35,6 +35,7 @@ help:
 	@echo "make ci          what CI runs: test, mutants, slice flow to placement, equivalence, early checks"
 	@echo "make model       scheduler rate table"
 	@echo "make place-slice / place-top    layout through global placement"
+	@echo "make final-slice views-slice / final-top    each level to GDS, and the slice's views"
 	@echo "make signoff     every level to GDS, the sign-off command at each level, and the own checks"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 
