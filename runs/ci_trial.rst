@@ -32,3 +32,12 @@ equivalent, since the stage waits with words left only when no entry is free;
 96 loses the reset of a queue entry's bank mask, which empties within two edges
 of the slice's reset; 100 keeps the slice's input ready high one edge into a
 reset, which the unit's ports cannot show.
+
+Again at 3dee987
+----------------
+
+The same run in a fresh clone of commit 3dee987, with the activity-gated slice
+clock, the bench's per-slice rate case and the routed top's flow, took about 14
+minutes and closed with ``ci: 6 passed, 0 failed``. Mutants: top 27 of 30 and
+17 of 20 in control logic (709 s), slice 29 of 30 and 17 of 20 (173 s); the
+survivors are in ``bench2.rst``.
