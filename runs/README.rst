@@ -32,4 +32,6 @@ R15  top        3dee987 whole sign-off,  +18.6     0         +8.5     1,704    0
                         SIGNOFF FAIL
 R16  both       3dee987 own checks       -33.8     -0.13 ns  +9.5     --       --    --             ``own_checks2.rst``
                         (flat, SS)
+R17  slice      e2c8c39 whole sign-off,  +53.6     0         +14.5    --       0     9,708          ``slice_signoff2.rst``
+                        again
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -31,7 +31,6 @@ static IR drop                 0.54%        0.46%
 power on the workload          62.0 mW      62.4 mW
 synthesized cells              18,028       18,163
 placed cells                   23,893       24,501
-utilization                    n/a          57.4%
 mutants, all / control         30/30, 18/20 29/30, 17/20
 ============================== ============ ============
 
@@ -45,3 +44,18 @@ which closes the gate two cycles earlier), 97 (a scheduler bank flag stuck at
 one) and 101 (the input register's ``rst_n`` term stuck at one, visible only
 on the slice's own ``wr_ready`` during reset). Each is answered by a bench
 check, or named as untestable, in ``runs/bench2.rst``.
+
+R17: the same layout after the freeze
+-------------------------------------
+
+The top's whole run (R15) failed ``levels``, because ``rtl/rgu_clock_reset.sv``,
+which the slice's bench reads through the unit, had changed after R14. The slice,
+unchanged in RTL and layout, was run again at commit e2c8c39 with the bench of
+the freeze (every slice held to the rate, ``signoff run signoff/rgu_slice.toml
+-j 8``, 19 minutes, record compared)::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +53.6 ps and hold +14.5 ps as in R14. The top's ``levels`` check then
+passed on its own (``signoff run signoff/rgu.toml --only levels``: ``PASS
+levels 1 of 1 items passed``); the top's whole run was not repeated.

@@ -17,12 +17,13 @@ strip, and the clock trunk along the channel between the rows. The routed
 slice is in `runs/rgu_slice_routed.png`.
 
 **Status: not signed off.** The slice (`rgu_slice`) passes the whole
-sign-off command (SIGNOFF PASS, R14). The top (`rgu`) is routed to GDS with
-the eight slices merged, and its whole sign-off run passes 25 checks, drc and
-timing among them, and fails four: slews on 10 pins over the limit, the port
-registers' clock skew, the static drop of the top's supply grid, and the
-levels check, since the slice's whole run predated a change of a file its
-bench reads (R15). The project's own checks pass
+sign-off command (SIGNOFF PASS, R14, and again after the freeze, R17). The top
+(`rgu`) is routed to GDS with the eight slices merged, and its whole sign-off
+run passes 25 checks, drc and timing among them, and fails four: slews on 10
+pins over the limit, the port registers' clock skew, the static drop of the
+top's supply grid, and the levels check, since the slice's whole run predated
+a change of a file its bench reads (R15); with the slice run again, levels
+passes on its own (R17). The project's own checks pass
 but for flat timing at SS and the top level's own partial-load power (R16).
 The RTL is frozen (see below). Open items stand in `signoff/pending`.
 
@@ -32,7 +33,7 @@ Figures name the run in `runs/README.rst` that gave them, and its commit.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R14 (1a5467d) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R17 (e2c8c39) |
 | Slice setup at SS / hold at FF, func | >= 0 ps | +53.6 / +14.5 ps | R14 (1a5467d) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed ir, clocks (port skew), electrical (slews), levels | R15 (3dee987) |
 | Top setup / hold, every corner and mode | >= 0 ps | +18.6 / +8.5 ps | R15 (3dee987) |
