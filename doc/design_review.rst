@@ -369,5 +369,7 @@ Testbench, rate model, layout and own checks
        39% on VDD at the full-load workload, against 1.8% for the top. M8 and
        M9 are 0.4 ohm a square in the kit and no wider than 2 um.
      - high
-     - Fixed. Each bump line has bundles of four 2 um stripes of each supply.
-     - The top's sign-off drop analysis (R15).
+     - Open. Each bump line now has a bundle of two 2 um stripes of each
+       supply, which brings VDD to 16.9% and VSS to 5.3%; the grid over the
+       slices needs more metal than that.
+     - The top's sign-off drop analysis, which fails (R15).

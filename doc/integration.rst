@@ -93,12 +93,13 @@ Power
 VDD and VSS come in on the block's M9 (vertical) and M8 (horizontal) stripes,
 which lie beside bumps at a 50 um pitch in a checkerboard of 11 by 8 sites,
 centred on the block. The floorplan step writes the exact bump sites, and the
-chip's bump grid must match them. Each bump line has a bundle of four 2 um
-stripes of each supply, 12.6 um wide, on either side of it. The drop analysis
-feeds each bump's supply on all four of its M9 stripes, so each bump's pad and
-via must reach across its bundle, up to 12.6 um from its centre. The block's static drop budget is 3% per rail at 1.25
-times full load, 2.4% at full load, measured from the bumps (1.8% in the top,
-0.6% in each slice). The package and bump drop is outside it. For the drop
+chip's bump grid must match them. Each bump line has a bundle of two 2 um
+stripes of each supply, 4 um apart, on either side of it. The drop analysis
+feeds each bump's supply on both of its M9 stripes, so each bump's pad and via
+must reach across its bundle, up to 9.6 um from its centre. The block's static
+drop budget is 3% per rail at 1.25 times full load, 2.4% at full load, measured
+from the bumps (1.8% in the top, 0.6% in each slice); the top's grid does not
+meet its share yet. The package and bump drop is outside it. For the drop
 analysis each SRAM draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
 Routing layers

@@ -810,16 +810,17 @@ Power
 M9 (vertical) and M8 (horizontal) carry VDD and VSS from bumps at a 50 um pitch
 across the unit, in a checkerboard of 11 by 8 sites centred on the unit, with
 VDD where the column and row indices add up to an even number. Each bump column
-has a bundle of four VDD stripes of M9 on one side and four VSS stripes on the
+has a bundle of two VDD stripes of M9 on one side and two VSS stripes on the
 other, and each bump row the same of M8. The stripes are 2 um wide (the widest
-the kit allows on M8 and M9) at a 3 um step, and the two bundles are 3.2 um
-apart. M7 straps of 0.544 um at a 5.4 um pitch join them to the slices' M6
-straps, which are the slice's power pins. M8 and M9 are thin in this kit
+the kit allows on M8 and M9) and 4 um apart, and the two bundles are 3.2 um
+apart (the grid generator kept only every other stripe of bundles of four at a
+1 um space). M7 straps of 0.544 um at a 5.4 um pitch join them to the slices'
+M6 straps, which are the slice's power pins. M8 and M9 are thin in this kit
 (0.4 ohm a square): with one 1.6 um stripe of each supply, the first routed top
-dropped 39% on VDD at the full-load workload, most of it along the M8 and M9
-stripes between bumps. The feed points of the drop analysis lie on the four
-M9 stripes of a bump's own supply beside it, within 12.6 um of its centre,
-which takes a bump pad and via that cover the bundle. In the
+dropped 39% on VDD at the full-load workload, and with the bundles of two it
+drops 16.9%, against the top's 1.8%. The feed points of the drop analysis lie
+on the two M9 stripes of a bump's own supply beside it, within 9.6 um of its
+centre, which takes a bump pad and via that cover the bundle. In the
 slice the cell rows have M1 and M2 rails with M5 and M6 straps above, and M5
 straps cross each SRAM's M4 rails.
 
