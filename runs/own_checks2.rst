@@ -9,26 +9,27 @@ power check's first run took its top netlist from the layout just before
 gives the second. The SLVT, gated-flop, SRAM, scan and reset checks were also
 run again on 3dee987.
 
-=================== ============ =============================================== ===========
-Check               Limit        Result                                          Verdict
-=================== ============ =============================================== ===========
-clock insertion     595 ps       unit sinks 436.7 to 516.6 ps (slice flops 455.4  PASS
+=================== ============ ================================================== ===========
+Check               Limit        Result                                             Verdict
+=================== ============ ================================================== ===========
+clock insertion     595 ps       unit sinks 436.7 to 516.6 ps (slice flops 455.4    PASS
 and skew            100 ps       to 492.6, top registers 436.7 to 516.6), skew
                                  79.8 ps, at SS
-flat timing         0 ps         SS func setup -33.8 ps on 8 launch-mux ends;     FAIL
+flat timing         0 ps         SS func setup -33.8 ps on 8 launch-mux ends;       FAIL
                                  hold at SS +34.9, TT +22.2, FF +9.5 ps; TT setup
                                  +151.0 ps; shift mode met everywhere
-SLVT share          25%          slice 1.1%, top 4.9%, unit 2.0%                  PASS
-utilization         54 +- 2%     53.88% at the start of the slice's placement     PASS
-gated flops         90%          slice 99.85%, top 99.00%, unit 99.81%            PASS
-SRAM enables        0 unused     every enable a write or a read the read path     PASS
+SLVT share          25%          slice 1.1%, top 4.9%, unit 2.0%                    PASS
+utilization         54 +- 2%     53.88% at the start of the slice's placement       PASS
+gated flops         90%          slice 99.85%, top 99.00%, unit 99.81%              PASS
+SRAM enables        0 unused     every enable a write or a read the read path       PASS
                                  takes
-idle / full         15%          slice 1.7%, top 7.0%, unit 6.5%                  PASS
-partial / full      40%          slice 9.7%, top 41.5%, unit 37.1%                FAIL (top)
-scan shift          every chain  slice 4 chains, 5,960 flops; unit 36 chains,     PASS
+idle / full         15%          slice 1.7%, top 7.0%, unit 6.5%                    PASS
+partial / full      40%          slice 9.7%, top 41.5%, unit 37.1%                  FAIL (top)
+scan shift          every chain  slice 4 chains, 5,960 flops; unit 36 chains,       PASS
                                  59,089 flops
-four-state reset    no unknown   slice and unit control outputs known after reset PASS
-=================== ============ =============================================== ===========
+four-state reset    no unknown   slice and unit control outputs known after         PASS
+                                 reset
+=================== ============ ================================================== ===========
 
 The partial-load power fell from 44.5% (R09) to 37.1% of full load for the
 unit once the slice gate followed activity as well as ``slice_en``: a slice

@@ -31,7 +31,7 @@ Trial Change                                               Result               
                                                            PASS                             round's new buffers); skew 101.9 ps
 11    free clock's north trunk behind two buffers, three   setup -34.1 ps, hold +9.5 ps     the layout signed off below
       ECO rounds                                           (flow), 19 slew misses
-12    gated north trunk and small stretches behind chains  setup -66.0 ps (flow), 34 slew  taken back
+12    gated north trunk and small stretches behind chains  setup -66.0 ps (flow), 34 slew   taken back
       (for sign-off's port skew)                           misses
 ===== ==================================================== ================================ ==========================================
 
