@@ -20,15 +20,6 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Every port in functional mode: no looser than the producer and launch budgets
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.455]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
 # Producer ports: the export path is next door
 [[timing.port]]
 name = "prd*"
@@ -41,6 +32,15 @@ load_ff = 10
 # Launch ports: the wave launcher is across the core
 [[timing.port]]
 name = "lch*"
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port in functional mode (reset, scan): no looser than the producer and launch budgets
+[[timing.port]]
+name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.410]
 output_ns = [0.0, 0.455]
@@ -79,3 +79,9 @@ min = 1.8
 [[goal]]
 figure = "bench_min_unit_read_beats_per_cycle"
 min = 1.8
+
+# Outline at RTL freeze: four by two slices of 126.522 x 139.860 um at 54%
+# starting utilization, channels of at most 12 um, and the port strips
+[[goal]]
+figure = "die_area_um2"
+max = 211420

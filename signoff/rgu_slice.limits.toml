@@ -43,3 +43,8 @@ min = 0.9
 [[goal]]
 figure = "bench_min_slice_read_beats_per_cycle"
 min = 0.9
+
+# Outline at RTL freeze: 126.522 x 139.860 um, at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17700
