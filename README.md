@@ -111,4 +111,4 @@ which tool runs each step.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, plan, design review and integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | model tests; `tests/cases/` for inputs the project writes, `tests/fixtures/` for files from elsewhere |
+| `tests/` | tests of the reference and cycle models |
