@@ -108,7 +108,10 @@ banks at one address. A read beat carries pair ``p`` of lanes 4q to 4q+3, and
 lane ``4q + j`` comes from bank ``(p + 4q + j) mod 8`` at address
 ``{s, 4q + j}``, which is four different banks at four addresses. Pairs at or
 above ``ceil(D/2)`` are neither written nor read, and an SRAM's chip enable is
-high only in a cycle in which it is accessed. The tracker works out the beat's
+high only in a cycle in which it is accessed. An SRAM is never enabled for a
+read whose word reads as zero whole, that is for a lane that did not receive
+the half holding the pair (see `Read sequencer, transposed read and output
+buffer`_). The tracker works out the beat's
 bank mask and turns its words by ``l mod 4``, so that word position ``m`` holds
 the word for bank ``m`` or ``m + 4``. Every later stage then picks a bank's
 word without a multiplexer of its own.
@@ -209,6 +212,17 @@ the sequencer's own registers (slot, pair, quad and the copied size). A group
 has at least 8 lanes, so a first beat reads all four lanes of pair 0, and its
 banks do not wait for the group's size. The dword mask for zeroing is worked
 out at the issue and travels with the read.
+
+A lane whose two dwords both read as zero needs no SRAM access. Its bank still
+counts as read in the bank decision, which therefore does not wait for the
+dword mask, but the bank's chip enable and gate enable are loaded low and the
+rotation takes the bank's output only to zero it. Such reads come from groups
+that close by a flush or an eviction with few lanes received. A 32 by 16 group
+that received one whole record still takes 64 beats of four lanes, and without
+this rule 248 of its 256 lane reads would enable an SRAM. The mask comes from
+the same registers as the read (the sequencer's copy of the received mask, or
+the head's for a first beat) and ends at the bank registers, so the read data
+path from the SRAMs to the output buffer is unchanged.
 
 Two stages follow a read. At the end of the issue cycle the scheduler loads the
 read's addresses into the bank registers, and at the end of the next cycle the

@@ -190,6 +190,7 @@ module rgu_slice
   // bank scheduler
   logic                 read_valid;
   logic [BANKS-1:0]     read_banks;
+  logic [BANKS-1:0]     read_used;
   logic [2:0]           read_slot;
   logic [2:0]           read_quad;
   logic [2:0]           read_rotate;
@@ -216,6 +217,7 @@ module rgu_slice
     .slot_pending_next (slot_pending_next),
     .read_valid        (read_valid),
     .read_banks        (read_banks),
+    .read_used         (read_used),
     .read_slot         (read_slot),
     .read_quad         (read_quad),
     .read_rotate       (read_rotate),
@@ -281,6 +283,7 @@ module rgu_slice
     .release_slot    (release_slot),
     .read_valid      (read_valid),
     .read_banks      (read_banks),
+    .read_used       (read_used),
     .read_slot       (read_slot),
     .read_quad       (read_quad),
     .read_rotate     (read_rotate),

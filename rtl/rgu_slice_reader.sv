@@ -28,6 +28,7 @@ module rgu_slice_reader
   // read beat to the bank scheduler
   output logic                  read_valid,
   output logic [BANKS-1:0]      read_banks,
+  output logic [BANKS-1:0]      read_used,
   output logic [2:0]            read_slot,
   output logic [2:0]            read_quad,
   output logic [2:0]            read_rotate,
@@ -94,7 +95,9 @@ module rgu_slice_reader
   logic [2*LANES-1:0]    received;
   logic [3:0]            lane_live;
   logic [7:0]            keep;
+  logic [3:0]            lane_used;
   logic [2*BANKS-1:0]    spread;
+  logic [2*BANKS-1:0]    spread_used;
   logic [LANES-1:0]      start_lane_mask;
 
   // room for every beat in flight
@@ -124,10 +127,18 @@ module rgu_slice_reader
     assign keep[2*j + 1]   = lane_live[j] & ({1'b0, pair, 1'b1} < dwords) & received[{pair[2], quad, 2'(j)}];
   end
 
-  assign spread = {12'b0, lane_live} << rotate;
+  // A lane whose two dwords both read as zero is not read. Its bank still
+  // counts as taken by the read, so the bank decision does not wait for keep.
+  for (genvar j = 0; j < 4; j++) begin : gen_lane_used
+    assign lane_used[j] = keep[2*j] | keep[2*j + 1];
+  end
+
+  assign spread      = {12'b0, lane_live} << rotate;
+  assign spread_used = {12'b0, lane_used} << rotate;
 
   assign read_valid  = issue;
   assign read_banks  = spread[BANKS-1:0] | spread[2*BANKS-1:BANKS];
+  assign read_used   = spread_used[BANKS-1:0] | spread_used[2*BANKS-1:BANKS];
   assign read_slot   = slot;
   assign read_quad   = quad;
   assign read_rotate = rotate;

@@ -26,6 +26,7 @@ module rgu_slice_scheduler
   // read beat from the read sequencer
   input  logic                  read_valid,
   input  logic [BANKS-1:0]      read_banks,
+  input  logic [BANKS-1:0]      read_used,
   input  logic [2:0]            read_slot,
   input  logic [2:0]            read_quad,
   input  logic [2:0]            read_rotate,
@@ -88,6 +89,7 @@ module rgu_slice_scheduler
   logic                   stage_allocate;
   logic                   stage_load;
   logic [BANKS-1:0]       enable_next;
+  logic [BANKS-1:0]       access_next;
   logic [BANKS-1:0]       write_next;
   logic [7:0]             queue_address [BANKS];
   logic [WORD_BITS-1:0]   queue_data    [BANKS];
@@ -161,6 +163,9 @@ module rgu_slice_scheduler
 
   assign enable_next = bank_read | queue_grant | stage_grant;
   assign write_next  = queue_grant | stage_grant;
+
+  // chip enable and bank gate: a read bank whose word reads as zero stays off
+  assign access_next = (bank_read & read_used) | write_next;
 
   // read address: lane 4q + j sits in bank (p + 4q + j) mod 8
   always_comb begin
@@ -260,8 +265,8 @@ module rgu_slice_scheduler
       enable_q <= '0;
       write_q  <= '0;
     end else begin
-      gate_q   <= enable_next;
-      enable_q <= enable_next;
+      gate_q   <= access_next;
+      enable_q <= access_next;
       write_q  <= write_next;
     end
   end
