@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-SUMMARY = re.compile(r"^SRAM enables in (\S+): (\d+) writes, (\d+) reads taken \((\d+) of them masked to zero\), "
+SUMMARY = re.compile(r"^SRAM enables in (\S+): (\d+) writes, (\d+) reads taken \((\d+) of them of words that read as zero\), "
                      r"(\d+) without access, (\d+) while the bank clock was stopped, (\d+) reads cut by a reset", re.M)
 
 
@@ -33,16 +33,18 @@ def main():
         counts = [sum(int(entry[index]) for entry in found) for index in range(1, 7)]
         totals = [total + count for total, count in zip(totals, counts)]
         passed = re.search(r"^BENCH PASS$", text, re.M) is not None
-        print(f"{plusargs:<22} {counts[0]:>7} writes {counts[1]:>7} reads ({counts[2]} masked) "
+        print(f"{plusargs:<22} {counts[0]:>7} writes {counts[1]:>7} reads ({counts[2]} zeroed) "
               f"{counts[3]:>4} without access, {counts[5]} cut by a reset, {len(found)} slices, "
               f"bench {'passed' if passed else 'FAILED'}")
         if len(found) != args.slices:
             misses.append(f"{plusargs}: {len(found)} of {args.slices} slices reported ({log})")
         if counts[3]:
             misses.append(f"{plusargs}: {counts[3]} SRAM enables without access ({log})")
+        if counts[2]:
+            misses.append(f"{plusargs}: {counts[2]} SRAM reads of words that read as zero ({log})")
         if status != 0 or not passed:
             misses.append(f"{plusargs}: the run failed ({log})")
-    print(f"{'all runs':<22} {totals[0]:>7} writes {totals[1]:>7} reads ({totals[2]} masked) "
+    print(f"{'all runs':<22} {totals[0]:>7} writes {totals[1]:>7} reads ({totals[2]} zeroed) "
           f"{totals[3]:>4} without access, {totals[5]} cut by a reset, {totals[4]} enables while the bank clock "
           f"was stopped")
 
@@ -50,7 +52,7 @@ def main():
         print(f"FAIL sram_enable: {miss}")
     if misses:
         sys.exit(1)
-    print("PASS sram_enable: every SRAM enable is a write or a read that the read path takes")
+    print("PASS sram_enable: every SRAM enable is a write or a read whose word the read path uses")
 
 
 main()

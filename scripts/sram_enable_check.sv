@@ -1,4 +1,5 @@
-// Every SRAM enable is an access: a write, or a read that the read path takes
+// Every SRAM enable is an access: a write, or a read whose word the read path
+// takes and does not zero whole
 module rgu_sram_enable_check #(
   parameter int BANKS = 8
 ) (
@@ -18,7 +19,7 @@ module rgu_sram_enable_check #(
   logic [BANKS-1:0] read_in_reset = '0;
   longint           writes = 0;
   longint           reads = 0;
-  longint           masked = 0;
+  longint           zeroed = 0;
   longint           unused = 0;
   longint           reset_cut = 0;
   longint           gated = 0;
@@ -34,7 +35,10 @@ module rgu_sram_enable_check #(
       if (read_pending[b]) begin
         if (access_valid === 1'b1 && lane < 4) begin
           reads++;
-          if (access_keep[2*lane +: 2] == 2'b00) masked++;
+          if (access_keep[2*lane +: 2] == 2'b00) begin
+            zeroed++;
+            if (zeroed <= 5) $error("SRAM %0d in %m read for a word that reads as zero", b);
+          end
         end else if (read_in_reset[b]) begin
           // the reset that clears the read path came at the edge of the read
           reset_cut++;
@@ -64,9 +68,10 @@ module rgu_sram_enable_check #(
   end
 
   final begin
-    $display("SRAM enables in %m: %0d writes, %0d reads taken (%0d of them masked to zero), %0d without access, %0d while the bank clock was stopped, %0d reads cut by a reset",
-             writes, reads, masked, unused, gated, reset_cut);
+    $display("SRAM enables in %m: %0d writes, %0d reads taken (%0d of them of words that read as zero), %0d without access, %0d while the bank clock was stopped, %0d reads cut by a reset",
+             writes, reads, zeroed, unused, gated, reset_cut);
     if (unused != 0) $display("SRAM ENABLE FAIL %m: %0d enables without access", unused);
+    if (zeroed != 0) $display("SRAM ENABLE FAIL %m: %0d reads of words that read as zero", zeroed);
   end
 
 endmodule
