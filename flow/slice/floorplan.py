@@ -63,6 +63,8 @@ def main():
                         help="share of the height outside the SRAM band that lies south of it")
     parser.add_argument("--stack-gap", type=float, default=1.08, help="gap between the two SRAMs of a column, um")
     parser.add_argument("--tap-pitch", type=float, default=25.0)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed core size in um, kept over netlist changes; the utilization then follows")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -91,6 +93,8 @@ def main():
     for _ in range(5):
         width = snap(math.sqrt(core_area / args.aspect), SITE_WIDTH)
         height = snap(core_area / width, ROW_HEIGHT)
+        if args.core:
+            width, height = snap(args.core[0], SITE_WIDTH), snap(args.core[1], ROW_HEIGHT)
         rows = round(height / ROW_HEIGHT)
         taps = rows * (width / args.tap_pitch + 4)
         core_area = (cell_area + macro_area + taps * tap_w * tap_h) / args.utilization

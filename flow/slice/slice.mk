@@ -33,12 +33,17 @@ $(SLICE_BUILD)/synth/rgu_slice.v: $(STAMPS)/slice-synth.sha
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
-STAMP_slice-floorplan = $(SLICE_BUILD)/synth/rgu_slice.v flow/slice/floorplan.py $(SLICE_HOOKS) $(SLICE_SDC)
+# The core is frozen with the top's floorplan (runs/freeze.rst), so that a netlist change moves no pin
+SLICE_CORE = 124.362 137.7
+
+STAMP_slice-floorplan = $(SLICE_BUILD)/synth/rgu_slice.v flow/slice/floorplan.py $(SLICE_HOOKS) $(SLICE_SDC) \
+                        flow/slice/slice.mk
 
 $(STAMPS)/slice-floorplan.sha: | $(SLICE_BUILD)/synth/rgu_slice.v
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice-floorplan.sha
-	python3 flow/slice/floorplan.py --netlist $(SLICE_BUILD)/synth/rgu_slice.v $(addprefix --lef ,$(SLICE_LEFS)) --out $(SLICE_BUILD)/floorplan
+	python3 flow/slice/floorplan.py --netlist $(SLICE_BUILD)/synth/rgu_slice.v $(addprefix --lef ,$(SLICE_LEFS)) \
+	  --core $(SLICE_CORE) --out $(SLICE_BUILD)/floorplan
 	$(SLICE_FLOW) do-yosys do-1_synth do-floorplan
 	mkdir -p $(SLICE_BUILD)/def
 	DEF_FROM=$@ DEF_TO=$(SLICE_BUILD)/def/2_floorplan.def $(PNR) flow/slice/write_def.tcl
