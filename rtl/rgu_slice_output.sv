@@ -161,10 +161,29 @@ module rgu_slice_output
 
   assign count = back_count_q + 3'(valid_q);
 
-  // the read sequencer's count keeps a free entry for every arriving beat; the
-  // rst_n pin also disables it, since from a random start the reset register
-  // holds any value until the first edge of a reset
-  assert property (@(posedge clk) disable iff (rst || !rst_n) beat_valid |-> back_count_q != 3'(BACK));
+  // the read sequencer's count keeps a free entry for every arriving beat
+  // From a random start the count and both reset inputs hold any value until a
+  // reset reaches this stage. The check starts at the edge after the first one
+  // that samples rst high, since disable iff sees the values after that edge
+  // and its own reset (rst falls there when rst_n was high). Simulation only.
+`ifndef SYNTHESIS
+  bit reset_seen;
+  bit reset_done;
+
+  initial begin
+    reset_seen = 1'b0;
+    reset_done = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    reset_done <= reset_seen;
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_done || rst || !rst_n)
+                   beat_valid |-> back_count_q != 3'(BACK));
+`endif
 
   assign rd_valid = valid_q;
   // first and last are qualified by valid, so that they are never unknown after reset
