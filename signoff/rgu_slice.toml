@@ -71,3 +71,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# The slice at its own ports: its resets, and what the unit's bench cannot see there
+[[extra_bench]]
+top = "rgu_slice_tb"
+files = ["tb/rgu_tb_pkg.sv", "tb/rgu_slice_tb.sv"]
+plusargs = ["+test=reset", "+test=traffic"]
