@@ -649,19 +649,41 @@ module rgu_tb;
   endtask
 
   // a long idle, then single records on a sleeping unit
+  // Three beats back to back on a sleeping unit. The router takes the first one
+  // a cycle late, so both entries of the port stage are full after the second
+  // transfer and ready is low at the next edge.
+  task automatic wake_pair(int p, item_t first, item_t second, item_t third);
+    longint at [3] = '{0, 0, 0};
+    longint start = transfers[p];
+    int waited = 0;
+    send(p, first);
+    send(p, second);
+    send(p, third);
+    while (transfers[p] - start < 3) begin
+      @(posedge clk);
+      #(period_ns / 16.0);
+      if (transfers[p] - start > 0 && at[transfers[p] - start - 1] == 0) at[transfers[p] - start - 1] = cycle;
+      if (++waited > 100) finish_fail($sformatf("producer %0d: beats not taken on a sleeping unit", p));
+    end
+    check(at[1] == at[0] + 1 && at[2] == at[1] + 2,
+          $sformatf("producer %0d: beats taken at cycles %0d, %0d and %0d after a long idle, %s", p, at[0], at[1], at[2],
+                    "expected the third two cycles after the second (the unit did not sleep)"));
+  endtask
+
   task automatic run_idle();
     case_start("idle");
     all_ready();
     cycles(3000);
     check(model.pending_count() == 0, "idle: launch expected from nothing");
     case_start("wake_after_idle");
-    send(0, record_item(6'd2, 10'd7, 5, 1'b1, rng.data(), 0));
+    wake_pair(0, record_item(6'd2, 10'd7, 5, 1'b1, rng.data(), 0), record_item(6'd2, 10'd7, 6, 1'b1, rng.data(), 0),
+              record_item(6'd2, 10'd7, 7, 1'b1, rng.data(), 0));
     cycles(600);
     send(1, record_item(6'd13, 10'd9, 0, 1'b0, rng.data(), 0));
     cycles(600);
     for (int l = 0; l < 32; l++)
       for (int h = 0; h < 2; h++)
-        if (!(l == 5 && h == 1)) send(0, record_item(6'd2, 10'd7, l, h[0], rng.data(), 0));
+        if (!(l >= 5 && l <= 7 && h == 1)) send(0, record_item(6'd2, 10'd7, l, h[0], rng.data(), 0));
     for (int l = 1; l < 32; l++)
       for (int h = 0; h < 2; h++) send(1, record_item(6'd13, 10'd9, l, h[0], rng.data(), 0));
     send(1, record_item(6'd13, 10'd9, 0, 1'b1, rng.data(), 0));
