@@ -25,6 +25,9 @@ EQUIV = eqcheck
 SIM_THREADS ?= 2
 # $(call sim_run,FILES.f,TOP) compiles and runs a bench
 sim_run = $(SIM) -f $(1) --top $(2) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+# $(call sim_random_start,SEED,MODULE) starts every instance of MODULE from a random two-state value
+# drawn from SEED, and checks the run against a four-state one
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 # Netlists run on the kit's cell models without their timing
 SIM_NETLIST = -nospecify
 # $(call sim_activity,SAIF,SCOPE,FROM) writes the net activity of SCOPE from time FROM, in ticks of the
