@@ -27,6 +27,7 @@ include flow/slice/slice.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include flow/ci.mk
+include tb/bench.mk
 
 .PHONY: help test ci model model-test bench-slice bench-top early
 
@@ -34,6 +35,7 @@ help:
 	@echo "make test        bench, design and lock checks at both levels, model tests"
 	@echo "make ci          what CI runs: test, mutants, slice flow to placement, equivalence, early checks"
 	@echo "make model       scheduler rate table"
+	@echo "make reset-start resets from random start states at both levels, assertions on"
 	@echo "make place-slice / place-top    layout through global placement"
 	@echo "make final-slice views-slice / final-top    each level to GDS, and the slice's views"
 	@echo "make signoff     every level to GDS, the sign-off command at each level, and the own checks"
