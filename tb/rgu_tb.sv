@@ -1514,6 +1514,34 @@ module rgu_tb;
     wait_launched();
   endtask
 
+  // The slice reads a 32 by 16 group while both ports write 32 by 8 groups whose
+  // records step through the lanes with a stride of 1, 3, 5 or 7 from four
+  // offsets. Each write meets the read on a different number of banks, so queue
+  // entries drain out of their age order and are reused, and the oldest two words
+  // of a bank sit in entries of either order, up to the queue's full depth. No
+  // beat is repeated, so a word that the wrong entry writes shows in the data.
+  task automatic case_queue_age(int slice);
+    bit [5:0] read_node = 6'(slice);
+    bit [5:0] write_node [2] = '{6'(16 + slice), 6'(24 + slice)};
+    case_start($sformatf("queue_age slice %0d", slice));
+    set_size(0, read_node, 32, 16);
+    set_size(0, write_node[0], 32, 8);
+    set_size(1, write_node[1], 32, 8);
+    wait_both_sent();
+    all_ready();
+    for (int stride = 1; stride < 8; stride += 2)
+      for (int offset = 0; offset < 4; offset++) begin
+        bit [9:0] tag = 10'(200 + 4 * stride + offset);
+        send_group(0, read_node, tag, 0);
+        wait_sent(0);
+        for (int k = 0; k < 32; k++)
+          for (int p = 0; p < 2; p++)
+            send(p, record_item(write_node[p], tag, (offset + 8 * p + k * stride) % 32, 1'b0, rng.data(), 0));
+        wait_both_sent();
+        wait_launched();
+      end
+  endtask
+
   task automatic run_slots();
     for (int slice = 0; slice < 8; slice++) begin
       case_flush_order(slice);
@@ -1521,6 +1549,7 @@ module rgu_tb;
       case_last_beat_slots(slice);
       case_held_last_beat(slice);
       case_deep_queue(slice);
+      case_queue_age(slice);
     end
   endtask
 
