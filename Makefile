@@ -29,11 +29,11 @@ include scripts/checks.mk
 include flow/ci.mk
 include tb/bench.mk
 
-.PHONY: help test ci model model-test bench-slice bench-top early
+.PHONY: help test ci model model-test bench-slice bench-top early mutants-top mutants-slice coverage-top coverage-slice
 
 help:
 	@echo "make test        bench, design and lock checks at both levels, model tests"
-	@echo "make ci          what CI runs: test, mutants, slice flow to placement, equivalence, early checks"
+	@echo "make ci          what CI runs: test, mutants, coverage, slice flow to placement, equivalence, early checks"
 	@echo "make model       scheduler rate table"
 	@echo "make reset-start resets from random start states at both levels, assertions on"
 	@echo "make place-slice / place-top    layout through global placement"
@@ -64,6 +64,13 @@ mutants-top:
 mutants-slice:
 	signoff run signoff/rgu_slice.toml --only mutants --out build/signoff/mutants_slice -j 8
 
+# Line and branch coverage of the RTL by the benches
+coverage-top:
+	signoff run signoff/rgu.toml --only coverage --out build/signoff/coverage_top -j 8
+
+coverage-slice:
+	signoff run signoff/rgu_slice.toml --only coverage --out build/signoff/coverage_slice -j 8
+
 # Sign-off: every level rebuilt from the sources to GDS, the command's whole run
 # at each level (the slice first, since the top reads its views), and the own checks
 .PHONY: signoff signoff-slice signoff-top
@@ -77,14 +84,16 @@ signoff-top: signoff-slice final-top
 signoff: signoff-slice signoff-top checks
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice ci-flow
+CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice coverage-top coverage-slice ci-flow
 
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "CI step failed: $$step"; fi; \
+	  echo "== $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
