@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the bench, design and lock checks at both levels,
-mutants at both levels, the slice's flow through placement with its floorplan
+mutants and coverage at both levels, the slice's flow through placement with its floorplan
 and placement checks, the equivalence of the placed slice with the RTL, and
 the early sign-off of both levels, and ends with a line that counts the passed
 and failed steps. `make test` runs the model tests and the benches alone.
@@ -87,6 +87,7 @@ and failed steps. `make test` runs the model tests and the benches alone.
 Other targets: `make model` (scheduler rate table), `make place-slice`,
 `make final-slice views-slice` (slice to GDS and hand-off views),
 `make place-top`, `make final-top` (the top to GDS with the slices merged),
+`make reset-start` (resets from random start states with assertions on),
 `make checks` (the project's own checks beside sign-off) and `make signoff`,
 which rebuilds both levels to GDS and runs the sign-off command at each level
 and the own checks. `make help` lists them all.
