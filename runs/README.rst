@@ -36,4 +36,6 @@ R17  slice      e2c8c39 whole sign-off,  +53.6     0         +14.5    --       0
                         again
 R18  slice      f98e768 whole sign-off,  +56.7     0         +13.8    --       0     9,655          ``slice_sram_reads.rst``
                         SIGNOFF PASS
+R19  both       b5fb0d9 bench, mutants,  --        --        --       --       --    --             ``bench3.rst``
+                        coverage, CI
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

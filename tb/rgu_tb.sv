@@ -649,19 +649,41 @@ module rgu_tb;
   endtask
 
   // a long idle, then single records on a sleeping unit
+  // Three beats back to back on a sleeping unit. The router takes the first one
+  // a cycle late, so both entries of the port stage are full after the second
+  // transfer and ready is low at the next edge.
+  task automatic wake_pair(int p, item_t first, item_t second, item_t third);
+    longint at [3] = '{0, 0, 0};
+    longint start = transfers[p];
+    int waited = 0;
+    send(p, first);
+    send(p, second);
+    send(p, third);
+    while (transfers[p] - start < 3) begin
+      @(posedge clk);
+      #(period_ns / 16.0);
+      if (transfers[p] - start > 0 && at[transfers[p] - start - 1] == 0) at[transfers[p] - start - 1] = cycle;
+      if (++waited > 100) finish_fail($sformatf("producer %0d: beats not taken on a sleeping unit", p));
+    end
+    check(at[1] == at[0] + 1 && at[2] == at[1] + 2,
+          $sformatf("producer %0d: beats taken at cycles %0d, %0d and %0d after a long idle, %s", p, at[0], at[1], at[2],
+                    "expected the third two cycles after the second (the unit did not sleep)"));
+  endtask
+
   task automatic run_idle();
     case_start("idle");
     all_ready();
     cycles(3000);
     check(model.pending_count() == 0, "idle: launch expected from nothing");
     case_start("wake_after_idle");
-    send(0, record_item(6'd2, 10'd7, 5, 1'b1, rng.data(), 0));
+    wake_pair(0, record_item(6'd2, 10'd7, 5, 1'b1, rng.data(), 0), record_item(6'd2, 10'd7, 6, 1'b1, rng.data(), 0),
+              record_item(6'd2, 10'd7, 7, 1'b1, rng.data(), 0));
     cycles(600);
     send(1, record_item(6'd13, 10'd9, 0, 1'b0, rng.data(), 0));
     cycles(600);
     for (int l = 0; l < 32; l++)
       for (int h = 0; h < 2; h++)
-        if (!(l == 5 && h == 1)) send(0, record_item(6'd2, 10'd7, l, h[0], rng.data(), 0));
+        if (!(l >= 5 && l <= 7 && h == 1)) send(0, record_item(6'd2, 10'd7, l, h[0], rng.data(), 0));
     for (int l = 1; l < 32; l++)
       for (int h = 0; h < 2; h++) send(1, record_item(6'd13, 10'd9, l, h[0], rng.data(), 0));
     send(1, record_item(6'd13, 10'd9, 0, 1'b1, rng.data(), 0));
@@ -1492,6 +1514,34 @@ module rgu_tb;
     wait_launched();
   endtask
 
+  // The slice reads a 32 by 16 group while both ports write 32 by 8 groups whose
+  // records step through the lanes with a stride of 1, 3, 5 or 7 from four
+  // offsets. Each write meets the read on a different number of banks, so queue
+  // entries drain out of their age order and are reused, and the oldest two words
+  // of a bank sit in entries of either order, up to the queue's full depth. No
+  // beat is repeated, so a word that the wrong entry writes shows in the data.
+  task automatic case_queue_age(int slice);
+    bit [5:0] read_node = 6'(slice);
+    bit [5:0] write_node [2] = '{6'(16 + slice), 6'(24 + slice)};
+    case_start($sformatf("queue_age slice %0d", slice));
+    set_size(0, read_node, 32, 16);
+    set_size(0, write_node[0], 32, 8);
+    set_size(1, write_node[1], 32, 8);
+    wait_both_sent();
+    all_ready();
+    for (int stride = 1; stride < 8; stride += 2)
+      for (int offset = 0; offset < 4; offset++) begin
+        bit [9:0] tag = 10'(200 + 4 * stride + offset);
+        send_group(0, read_node, tag, 0);
+        wait_sent(0);
+        for (int k = 0; k < 32; k++)
+          for (int p = 0; p < 2; p++)
+            send(p, record_item(write_node[p], tag, (offset + 8 * p + k * stride) % 32, 1'b0, rng.data(), 0));
+        wait_both_sent();
+        wait_launched();
+      end
+  endtask
+
   task automatic run_slots();
     for (int slice = 0; slice < 8; slice++) begin
       case_flush_order(slice);
@@ -1499,6 +1549,7 @@ module rgu_tb;
       case_last_beat_slots(slice);
       case_held_last_beat(slice);
       case_deep_queue(slice);
+      case_queue_age(slice);
     end
   endtask
 
