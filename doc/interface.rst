@@ -216,6 +216,11 @@ unit 1.8 of each. The testbench reports these as ``launch_latency_cycles``,
 ``slice_write_beats_per_cycle``, ``slice_read_beats_per_cycle``,
 ``unit_write_beats_per_cycle`` and ``unit_read_beats_per_cycle``.
 
+The unit stops its clock while it holds nothing. A beat that arrives then is
+taken at once, but the router takes it one cycle later than in a running unit.
+Of three beats sent back to back to an idle unit, the third is therefore taken
+two cycles after the second.
+
 Requests that meet
 ------------------
 
@@ -301,5 +306,10 @@ The router sends a slice only beats that it has already checked: lanes below
 group is checked against the group's own size and dropped outside it. ``busy`` is
 registered and rises no later than the second edge after a beat is transferred
 on ``wr_valid``, so the top waits that long after its last beat to a slice before
-it reads ``busy`` as idle. ``wr_ready`` is low and ``rd_valid`` is low while the
-slice is in reset.
+it reads ``busy`` as idle.
+
+One edge with ``rst_n`` low resets the slice. ``wr_ready`` is low after every
+edge that samples ``rst_n`` low and ``rd_valid`` after the second, and
+``wr_ready`` rises at the second edge that samples ``rst_n`` high when
+``slice_en`` is high. A reset empties the slice, so ``busy`` is low from the edge
+after the reset until the edge after the first transfer.
