@@ -35,6 +35,9 @@ export POST_PDN_TCL = $(TOP_DIR)/regions.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Wire values for estimates, fitted to sign-off's extraction of the routed top
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/boundary.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_done.tcl

@@ -14,9 +14,8 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_fast.lib
 
-# Clock wires on M5 to M7, estimated with M5 (the slice's parasitics.tcl)
+# Clock wires on M5 to M7, estimated with M5 (layer_rc.tcl)
 export MIN_CLK_ROUTING_LAYER = M5
-export LAYER_PARASITICS_FILE = $(ROUTE_DIR)/../slice/parasitics.tcl
 
 # Clock tree
 # clock_trunk.tcl builds the trunk to the slices, the delay chains and the strip taps by hand; the
