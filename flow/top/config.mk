@@ -52,6 +52,9 @@ export GPL_KEEP_OVERFLOW = 0
 # Every port is registered, so its register drives or takes the pin itself.
 export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(TOP_DIR)/repair.tcl
+# Longest unbuffered wire in um: 200 um of M2 or M3 alone gives about 175 ps of slew at SS with
+# the fitted wire values, which leaves the driver the rest of the 320 ps limit less the ECO's margin.
+export MAX_WIRE_LENGTH = 200
 
 # Timing repair, in ps
 export SETUP_SLACK_MARGIN = 20

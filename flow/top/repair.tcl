@@ -43,8 +43,8 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 941 "[llength $buffered] ports buffered at their pins: $buffered"
 source $top_flow/regroup.tcl
 
-# scan_en tree; repair leaves a net under case analysis alone unless told
-repair_design -case_ports
+# scan_en tree, and wires over MAX_WIRE_LENGTH; repair leaves a net under case analysis alone unless told
+repair_design -case_ports -max_wire_length $::env(MAX_WIRE_LENGTH)
 source $top_flow/regroup.tcl
 
 # setup, with the tool's own settings where the make include names them
