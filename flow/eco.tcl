@@ -93,7 +93,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 unset_case_analysis [get_ports $port]
             }
         }
-        repair_design -slew_margin $slew_margin -case_ports -verbose
+        set length {}
+        if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+            set length [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+        }
+        repair_design -slew_margin $slew_margin -case_ports -verbose {*}$length
         if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
             read_sdc $::env(ECO_SDC_FILE)
             set_propagated_clock [all_clocks]
@@ -156,6 +160,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "ECO: $changed nets to route again"
     global_route -end_incremental
+
+    # The end of the incremental route hands back parts of the old wires of changed nets, and the
+    # router went on from them: new two-pin nets kept the branches to their former loads, up to
+    # nine times their span. Where asked, what is left on a changed net is cleared again.
+    if {[info exists ::env(ECO_CLEAR_CHANGED)] && $::env(ECO_CLEAR_CHANGED)} {
+        set cleared 0
+        dict for {name pins} [net_pins $block] {
+            if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "ECO: $cleared changed nets cleared of wire left by the global route"
+    }
 
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -59,6 +59,8 @@ export ECO_ROUNDS = 3
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
+# Changed nets are routed afresh rather than from wire left by the global route (eco.tcl)
+export ECO_CLEAR_CHANGED = 1
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
