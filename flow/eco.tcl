@@ -79,7 +79,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    global_route -start_incremental
+    # A full global route after the repairs, where asked, in place of an incremental session
+    set full_route [expr {[info exists ::env(ECO_FULL_GLOBAL_ROUTE)] && $::env(ECO_FULL_GLOBAL_ROUTE)}]
+    if {!$full_route} {
+        global_route -start_incremental
+    }
     foreach settings {REPAIR_SETTINGS_TCL ECO_SETTINGS_TCL} {
         if {[info exists ::env($settings)]} {
             source $::env($settings)
@@ -159,22 +163,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr changed
     }
     puts "ECO: $changed nets to route again"
-    global_route -end_incremental
 
-    # The end of the incremental route hands back parts of the old wires of changed nets, and the
-    # router went on from them: new two-pin nets kept the branches to their former loads, up to
-    # nine times their span. Where asked, what is left on a changed net is cleared again.
-    if {[info exists ::env(ECO_CLEAR_CHANGED)] && $::env(ECO_CLEAR_CHANGED)} {
-        set cleared 0
-        dict for {name pins} [net_pins $block] {
-            if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-        puts "ECO: $cleared changed nets cleared of wire left by the global route"
+    # The end of an incremental route hands the router parts of the old wires of the nets whose
+    # pins changed, and it went on from them: new two-pin nets kept the branches to their former
+    # loads, up to nine times their span. A full global route leaves them nothing to go on from.
+    if {$full_route} {
+        global_route -allow_congestion {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+    } else {
+        global_route -end_incremental
     }
 
     filler_placement $::env(FILL_CELLS)

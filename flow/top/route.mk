@@ -59,8 +59,9 @@ export ECO_ROUNDS = 3
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
-# Changed nets are routed afresh rather than from wire left by the global route (eco.tcl)
-export ECO_CLEAR_CHANGED = 1
+# A full global route in each ECO round: after an incremental one the router went on from parts of
+# the changed nets' old wires, and new nets ran up to nine times their span (eco.tcl)
+export ECO_FULL_GLOBAL_ROUTE = 1
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
