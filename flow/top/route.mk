@@ -43,15 +43,14 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
-# margin in ps. Sign-off read slews up to 25% above the flow's on long wires behind launch registers
-# (401 ps where the flow saw under 288), and hold up to 15 ps below it on port and slice-output
-# paths after ECOs with margins of 3 and 5 ps.
-export ECO_SLEW_MARGIN = 25
+# margin in ps. On nets of 50 um and more sign-off's extraction reads at most 9% more capacitance
+# than the flow's in 99 nets of 100, and 1% more resistance (runs/top_rc.rst).
+export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-# and, for the ends of paths from ports and slice pins, which sign-off read up to 15 ps below the
+# and, for the ends of paths from ports and slice pins, which sign-off read up to 11.1 ps below the
 # flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
 # every end took 11,883 hold buffers and cost 90 ps of setup.
-export ECO_BOUNDARY_HOLD_MARGIN = 20
+export ECO_BOUNDARY_HOLD_MARGIN = 12
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Three rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes,
 # and after the second, slews up to 558 ps on nets of the second round's new buffers
