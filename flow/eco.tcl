@@ -31,8 +31,18 @@ proc extract {spef} {
 proc misses {setup_margin hold_margin} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    # Limits are counted with the held ports released, as sign-off reads them.
+    if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+        foreach port $::env(ECO_SLEW_HELD_PORTS) {
+            unset_case_analysis [get_ports $port]
+        }
+    }
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
+    if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+        read_sdc $::env(ECO_SDC_FILE)
+        set_propagated_clock [all_clocks]
+    }
     puts [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps; slew, load and fanout misses %d" \
               $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
               $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $limits]
