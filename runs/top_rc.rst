@@ -88,6 +88,8 @@ Commit  Change
 fe8990c ``ECO_FULL_GLOBAL_ROUTE = 1``: each ECO round routes the changed nets in a full global
         route, without an incremental session
 8a8e755 ECO margins down (below)
+9c4829f the ECO counts its limit misses with ``scan_en`` released, as its repair and sign-off
+        read them; before, it stopped seeing the scan enable's tree after the first round
 ======= ==================================================================================
 
 9db86b9 first cleared the wire left on changed nets after the incremental route; it found none
@@ -118,7 +120,9 @@ Agreement before and after
 
 Every layout below was built with ``make final-top`` (``TOP_THREADS=4``). Run 1 is the fitted
 values and the wire bound with the incremental ECO route, run 2 adds the full route, run 3 the
-lower margins; runs 2 and 3 start from run 1's routed database.
+lower margins and run 4 the ECO's count with ``scan_en`` released; runs 2 to 4 start from run
+1's routed database. Run 4 is the layout in the build folder, and its sign-off run passed both
+checks (``slack`` 36 of 36, ``electrical`` 13 of 13).
 
 ======== ======= ================= ================ =================== =====================
 Layout   Commit  Setup, flow /     Hold, flow /     Slews over SS, TT,  Worst slew at SS,
@@ -128,19 +132,22 @@ R15      3dee987 -34.1 / +18.6     +9.5 / +8.5      19, 3, 3 / 10, 1, 1 513.0 / 
 Run 1    9db86b9 -24.8 / +7.4      +10.8 / +10.5    8, 1, 1 / 8, 1, 1   426.2 / 403.1
 Run 2    fe8990c +28.3 / +37.5     +10.8 / +10.5    0, 0, 0 / 0, 0, 0   not read
 Run 3    8a8e755 +22.0 / +29.8     +10.8 / +10.5    1, 0, 0 / 0, 0, 0   320.3 / 311.2
+Run 4    9c4829f +22.0 / +29.8     +10.8 / +10.5    0, 0, 0 / 0, 0, 0   287.3 / 286.8
 ======== ======= ================= ================ =================== =====================
 
-The flow's slews here are read with ``scan_en`` released, as sign-off reads them; the ECO's
-own count holds it and gave 0 on run 3. The one pin over in the flow is ``load_slew115578/A``
-on the scan enable's tree, 320.3 ps, which sign-off reads at 311.2 ps. Setup now differs by
-7.8 ps, 0.9% of the 909 ps period, against 52.7 ps (5.8%) on R15; hold by 0.3 ps, as before.
-Slews were 12% lower at sign-off than in the flow at the worst pin of R15 and are 3% lower on
-run 3; over the 895 pins of run 3 at 250 ps or more, sign-off reads a median of 0.92 of the
-flow's slew and at most 1.032 of it. Sign-off's worst slews at TT and FF are 247.9 and
-240.5 ps against the flow's 266.5 and 256.1 ps.
+The flow's slews here are read with ``scan_en`` released, as sign-off reads them (runs 1 and
+2 with it held, as the ECO counted them then). On run 3
+the ECO still counted its misses with ``scan_en`` held and ended with none; the one pin over
+in the flow, ``load_slew115578/A`` on the scan enable's tree at 320.3 ps (311.2 ps at
+sign-off), took four buffers in the second round of run 4. Setup now differs by 7.8 ps, 0.9%
+of the 909 ps period, against 52.7 ps (5.8%) on R15; hold by 0.3 ps, as before. Slews were
+12% lower at sign-off than in the flow at the worst pin of R15 and are 0.2% lower on run 4;
+over the 878 pins of run 4 at 250 ps or more, sign-off reads a median of 0.92 of the flow's
+slew and at most 1.032 of it. Sign-off's worst slews at TT and FF are 247.9 and 240.5 ps
+against the flow's 265.4 and 256.1 ps.
 
 Per end, with the flow's timer on sign-off's SPEF, which gives sign-off's figures (sign-off
-less flow, ps, on ends under 60 ps of slack):
+less flow, ps, on ends under 60 ps of slack; run 4 differs from run 3 by four buffers):
 
 ======================== ==================== ====================
 Ends                     R15: min, p1, max    Run 3: min, p1, max
@@ -190,10 +197,6 @@ the comparison sees a change.
 Not checked
 -----------
 
-- The ECO counts limit misses with ``scan_en`` held, so after its first round it no longer sees
-  the scan enable's tree; on run 3 that tree's worst pin is 0.3 ps over the limit in the flow's
-  reading and 8.8 ps under it at sign-off. Counting the misses with the held ports released is
-  the next step.
 - Only ``slack`` and ``electrical`` of sign-off were run; clocks, IR drop, DRC, LVS and the
   rest of the whole run were not run on these layouts, and the new placement (wire bound) was
   not looked at for congestion beyond the global-route overflow.
