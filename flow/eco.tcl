@@ -31,8 +31,18 @@ proc extract {spef} {
 proc misses {setup_margin hold_margin} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    # Limits are counted with the held ports released, as sign-off reads them.
+    if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+        foreach port $::env(ECO_SLEW_HELD_PORTS) {
+            unset_case_analysis [get_ports $port]
+        }
+    }
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                       + [sta::max_fanout_violation_count]}]
+    if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
+        read_sdc $::env(ECO_SDC_FILE)
+        set_propagated_clock [all_clocks]
+    }
     puts [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps; slew, load and fanout misses %d" \
               $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
               $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $limits]
@@ -79,7 +89,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    global_route -start_incremental
+    # A full global route after the repairs, where asked, in place of an incremental session
+    set full_route [expr {[info exists ::env(ECO_FULL_GLOBAL_ROUTE)] && $::env(ECO_FULL_GLOBAL_ROUTE)}]
+    if {!$full_route} {
+        global_route -start_incremental
+    }
     foreach settings {REPAIR_SETTINGS_TCL ECO_SETTINGS_TCL} {
         if {[info exists ::env($settings)]} {
             source $::env($settings)
@@ -93,7 +107,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
                 unset_case_analysis [get_ports $port]
             }
         }
-        repair_design -slew_margin $slew_margin -case_ports -verbose
+        set length {}
+        if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+            set length [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+        }
+        repair_design -slew_margin $slew_margin -case_ports -verbose {*}$length
         if {[info exists ::env(ECO_SLEW_HELD_PORTS)]} {
             read_sdc $::env(ECO_SDC_FILE)
             set_propagated_clock [all_clocks]
@@ -155,7 +173,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr changed
     }
     puts "ECO: $changed nets to route again"
-    global_route -end_incremental
+
+    # The end of an incremental route hands the router parts of the old wires of the nets whose
+    # pins changed, and it went on from them: new two-pin nets kept the branches to their former
+    # loads, up to nine times their span. A full global route leaves them nothing to go on from.
+    if {$full_route} {
+        global_route -allow_congestion {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+    } else {
+        global_route -end_incremental
+    }
 
     filler_placement $::env(FILL_CELLS)
     global_connect

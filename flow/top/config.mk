@@ -35,6 +35,9 @@ export POST_PDN_TCL = $(TOP_DIR)/regions.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Wire values for estimates, fitted to sign-off's extraction of the routed top
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/boundary.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_done.tcl
@@ -49,6 +52,9 @@ export GPL_KEEP_OVERFLOW = 0
 # Every port is registered, so its register drives or takes the pin itself.
 export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(TOP_DIR)/repair.tcl
+# Longest unbuffered wire in um: 200 um of M2 or M3 alone gives about 175 ps of slew at SS with
+# the fitted wire values, which leaves the driver the rest of the 320 ps limit less the ECO's margin.
+export MAX_WIRE_LENGTH = 200
 
 # Timing repair, in ps
 export SETUP_SLACK_MARGIN = 20

@@ -14,9 +14,8 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rgu_slice_fast.lib
 
-# Clock wires on M5 to M7, estimated with M5 (the slice's parasitics.tcl)
+# Clock wires on M5 to M7, estimated with M5 (layer_rc.tcl)
 export MIN_CLK_ROUTING_LAYER = M5
-export LAYER_PARASITICS_FILE = $(ROUTE_DIR)/../slice/parasitics.tcl
 
 # Clock tree
 # clock_trunk.tcl builds the trunk to the slices, the delay chains and the strip taps by hand; the
@@ -44,15 +43,14 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
-# margin in ps. Sign-off read slews up to 25% above the flow's on long wires behind launch registers
-# (401 ps where the flow saw under 288), and hold up to 15 ps below it on port and slice-output
-# paths after ECOs with margins of 3 and 5 ps.
-export ECO_SLEW_MARGIN = 25
+# margin in ps. On nets of 50 um and more sign-off's extraction reads at most 9% more capacitance
+# than the flow's in 99 nets of 100, and 1% more resistance (runs/top_rc.rst).
+export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-# and, for the ends of paths from ports and slice pins, which sign-off read up to 15 ps below the
+# and, for the ends of paths from ports and slice pins, which sign-off read up to 11.1 ps below the
 # flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
 # every end took 11,883 hold buffers and cost 90 ps of setup.
-export ECO_BOUNDARY_HOLD_MARGIN = 20
+export ECO_BOUNDARY_HOLD_MARGIN = 12
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Three rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes,
 # and after the second, slews up to 558 ps on nets of the second round's new buffers
@@ -60,6 +58,9 @@ export ECO_ROUNDS = 3
 # Slews on the scan enable's tree, which case analysis holds constant in the flow's timing, were the
 # most of 233 pins over the limit at sign-off
 export ECO_SLEW_HELD_PORTS = scan_en
+# A full global route in each ECO round: after an incremental one the router went on from parts of
+# the changed nets' old wires, and new nets ran up to nine times their span (eco.tcl)
+export ECO_FULL_GLOBAL_ROUTE = 1
 
 # Routing: fillers before detailed routing, as in the slice
 # No repair at global routing: there its design repair added 28,000 buffers against the estimated
