@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 INSERTION_LIMIT_PS = 595.0
@@ -34,8 +35,17 @@ def clock_path_limit(constraints):
     return min(values) if values else None
 
 
+def layout(args, level, corner):
+    """The layout and SPEF of a level at a corner: a sign-off run's database where one is given, else the DEF."""
+    run = getattr(args, f"{level}_run")
+    if run:
+        return str(Path(run) / "layout" / "final.odb"), str(Path(run) / "parasitics" / f"{CORNERS[corner]}.spef")
+    return getattr(args, f"{level}_def"), getattr(args, f"{level}_spef") or ""
+
+
 def measure(args, level, corner, mode, slews):
     out = Path(args.work) / f"{level}_{corner}_{mode}.tsv"
+    def_file, spef = layout(args, level, corner)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.unlink(missing_ok=True)
     lefs = args.lef + (args.partition_lef if level == "top" else [])
@@ -43,8 +53,8 @@ def measure(args, level, corner, mode, slews):
     if level == "top":
         libs += [args.partition_lib[corner]] if corner in args.partition_lib else []
     env = dict(os.environ, CLOCK_LEFS=" ".join(lefs), CLOCK_LIBS=" ".join(libs), CLOCK_MODE=mode,
-               CLOCK_DEF=getattr(args, f"{level}_def"), CLOCK_SPEF=getattr(args, f"{level}_spef") or "",
-               CLOCK_RCX=args.extract_rules if getattr(args, f"{level}_routed") else "",
+               CLOCK_DEF=def_file, CLOCK_ODB=def_file if def_file.endswith(".odb") else "", CLOCK_SPEF=spef,
+               CLOCK_RCX=args.extract_rules if getattr(args, f"{level}_routed") and not spef else "",
                CLOCK_SDC=getattr(args, f"{level}_sdc"), CLOCK_PARASITICS=args.parasitics,
                CLOCK_PARTITION=args.partition, CLOCK_OUT=str(out), CLOCK_SLEWS="1" if slews else "0",
                PLATFORM_DIR=args.platform)
@@ -58,6 +68,7 @@ def measure(args, level, corner, mode, slews):
     slew = {}
     header = ""
     tree = 0
+    unannotated = None
     for line in out.read_text().splitlines():
         if line.startswith("#"):
             header = line[2:]
@@ -65,12 +76,16 @@ def measure(args, level, corner, mode, slews):
         fields = line.split("\t")
         if fields[0] == "tree":
             tree = int(fields[1])
+        elif fields[0] == "unannotated":
+            unannotated = int(fields[1])
         elif fields[0] == "sink":
             sinks[fields[2]] = (fields[1], float(fields[3]), float(fields[4]))
         else:
             slew[fields[1]] = float(fields[2])
     if tree == 0:
-        return None, f"the {level} has no clock tree yet ({getattr(args, f'{level}_def')})"
+        return None, f"the {level} has no clock tree yet ({def_file})"
+    if "estimated" not in header and unannotated != 0:
+        return None, f"{unannotated} loaded drivers of the {level} without parasitics ({corner}, {header})"
     if not sinks:
         return None, f"the {level}'s timing finds no clock sinks ({log})"
     return {"sinks": sinks, "slews": slew, "source": header, "tree": tree}, None
@@ -87,10 +102,12 @@ def spread(name, late, early=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-run", help="the slice's sign-off run folder, whose DEF and SPEF win")
+    parser.add_argument("--slice-def")
     parser.add_argument("--slice-spef")
     parser.add_argument("--slice-sdc", required=True)
     parser.add_argument("--slice-routed", action="store_true", help="extract the slice's wires where no SPEF is given")
+    parser.add_argument("--top-run", help="the top's sign-off run folder, whose DEF and SPEF win")
     parser.add_argument("--top-def")
     parser.add_argument("--top-spef")
     parser.add_argument("--top-sdc")
@@ -103,6 +120,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--parasitics", required=True, help="wire values for estimates")
     parser.add_argument("--constraints", required=True, help="folder of the SDC files")
+    parser.add_argument("--jobs", type=int, default=3, help="openroad sessions at once")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     args.partition_lib = dict(item.split("=", 1) for item in args.partition_lib)
@@ -111,7 +129,15 @@ def main():
     unmeasured = []
 
     # Insertion and skew: slow corner, functional mode, late derate of the SDC
-    if not Path(args.slice_def).is_file():
+    for level in ("slice", "top"):
+        run = getattr(args, f"{level}_run")
+        if run:
+            absent = [name for corner in CORNERS for name in layout(args, level, corner) if not Path(name).is_file()]
+            if absent:
+                print(f"FAIL clock_tree: not measured: no {absent[0]} in the {level}'s sign-off run")
+                sys.exit(1)
+    slice_def = layout(args, "slice", "slow")[0]
+    if not slice_def or not Path(slice_def).is_file():
         print("FAIL clock_tree: not measured: no layout of the slice with its clock tree")
         sys.exit(1)
     slice_run, error = measure(args, "slice", "slow", "func", False)
@@ -127,7 +153,8 @@ def main():
         spread("slice, pin to SRAMs", srams)
 
     top_run = None
-    if args.top_def and Path(args.top_def).is_file():
+    top_def = layout(args, "top", "slow")[0]
+    if top_def and Path(top_def).is_file():
         top_run, error = measure(args, "top", "slow", "func", False)
         if error:
             misses.append(error)
@@ -157,19 +184,19 @@ def main():
         print(f"no set_max_transition -clock_path in {args.constraints}: clock-path slew has no limit to check")
     else:
         levels = ["slice"] + (["top"] if top_run else [])
-        for level in levels:
-            for corner in CORNERS:
-                for mode in ("func", "shift"):
-                    run, error = measure(args, level, corner, mode, True)
-                    if error:
-                        misses.append(error)
-                        continue
-                    worst = max(run["slews"].items(), key=lambda item: item[1], default=("none", 0.0))
-                    over = [pin for pin, value in run["slews"].items() if value > limit]
-                    print(f"slew {level:<5} {corner:<7} {mode:<5} worst {worst[1]:6.1f} ps at {worst[0]}, "
-                          f"{len(over)} of {len(run['slews'])} pins over {limit:g} ps")
-                    if over:
-                        misses.append(f"{len(over)} clock pins of the {level} over {limit:g} ps ({corner}, {mode})")
+        cases = [(level, corner, mode) for level in levels for corner in CORNERS for mode in ("func", "shift")]
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            outcomes = list(pool.map(lambda case: measure(args, *case, True), cases))
+        for (level, corner, mode), (run, error) in zip(cases, outcomes):
+            if error:
+                misses.append(error)
+                continue
+            worst = max(run["slews"].items(), key=lambda item: item[1], default=("none", 0.0))
+            over = [pin for pin, value in run["slews"].items() if value > limit]
+            print(f"slew {level:<5} {corner:<7} {mode:<5} worst {worst[1]:6.1f} ps at {worst[0]}, "
+                  f"{len(over)} of {len(run['slews'])} pins over {limit:g} ps")
+            if over:
+                misses.append(f"{len(over)} clock pins of the {level} over {limit:g} ps ({corner}, {mode})")
 
     for item in unmeasured:
         print(f"FAIL clock_tree: not measured: {item}")

@@ -51,10 +51,10 @@ PARTITION_SLOW     = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_slow.
 PARTITION_TYPICAL  = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_typical.lib) $(PARTITION_SLOW))
 
 .PHONY: checks check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset check-flat-timing
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires
 
 checks: check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset check-flat-timing
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires
 
 # Cell models and netlists of the layouts
 $(CELL_MODELS): scripts/cell_models.py
@@ -64,19 +64,23 @@ $(CELL_MODELS): scripts/cell_models.py
 layout_netlist = mkdir -p $(dir $(2)) && NETLIST_FROM=$(1) NETLIST_TO=$(2) $(PNR) flow/write_netlist.tcl > $(2).log 2>&1 \
                  || { echo "FAIL netlist: none written from $(1), see $(2).log"; exit 1; }
 
+# Sign-off runs of the levels, whose databases and parasitics the clock check reads
+TOP_SIGNOFF_RUN   ?= build/signoff/rgu
+SLICE_SIGNOFF_RUN ?= build/signoff/rgu_slice
+
+# A level with a sign-off run is timed on that run's database and its parasitics at each corner.
+signoff_run = $(if $(wildcard $(1)/layout/final.odb),$(1))
+
 # Clock tree: insertion and skew over both levels, and clock-path slews where the constraints limit them
-# The routed top's wires come from the layout tool's own extraction: OpenROAD's extraction of the
-# top's DEF left the clock trunk's wires out (114.9 ps to the slice pins, against 274 ps).
 check-clock-tree:
-	$(if $(call routed,$(TOP_CLOCK_STAGE)),mkdir -p $(CHECKS)/clock && EXTRACT_FROM=$(top_odb_$(TOP_CLOCK_STAGE)) \
-	  EXTRACT_RULES=$(CHECK_RULES) EXTRACT_TO=$(CHECKS)/clock/rgu.spef $(PNR) scripts/extract_parasitics.tcl \
-	  > $(CHECKS)/clock/extract.log 2>&1 || { echo "FAIL clock_tree: no parasitics of the top (see $(CHECKS)/clock/extract.log)"; exit 1; })
 	python3 scripts/check_clock_tree.py --work $(CHECKS)/clock --platform $(ASAP7_DIR) --constraints constraints \
 	  --parasitics $(CHECK_WIRES) --extract-rules $(CHECK_RULES) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $(addprefix --slice-run ,$(call signoff_run,$(SLICE_SIGNOFF_RUN))) \
 	  --slice-def "$(slice_def_$(SLICE_CLOCK_STAGE))" --slice-sdc $(SLICE_SDC) \
 	  $(if $(call routed,$(SLICE_CLOCK_STAGE)),--slice-routed) \
 	  $(addprefix --slice-spef ,$(call SLICE_SPEF,$(SLICE_CLOCK_STAGE))) \
-	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(TOP_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-spef $(CHECKS)/clock/rgu.spef) \
+	  $(addprefix --top-run ,$(call signoff_run,$(TOP_SIGNOFF_RUN))) \
+	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(TOP_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-routed) \
 	  $(addprefix --partition-lef ,$(PARTITION_LEF)) $(addprefix --partition-lib slow=,$(PARTITION_SLOW)) \
 	  $(foreach corner,typical fast,$(addprefix --partition-lib $(corner)=,$(wildcard $(SLICE_BUILD)/views/rgu_slice_$(corner).lib)))
 
@@ -180,3 +184,17 @@ check-flat-timing:
 	  --top-netlist $(CHECKS)/flat/rgu.v --top-spef $(CHECKS)/flat/rgu.spef --sdc $(TOP_SDC) \
 	  --slice-netlist $(SLICE_BUILD)/views/rgu_slice.v --slice-spef $(SLICE_BUILD)/views/rgu_slice.spef \
 	  --slice-sdc $(SLICE_SDC)
+
+# The top's final DEF, which sign-off reads, against its database: every net's routed wire length
+# as OpenROAD reads the DEF back
+DEF_WIRE_NETS = clock_input_clk clock_trunk_root_clk clock_trunk_0_clk clock_trunk_1_clk \
+                clock_spur_0_clk clock_spur_1_clk clock_spur_2_clk clock_spur_3_clk
+
+check-def-wires:
+	@test -f $(top_def_final) || { echo "FAIL def_wires: no final DEF of the top ($(top_def_final))"; exit 1; }
+	mkdir -p $(CHECKS)/wires
+	WIRES_ODB=$(top_odb_final) WIRES_OUT=$(CHECKS)/wires/rgu.tsv $(PNR) scripts/net_wires.tcl > $(CHECKS)/wires/database.log 2>&1 \
+	  || { echo "FAIL def_wires: the database's wires not listed, see $(CHECKS)/wires/database.log"; exit 1; }
+	openroad -python -exit scripts/check_def_wires.py --def $(top_def_final) --database-wires $(CHECKS)/wires/rgu.tsv \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(PLATFORM_LEF)/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PARTITION_LEF)) \
+	  $(addprefix --show ,$(DEF_WIRE_NETS))

@@ -1,23 +1,41 @@
 # Clock arrivals at the sinks of one level, and slews on its clock tree, in openroad
 
-foreach lef $::env(CLOCK_LEFS) {
-    read_lef $lef
-}
 foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib
 }
-read_def $::env(CLOCK_DEF)
+if {$::env(CLOCK_ODB) ne ""} {
+    read_db $::env(CLOCK_ODB)
+} else {
+    foreach lef $::env(CLOCK_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(CLOCK_DEF)
+}
 set ::SIGNOFF_MODE $::env(CLOCK_MODE)
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics: read, extracted from the routed wires, or estimated from the placement
+# Names that hold '/' as a plain character (those of kept modules) come with another divider in a
+# SPEF, and the timer must read it with that one.
+proc read_parasitics {file} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    read_spef $file
+    sta::set_path_divider /
+}
+
 if {$::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
+    read_parasitics $::env(CLOCK_SPEF)
     set wires "SPEF $::env(CLOCK_SPEF)"
 } elseif {$::env(CLOCK_RCX) ne ""} {
+    # The extraction stays in the database until it is written and read back. Timed without that
+    # step, every net of the top was unannotated and the slice pins came out at 114.9 ps.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(CLOCK_RCX)
+    set extracted [file rootname $::env(CLOCK_OUT)].spef
+    write_spef $extracted
+    read_parasitics $extracted
     set wires "extracted from the routed wires"
 } else {
     source $::env(CLOCK_PARASITICS)
@@ -28,6 +46,24 @@ if {$::env(CLOCK_SPEF) ne ""} {
 set out [open $::env(CLOCK_OUT) w]
 puts $out "# $::env(CLOCK_DEF), mode $::env(CLOCK_MODE), wires $wires"
 puts $out "tree\t[llength [get_cells -quiet clkbuf_*]]"
+
+# Loaded drivers without parasitics
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+foreach line [split $text "\n"] {
+    if {[string match "Found * partially*" $line]} {
+        break
+    }
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq "" || [llength [get_pins -of_objects $net]] > 1} {
+            incr unannotated
+        }
+    }
+}
+set partial 0
+regexp {Found (\d+) partially unannotated drivers} $text -> partial
+puts $out "unannotated\t[expr {$unannotated + $partial}]"
 
 # Sinks: flops, SRAMs and partitions, by their rising clock
 set partition $::env(CLOCK_PARTITION)
