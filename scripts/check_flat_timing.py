@@ -1,4 +1,4 @@
-"""Setup and hold of the whole unit, timed flat with every slice copy's own netlist and parasitics."""
+"""Setup and hold of the whole unit, timed flat on the sign-off runs' netlists and parasitics of both levels."""
 
 import argparse
 import os
@@ -10,20 +10,23 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).with_name("flat_timing.tcl")
 SRAM_LIBRARY = "fakeram_256x64.lib"
-# The kit's NLDM files of each corner, as the platform lists them for every threshold
-CORNERS = {"SS": "WC", "TT": "TC", "FF": "BC"}
+CORNERS = ("SS", "TT", "FF")
 GROUPS = ("AO_{vt}_{corner}_nldm_211120.lib.gz", "INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
           "OA_{vt}_{corner}_nldm_211120.lib.gz", "SEQ_{vt}_{corner}_nldm_220123.lib",
           "SIMPLE_{vt}_{corner}_nldm_211120.lib.gz")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
 MODES = ("func", "shift")
-SETUP_CORNERS = ("SS", "TT")
 
 
 def libraries(platform, corner):
     folder = Path(platform) / "lib" / "NLDM"
     found = [folder / f"asap7sc7p5t_{group.format(vt=vt, corner=corner)}" for group in GROUPS for vt in THRESHOLDS]
     return found + [folder / SRAM_LIBRARY]
+
+
+def run_files(folder, corner):
+    """A sign-off run's final netlist and its parasitics at one corner."""
+    return Path(folder) / "layout" / "final.v", Path(folder) / "parasitics" / f"{corner}.spef"
 
 
 def parse(report):
@@ -78,9 +81,11 @@ def run(args, corner, mode):
     missing = [str(lib) for lib in libs if not lib.is_file()]
     if missing:
         return None, 0.0, f"no library {missing[0]}"
+    top_netlist, top_spef = run_files(args.top_run, corner)
+    slice_netlist, slice_spef = run_files(args.slice_run, corner)
     env = dict(os.environ, FLAT_LIBS=" ".join(str(lib) for lib in libs), FLAT_CORNER=corner, FLAT_MODE=mode,
-               FLAT_TOP_NETLIST=args.top_netlist, FLAT_TOP_SPEF=args.top_spef, FLAT_SDC=args.sdc,
-               FLAT_SLICE_NETLIST=args.slice_netlist, FLAT_SLICE_SPEF=args.slice_spef, FLAT_SLICE_SDC=args.slice_sdc,
+               FLAT_TOP_NETLIST=str(top_netlist), FLAT_TOP_SPEF=str(top_spef), FLAT_SDC=args.sdc,
+               FLAT_SLICE_NETLIST=str(slice_netlist), FLAT_SLICE_SPEF=str(slice_spef), FLAT_SLICE_SDC=args.slice_sdc,
                FLAT_REPORT=str(report), FLAT_PATHS=str(paths), FLAT_PATH_COUNT=str(args.paths))
     env.pop("SIGNOFF_MODE", None)
     start = time.monotonic()
@@ -108,7 +113,7 @@ def judge(args, corner, mode, result):
     misses = []
     if result["copies"] != args.copies:
         misses.append(f"{where}: {result['copies']} slice copies linked, not {args.copies}")
-    if result["top_spef"] != args.top_spef:
+    if result["top_spef"] != str(run_files(args.top_run, corner)[1]):
         misses.append(f"{where}: the top's parasitics not read")
     if result["unannotated"]:
         names = " ".join(result["unannotated_names"][:3])
@@ -119,8 +124,7 @@ def judge(args, corner, mode, result):
     unclocked = sum(values[1] for values in result["clocks"].values())
     if unclocked:
         misses.append(f"{where}: {unclocked} flops with no clock arrival")
-    checks = ["hold"] + (["setup"] if corner in SETUP_CORNERS else [])
-    for check in checks:
+    for check in ("setup", "hold"):
         if result[check] is None:
             misses.append(f"{where}: no {check} path is constrained")
             continue
@@ -132,23 +136,21 @@ def judge(args, corner, mode, result):
     return misses
 
 
-def figures(result, check, judged):
+def figures(result, check):
     values = result[check]
     text = "none" if values is None else f"WNS {values[0]:7.1f} TNS {values[1]:9.1f} ps {values[2]:5d} ep"
-    return f"{check} {text} ({'judged' if judged else 'not judged'})"
+    return f"{check} {text}"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--top-run", required=True, help="the top's sign-off run folder")
     parser.add_argument("--sdc", required=True, help="the unit's constraints")
-    parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--slice-spef", required=True)
+    parser.add_argument("--slice-run", required=True, help="the slice's sign-off run folder")
     parser.add_argument("--slice-sdc", required=True, help="the slice's constraints, for its derates on library cells")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--corner", action="append", choices=list(CORNERS), help="default: every corner")
+    parser.add_argument("--corner", action="append", choices=CORNERS, help="default: every corner")
     parser.add_argument("--mode", action="append", choices=list(MODES), help="default: both modes")
     parser.add_argument("--paths", type=int, default=5, help="worst paths reported for setup and for hold")
     parser.add_argument("--jobs", type=int, default=3, help="sta sessions at once")
@@ -159,19 +161,22 @@ def main():
     args = parser.parse_args()
     Path(args.work).mkdir(parents=True, exist_ok=True)
 
-    inputs = {"top netlist": args.top_netlist, "top parasitics": args.top_spef, "unit SDC": args.sdc,
-              "slice netlist": args.slice_netlist, "slice parasitics": args.slice_spef, "slice SDC": args.slice_sdc}
+    corners = args.corner or list(CORNERS)
+    modes = args.mode or list(MODES)
+    inputs = {"unit SDC": args.sdc, "slice SDC": args.slice_sdc}
+    for level, folder in (("top", args.top_run), ("slice", args.slice_run)):
+        inputs[f"{level} netlist"] = run_files(folder, corners[0])[0]
+        for corner in corners:
+            inputs[f"{level} parasitics at {corner}"] = run_files(folder, corner)[1]
     absent = [f"{what} ({path})" for what, path in inputs.items() if not Path(path).is_file() or not os.path.getsize(path)]
     if absent:
         for item in absent:
             print(f"FAIL flat_timing: not timed: no {item}")
         sys.exit(1)
-    print(f"top: {args.top_netlist}, parasitics {args.top_spef}")
-    print(f"slice: {args.slice_netlist}, parasitics {args.slice_spef}, in {args.copies} copies")
-    print(f"setup is judged at {' and '.join(SETUP_CORNERS)}, hold at every corner (slack in ps, ep for violating endpoints)")
+    print(f"top: {inputs['top netlist']}, parasitics {Path(args.top_run) / 'parasitics'}")
+    print(f"slice: {inputs['slice netlist']}, parasitics {Path(args.slice_run) / 'parasitics'}, in {args.copies} copies")
+    print("slack in ps, ep for violating endpoints")
 
-    corners = args.corner or list(CORNERS)
-    modes = args.mode or list(MODES)
     runs = [(corner, mode) for corner in corners for mode in modes]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda item: run(args, *item), runs))
@@ -185,8 +190,7 @@ def main():
         sinks = [entry for entry in result["clocks"].values() if entry[2] is not None]
         early = min((item[2] for item in sinks), default=float("nan"))
         late = max((item[3] for item in sinks), default=float("nan"))
-        print(f"{corner} {mode:<5} {figures(result, 'setup', corner in SETUP_CORNERS)}  "
-              f"{figures(result, 'hold', True)}  clock at flops {early:.1f} to {late:.1f} ps  ({seconds:.0f} s)")
+        print(f"{corner} {mode:<5} {figures(result, 'setup')}  {figures(result, 'hold')}  clock at flops {early:.1f} to {late:.1f} ps  ({seconds:.0f} s)")
         misses += judge(args, corner, mode, result)
 
     print(f"reports: {args.work}/CORNER_MODE.tsv, paths in CORNER_MODE.paths")
@@ -194,9 +198,7 @@ def main():
         print(f"FAIL flat_timing: {miss}")
     if misses:
         sys.exit(1)
-    setup = " and ".join(corner for corner in SETUP_CORNERS if corner in corners)
-    print(f"PASS flat_timing: setup met at {setup or 'no corner'}, hold at {', '.join(corners)}, "
-          f"in {' and '.join(modes)} mode")
+    print(f"PASS flat_timing: setup and hold met at {', '.join(corners)}, in {' and '.join(modes)} mode")
 
 
 main()

@@ -64,7 +64,7 @@ $(CELL_MODELS): scripts/cell_models.py
 layout_netlist = mkdir -p $(dir $(2)) && NETLIST_FROM=$(1) NETLIST_TO=$(2) $(PNR) flow/write_netlist.tcl > $(2).log 2>&1 \
                  || { echo "FAIL netlist: none written from $(1), see $(2).log"; exit 1; }
 
-# Sign-off runs of the levels, whose databases and parasitics the clock check reads
+# Sign-off runs of the levels, whose netlists, databases and parasitics the timing checks read
 TOP_SIGNOFF_RUN   ?= build/signoff/rgu
 SLICE_SIGNOFF_RUN ?= build/signoff/rgu_slice
 
@@ -171,19 +171,12 @@ check-xprop-reset: $(CELL_MODELS) $(SLICE_BUILD)/synth/rgu_slice.v
 	  | tee $(CHECKS)/xprop/unit.log | grep -E "^(PASS|FAIL|ERROR)|rgu:" \
 	  || { grep -q "^FAIL" $(CHECKS)/xprop/unit.log || echo "FAIL xprop_reset: the unit's run failed, see $(CHECKS)/xprop/unit.log"; exit 1; }
 
-# Setup and hold of the unit, timed flat at every corner and mode: the top's final netlist and extracted
-# parasitics, with the slice's own netlist and parasitics in each of its copies
+# Setup and hold of the unit, timed flat at every corner and mode on what sign-off timed: each
+# level's final netlist and parasitics from its own sign-off run, with the slice's in every copy.
+# A missing run fails the check.
 check-flat-timing:
-	@test -f $(top_odb_final) || { echo "FAIL flat_timing: not timed: no final layout of the top ($(top_odb_final))"; exit 1; }
-	$(call layout_netlist,$(top_odb_final),$(CHECKS)/flat/rgu.v)
-	rm -f $(CHECKS)/flat/rgu.spef
-	EXTRACT_FROM=$(top_odb_final) EXTRACT_RULES=$(CHECK_RULES) EXTRACT_TO=$(CHECKS)/flat/rgu.spef \
-	  $(PNR) scripts/extract_parasitics.tcl > $(CHECKS)/flat/extract.log 2>&1 \
-	  || { echo "FAIL flat_timing: no parasitics extracted from $(top_odb_final), see $(CHECKS)/flat/extract.log"; exit 1; }
 	python3 scripts/check_flat_timing.py --work $(CHECKS)/flat --platform $(ASAP7_DIR) \
-	  --top-netlist $(CHECKS)/flat/rgu.v --top-spef $(CHECKS)/flat/rgu.spef --sdc $(TOP_SDC) \
-	  --slice-netlist $(SLICE_BUILD)/views/rgu_slice.v --slice-spef $(SLICE_BUILD)/views/rgu_slice.spef \
-	  --slice-sdc $(SLICE_SDC)
+	  --top-run $(TOP_SIGNOFF_RUN) --sdc $(TOP_SDC) --slice-run $(SLICE_SIGNOFF_RUN) --slice-sdc $(SLICE_SDC)
 
 # The top's final DEF, which sign-off reads, against its database: every net's routed wire length
 # as OpenROAD reads the DEF back

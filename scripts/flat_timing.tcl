@@ -9,9 +9,7 @@ link_design rgu
 
 # Parasitics: the top's, then the slice's own in every copy
 set copies [lsort -dictionary [lmap cell [get_cells -filter "ref_name == rgu_slice" *] {get_full_name $cell}]]
-if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_spef $::env(FLAT_TOP_SPEF)
-}
+read_spef $::env(FLAT_TOP_SPEF)
 foreach copy $copies {
     read_spef -path $copy $::env(FLAT_SLICE_SPEF)
 }
@@ -54,8 +52,7 @@ foreach clock [all_clocks] {
 set out [open $::env(FLAT_REPORT) w]
 puts $out [join [list design rgu mode $::env(FLAT_MODE) corner $::env(FLAT_CORNER) copies [llength $copies] \
                      released $released] "\t"]
-puts $out [join [list parasitics top [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none" : $::env(FLAT_TOP_SPEF)}] \
-                     slice $::env(FLAT_SLICE_SPEF)] "\t"]
+puts $out [join [list parasitics top $::env(FLAT_TOP_SPEF) slice $::env(FLAT_SLICE_SPEF)] "\t"]
 
 # Drivers without parasitics. Those of dangling nets (unused adder outputs, spare taps) load nothing
 # and are only counted.

@@ -1,5 +1,0 @@
-# Parasitics of a routed database, extracted with the kit's rules
-read_db $::env(EXTRACT_FROM)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
-write_spef $::env(EXTRACT_TO)
