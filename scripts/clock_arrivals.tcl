@@ -35,6 +35,8 @@ if {$::env(CLOCK_SPEF) ne ""} {
     extract_parasitics -ext_model_file $::env(CLOCK_RCX)
     set extracted [file rootname $::env(CLOCK_OUT)].spef
     write_spef $extracted
+    # OpenROAD writes such names with the divider '/', so the flat layout's SPEF is given another.
+    exec sed -i {s/^\*DIVIDER \/$/*DIVIDER |/} $extracted
     read_parasitics $extracted
     set wires "extracted from the routed wires"
 } else {
