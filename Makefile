@@ -25,6 +25,7 @@ FORCE:
 
 include flow/slice/slice.mk
 include flow/top/top.mk
+include flow/views.mk
 include scripts/checks.mk
 include flow/ci.mk
 
@@ -36,6 +37,7 @@ help:
 	@echo "make model       scheduler rate table"
 	@echo "make place-slice / place-top    layout through global placement"
 	@echo "make final-slice views-slice / final-top    each level to GDS, and the slice's views"
+	@echo "make views       hand-off views of the unit and the slice (views-slice, views-top); make check-views reads them back"
 	@echo "make signoff     every level to GDS, the sign-off command at each level, and the own checks"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 

@@ -1,0 +1,80 @@
+# Hand-off views of both levels from their final layouts: GDS, LEF abstract, Liberty at each corner,
+# netlists, SPEF at each corner and the SDC of each mode
+
+ifndef PNR_FLOW
+include tools/tools.mk
+endif
+
+TOP_VIEWS    = $(TOP_BUILD)/views
+VIEW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_CORNERS = SS TT FF
+VIEW_MODES   = func shift
+
+# The kit's cells at a corner, and the slice's view of the same corner
+view_role     = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+view_cells    = $(foreach group,AO_%_$(1)_nldm_211120.lib.gz INVBUF_%_$(1)_nldm_220122.lib.gz \
+                  OA_%_$(1)_nldm_211120.lib.gz SEQ_%_$(1)_nldm_220123.lib SIMPLE_%_$(1)_nldm_211120.lib.gz, \
+                  $(foreach vt,LVT RVT SLVT,$(VIEW_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+                $(VIEW_LIB_DIR)/fakeram_256x64.lib
+view_libraries = $(call view_cells,$(1)) $(SLICE_VIEWS)/rgu_slice_$(call view_role,$(1)).lib
+
+.PHONY: views views-top check-views
+
+views: views-slice views-top
+
+views-top: $(TOP_VIEWS)/rgu.gds $(TOP_VIEWS)/rgu.lef $(TOP_VIEWS)/rgu.v \
+           $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/rgu_$(corner).lib $(TOP_VIEWS)/rgu_$(corner).spef) \
+           $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/rgu_$(mode).sdc)
+
+# The final GDS holds the eight slices already.
+$(TOP_VIEWS)/rgu.gds: $(TOP_FINAL)/rgu.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_VIEWS)/rgu.v: $(TOP_FINAL)/rgu.gds
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.v $@
+
+# The kit has one set of extraction rules, so the corners share the final layout's extraction.
+$(TOP_VIEWS)/rgu_%.spef: $(TOP_FINAL)/rgu.gds
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.spef $@
+
+$(TOP_VIEWS)/rgu.lef: $(TOP_FINAL)/rgu.gds flow/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef VIEW_ODB=$(TOP_FINAL)/rgu.odb VIEW_FILE=$@ $(PNR) flow/views.tcl > $(@D)/rgu_lef.log 2>&1 \
+	  || { tail -20 $(@D)/rgu_lef.log; exit 1; }
+
+# The views' SDC has no set_driving_cell: the model would count the clock port's driver into every arc.
+$(TOP_VIEWS)/rgu_views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS)/rgu_%.lib: $(TOP_FINAL)/rgu.gds $(TOP_VIEWS)/rgu_%.spef $(TOP_VIEWS)/rgu_views.sdc flow/views.tcl
+	VIEW=liberty VIEW_MODE=func VIEW_LIBS="$(call view_libraries,$*)" VIEW_ODB=$(TOP_FINAL)/rgu.odb \
+	  VIEW_SPEF=$(TOP_VIEWS)/rgu_$*.spef VIEW_SDC=$(TOP_VIEWS)/rgu_views.sdc VIEW_LIBRARY=rgu_$* VIEW_FILE=$@ \
+	  $(PNR) flow/views.tcl > $(@D)/rgu_$*_lib.log 2>&1 || { tail -20 $(@D)/rgu_$*_lib.log; exit 1; }
+
+# Constraints of each mode as the timer read them, at the slow corner
+$(TOP_VIEWS)/rgu_%.sdc: $(TOP_FINAL)/rgu.gds $(TOP_VIEWS)/rgu_SS.spef $(TOP_SDC) flow/views.tcl
+	VIEW=sdc VIEW_MODE=$* VIEW_LIBS="$(call view_libraries,SS)" VIEW_ODB=$(TOP_FINAL)/rgu.odb \
+	  VIEW_SPEF=$(TOP_VIEWS)/rgu_SS.spef VIEW_SDC=$(TOP_SDC) VIEW_FILE=$@ \
+	  $(PNR) flow/views.tcl > $(@D)/rgu_$*_sdc.log 2>&1 || { tail -20 $(@D)/rgu_$*_sdc.log; exit 1; }
+
+# The slice's SPEF at each corner and the SDC of each mode, beside the views of slice.mk
+views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/rgu_slice_$(corner).spef) \
+             $(foreach mode,$(VIEW_MODES),$(SLICE_VIEWS)/rgu_slice_$(mode).sdc)
+
+$(SLICE_VIEWS)/rgu_slice_%.spef: $(SLICE_VIEWS)/rgu_slice.lef
+	cp $(SLICE_VIEWS)/rgu_slice.spef $@
+
+$(SLICE_VIEWS)/rgu_slice_%.sdc: $(SLICE_VIEWS)/rgu_slice.lef $(SLICE_SDC) flow/views.tcl
+	VIEW=sdc VIEW_MODE=$* VIEW_LIBS="$(call view_cells,SS)" VIEW_ODB=$(SLICE_FINAL)/rgu_slice.odb \
+	  VIEW_SPEF=$(SLICE_VIEWS)/rgu_slice.spef VIEW_SDC=$(SLICE_SDC) VIEW_FILE=$@ \
+	  $(PNR) flow/views.tcl > $(@D)/rgu_slice_$*_sdc.log 2>&1 || { tail -20 $(@D)/rgu_slice_$*_sdc.log; exit 1; }
+
+# The unit's views read back by a board design: LEF pins and obstructions, the Liberty views against
+# the budgets and against timing of the views' netlist and parasitics
+check-views:
+	python3 tests/views/read_back.py --views $(TOP_VIEWS) --slice-views $(SLICE_VIEWS) --work $(TOP_BUILD)/views/read_back \
+	  --tech-lef $(TECH_LEF_ASAP7) --platform $(FLOW_HOME)/platforms/asap7
