@@ -10,24 +10,69 @@ gather unit*.
 Views
 -----
 
-The Makefile builds these views from a clean checkout and the installed tools.
+``make views`` writes the hand-off views of the unit and of the slice from their
+final layouts, which it does not rebuild when they are current. ``make
+views-top`` writes those of the unit alone and ``make views-slice`` those of the
+slice. Paths are under the build folder.
 
-================ ==================================================================
-View             Contents
-================ ==================================================================
-GDS              the routed block merged with the kit's cells and SRAM layouts
-LEF              the abstract, with pins, obstructions on M1 to M7 and the power
-                 grid on M8 and M9
-Liberty          timing and power at the SS, TT and FF corners, from the routed
-                 block with extracted parasitics
-netlist          Verilog after scan insertion, with the eight slices and their SRAMs
-SPEF             parasitics of the top and of the slice (the kit has one RC set)
-SDC              one file for each mode, ``func`` and ``shift``
-================ ==================================================================
+============== ============= ====================================================
+View           Target        Path and contents
+============== ============= ====================================================
+GDS            views-top     ``top/views/rgu.gds``, the routed unit with the
+                             eight slices, the kit's cells and the SRAMs merged in
+LEF            views-top     ``top/views/rgu.lef``, the abstract: signal pins on
+                             M5 (south and north edges) and M4 (west edge), VDD
+                             and VSS on the M9 stripes, obstructions on M1 to M9
+                             over the whole block
+Liberty        views-top     ``top/views/rgu_SS.lib``, ``rgu_TT.lib`` and
+                             ``rgu_FF.lib``, timing of the ``func`` mode
+netlist        views-top     ``top/views/rgu.v``, the top with the slices as
+                             cells
+               views-slice   ``slice/views/rgu_slice.v``
+SPEF           views-top     ``top/views/rgu_SS.spef``, ``rgu_TT.spef`` and
+                             ``rgu_FF.spef``
+               views-slice   ``slice/views/rgu_slice_SS.spef``, ``_TT`` and
+                             ``_FF``
+SDC            views-top     ``top/views/rgu_func.sdc`` and ``rgu_shift.sdc``
+               views-slice   ``slice/views/rgu_slice_func.sdc`` and
+                             ``rgu_slice_shift.sdc``
+slice LEF and  views-slice   ``slice/views/rgu_slice.lef`` and
+Liberty                      ``rgu_slice_slow.lib``, ``_typical`` and ``_fast``
+============== ============= ====================================================
+
+Each Liberty view is written in a session with its corner alone, from the
+constraints without ``set_driving_cell``, because the model would otherwise
+count the clock port's driver into every arc. The kit has one set of
+extraction rules, so the three SPEF files of a level hold the same extraction
+of its final layout. The SDC files are the constraints as the timer read them
+on the final layout, one file for each mode.
 
 Every port is registered inside the block, so the Liberty arcs start and end at
-registers. The SRAM has only a typical timing view, derated by 10% at all
-corners, and timing figures through it are estimates.
+registers. A clock-to-output arc counts from the edge at the ``clk`` pin and
+holds the clock tree. The port budgets count from the unit's mean clock arrival
+at its own registers instead, which a Liberty view cannot carry. A chip that
+times the unit by its Liberty view clocks the outside registers of the budgets
+with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
+
+======== ================================
+Corner   Mean clock arrival at registers
+======== ================================
+SS       483.2 ps
+TT       382.1 ps
+FF       324.4 ps
+======== ================================
+
+These come from the views' own extraction of the R15 layout, like the arcs
+(``runs/views.rst``). Sign-off's extraction of the same layout, which also
+counts via resistance, puts the SS figure at 511.6 ps.
+
+``make check-views`` reads the unit's LEF and Liberty views into such a board
+design, times the ports against the budgets and compares the Liberty views
+with timing of the top's netlist and SPEF (``runs/views.rst``). They agree
+within 1.2 ps on outputs and 9.0 ps on inputs, except ``lch0_first`` and
+``lch0_last``, whose Liberty arcs are up to 257.6 ps too slow at SS. The
+Liberty views hold no power data. The SRAM has only a typical timing view,
+derated by 10% at all corners, and timing figures through it are estimates.
 
 Clock
 -----
