@@ -35,10 +35,14 @@ $(TOP_VIEWS)/rgu.v: $(TOP_FINAL)/rgu.gds
 	mkdir -p $(@D)
 	cp $(TOP_ECO_RESULTS)/6_final.v $@
 
-# The kit has one set of extraction rules, so the corners share the final layout's extraction.
+# Parasitics: sign-off's extraction of the final layout where its run is there, since it counts
+# via resistance, else the layout tool's. The kit has one set of extraction rules, so the corners
+# share one extraction.
+view_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
+
 $(TOP_VIEWS)/rgu_%.spef: $(TOP_FINAL)/rgu.gds
 	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.spef $@
+	cp $(call view_spef,$(TOP_SIGNOFF_RUN),$*,$(TOP_ECO_RESULTS)/6_final.spef) $@
 
 $(TOP_VIEWS)/rgu.lef: $(TOP_FINAL)/rgu.gds flow/views.tcl
 	mkdir -p $(@D)
@@ -66,7 +70,7 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/rgu_slice_$(corner)
              $(foreach mode,$(VIEW_MODES),$(SLICE_VIEWS)/rgu_slice_$(mode).sdc)
 
 $(SLICE_VIEWS)/rgu_slice_%.spef: $(SLICE_VIEWS)/rgu_slice.lef
-	cp $(SLICE_VIEWS)/rgu_slice.spef $@
+	cp $(call view_spef,$(SLICE_SIGNOFF_RUN),$*,$(SLICE_VIEWS)/rgu_slice.spef) $@
 
 $(SLICE_VIEWS)/rgu_slice_%.sdc: $(SLICE_VIEWS)/rgu_slice.lef $(SLICE_SDC) flow/views.tcl
 	VIEW=sdc VIEW_MODE=$* VIEW_LIBS="$(call view_cells,SS)" VIEW_ODB=$(SLICE_FINAL)/rgu_slice.odb \

@@ -12,6 +12,7 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+
 read_spef $::env(VIEW_SPEF)
 
 set ::SIGNOFF_MODE $::env(VIEW_MODE)
