@@ -42,9 +42,10 @@ Liberty                      ``rgu_slice_slow.lib``, ``_typical`` and ``_fast``
 
 Each Liberty view is written in a session with its corner alone, from the
 constraints without ``set_driving_cell``, because the model would otherwise
-count the clock port's driver into every arc. The kit has one set of
-extraction rules, so the three SPEF files of a level hold the same extraction
-of its final layout. The SDC files are the constraints as the timer read them
+count the clock port's driver into every arc. The SPEF files are sign-off's
+extraction of the final layout when its run is in the build folder, and the
+layout tool's otherwise. The kit has one set of extraction rules, so the three
+SPEF files of a level hold the same extraction. The SDC files are the constraints as the timer read them
 on the final layout, one file for each mode.
 
 Every port is registered inside the block, so the Liberty arcs start and end at
@@ -57,20 +58,19 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       483.2 ps
-TT       382.1 ps
-FF       324.4 ps
+SS       500.2 ps
+TT       398.8 ps
+FF       340.7 ps
 ======== ================================
 
-These come from the views' own extraction of the R15 layout, like the arcs
-(``runs/views.rst``). Sign-off's extraction of the same layout, which also
-counts via resistance, puts the SS figure at 511.6 ps.
+These come from the R15 layout with sign-off's extraction, like the arcs
+(``runs/views.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
 with timing of the top's netlist and SPEF (``runs/views.rst``). They agree
-within 1.2 ps on outputs and 9.0 ps on inputs, except ``lch0_first`` and
-``lch0_last``, whose Liberty arcs are up to 257.6 ps too slow at SS. The
+within 1.3 ps on outputs and 9.1 ps on inputs, except ``lch0_first`` and
+``lch0_last``, whose Liberty arcs are up to 258.6 ps too slow at SS. The
 Liberty views hold no power data. The SRAM has only a typical timing view,
 derated by 10% at all corners, and timing figures through it are estimates.
 
