@@ -3,8 +3,8 @@ Hand-off views of the unit, read back
 
 ``make views`` wrote the views of both levels from the final layouts of R15
 (top, layout of commit 3dee987) and R14 (slice), with the scripts of commit
-4cf22b6 and the change after it that takes the SPEF from the sign-off runs (R15
-and the slice's R17). ``make check-views`` then read the unit's LEF and Liberty
+a081185, which take the SPEF from the sign-off runs (R15 and the slice's R17).
+``make check-views`` then read the unit's LEF and Liberty
 views into a board design (``tests/views``), the way a chip team would, and
 compared them with timing of the top's netlist and SPEF from the same views.
 
