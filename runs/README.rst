@@ -38,4 +38,9 @@ R18  slice      f98e768 whole sign-off,  +56.7     0         +13.8    --       0
                         SIGNOFF PASS
 R19  both       b5fb0d9 bench, mutants,  --        --        --       --       --    --             ``bench3.rst``
                         coverage, CI
+R20  top        9c4829f slack and        +29.8     0         +10.5    2,096    0     150,560        ``top_rc.rst``
+                        electrical, PASS
+R21  both       6553754 own checks on    +18.6     0         +2.7     --       --    --             ``flat_timing.rst``
+                        sign-off's SPEF
+R22  top        a081185 views read back  --        --        --       --       --    --             ``views.rst``
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
