@@ -39,3 +39,59 @@ proc ::clock_report { {scene slow} } {
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
           [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
+
+# Mean arrival over the top's registers
+proc ::register_mean { scene } {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [get_property [$pin instance] is_macro] } { continue }
+    set arrival [::clock_arrival_at $pin $scene]
+    if { $arrival ne "" } { lappend arrivals $arrival }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Clock pins of the registers on port paths, found once
+proc ::port_register_clocks {} {
+  if { [info exists ::port_register_pins] } { return $::port_register_pins }
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni {clk scan_en} } { lappend inputs $port }
+  }
+  set instances {}
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    if { ![$pin is_top_level_port] } { dict set instances [get_full_name [$pin instance]] 1 }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if { ![$pin is_top_level_port] } { dict set instances [get_full_name [$pin instance]] 1 }
+  }
+  set ::port_register_pins {}
+  foreach name [dict keys $instances] {
+    set inst [get_cells $name]
+    if { [get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]] } { continue }
+    set clock [get_pins -quiet $name/CLK]
+    if { [llength $clock] } { lappend ::port_register_pins $clock }
+  }
+  return $::port_register_pins
+}
+
+# Port registers by edge against the mean, at one corner
+proc ::port_report { scene } {
+  set mean [::register_mean $scene]
+  set edges {}
+  foreach pin [::port_register_clocks] {
+    set arrival [::clock_arrival_at $pin $scene]
+    if { $arrival eq "" } { continue }
+    set name [get_full_name $pin]
+    set edge [expr { [string match u_producer_* $name] ? "south" : ([string match u_launch/* $name] ? "north" : \
+              ([regexp {^u_(clock_reset|scan_io)/} $name] ? "west" : "other")) }]
+    dict lappend edges $edge $arrival
+  }
+  puts [format "port registers (%s): mean of all registers %.1f ps" $scene $mean]
+  dict for {edge arrivals} $edges {
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "  %-6s %5d  %.1f to %.1f ps  (%+.1f to %+.1f against the mean)" $edge [llength $arrivals] \
+            $low $high [expr { $low - $mean }] [expr { $high - $mean }]]
+  }
+}

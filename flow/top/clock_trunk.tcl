@@ -257,6 +257,18 @@ proc add_taps { net name x } {
     # The free clock's few registers in the north strip (reset relays) sit at its west end and would
     # come about 20 ps ahead of the gated registers there, so their trunk starts behind a short chain.
     set input $net
+    # The north strip's launch registers take the slices' outputs, so their trunk has a shorter chain
+    # of its own from the gate, to clock them ahead of the slices' flops; the port registers among them
+    # are delayed again once the tree stands (port_balance.tcl).
+    if { $name eq "clock_register_tap" && $side eq "north" } {
+      set input $::gated_net
+      set length $::env(CLOCK_REGISTER_NORTH_CHAIN)
+      for { set stage 0 } { $stage < $length } { incr stage } {
+        set master [expr { $stage == $length - 1 ? $::trunk_master : $::chain_master }]
+        set cell [add_buffer ${name}_north_chain_$stage $master [expr { $x + 1.5 * ($stage + 8) }] $input]
+        set input [[$cell findITerm Y] getNet]
+      }
+    }
     if { $name eq "clock_port_tap" && $side eq "north" } {
       for { set stage 0 } { $stage < $::env(CLOCK_PORT_NORTH_CHAIN) } { incr stage } {
         set cell [add_buffer ${name}_north_delay_$stage $::chain_master [expr { $x + 1.5 * $stage }] $input]
@@ -283,6 +295,7 @@ proc add_taps { net name x } {
   return $roots
 }
 set ::spur_master $spur_master
+set ::gated_net $gated
 set ::strip_levels [expr { [info exists ::env(CLOCK_STRIP_LEVELS)] ? $::env(CLOCK_STRIP_LEVELS) : 3 }]
 set tree_roots [concat [add_taps $port_root clock_port_tap [expr { $middle_x - 6.0 }]] \
                        [add_taps $register_root clock_register_tap [expr { $middle_x + 6.0 }]]]

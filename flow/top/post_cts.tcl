@@ -9,6 +9,12 @@ estimate_parasitics -placement
 source $top_flow/clock_report.tcl
 puts "Tree as built:"
 clock_report
+port_report slow
+
+source $top_flow/port_balance.tcl
+puts "Port registers balanced:"
+port_report slow
+port_report fast
 
 # Setup, then hold at both corners; new buffers join the fence they were put in
 if { [info exists ::env(REPAIR_SETTINGS_TCL)] } {
@@ -23,3 +29,5 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "After repair:"
 clock_report
+port_report slow
+port_report fast

@@ -29,6 +29,13 @@ export CLOCK_CHANNEL_CHAIN = 7
 # and ahead of the free clock's trunk in the north strip, whose reset relays came at 431 to 438 ps
 # against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers)
 export CLOCK_PORT_NORTH_CHAIN = 2
+# and the north strip's register trunk its own chain from the gate, shorter by a buffer, to clock the
+# registers that take the slices' outputs ahead of the slices' flops
+export CLOCK_REGISTER_NORTH_CHAIN = 1
+# Port registers earlier than this, in ps at SS, against the mean of all registers get a buffer ahead
+# of their clock pins once the tree stands (sign-off allows 45 ps)
+export CLOCK_PORT_EARLY = 25
+export CLOCK_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
