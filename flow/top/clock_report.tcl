@@ -58,21 +58,33 @@ proc ::port_register_clocks {} {
   foreach port [all_inputs] {
     if { [get_full_name $port] ni {clk scan_en} } { lappend inputs $port }
   }
+  # Each register's role: 1 takes an input, 2 drives an output, 3 both
   set instances {}
   foreach pin [get_fanout -from $inputs -endpoints_only] {
     if { ![$pin is_top_level_port] } { dict set instances [get_full_name [$pin instance]] 1 }
   }
   foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
-    if { ![$pin is_top_level_port] } { dict set instances [get_full_name [$pin instance]] 1 }
+    if { [$pin is_top_level_port] } { continue }
+    set name [get_full_name [$pin instance]]
+    dict set instances $name [expr { [dict exists $instances $name] ? 3 : 2 }]
   }
   set ::port_register_pins {}
-  foreach name [dict keys $instances] {
+  set ::output_register_pins {}
+  dict for {name role} $instances {
     set inst [get_cells $name]
     if { [get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]] } { continue }
     set clock [get_pins -quiet $name/CLK]
-    if { [llength $clock] } { lappend ::port_register_pins $clock }
+    if { ![llength $clock] } { continue }
+    lappend ::port_register_pins $clock
+    if { $role == 2 } { lappend ::output_register_pins $clock }
   }
   return $::port_register_pins
+}
+
+# Clock pins of the port registers that only drive outputs
+proc ::output_register_clocks {} {
+  ::port_register_clocks
+  return $::output_register_pins
 }
 
 # Port registers by edge against the mean, at one corner

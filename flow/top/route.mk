@@ -35,7 +35,12 @@ export CLOCK_REGISTER_NORTH_CHAIN = 1
 # Port registers earlier than this, in ps at SS, against the mean of all registers get a buffer ahead
 # of their clock pins once the tree stands (sign-off allows 45 ps)
 export CLOCK_PORT_EARLY = 25
+# and those that only drive outputs to this much after the mean: sign-off read 97 ps of setup to
+# spare at the launch outputs, and -17 ps on paths from the launch muxes into their registers
+export CLOCK_PORT_OUTPUT_LATE = 5
 export CLOCK_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
+# registers for each such buffer: one buffer for 40 took the clock's slew to 70 ps at TT (limit 60)
+export CLOCK_PORT_DELAY_FANOUT = 12
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
