@@ -250,7 +250,8 @@ proc add_taps { net name x } {
         $load connect $tap_net
       }
       # The channel's registers sit beside the chain, so they wait as long as the strips' trunks
-      lappend roots [add_chain ${name}_delay $tap_net {} [expr { $x + 1.5 }] $::env(CLOCK_CHANNEL_CHAIN)]
+      set length [expr { $name eq "clock_port_tap" ? $::env(CLOCK_PORT_CHANNEL_CHAIN) : $::env(CLOCK_CHANNEL_CHAIN) }]
+      lappend roots [add_chain ${name}_delay $tap_net {} [expr { $x + 1.5 }] $length]
       continue
     }
     lassign $::rgu_floorplan(${side}_strip) x0 y0 x1 y1
@@ -264,7 +265,7 @@ proc add_taps { net name x } {
       set input $::gated_net
       set length $::env(CLOCK_REGISTER_NORTH_CHAIN)
       for { set stage 0 } { $stage < $length } { incr stage } {
-        set master [expr { $stage == $length - 1 ? $::trunk_master : $::chain_master }]
+        set master [expr { $stage == $length - 1 ? $::north_master : $::chain_master }]
         set cell [add_buffer ${name}_north_chain_$stage $master [expr { $x + 1.5 * ($stage + 8) }] $input]
         set input [[$cell findITerm Y] getNet]
       }
@@ -296,6 +297,7 @@ proc add_taps { net name x } {
 }
 set ::spur_master $spur_master
 set ::gated_net $gated
+set ::north_master [$db findMaster $::env(CLOCK_REGISTER_NORTH_CELL)]
 set ::strip_levels [expr { [info exists ::env(CLOCK_STRIP_LEVELS)] ? $::env(CLOCK_STRIP_LEVELS) : 3 }]
 set tree_roots [concat [add_taps $port_root clock_port_tap [expr { $middle_x - 6.0 }]] \
                        [add_taps $register_root clock_register_tap [expr { $middle_x + 6.0 }]]]

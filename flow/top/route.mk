@@ -26,18 +26,27 @@ export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
 export CLOCK_REGISTER_CHAIN = 2
 # Further buffers ahead of the registers in the channel, which the strip trunks do not reach
 export CLOCK_CHANNEL_CHAIN = 7
+# and on the free clock, whose channel registers (scan ports) came 20 to 30 ps after the mean, the
+# latest of the top's registers
+export CLOCK_PORT_CHANNEL_CHAIN = 6
 # and ahead of the free clock's trunk in the north strip, whose reset relays came at 431 to 438 ps
-# against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers)
-export CLOCK_PORT_NORTH_CHAIN = 2
+# against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers); one since
+# the north strip's register trunk starts earlier, when two put them 109.7 ps after its earliest
+export CLOCK_PORT_NORTH_CHAIN = 1
 # and the north strip's register trunk its own chain from the gate, shorter by a buffer, to clock the
 # registers that take the slices' outputs ahead of the slices' flops
 export CLOCK_REGISTER_NORTH_CHAIN = 1
+# A BUFx16f there took the north strip's earliest registers to 403 ps against 505 ps for the latest
+# of the top (own skew limit 100 ps), so a weaker buffer gives back part of the gain.
+export CLOCK_REGISTER_NORTH_CELL = BUFx8_ASAP7_75t_L
 # Port registers earlier than this, in ps at SS, against the mean of all registers get a buffer ahead
-# of their clock pins once the tree stands (sign-off allows 45 ps)
-export CLOCK_PORT_EARLY = 25
-# and those that only drive outputs to this much after the mean: sign-off read 97 ps of setup to
-# spare at the launch outputs, and -17 ps on paths from the launch muxes into their registers
-export CLOCK_PORT_OUTPUT_LATE = 5
+# of their clock pins once the tree stands. Sign-off allows 45 ps; at 25 ps, the raised registers
+# took the top's own skew to 107 ps (limit 100).
+export CLOCK_PORT_EARLY = 32
+# and those that only drive outputs up to the mean: sign-off read 97 ps of setup to spare at the
+# launch outputs, and -17 ps on paths from the launch muxes into their registers when these were left
+# 22 ps ahead of the mean
+export CLOCK_PORT_OUTPUT_LATE = 0
 export CLOCK_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
 # registers for each such buffer: one buffer for 40 took the clock's slew to 70 ps at TT (limit 60)
 export CLOCK_PORT_DELAY_FANOUT = 12
