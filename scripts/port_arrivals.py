@@ -51,8 +51,8 @@ def table(runs):
     header = ("Run", "Corner", "Mean (ps)", "Edge", "Registers", "Earliest", "Latest")
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)), rule]
-    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)) for row in rows]
+    lines = [rule, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return "\n".join(lines)
 
