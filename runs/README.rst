@@ -34,4 +34,6 @@ R16  both       3dee987 own checks       -33.8     -0.13 ns  +9.5     --       -
                         (flat, SS)
 R17  slice      e2c8c39 whole sign-off,  +53.6     0         +14.5    --       0     9,708          ``slice_signoff2.rst``
                         again
+R18  top        3dee987 power split and  --        --        --       --       --    --             ``top_power.rst``
+                        estimates
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -123,6 +123,8 @@ A    column data inputs held at zero unless the   RTL, data path  9.185     22.8
      column is granted or flushing
 B    entry gate enable ANDed with ``prdN_valid``  clock gating    9.388     24.434   0.682   38.4%
 A+B  both                                         both            8.431     22.891   0.682   36.8%
+B1   B on the idle port 1 only                    clock gating    9.631     24.434   --      39.4%
+A+B1 A, and B on port 1 only                      both            8.674     22.891   --      37.9%
 C    a gate on the trunk branch of each slice     clock tree      >= 10.061 24.434   --      >= 41.2%
 D    scan I/O flops behind a gate on ``scan_en``, clock tree      9.931     24.223   1.492   41.0%
      unloaded north port-tree buffers removed
@@ -139,6 +141,20 @@ found that reaches the 37% aim. D would add about 0.6 of a point to any of
 them. B changes a hand-placed clock gate's enable and is written up for review
 before anything is built; A does not change the clock and can follow B or go
 on its own.
+
+B1 stands for any change that only stops the idle port, for example a ready
+that falls after some idle cycles and rises again one edge after valid. That
+one keeps the enables as they are but adds a cycle to the first beat after an
+idle spell and a new case of ``prdN_ready`` low to the interface, and with A it
+reaches 37.9%, short of the aim.
+
+The new enable path of B was timed on the R15 layout at SS with sign-off's
+wires and the project's constraints. The entry gates' enable is required 1,246
+to 1,322 ps after the launching edge. ``prdN_valid`` arrives 410 ps after the
+reference register's clock (550 ps) and leaves its port buffer at 993 ps, so an
+AND and a short buffer tree to the six copies of a gate (about 60 to 90 ps)
+leave roughly 170 to 260 ps. The present enable register's path has 442 to
+662 ps.
 
 Commands
 --------
@@ -163,4 +179,5 @@ Not checked
 
 No RTL was changed and nothing was synthesized, placed or simulated for this
 record. The candidates' figures are estimates from edited activity, and the
-timing of B is only read from the present layout (see the proposal).
+timing of B is an estimate on the present layout, with no cell of the new path
+placed and no hold repair of it modelled.
