@@ -373,3 +373,110 @@ Testbench, rate model, layout and own checks
        supply, which brings VDD to 16.9% and VSS to 5.3%; the grid over the
        slices needs more metal than that.
      - The top's sign-off drop analysis, which fails (R15).
+
+Proposed: producer entry gates that follow valid
+------------------------------------------------
+
+Status: proposed. Nothing of it is built; it waits for one independent reading.
+
+The own power check measures the top's own cells at 41.5% of full load at
+partial load, against 40% (R16). The split of that figure by block (R18) shows
+that the idle producer port clocks one of its entries at every edge, and that
+the active port at half rate clocks an entry in the cycles between its beats as
+well. An entry gate's enable register says that the port will be ready and the
+entry is the next to be written, which also holds for a port that is ready and
+gets no beat. Port 1 spends 0.386 mW of register power and about 0.15 mW of its
+tree on this in the partial load, and both ports together take 1.13 of the
+top's 1.70 mW in the idle load.
+
+Change
+~~~~~~
+
+Each of the four entry gates (``u_gate_0`` and ``u_gate_1`` of each
+``rgu_producer_port``, with their five placed copies) gets the producer's valid
+pin in its enable::
+
+    gate_open[e] = gate_enable[e] & (in_valid | clear)
+
+``gate_enable`` stays the registered enable it is today, so the gate opens
+exactly at an edge that writes a beat into that entry (the port was ready, the
+entry is the next one, and valid is high). ``clear`` is the stage's reset
+register, so the gate is still forced open while the stage is reset. The
+gates, their copies and the tree are not moved, and no gate is added. Ready,
+the queue control and the unit gate stay as they are, so latency (11 cycles)
+and the rates (slice 0.914 and 0.918, unit 2.000 and 1.969 beats per cycle)
+do not change.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable now has a path from an input pin, against the plan's rule that a
+hand-placed gate's enable comes straight from a register. On the R15 layout at
+SS, with sign-off's wires, the entry gates' enable is required 1,246 to
+1,322 ps after the launching edge. ``prdN_valid`` arrives 410 ps after the
+reference register's clock (550 ps) and leaves its port buffer at 993 ps, so an
+AND and a short buffer tree to the six copies of a gate (about 60 to 90 ps)
+leave roughly 170 to 260 ps of setup slack. The present enable
+register's path has 442 to 662 ps at sign-off. For hold, the pin may change at
+the reference register's clock with no delay, which is later than the gates'
+own clock (about 380 to 450 ps at SS), so the gate's latch closes before the
+pin can move.
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` still drives every copy's test enable, so in shift the gates pass
+the clock as today and the chains do not change. In capture the entries load
+when the pattern sets ``prdN_valid`` high with the stage's enable register,
+which is on a chain, so the entries stay controllable, and a fault on the new
+AND is seen in the entry registers. The functional constraints still hold
+``scan_en`` at 0.
+
+Clock tree and slices
+~~~~~~~~~~~~~~~~~~~~~
+
+The entry gates sit on the free-running port tree, which feeds no slice pin and
+does not pass the unit gate. No clock cell is added or moved, so the unit sinks
+(436.7 to 516.6 ps at SS in R16), the skew and the slices' pin latency do not
+change. The valid pin's net gets six more loads in each port, near the gates.
+
+Risks
+~~~~~
+
+* Setup of the new path, estimated and not yet placed. If hold repair puts on
+  it the three buffers that the same pin has on its way to ``write_pointer``
+  (94 ps), about 70 to 170 ps remain.
+* An entry now keeps its last beat while nothing is written, where it took the
+  pins before. The router reads the head's key fields for its lookup while the
+  stage is empty, but a route register loads them only with ``head_valid``, so
+  nothing changes at the unit's ports. A register-matched equivalence against
+  the frozen RTL will differ on the entry registers, so the check must take the
+  new RTL as its reference.
+* After reset an entry is unknown until its first write (today it takes the
+  pins at every edge). No control output depends on entry data without its
+  valid bit, but the four-state reset check must be run again.
+* Removing the AND changes only power, so a mutant of it survives the bench.
+  A testbench assertion that an entry's data registers change only at a write
+  into that entry, or during reset, covers it.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+R18 estimates the change from the check's own activity tables, edited for it
+and run through the same power engine on the R15 layout. Together with a change
+that needs no review (each router column's data input held at zero unless the
+column is granted or flushing, so that a routed beat no longer toggles the
+inputs of all eight columns), the partial load reaches the aim of 37%.
+
+============================================= ======== ======== ======= ============
+Change                                        Partial  Full     Idle    Partial/full
+============================================= ======== ======== ======= ============
+none (R16)                                    10.142   24.434   1.703   41.5%
+entry gates that follow valid                 9.388    24.434   0.682   38.4%
+with the column inputs held at zero as well   8.431    22.891   0.682   36.8%
+============================================= ======== ======== ======= ============
+
+Figures are the top's standard-cell power in mW at TT. After the reading, the
+change is built with a row in ``runs/freeze.rst``, and the bench, the top's
+layout, the own checks (power, flat timing, clock tree, four-state reset, scan
+shift) and the top's equivalence check are run on it.
