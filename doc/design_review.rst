@@ -377,7 +377,7 @@ Testbench, rate model, layout and own checks
 Proposed: producer entry gates that follow valid
 ------------------------------------------------
 
-Status: proposed. Nothing of it is built; it waits for one independent reading.
+Status: accepted with conditions (see `Reading`_). Nothing of it is built.
 
 The own power check measures the top's own cells at 41.5% of full load at
 partial load, against 40% (R16). The split of that figure by block (R18) shows
@@ -480,3 +480,179 @@ Figures are the top's standard-cell power in mW at TT. After the reading, the
 change is built with a row in ``runs/freeze.rst``, and the bench, the top's
 layout, the own checks (power, flat timing, clock tree, four-state reset, scan
 shift) and the top's equivalence check are run on it.
+
+Reading
+~~~~~~~
+
+The reading took the change through the port stage, the router and its column
+buffers (``rgu_producer_port``, ``rgu_router``, ``rgu_skid_buffer``,
+``rgu_clock_gate``), the slice tracker's handling of a flush beat, the plan's
+sections on port stages, clocks and gating, reset and scan, and the
+interface's producer ports, reset and scan. For timing it used the two runs
+behind R18 on the R15 layout (commit 3dee987), the one with sign-off's SS
+parasitics and the earlier one. The positions are those of the same layout.
+
+Both changes are sound in function. With valid high the gate opens exactly at
+a transfer into its entry, as today, and with valid low it now stays closed in
+cycles where it wrote a free entry that nothing reads. A's zero reaches only
+columns that push nothing. The timing of B's enable is not as stated. The required times in
+the proposal belong to a path launched by a register, and the tree to the gate
+copies is slower than assumed, so the margin is about nil for port 0 and
+negative for port 1, where most of the saving lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 8 40
+
+   * - Finding
+     - Severity
+     - What the build must do
+   * - Setup of the new enable. The required times of 1,246 to 1,322 ps
+       include 41 to 50 ps of clock reconvergence pessimism removal (45.9 ps
+       at ``u_gate_0.u_icg`` of port 0), which a path from the present enable
+       register gets because it shares the port tree with the gate. A path
+       from an input port shares only ``clk`` and the input buffer with it and
+       gets 0.0 ps in the same run (``prd0_valid`` to ``write_pointer``), so
+       the new path is required at about 1,200 to 1,276 ps. Port 0's enable
+       register stands about 30 um from the valid pin's buffer and still
+       reaches its farthest gate (``u_gate_0.u_icg``, 185 um west) 187 ps after
+       its clock-to-output, through an inverter and rebuffers of 61 and 76 ps.
+       The earlier run showed those rebuffers at 30 and 25 ps, because its
+       parasitics did not match the layout (2,002 instances and nets not
+       found), so it cannot give the tree's delay. With an AND in the
+       inverter's place, port 0's farthest gates keep about 10 to 20 ps. Port 1's valid buffer is at x = 556.5 um, 263 um from its
+       westmost gates (x = 293.1 um), while its enable register reaches no
+       copy farther than 160 um. Those gates would miss by tens of ps. Port 1
+       is 2.2 of B's 3.3 points (A+B1 against A in R18). The three hold
+       buffers on the pin (94 ps), if shared with the new branch, come on top.
+     - high
+     - Before the RTL row, shorten the path on a placed trial and time it with
+       sign-off's parasitics at SS. Options are placing ``prdN_valid`` at the
+       middle of its port's gate copies, or an AND beside each copy fed by a
+       buffered valid. Every one of the 24 enable pins must meet setup, with
+       no hold buffer between the pin and an enable. The valid pin's present
+       paths must meet as well, and ``prd0_valid`` to ``write_pointer`` has
+       111.9 ps today. If the trial does not meet, B is not built.
+   * - Hold of the new enable. The minimum input delay of 0 is taken at the
+       reference register's clock (about 550 ps at SS). The gates see their
+       clock about 100 to 170 ps earlier, so each latch closes before the pin
+       can move.
+     - low
+     - Keep the AND's branch free of hold repair. Sign-off's hold at FF
+       decides.
+   * - Glitches on a combinational enable. The gate's latch is transparent
+       while the clock is low and holds from the rising edge. A hazard of the
+       AND, or of the producer's logic within its budget, settles before the
+       latch closes and never reaches ``GCLK``. The ENA setup and hold checks
+       of the timer cover this.
+     - none
+     - Nothing beyond the first two rows.
+   * - Backpressure. ``gate_enable`` is loaded from the same ``ready_next`` as
+       ``prdN_ready``, so it is high only while the port is ready and the
+       entry is the next to be written. With ready low and valid held high the
+       gate stays closed, as today, and a beat held for several cycles is
+       written once, at the edge that transfers it. Only in a reset can the
+       enable be high with ready low. ``prdN_ready`` is cleared at the second
+       edge and the stage's reset register goes low there too, so at the third
+       edge the entry loads through ``clear`` with or without B, and that edge
+       empties the stage.
+     - none
+     - Nothing.
+   * - Reset. ``clear`` sets ``gate_enable`` one edge later and the AND passes
+       it, so the entries still take the pins at edges 4 to L+2 of every
+       reset. An entry after reset is unknown only if the pins were, so the
+       proposal's "unknown until its first write" overstates it. Every reader
+       qualifies entry data. ``packet_kept`` and ``record_held`` AND the kind
+       bit with the valid bit, ``head_valid`` is the entry's valid bit, and the
+       route registers load only at a pop, which needs ``head_valid``. The
+       router's lookup of an empty head's node changes no register.
+     - low
+     - Run the four-state reset check on the RTL and on the netlists, where a
+       restructured AND-OR could carry an unknown kind bit.
+   * - Scan. ``scan_en`` stays on the test enable of all 24 instances, so
+       shift passes the clock as today. In capture an entry loads when the
+       pattern sets the enable register and either ``prdN_valid`` (a primary
+       input) or the stage's reset register, so the entries stay
+       controllable. Both stuck-at faults of the AND show in the entry
+       registers. In shift mode the enable has 4,000 ps of input delay in a
+       10 ns period. The layout finds the gates by name
+       (``u_producer_*/u_gate_*``) and connects every copy to the original's
+       enable net, which will now be the AND's output.
+     - low
+     - Keep the names ``u_gate_0`` and ``u_gate_1``, and rerun the scan shift
+       check.
+   * - Clock tree and slices. The enable is a data pin. No clock cell is
+       added or moved, so the unit's insertion and skew and the slices' pin
+       latency stay as in R16.
+     - none
+     - Rerun the own clock check, as planned.
+   * - Data path of A. A column's data input is read only by its skid buffer,
+       at a push (``head_load`` and ``skid_load`` both take ``push_data`` only
+       with ``push``). ``push`` is a flush push or a grant of a beat that is
+       not dropped, and a dropped beat is granted, so its data passes as
+       before. In a flush the slice uses only the beat's node, ``flush`` and
+       ``flush_all``. The tracker's record term is ``head_valid & ~head_flush``,
+       and a flush closes by node. A flush beat with its other fields at zero
+       therefore acts as today. ``grant[0]`` then drives the selects of the
+       291 bits of every column, as ``grant[1]`` does now.
+     - low
+     - Select on the two grants and keep the flush override. Time the router's
+       paths into the columns at sign-off.
+   * - Equivalence. Sign-off's equivalence proves the synthesized netlist
+       against the RTL of the same commit, so the changed RTL is the reference
+       by construction. The frozen RTL (99f042a) is no reference for the top
+       after the change. The gate stays an instance of the kit's cell on both
+       sides, and its enable is an ordinary combinational function.
+     - low
+     - The top's equivalence must pass as it stands, with no waiver.
+   * - Mutants. Removing the AND of one port restores today's RTL for that
+       port and changes no value at the unit's ports, so the bench cannot see
+       it. The own partial-load check does not catch it either. By R18's
+       figures A with B on port 1 alone gives 37.9%, and with B on port 0
+       alone about 39.0%, both under 40%. The proposed assertion on the entry
+       data fires only when the pins differ from the entry's content. The bench
+       holds the last beat on idle pins, and that beat went into the other
+       entry, so it usually does, but not always.
+     - medium
+     - Assert, for each entry of each port, that the gate's enable is high at
+       an edge only with a transfer into that entry or with ``clear``. See it
+       fail once with the AND removed in a scratch copy, and list the mutant.
+       The bench has so far kept to the ports (``runs/bench2.rst``), so this is
+       its first bound check, and its README must say so.
+   * - Savings. The split supports them. The idle port 1 stops clocking 279
+       flops whose D pins hold still (0.386 mW of registers, about 0.15 mW of
+       tree). Port 0 stops half of its entry clocking. Together that is close
+       to the 0.754 mW estimated. The AND, the enable tree and their toggles
+       with valid are not in the estimate, but they are a few cells per port.
+       A producer that moves its pins while valid is low would make the saving
+       larger. A+B leaves 3.2 points under the limit, so B could fall short by
+       half and the top would still pass.
+     - low
+     - Take the figures from the own power check on the built layout, not
+       from the estimate.
+   * - Documents. The plan says that every hand-placed gate's enable comes
+       straight from a register, and its gate table gives the port entry
+       gate's enable as a register. R18 and the proposal give the setup
+       margin as 170 to 260 ps.
+     - low
+     - Amend the plan's rule and table with the exception and its measured
+       slack. Correct R18's timing paragraph to the sign-off figures. The
+       interface needs no change.
+
+The change is accepted with conditions:
+
+1. B is built only after a placed trial has shown every entry gate's enable,
+   and the valid pins' present paths, meeting setup at SS with sign-off's
+   parasitics, with no hold buffer on the enable branch. If the trial fails,
+   B is dropped. The fallback is A with D, about 39.5% by R18's figures, which
+   is under the limit but short of the 37% aim.
+2. A selects on the grants and keeps the flush fields, and the router's paths
+   into the columns meet at sign-off.
+3. The bench gets the enable assertion of the mutant row, seen to fail once
+   without the AND, and the mutant is listed.
+4. The row in ``runs/freeze.rst`` cites this reading. The bench, the four-state
+   reset check on RTL and netlists, the scan shift and clock checks, the top's
+   equivalence, sign-off timing at every corner and the own power check run
+   on the built change.
+5. The plan's gating rule and table, and R18's timing paragraph, are corrected
+   as the last row says.
