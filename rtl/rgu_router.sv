@@ -241,10 +241,12 @@ module rgu_router
 
   // Slice columns. Each holds two beats behind a registered room flag, so
   // that no grant waits for the slice's ready. A dropped beat is granted like
-  // any other but not pushed.
+  // any other but not pushed. A column that is not granted sees zero on its
+  // data input, so that a routed beat toggles only the column that takes it.
+  // A flush beat therefore carries only its node and flush flags.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_column
     always_comb begin
-      column_beat[slice] = grant[1][slice] ? formed[1] : formed[0];
+      column_beat[slice] = write_beat_t'(({$bits(write_beat_t){grant[0][slice]}} & formed[0]) | ({$bits(write_beat_t){grant[1][slice]}} & formed[1]));
       if (flush_pending) begin
         column_beat[slice].flush     = 1'b1;
         column_beat[slice].flush_all = flush_every;
