@@ -1,14 +1,14 @@
 // Producer port stage: a two-entry queue between a producer port and the
 // router. Its control flops run on the free-running clock, so a beat that
 // arrives while the unit clock is stopped is taken at once. Each entry's data
-// flops sit behind a leaf gate that is open while the port is ready and that
-// entry is the next to be written, so the data goes straight from the pins
-// into a register. While the other port holds a packet, in its stage or in the
-// router, this port's ready is low, which orders that packet against our beats
-// by transfer edge. Ready is cleared by this port's west reset register, and
-// the rest of the stage by a second reset register beside it, so the first
-// two edges that sample the pin low may still fill an entry, and the third
-// empties the stage.
+// flops sit behind a leaf gate that is open while the port is ready, that
+// entry is the next to be written and valid is high, so the data goes straight
+// from the pins into a register and an idle port clocks no entry. While the
+// other port holds a packet, in its stage or in the router, this port's ready
+// is low, which orders that packet against our beats by transfer edge. Ready
+// is cleared by this port's west reset register, and the rest of the stage by
+// a second reset register beside it, so the first two edges that sample the
+// pin low may still fill an entry, and the third empties the stage.
 module rgu_producer_port
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -42,6 +42,7 @@ module rgu_producer_port
   logic           ready_next;
   logic [1:0]     gate_enable;
   logic [1:0]     gate_enable_next;
+  logic [1:0]     gate_open;
   logic [1:0]     entry_clock;
   producer_beat_t entry_beat_0;
   producer_beat_t entry_beat_1;
@@ -99,17 +100,26 @@ module rgu_producer_port
     gate_enable <= gate_enable_next;
   end
 
+  // The valid pin reaches the gates' enables through this AND, the one
+  // exception to registered enables on hand-placed gates. Its setup is
+  // timed at sign-off and its branch must carry no hold buffer.
+  assign gate_open = gate_enable & {2{in_valid | clear}};
+
+  // An entry gate opens only for a write into its entry or around a reset
+  assert property (@(posedge clk) gate_open[0] |-> (take & ~write_pointer) | clear | $past(clear));
+  assert property (@(posedge clk) gate_open[1] |-> (take & write_pointer) | clear | $past(clear));
+
   // entry data behind leaf gates
   rgu_clock_gate u_gate_0 (
     .clk         (clk),
-    .enable      (gate_enable[0]),
+    .enable      (gate_open[0]),
     .test_enable (scan_en),
     .gclk        (entry_clock[0])
   );
 
   rgu_clock_gate u_gate_1 (
     .clk         (clk),
-    .enable      (gate_enable[1]),
+    .enable      (gate_open[1]),
     .test_enable (scan_en),
     .gclk        (entry_clock[1])
   );
