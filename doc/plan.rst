@@ -322,8 +322,10 @@ moves once it is written, and a write and a read pointer pick the entries. The
 valid bits, the pointers and the ``prdN_ready`` register run on the
 free-running clock, and each entry's data register sits behind a leaf gate of
 its own on the same clock. The gate's enable register is set while the port
-will be ready and the entry is the next to be written, so a beat goes from the
-pins straight into a register whether the unit gate is open or not.
+will be ready and the entry is the next to be written, and the gate opens when
+``prdN_valid`` is high as well, so a beat goes from the pins straight into a
+register whether the unit gate is open or not, and an idle port clocks no
+entry.
 ``prdN_ready`` is registered. It is high when the ports are open (out of reset
 and no mask change), no packet of the other port is waiting, and an entry will
 be free after the edge.
@@ -366,7 +368,9 @@ valid bits, targets and flags, the room flags and the round-robin pointer), so
 a column and a port reach the same decision without a round trip across the
 strip. The drop test of the interface's Producer ports section is made on the
 route register with the size looked up with the beat. A dropped beat is
-granted like any other but is not pushed.
+granted like any other but is not pushed. A column that is granted to neither
+port sees zero on its data input, so a routed beat toggles only the column
+that takes it, and a flush beat carries only its node and flush flags.
 
 Each route register targets one slice, so the two can meet on at most one
 column in a cycle, and one pointer serves all eight. When both request a
@@ -546,7 +550,8 @@ unit        one, after the input buffer  registered activity (see below),      t
                                          ungated                               register, the settle
                                                                                count
 port entry  one per producer port entry  the port will be ready and the entry  the port stage's reset
-                                         is the next to be written, ungated    register
+                                         is the next to be written, ungated,   register
+                                         ANDed with ``prdN_valid``
 slice       one at each slice clock pin  ``slice_en`` and activity, slice pin  the slice's ``rst_n``
                                                                                pin
 bank        one per SRAM clock           the SRAM's access in the next cycle,  ``rst_q``
@@ -560,10 +565,18 @@ Hand-placed gates are instances of ``rgu_clock_gate`` with ``scan_en`` on
 ``test_enable``. The slice has 17 of them, its slice gate, eight bank gates and
 eight slot gates, and synthesis adds 409 inferred gates. The top has five, the
 unit gate and the four port entry gates. A bank gate clocks its
-SRAM alone. Every hand-placed gate's enable comes straight from a register, and
-the gate is forced open while its local reset is asserted, because a
-synchronous reset cannot reach flops whose clock is stopped. For an inferred
-gate the reset is part of the load enable. The unit gate's enable register is
+SRAM alone. Every hand-placed gate's enable comes straight from a register,
+except at the port entry gates, and the gate is forced open while its local
+reset is asserted, because a synchronous reset cannot reach flops whose clock
+is stopped. A port entry gate's registered enable is ANDed with the port's
+valid pin (or the stage's reset register), so that the entry is clocked only
+at the edge that writes a beat into it and an idle port clocks nothing. That
+path starts at an input with 410 ps of input delay and must reach every copy
+of the gate. On the layout of commit 56b854a it has 76 to 183 ps of setup
+slack at SS with sign-off's parasitics (22 copies), and at least 38 ps of hold
+at FF with no hold buffer between the pin and an enable. Its branch must stay
+free of hold repair. For an inferred gate the reset is part of the load
+enable. The unit gate's enable register is
 balanced with the port registers at 550 ps while the gate is clocked about
 450 ps earlier, which leaves that enable path about 350 ps. The register sits
 in the south strip with its inputs and has the gate as its only load, since the
