@@ -377,7 +377,9 @@ Testbench, rate model, layout and own checks
 Proposed: producer entry gates that follow valid
 ------------------------------------------------
 
-Status: accepted with conditions (see `Reading`_). Nothing of it is built.
+Status: accepted with conditions (see `Reading`_), and built in commits
+5dbb83b (column inputs) and 56b854a (entry gates) after the placed trial in
+``runs/top_power.rst``.
 
 The own power check measures the top's own cells at 41.5% of full load at
 partial load, against 40% (R16). The split of that figure by block (R18) shows

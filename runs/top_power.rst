@@ -1,19 +1,159 @@
 R18: partial-load power of the top's own cells
 ==============================================
 
-Status: draft. The analysis below leads to a proposal in *Design review*
-(section `Proposed: producer entry gates that follow valid`), which is to be
-read before anything is built.
+The own power check (R16) measured the top's standard cells at 41.5% of full
+load at partial load, against a limit of 40%. The unit passed at 37.1% and the
+slice at 9.7%, but the check judges every level. The split below traced the
+waste to the idle producer port, which clocked one of its entries at every
+edge, and to the router columns, whose data inputs all followed every routed
+beat. Two changes were built after the reading in *Design review* (section
+`Proposed: producer entry gates that follow valid`): the columns' data inputs
+are held at zero unless the column is granted (commit 5dbb83b), and each entry
+gate's enable is ANDed with ``prdN_valid`` (commit 56b854a). The top was laid
+out again from synthesis at 56b854a. On that layout the check gives 38.3% for
+the top and 35.7% for the unit, so every level now passes, but the top is
+short of the 37% aim that the estimate promised.
 
-The own power check (R16) measures the top's standard cells at 41.5% of full
-load at partial load, against a limit of 40%. The unit passes at 37.1% and the
-slice at 9.7%, but the check judges every level. The partial load is the
-testbench's ``partial`` case: producer port 0 sends a beat every other cycle to
-16 nodes spread over the eight slices, port 1 stays idle, and both launch ports
-are always ready. In the power window (cycles 515 to 5515) port 0 delivers 2,500
-beats, each slice gets about one beat in 16 cycles, and the groups leave on
-launch port 0 in bursts of 64 beats, so the north strip is busy in about half of
-the cycles.
+The partial load is the testbench's ``partial`` case: producer port 0 sends a
+beat every other cycle to 16 nodes spread over the eight slices, port 1 stays
+idle, and both launch ports are always ready. In the power window (cycles 515
+to 5515) port 0 delivers 2,500 beats, each slice gets about one beat in 16
+cycles, and the groups leave on launch port 0 in bursts of 64 beats, so the
+north strip is busy in about half of the cycles.
+
+Measured result
+---------------
+
+Standard-cell power in mW at TT, from ``make check-power-loads`` on the final
+layouts. Before is R16 (top layout of commit 3dee987). The same flow rebuilt
+at e6ec7dd, the commit before the changes, gave R15's layout figures exactly
+(150,625 um2, flow setup -34.1 ps, hold +9.5 ps, 19 limit misses) and the same
+clock check result as R16, so R16 stands for the layout without the changes.
+
+======================= ============ ============ =================
+Figure                  R16, 3dee987 56b854a      R18 estimate A+B
+======================= ============ ============ =================
+top, partial load       10.142       8.993        8.431
+top, full load          24.434       23.509       22.891
+top, idle               1.703        0.691        0.682
+top, partial / full     41.5%        38.3%        36.8%
+top, idle / full        7.0%         2.9%         3.0%
+unit, partial / full    37.1%        35.7%        --
+unit, idle / full       6.5%         4.8%         --
+slice, partial / full   9.7%         9.7%         --
+======================= ============ ============ =================
+
+The unit's figures at 56b854a are 56.537 mW at full load, 20.187 mW at partial
+load and 2.699 mW idle. From the check's output::
+
+    top    full 23.5094 mW, idle 0.6911 mW = 2.9% (limit 15%), partial 8.9930 mW = 38.3% (limit 40%)
+    unit   full 56.5369 mW, idle 2.6993 mW = 4.8% (limit 15%), partial 20.1873 mW = 35.7% (limit 40%)
+    PASS power_loads: idle and partial load within their shares of full load
+
+The idle figure landed where the estimate put it, so the entry gates behave as
+intended. Partial load came out 0.56 mW above the estimate and full load
+0.62 mW above it. Both gaps are of the size of A's saving (0.96 mW partial,
+1.54 mW full in the estimate), which points at the column inputs saving about
+half of what the edited activity gave, but the split was not repeated on the
+new layout, so that is not checked.
+
+Built changes
+-------------
+
+A. ``rgu_router`` forms each column's data input as the AND-OR of the two
+grants with the two route registers' beats, and a flush still overrides the
+node and flush fields. A column granted to neither port now sees zero, and a
+flush beat carries only its node and flush flags, which is all the slice reads
+of it.
+
+B. ``rgu_producer_port`` drives each entry gate with
+``gate_enable[e] & (in_valid | clear)``. The gate instances keep their names
+(``u_gate_0``, ``u_gate_1``), so the layout's hook still finds and copies them,
+and every copy shares the AND's output. Synthesis made the AND into a NOR2 of
+valid and the reset, shared by the two gates of a port, and a NOR2 for each
+gate with the enable register's inverted output. The layout's repair remapped
+them (an OA21 in port 0, an AOI21 and an inverter in port 1).
+
+The port stage has a new assertion for each entry: the gate may be open at an
+edge only with a transfer into that entry (``take`` with the write pointer on
+it), while the stage's reset register is set, or in the cycle after it. The
+cycle after a reset is needed because ``gate_enable`` still holds the reset's
+value there, and a beat may transfer into entry 0 while entry 1's gate is open.
+With the valid term removed from the AND (``assign gate_open = gate_enable;``
+in a scratch copy), the bench failed all eleven runs on the assertion of port
+0::
+
+    fail run/test=partial: %Error: rgu_producer_port.sv:109: Assertion failed in rgu_tb.dut.u_producer_0
+
+That mutant (the AND removed, in either port) changes no value at the unit's
+ports and is listed here as the one the assertion exists for.
+
+Enable timing on the built layout
+---------------------------------
+
+The layout was built from synthesis at 56b854a (``make place-top cts-top
+route-top eco-top final-top``, TOP_THREADS=4) and timed by sign-off
+(``signoff run signoff/rgu.toml --only slack``, its own parasitics, every
+corner): 36 of 36 items pass, setup +12.9 ps at SS (a scan I/O flop, as before
+the change) and hold +10.9 ps at FF. The layout has 22 entry gate instances,
+the four gates and 18 copies, where R15 had 24, because the hook copies a gate
+for each stretch of its registers and the entries were placed a little
+tighter.
+
+Every one of the 22 enables starts its worst path at ``prdN_valid``. At SS the
+slacks are 76.2 to 183 ps, the worst at ``u_producer_1/u_gate_0.u_icg`` (the
+port whose valid pin is farthest from its gates). At TT they are 181 to 269 ps
+and at FF 236 to 310 ps. The worst path at SS::
+
+    prd1_valid (in)                     978.2   input delay 410 ps on the reference register (564.5 ps)
+    port_buffer_prd1_valid/Y           1004.6
+    rebuffer110440/Y                   1021.9
+    u_producer_1/remap107087/Y (AOI21) 1036.3
+    u_producer_1/remap99626/Y (INV)    1051.7
+    four rebuffers (BUFx6f)            1159.6
+    u_producer_1/u_gate_0.u_icg/ENA    1167.1   required 1243.4 (clock at 1325.4, no CRPR credit), slack 76.2
+
+The reading's concern was the tree from one AND to the copies. The AND
+comes early on the path, 58 ps after the pin, and the repair drove the copies
+through BUFx6f rebuffers of 25 to 30 ps each, where the reading's run showed
+61 and 76 ps for the rebuffers on the enable register's tree in R15. The hold slack of the enables is at least
+94 ps at SS and 38 ps at FF. Every cell between a valid pin and an enable is
+the port buffer, a setup rebuffer or the remapped AND, and none of them is a
+hold buffer (the ECO's hold buffers are all named ``*hold*``). The valid
+pins' other paths meet as well: the worst is ``prd0_valid`` to port 1's
+``in_ready`` at 76.1 ps (43.0 ps in R15, to port 0's ``gate_enable``), and
+``prd0_valid`` to ``write_pointer`` has 165.5 ps (111.9 ps in R15). The router's
+paths into the columns have 52.5 ps at SS (45.8 ps in R15).
+
+The paths were read from sign-off's ``sta.tsv`` and from an OpenSTA session on
+sign-off's layout and SS parasitics with the project's constraints.
+
+Other checks of the built change
+--------------------------------
+
+==================================== ============================================== =======
+Check                                Result                                         Verdict
+==================================== ============================================== =======
+bench (11 runs)                      rates 2.000 / 1.969 unit, 0.914 / 0.918 slice, PASS
+                                     latency 11, as before
+equivalence, final netlist against   6 of 6 items                                   PASS
+synthesis (sign-off ``equiv``)
+four-state reset, RTL and synthesis  control outputs known after reset, 285 cycles  PASS
+scan shift                           36 chains, 59,089 flops                        PASS
+sign-off slack, every corner         36 of 36 items, +12.9 / +10.9 ps               PASS
+own clock check                      unit sinks 417.4 to 528.8 ps, skew 111.4 ps    FAIL
+                                     against 100 ps
+==================================== ============================================== =======
+
+The clock check failed where R16 and the rebuilt e6ec7dd layout give
+79.8 ps. No clock cell was changed, but the new netlist led to another
+placement, and the tree builder balanced it differently: the port stages'
+control and entry registers arrive 25 to 33 ps later than in R15 (up to
+528.8 ps), the latest slice relay 11 ps later, and the busy stage registers
+35 ps earlier (417.4 ps). It is a miss of the layout, not of the change, and it
+stays open until the next top layout. The equivalence check, run first
+against the R15 layout by mistake, failed on exactly the 1,116 entry and
+4,528 column registers that the two changes touch, so it sees them.
 
 Method
 ------
@@ -148,13 +288,14 @@ one keeps the enables as they are but adds a cycle to the first beat after an
 idle spell and a new case of ``prdN_ready`` low to the interface, and with A it
 reaches 37.9%, short of the aim.
 
-The new enable path of B was timed on the R15 layout at SS with sign-off's
-wires and the project's constraints. The entry gates' enable is required 1,246
-to 1,322 ps after the launching edge. ``prdN_valid`` arrives 410 ps after the
-reference register's clock (550 ps) and leaves its port buffer at 993 ps, so an
-AND and a short buffer tree to the six copies of a gate (about 60 to 90 ps)
-leave roughly 170 to 260 ps. The present enable register's path has 442 to
-662 ps.
+The new enable path of B was first timed on the R15 layout at SS with
+sign-off's wires and the project's constraints, and the estimate of 170 to
+260 ps of setup slack was wrong. It took the required times of the present
+register path, which include 41 to 50 ps of clock reconvergence pessimism
+removal that a path from an input does not get, and an older run's delays for
+the tree to the copies. The reading corrected it to about 10 to 20 ps for port
+0 and a miss for port 1. The built layout has 76 to 183 ps (see `Enable
+timing on the built layout`_).
 
 Commands
 --------
@@ -174,10 +315,29 @@ so the wires are extracted from the routed DEF)::
 and each edited table went through ``scripts/power.tcl`` with the same
 variables.
 
+The built change was checked with::
+
+    make bench-top
+    make synth-top check-xprop-reset
+    TOP_THREADS=4 make place-top cts-top route-top eco-top final-top
+    YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only equiv,bench --out build/signoff/power_equiv
+    YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only slack --out build/signoff/power_slack
+    make check-power-loads check-clock-tree check-scan-shift
+
+The four-state reset check on the RTL ran ``scripts/xprop_tb.sv`` (top
+``xprop_unit_tb``) with the files of ``design.json``, the clock gate and SRAM
+models in place of the netlists. The rebuild at e6ec7dd ran the same layout
+and clock check targets in a scratch copy of that commit.
+
 Not checked
 -----------
 
-No RTL was changed and nothing was synthesized, placed or simulated for this
-record. The candidates' figures are estimates from edited activity, and the
-timing of B is an estimate on the present layout, with no cell of the new path
-placed and no hold repair of it modelled.
+The split by block was not repeated on the built layout, so the gap between
+the measured figures and the estimate is not explained by block. The idle
+figure at 56b854a counts 91,497 pins as unknown for the whole window (R16:
+107,097), which the check accepts. D (the scan I/O flops behind a gate on
+``scan_en`` and the north port tree's unloaded buffers) was not built: the
+first is a new hand-placed gate with its own review, and the second is the
+clock tree builder's output. The own flat timing, gated-flop, SRAM and SLVT
+checks and the whole sign-off run were not run on the built layout. The own
+clock check fails (see above).
