@@ -140,6 +140,7 @@ equivalence, final netlist against   6 of 6 items                               
 synthesis (sign-off ``equiv``)
 four-state reset, RTL and synthesis  control outputs known after reset, 285 cycles  PASS
 scan shift                           36 chains, 59,089 flops                        PASS
+gated flops                          top 99.00%, unit 99.81%                        PASS
 sign-off slack, every corner         36 of 36 items, +12.9 / +10.9 ps               PASS
 own clock check                      unit sinks 417.4 to 528.8 ps, skew 111.4 ps    FAIL
                                      against 100 ps
@@ -322,7 +323,7 @@ The built change was checked with::
     TOP_THREADS=4 make place-top cts-top route-top eco-top final-top
     YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only equiv,bench --out build/signoff/power_equiv
     YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only slack --out build/signoff/power_slack
-    make check-power-loads check-clock-tree check-scan-shift
+    make check-power-loads check-clock-tree check-scan-shift check-gated-flops
 
 The four-state reset check on the RTL ran ``scripts/xprop_tb.sv`` (top
 ``xprop_unit_tb``) with the files of ``design.json``, the clock gate and SRAM
@@ -338,6 +339,6 @@ figure at 56b854a counts 91,497 pins as unknown for the whole window (R16:
 107,097), which the check accepts. D (the scan I/O flops behind a gate on
 ``scan_en`` and the north port tree's unloaded buffers) was not built: the
 first is a new hand-placed gate with its own review, and the second is the
-clock tree builder's output. The own flat timing, gated-flop, SRAM and SLVT
-checks and the whole sign-off run were not run on the built layout. The own
+clock tree builder's output. The own flat timing, SRAM and SLVT checks and the
+whole sign-off run were not run on the built layout. The own
 clock check fails (see above).
