@@ -86,7 +86,11 @@ in a scratch copy), the bench failed all eleven runs on the assertion of port
     fail run/test=partial: %Error: rgu_producer_port.sv:109: Assertion failed in rgu_tb.dut.u_producer_0
 
 That mutant (the AND removed, in either port) changes no value at the unit's
-ports and is listed here as the one the assertion exists for.
+ports and is listed here as the one the assertion exists for. Sign-off's
+mutant run drew a form of it, survivor 12 (``u_producer_0.clear`` stuck at 1
+in ``in_valid | clear``, which opens the gate with the enable register alone).
+It survives there because that run simulates the RTL without its assertions,
+while the bench on the RTL with the same change fails on the assertion.
 
 Enable timing on the built layout
 ---------------------------------
@@ -144,6 +148,9 @@ gated flops                          top 99.00%, unit 99.81%                    
 sign-off slack, every corner         36 of 36 items, +12.9 / +10.9 ps               PASS
 own clock check                      unit sinks 417.4 to 528.8 ps, skew 111.4 ps    FAIL
                                      against 100 ps
+sign-off clocks                      port register skew 26.0 ps at SS against       PASS
+                                     45.5 ps (75.6 ps in R15), slew 26.2 ps
+mutants (sign-off)                   26 of 30, control 17 of 20                     PASS
 ==================================== ============================================== =======
 
 The clock check failed where R16 and the rebuilt e6ec7dd layout give
@@ -152,7 +159,10 @@ placement, and the tree builder balanced it differently: the port stages'
 control and entry registers arrive 25 to 33 ps later than in R15 (up to
 528.8 ps), the latest slice relay 11 ps later, and the busy stage registers
 35 ps earlier (417.4 ps). It is a miss of the layout, not of the change, and it
-stays open until the next top layout. The equivalence check, run first
+stays open until the next top layout. Sign-off's own clock check, which
+judges the port registers against their mean, passes on the same tree (its
+pending row for port skew now has nothing under it, which sign-off reports as
+a failure of the row). The equivalence check, run first
 against the R15 layout by mistake, failed on exactly the 1,116 entry and
 4,528 column registers that the two changes touch, so it sees them.
 
@@ -324,6 +334,8 @@ The built change was checked with::
     YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only equiv,bench --out build/signoff/power_equiv
     YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only slack --out build/signoff/power_slack
     make check-power-loads check-clock-tree check-scan-shift check-gated-flops
+    YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only clocks --out build/signoff/power_clocks
+    YOSYS_MAX_THREADS=1 signoff run signoff/rgu.toml --only mutants --out build/signoff/power_mutants -j 6
 
 The four-state reset check on the RTL ran ``scripts/xprop_tb.sv`` (top
 ``xprop_unit_tb``) with the files of ``design.json``, the clock gate and SRAM
