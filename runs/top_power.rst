@@ -148,8 +148,10 @@ gated flops                          top 99.00%, unit 99.81%                    
 sign-off slack, every corner         36 of 36 items, +12.9 / +10.9 ps               PASS
 own clock check                      unit sinks 417.4 to 528.8 ps, skew 111.4 ps    FAIL
                                      against 100 ps
-sign-off clocks                      port register skew 26.0 ps at SS against       PASS
-                                     45.5 ps (75.6 ps in R15), slew 26.2 ps
+sign-off clocks                      10 of 11 items: port register skew 26.0 ps at  FAIL
+                                     SS against 45.5 ps (75.6 ps in R15), slew
+                                     26.2 ps; the pending row for port skew has
+                                     nothing under it
 mutants (sign-off)                   26 of 30, control 17 of 20                     PASS
 ==================================== ============================================== =======
 
