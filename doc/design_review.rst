@@ -373,3 +373,288 @@ Testbench, rate model, layout and own checks
        supply, which brings VDD to 16.9% and VSS to 5.3%; the grid over the
        slices needs more metal than that.
      - The top's sign-off drop analysis, which fails (R15).
+
+Proposed: producer entry gates that follow valid
+------------------------------------------------
+
+Status: accepted with conditions (see `Reading`_), and built in commits
+5dbb83b (column inputs) and 56b854a (entry gates) after the placed trial in
+``runs/top_power.rst``.
+
+The own power check measures the top's own cells at 41.5% of full load at
+partial load, against 40% (R16). The split of that figure by block (R23) shows
+that the idle producer port clocks one of its entries at every edge, and that
+the active port at half rate clocks an entry in the cycles between its beats as
+well. An entry gate's enable register says that the port will be ready and the
+entry is the next to be written, which also holds for a port that is ready and
+gets no beat. Port 1 spends 0.386 mW of register power and about 0.15 mW of its
+tree on this in the partial load, and both ports together take 1.13 of the
+top's 1.70 mW in the idle load.
+
+Change
+~~~~~~
+
+Each of the four entry gates (``u_gate_0`` and ``u_gate_1`` of each
+``rgu_producer_port``, with their five placed copies) gets the producer's valid
+pin in its enable::
+
+    gate_open[e] = gate_enable[e] & (in_valid | clear)
+
+``gate_enable`` stays the registered enable it is today, so the gate opens
+exactly at an edge that writes a beat into that entry (the port was ready, the
+entry is the next one, and valid is high). ``clear`` is the stage's reset
+register, so the gate is still forced open while the stage is reset. The
+gates, their copies and the tree are not moved, and no gate is added. Ready,
+the queue control and the unit gate stay as they are, so latency (11 cycles)
+and the rates (slice 0.914 and 0.918, unit 2.000 and 1.969 beats per cycle)
+do not change.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable now has a path from an input pin, against the plan's rule that a
+hand-placed gate's enable comes straight from a register. On the R15 layout at
+SS, with sign-off's wires, the entry gates' enable is required 1,246 to
+1,322 ps after the launching edge. ``prdN_valid`` arrives 410 ps after the
+reference register's clock (550 ps) and leaves its port buffer at 993 ps, so an
+AND and a short buffer tree to the six copies of a gate (about 60 to 90 ps)
+leave roughly 170 to 260 ps of setup slack. The present enable
+register's path has 442 to 662 ps at sign-off. For hold, the pin may change at
+the reference register's clock with no delay, which is later than the gates'
+own clock (about 380 to 450 ps at SS), so the gate's latch closes before the
+pin can move.
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` still drives every copy's test enable, so in shift the gates pass
+the clock as today and the chains do not change. In capture the entries load
+when the pattern sets ``prdN_valid`` high with the stage's enable register,
+which is on a chain, so the entries stay controllable, and a fault on the new
+AND is seen in the entry registers. The functional constraints still hold
+``scan_en`` at 0.
+
+Clock tree and slices
+~~~~~~~~~~~~~~~~~~~~~
+
+The entry gates sit on the free-running port tree, which feeds no slice pin and
+does not pass the unit gate. No clock cell is added or moved, so the unit sinks
+(436.7 to 516.6 ps at SS in R16), the skew and the slices' pin latency do not
+change. The valid pin's net gets six more loads in each port, near the gates.
+
+Risks
+~~~~~
+
+* Setup of the new path, estimated and not yet placed. If hold repair puts on
+  it the three buffers that the same pin has on its way to ``write_pointer``
+  (94 ps), about 70 to 170 ps remain.
+* An entry now keeps its last beat while nothing is written, where it took the
+  pins before. The router reads the head's key fields for its lookup while the
+  stage is empty, but a route register loads them only with ``head_valid``, so
+  nothing changes at the unit's ports. A register-matched equivalence against
+  the frozen RTL will differ on the entry registers, so the check must take the
+  new RTL as its reference.
+* After reset an entry is unknown until its first write (today it takes the
+  pins at every edge). No control output depends on entry data without its
+  valid bit, but the four-state reset check must be run again.
+* Removing the AND changes only power, so a mutant of it survives the bench.
+  A testbench assertion that an entry's data registers change only at a write
+  into that entry, or during reset, covers it.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+R23 estimates the change from the check's own activity tables, edited for it
+and run through the same power engine on the R15 layout. Together with a change
+that needs no review (each router column's data input held at zero unless the
+column is granted or flushing, so that a routed beat no longer toggles the
+inputs of all eight columns), the partial load reaches the aim of 37%.
+
+============================================= ======== ======== ======= ============
+Change                                        Partial  Full     Idle    Partial/full
+============================================= ======== ======== ======= ============
+none (R16)                                    10.142   24.434   1.703   41.5%
+entry gates that follow valid                 9.388    24.434   0.682   38.4%
+with the column inputs held at zero as well   8.431    22.891   0.682   36.8%
+============================================= ======== ======== ======= ============
+
+Figures are the top's standard-cell power in mW at TT. After the reading, the
+change is built with a row in ``runs/freeze.rst``, and the bench, the top's
+layout, the own checks (power, flat timing, clock tree, four-state reset, scan
+shift) and the top's equivalence check are run on it.
+
+Reading
+~~~~~~~
+
+The reading took the change through the port stage, the router and its column
+buffers (``rgu_producer_port``, ``rgu_router``, ``rgu_skid_buffer``,
+``rgu_clock_gate``), the slice tracker's handling of a flush beat, the plan's
+sections on port stages, clocks and gating, reset and scan, and the
+interface's producer ports, reset and scan. For timing it used the two runs
+behind R23 on the R15 layout (commit 3dee987), the one with sign-off's SS
+parasitics and the earlier one. The positions are those of the same layout.
+
+Both changes are sound in function. With valid high the gate opens exactly at
+a transfer into its entry, as today, and with valid low it now stays closed in
+cycles where it wrote a free entry that nothing reads. A's zero reaches only
+columns that push nothing. The timing of B's enable is not as stated. The required times in
+the proposal belong to a path launched by a register, and the tree to the gate
+copies is slower than assumed, so the margin is about nil for port 0 and
+negative for port 1, where most of the saving lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 8 40
+
+   * - Finding
+     - Severity
+     - What the build must do
+   * - Setup of the new enable. The required times of 1,246 to 1,322 ps
+       include 41 to 50 ps of clock reconvergence pessimism removal (45.9 ps
+       at ``u_gate_0.u_icg`` of port 0), which a path from the present enable
+       register gets because it shares the port tree with the gate. A path
+       from an input port shares only ``clk`` and the input buffer with it and
+       gets 0.0 ps in the same run (``prd0_valid`` to ``write_pointer``), so
+       the new path is required at about 1,200 to 1,276 ps. Port 0's enable
+       register stands about 30 um from the valid pin's buffer and still
+       reaches its farthest gate (``u_gate_0.u_icg``, 185 um west) 187 ps after
+       its clock-to-output, through an inverter and rebuffers of 61 and 76 ps.
+       The earlier run showed those rebuffers at 30 and 25 ps, because its
+       parasitics did not match the layout (2,002 instances and nets not
+       found), so it cannot give the tree's delay. With an AND in the
+       inverter's place, port 0's farthest gates keep about 10 to 20 ps. Port 1's valid buffer is at x = 556.5 um, 263 um from its
+       westmost gates (x = 293.1 um), while its enable register reaches no
+       copy farther than 160 um. Those gates would miss by tens of ps. Port 1
+       is 2.2 of B's 3.3 points (A+B1 against A in R23). The three hold
+       buffers on the pin (94 ps), if shared with the new branch, come on top.
+     - high
+     - Before the RTL row, shorten the path on a placed trial and time it with
+       sign-off's parasitics at SS. Options are placing ``prdN_valid`` at the
+       middle of its port's gate copies, or an AND beside each copy fed by a
+       buffered valid. Every one of the 24 enable pins must meet setup, with
+       no hold buffer between the pin and an enable. The valid pin's present
+       paths must meet as well, and ``prd0_valid`` to ``write_pointer`` has
+       111.9 ps today. If the trial does not meet, B is not built.
+   * - Hold of the new enable. The minimum input delay of 0 is taken at the
+       reference register's clock (about 550 ps at SS). The gates see their
+       clock about 100 to 170 ps earlier, so each latch closes before the pin
+       can move.
+     - low
+     - Keep the AND's branch free of hold repair. Sign-off's hold at FF
+       decides.
+   * - Glitches on a combinational enable. The gate's latch is transparent
+       while the clock is low and holds from the rising edge. A hazard of the
+       AND, or of the producer's logic within its budget, settles before the
+       latch closes and never reaches ``GCLK``. The ENA setup and hold checks
+       of the timer cover this.
+     - none
+     - Nothing beyond the first two rows.
+   * - Backpressure. ``gate_enable`` is loaded from the same ``ready_next`` as
+       ``prdN_ready``, so it is high only while the port is ready and the
+       entry is the next to be written. With ready low and valid held high the
+       gate stays closed, as today, and a beat held for several cycles is
+       written once, at the edge that transfers it. Only in a reset can the
+       enable be high with ready low. ``prdN_ready`` is cleared at the second
+       edge and the stage's reset register goes low there too, so at the third
+       edge the entry loads through ``clear`` with or without B, and that edge
+       empties the stage.
+     - none
+     - Nothing.
+   * - Reset. ``clear`` sets ``gate_enable`` one edge later and the AND passes
+       it, so the entries still take the pins at edges 4 to L+2 of every
+       reset. An entry after reset is unknown only if the pins were, so the
+       proposal's "unknown until its first write" overstates it. Every reader
+       qualifies entry data. ``packet_kept`` and ``record_held`` AND the kind
+       bit with the valid bit, ``head_valid`` is the entry's valid bit, and the
+       route registers load only at a pop, which needs ``head_valid``. The
+       router's lookup of an empty head's node changes no register.
+     - low
+     - Run the four-state reset check on the RTL and on the netlists, where a
+       restructured AND-OR could carry an unknown kind bit.
+   * - Scan. ``scan_en`` stays on the test enable of all 24 instances, so
+       shift passes the clock as today. In capture an entry loads when the
+       pattern sets the enable register and either ``prdN_valid`` (a primary
+       input) or the stage's reset register, so the entries stay
+       controllable. Both stuck-at faults of the AND show in the entry
+       registers. In shift mode the enable has 4,000 ps of input delay in a
+       10 ns period. The layout finds the gates by name
+       (``u_producer_*/u_gate_*``) and connects every copy to the original's
+       enable net, which will now be the AND's output.
+     - low
+     - Keep the names ``u_gate_0`` and ``u_gate_1``, and rerun the scan shift
+       check.
+   * - Clock tree and slices. The enable is a data pin. No clock cell is
+       added or moved, so the unit's insertion and skew and the slices' pin
+       latency stay as in R16.
+     - none
+     - Rerun the own clock check, as planned.
+   * - Data path of A. A column's data input is read only by its skid buffer,
+       at a push (``head_load`` and ``skid_load`` both take ``push_data`` only
+       with ``push``). ``push`` is a flush push or a grant of a beat that is
+       not dropped, and a dropped beat is granted, so its data passes as
+       before. In a flush the slice uses only the beat's node, ``flush`` and
+       ``flush_all``. The tracker's record term is ``head_valid & ~head_flush``,
+       and a flush closes by node. A flush beat with its other fields at zero
+       therefore acts as today. ``grant[0]`` then drives the selects of the
+       291 bits of every column, as ``grant[1]`` does now.
+     - low
+     - Select on the two grants and keep the flush override. Time the router's
+       paths into the columns at sign-off.
+   * - Equivalence. Sign-off's equivalence proves the synthesized netlist
+       against the RTL of the same commit, so the changed RTL is the reference
+       by construction. The frozen RTL (99f042a) is no reference for the top
+       after the change. The gate stays an instance of the kit's cell on both
+       sides, and its enable is an ordinary combinational function.
+     - low
+     - The top's equivalence must pass as it stands, with no waiver.
+   * - Mutants. Removing the AND of one port restores today's RTL for that
+       port and changes no value at the unit's ports, so the bench cannot see
+       it. The own partial-load check does not catch it either. By R23's
+       figures A with B on port 1 alone gives 37.9%, and with B on port 0
+       alone about 39.0%, both under 40%. The proposed assertion on the entry
+       data fires only when the pins differ from the entry's content. The bench
+       holds the last beat on idle pins, and that beat went into the other
+       entry, so it usually does, but not always.
+     - medium
+     - Assert, for each entry of each port, that the gate's enable is high at
+       an edge only with a transfer into that entry or with ``clear``. See it
+       fail once with the AND removed in a scratch copy, and list the mutant.
+       The bench has so far kept to the ports (``runs/bench2.rst``), so this is
+       its first bound check, and its README must say so.
+   * - Savings. The split supports them. The idle port 1 stops clocking 279
+       flops whose D pins hold still (0.386 mW of registers, about 0.15 mW of
+       tree). Port 0 stops half of its entry clocking. Together that is close
+       to the 0.754 mW estimated. The AND, the enable tree and their toggles
+       with valid are not in the estimate, but they are a few cells per port.
+       A producer that moves its pins while valid is low would make the saving
+       larger. A+B leaves 3.2 points under the limit, so B could fall short by
+       half and the top would still pass.
+     - low
+     - Take the figures from the own power check on the built layout, not
+       from the estimate.
+   * - Documents. The plan says that every hand-placed gate's enable comes
+       straight from a register, and its gate table gives the port entry
+       gate's enable as a register. R23 and the proposal give the setup
+       margin as 170 to 260 ps.
+     - low
+     - Amend the plan's rule and table with the exception and its measured
+       slack. Correct R23's timing paragraph to the sign-off figures. The
+       interface needs no change.
+
+The change is accepted with conditions:
+
+1. B is built only after a placed trial has shown every entry gate's enable,
+   and the valid pins' present paths, meeting setup at SS with sign-off's
+   parasitics, with no hold buffer on the enable branch. If the trial fails,
+   B is dropped. The fallback is A with D, about 39.5% by R23's figures, which
+   is under the limit but short of the 37% aim.
+2. A selects on the grants and keeps the flush fields, and the router's paths
+   into the columns meet at sign-off.
+3. The bench gets the enable assertion of the mutant row, seen to fail once
+   without the AND, and the mutant is listed.
+4. The row in ``runs/freeze.rst`` cites this reading. The bench, the four-state
+   reset check on RTL and netlists, the scan shift and clock checks, the top's
+   equivalence, sign-off timing at every corner and the own power check run
+   on the built change.
+5. The plan's gating rule and table, and R23's timing paragraph, are corrected
+   as the last row says.

@@ -43,4 +43,6 @@ R20  top        9c4829f slack and        +29.8     0         +10.5    2,096    0
 R21  both       6553754 own checks on    +18.6     0         +2.7     --       --    --             ``flat_timing.rst``
                         sign-off's SPEF
 R22  top        a081185 views read back  --        --        --       --       --    --             ``views.rst``
+R23  top        56b854a detailed route,  +12.9     0         +10.9    633      0     150,765        ``top_power.rst``
+                        slack, clocks
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
