@@ -94,6 +94,7 @@ else:
     extra = core_height - array_height - south_strip - north_strip
     south_strip += snap_down(extra / 2, grid_y)
     north_strip = core_height - array_height - south_strip
+
 west_margin = snap_up((core_width - array_width) / 2, grid_x)
 east_margin = core_width - array_width - west_margin
 die_width = core_width + 2 * core_margin
@@ -120,15 +121,31 @@ for i in range(bump_columns):
         bumps.append({"net": "VDD" if (i + j) % 2 == 0 else "VSS",
                       "x": bump_x0 + i * bump_pitch, "y": bump_y0 + j * bump_pitch})
 
-# M8 and M9 straddle each bump line with a bundle of straps of each supply, VDD first; M8 and M9
-# are thin (0.4 ohm a square) and no wider than 2 um, so each bundle has two, 4 um apart (at a 1 um
-# space the grid generator kept only every other strap). Offsets are centre lines.
-strap_width = 2.0
-strap_gap = 3.2
-strap_count = 2
-strap_space = 4.0
-strap_offset = strap_gap / 2 + strap_width / 2
-strap_step = strap_width + strap_space
+# M8 and M9 form a mesh of both supplies over the whole unit, 2 um straps (the layers' widest) at a
+# pitch of 6.25 um for each net, eight to a bump pitch, so that every bump lands on the same pattern.
+# VDD and VSS alternate 3.125 um apart, which leaves 1.125 um between them, above the 1 um rule of
+# wide straps. The bump lines fall between a VDD strap and a VSS strap. Offsets are centre lines,
+# on the 5 nm grid.
+mesh_pitch = 6.25
+mesh_width = 2.0
+vdd_offset = -1.565
+vss_offset = vdd_offset + mesh_pitch / 2
+
+# A bump feeds the mesh over its pad: at every crossing of its own supply's M8 and M9 straps that
+# lies whole under the pad.
+pad_size = 20.0
+
+
+def crossings(centre, offset):
+    first = centre + offset - math.floor((offset + pad_size / 2 - mesh_width / 2) / mesh_pitch) * mesh_pitch
+    points = []
+    value = first
+    while value + mesh_width / 2 <= centre + pad_size / 2 + 1e-9:
+        if value - mesh_width / 2 >= centre - pad_size / 2 - 1e-9:
+            points.append(round(value, 3))
+        value += mesh_pitch
+    return points
+
 
 plan = {
     "die": [0.0, 0.0, die_width, die_height],
@@ -143,8 +160,8 @@ plan = {
     "wires": {"south": south_wires, "north": north_wires, "tracks_per_um": tracks_per_um, "share": bus_share},
     "slices": slices,
     "bumps": bumps,
-    "straps": {"pitch": bump_pitch, "width": strap_width, "gap": strap_gap,
-               "m9_first": bump_x0 - strap_offset, "m8_first": bump_y0 - strap_offset},
+    "mesh": {"pitch": mesh_pitch, "width": mesh_width, "pad": pad_size,
+             "m9_vdd": bump_x0 + vdd_offset, "m8_vdd": bump_y0 + vdd_offset},
 }
 
 out = Path(args.out)
@@ -173,13 +190,10 @@ tcl = [
     f"set ::rgu_floorplan(north_strip) {{{box(plan['strip']['north'])}}}",
     f"set ::rgu_floorplan(slice_size) {{{slice_width:.3f} {slice_height:.3f}}}",
     f"set ::rgu_floorplan(channel) {{{channel_x:.3f} {channel_y:.3f}}}",
-    f"set ::rgu_floorplan(strap_pitch) {bump_pitch:.3f}",
-    f"set ::rgu_floorplan(strap_width) {strap_width:.3f}",
-    f"set ::rgu_floorplan(strap_gap) {strap_gap:.3f}",
-    f"set ::rgu_floorplan(strap_count) {strap_count}",
-    f"set ::rgu_floorplan(strap_space) {strap_space:.3f}",
-    f"set ::rgu_floorplan(m9_first) {plan['straps']['m9_first']:.3f}",
-    f"set ::rgu_floorplan(m8_first) {plan['straps']['m8_first']:.3f}",
+    f"set ::rgu_floorplan(mesh_pitch) {mesh_pitch:.3f}",
+    f"set ::rgu_floorplan(mesh_width) {mesh_width:.3f}",
+    f"set ::rgu_floorplan(m9_vdd) {plan['mesh']['m9_vdd']:.3f}",
+    f"set ::rgu_floorplan(m8_vdd) {plan['mesh']['m8_vdd']:.3f}",
 ]
 for s in slices:
     tcl.append(f"set ::rgu_floorplan(slice,{s['index']}) {{{s['x']:.3f} {s['y']:.3f}}}")
@@ -187,12 +201,13 @@ for s in slices:
 
 sources = {"VDD": [], "VSS": []}
 for b in bumps:
-    side = -1 if b["net"] == "VDD" else 1
-    for k in range(strap_count):
-        x = b["x"] + side * (strap_offset + k * strap_step)
-        sources[b["net"]].append(f'["M9", {x:.2f}, {b["y"]:.2f}]')
+    offset = vdd_offset if b["net"] == "VDD" else vss_offset
+    for x in crossings(b["x"], offset):
+        for y in crossings(b["y"], offset):
+            sources[b["net"]].append(f'["M9", {x:.3f}, {y:.3f}]')
 (out / "power_sources.toml").write_text(
-    "# Supply feed points at the bumps, one on each M9 strap of the bump's own supply beside it.\n"
+    f"# Supply feed points at the bumps: every crossing of the bump's own supply's M8 and M9 straps\n"
+    f"# under its {pad_size:g} um pad.\n"
     "# Written by flow/top/floorplan.py; the sign-off configuration includes the committed copy.\n"
     "[power]\n" + "".join(f"sources.{net} = [{', '.join(points)}]\n" for net, points in sources.items()))
 
@@ -204,4 +219,5 @@ print(f"south strip {south_strip:.2f} um for {south_wires} wires, north strip {n
 print(f"channels {channel_x:.3f} um between columns, {channel_y:.3f} um between rows")
 print(f"margins west {west_margin:.3f} east {east_margin:.3f}, core margin {core_margin:.2f}")
 print(f"die {die_width:.3f} x {die_height:.3f} um ({die_width / die_height:.3f}:1), {die_width * die_height / 1e6:.4f} mm2")
-print(f"bumps {bump_columns} x {bump_rows} from ({bump_x0:.2f}, {bump_y0:.2f})")
+print(f"bumps {bump_columns} x {bump_rows} from ({bump_x0:.2f}, {bump_y0:.2f}), "
+      f"{len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points")

@@ -17,19 +17,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # M7 runs over the slices too and joins their M6 straps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 
-# M8 and M9 bundles beside each row and column of bumps
-set strap_width $::rgu_floorplan(strap_width)
-set strap_gap $::rgu_floorplan(strap_gap)
-set strap_pitch $::rgu_floorplan(strap_pitch)
-set strap_step [expr { $strap_width + $::rgu_floorplan(strap_space) }]
-for { set k 0 } { $k < $::rgu_floorplan(strap_count) } { incr k } {
-  set spacing [expr { $strap_gap + 2 * $k * $strap_step }]
-  # A bundle's outer straps of the first row may fall below the core: the pattern then starts a pitch on
-  add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $spacing -pitch $strap_pitch \
-    -offset [expr { fmod($::rgu_floorplan(m8_first) - $k * $strap_step - $core_y + $strap_pitch, $strap_pitch) }]
-  add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $spacing -pitch $strap_pitch \
-    -offset [expr { fmod($::rgu_floorplan(m9_first) - $k * $strap_step - $core_x + $strap_pitch, $strap_pitch) }]
-}
+# M8 and M9 mesh of both supplies over the whole unit, VDD first
+set mesh_pitch $::rgu_floorplan(mesh_pitch)
+set mesh_width $::rgu_floorplan(mesh_width)
+set mesh_spacing [expr { $mesh_pitch / 2 - $mesh_width }]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m8_vdd) - $core_y, $mesh_pitch) }]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m9_vdd) - $core_x, $mesh_pitch) }]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
