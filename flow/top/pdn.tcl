@@ -11,7 +11,10 @@ lassign $::rgu_floorplan(core) core_x core_y
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The rails join M3 straps, not M5 ones: a stack from the rails to M5 puts an M4 pad on every rail,
+# and global routing overflowed on the horizontal layers along each M5 strap of the north strip.
+# From M3 the stacks rise to M6 only where the M6 straps cross, every 10.8 um.
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 0.288
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # M7 runs over the slices too and joins their M6 straps
@@ -27,8 +30,8 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
   -offset [expr { fmod($::rgu_floorplan(m9_vdd) - $core_x, $mesh_pitch) }]
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 # V6 and V8 arrays at the default pitch break the cut spacing rules
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
