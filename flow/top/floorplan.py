@@ -95,6 +95,15 @@ else:
     south_strip += snap_down(extra / 2, grid_y)
     north_strip = core_height - array_height - south_strip
 
+# The launch muxes take every slice's beat to both ports, and those of a port stand along its half
+# of the north edge, so at the middle of the north strip the beats of the far half cross for both
+# ports. The placed top had 1,640 nets across the middle of the north strip and 1,016 across the
+# south one, and global routing overflowed there in the north strip only. The two strips share
+# their height in that ratio.
+crossing_north, crossing_south = 1640, 1016
+strips = south_strip + north_strip
+north_strip = snap_down(strips * crossing_north / (crossing_north + crossing_south), grid_y)
+south_strip = strips - north_strip
 west_margin = snap_up((core_width - array_width) / 2, grid_x)
 east_margin = core_width - array_width - west_margin
 die_width = core_width + 2 * core_margin
