@@ -140,6 +140,15 @@ mesh_width = 2.0
 vdd_offset = -1.565
 vss_offset = vdd_offset + mesh_pitch / 2
 
+# M7 pairs of 0.544 um straps, VDD and VSS 0.096 um apart, at a pitch that divides the slices'
+# pitch, so that one pair stands on the vertical centre line of every slice. The drop analysis draws
+# a slice's current from its M6 pins on that line, and a strap a few um off it left that much of
+# 0.288 um M6 pin in the path (5.7 mV on the worst slice).
+m7_width = 0.544
+m7_gap = 0.096
+m7_pitch = pitch_x / math.floor(pitch_x / 5.4)
+m7_vdd = slices[0]["x"] + slice_width / 2 - (m7_width + m7_gap) / 2
+
 # A bump feeds the mesh over its pad: at every crossing of its own supply's M8 and M9 straps that
 # lies whole under the pad.
 pad_size = 20.0
@@ -199,6 +208,8 @@ tcl = [
     f"set ::rgu_floorplan(north_strip) {{{box(plan['strip']['north'])}}}",
     f"set ::rgu_floorplan(slice_size) {{{slice_width:.3f} {slice_height:.3f}}}",
     f"set ::rgu_floorplan(channel) {{{channel_x:.3f} {channel_y:.3f}}}",
+    f"set ::rgu_floorplan(m7_pitch) {m7_pitch:.4f}",
+    f"set ::rgu_floorplan(m7_vdd) {m7_vdd:.3f}",
     f"set ::rgu_floorplan(mesh_pitch) {mesh_pitch:.3f}",
     f"set ::rgu_floorplan(mesh_width) {mesh_width:.3f}",
     f"set ::rgu_floorplan(m9_vdd) {plan['mesh']['m9_vdd']:.3f}",

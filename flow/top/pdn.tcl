@@ -13,12 +13,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The rails join M3 straps, not M5 ones: a stack from the rails to M5 puts an M4 pad on every rail,
 # and global routing overflowed on the horizontal layers along each M5 strap of the north strip.
-# From M3 the stacks rise to M6 only where the M6 straps cross, every 10.8 um.
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.09 -pitch 10.8 -offset 0.288
+# From M3 the stacks rise to M6 only where the M6 straps cross, every 10.8 um. Straps of 0.09 um
+# dropped up to 7 mV between those stacks, so they are 0.234 um wide.
+add_pdn_stripe -grid top -layer M3 -width 0.234 -spacing 0.09 -pitch 10.8 -offset 0.288
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
-# M7 runs over the slices too and joins their M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+# M7 runs over the slices too and joins their M6 straps, a pair on each slice's centre line
+set m7_pitch $::rgu_floorplan(m7_pitch)
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m7_vdd) - $core_x, $m7_pitch) }]
 
 # M8 and M9 mesh of both supplies over the whole unit, VDD first
 set mesh_pitch $::rgu_floorplan(mesh_pitch)
