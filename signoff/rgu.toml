@@ -2,9 +2,13 @@ include = ["signoff/rgu.limits.toml", "signoff/rgu_power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# A placed or routed DEF in place of the final one: -D layout=build/top/def/3_place.def
+[vars]
+layout = "build/top/final/rgu.def"
+
 [files]
 synth = "build/top/synth/rgu.v"
-def = "build/top/final/rgu.def"
+def = "$layout"
 gds = "build/top/final/rgu.gds"
 
 [[macro]]
