@@ -42,6 +42,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.45
+# The launch muxes gather where the slices' beats meet, and global routing after the tree
+# overflowed on single edges among them. A site of padding on each side spreads them.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 # Buffers that timing-driven placement keeps join no fence and end up in the channels, so the
 # placer only weights nets here and repair adds the buffers, which regroup.tcl puts in their fence.
 export GPL_KEEP_OVERFLOW = 0
