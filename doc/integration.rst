@@ -90,17 +90,33 @@ this holds after idle periods as well.
 Power
 -----
 
-VDD and VSS come in on the block's M9 (vertical) and M8 (horizontal) stripes,
-which lie beside bumps at a 50 um pitch in a checkerboard of 11 by 8 sites,
-centred on the block. The floorplan step writes the exact bump sites, and the
-chip's bump grid must match them. Each bump line has a bundle of two 2 um
-stripes of each supply, 4 um apart, on either side of it. The drop analysis
-feeds each bump's supply on both of its M9 stripes, so each bump's pad and via
-must reach across its bundle, up to 9.6 um from its centre. The block's static
-drop budget is 3% per rail at 1.25 times full load, 2.4% at full load, measured
-from the bumps (1.8% in the top, 0.6% in each slice); the top's grid does not
-meet its share yet. The package and bump drop is outside it. For the drop
-analysis each SRAM draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
+VDD and VSS come in on a mesh of M9 (vertical) and M8 (horizontal) straps over
+the whole block: 2 um straps at a 6.25 um pitch for each supply, VDD and VSS
+alternating. The block's static drop budget is 3% per rail at 1.25 times full
+load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
+slice). The package and bump drop is outside it. For the drop analysis each SRAM
+draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
+
+Supply bumps
+------------
+
+The chip must place its supply bumps over the block's bump sites and give each
+one a pad of at least 20 by 20 um on M9, centred on the site. The sites lie at a
+50 um pitch in a checkerboard of 11 by 8, centred on the block, with VDD where
+the column and row indices add up to an even number. The floorplan step writes
+their exact places. The drop analysis feeds each bump at the nine crossings of
+its own supply's M8 and M9 straps under the pad (``signoff/rgu_power_sources.toml``),
+so a smaller pad, or a via to the pad that covers less of it, does not meet the
+figures given here.
+
+============================== ==============================
+Supply bumps                   Value
+============================== ==============================
+bump pitch                     50 um, checkerboard of VDD and VSS
+sites                          11 by 8 (44 VDD, 44 VSS)
+first site                     (31.6, 12.64) um from the block's origin
+pad on M9                      20 x 20 um or larger, centred on the site
+============================== ==============================
 
 Routing layers
 --------------

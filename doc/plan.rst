@@ -739,8 +739,8 @@ slice abstract                      126.52 x 139.86 um
 slice pitch                         138.24 um across, 151.20 um up
 channels                            11.72 um between columns, 11.34 um between
                                     rows
-south strip                         38.88 um, two write buses of 293 wires
-north strip                         41.04 um, two launch buses of 320 wires
+south strip                         32.40 um, 1,016 nets across its middle
+north strip                         47.52 um, 1,640 nets across its middle
 west and east margins               9.07 and 8.69 um, 2.16 um core margin
 die                                 563.33 x 375.30 um at 3:2, 0.211 mm²
 =================================== ===========================================
@@ -755,6 +755,15 @@ the top's M6 straps. The buses may take 45% of them, which gives 36.8 um for
 then widened to 3:2, and the extra width is split between the west margin,
 which takes the clock and test pins, and the east margin. The top's cells,
 about 4,500 um², fill about a tenth of the two strips.
+
+The placed top showed that the buses are not what fills the north strip. The
+launch muxes take every slice's beat to both ports, and each port's muxes stand
+along its own half of the north edge, so the beats of the far half cross the
+middle of the strip for both ports: 1,640 nets there, against 1,016 across the
+middle of the south strip. With 41.04 um the north strip overflowed in global
+routing and the south one did not. The two strips therefore share their 79.92
+um in the ratio of those counts, 47.52 um north and 32.40 um south, and the
+outline stays as it is.
 
 All slices are placed in R0, slice s in column s mod 4 and row s / 4, with row A
 (slices 0 to 3) on the south strip and row B (slices 4 to 7) above it. A bus
@@ -809,20 +818,10 @@ Power
 
 M9 (vertical) and M8 (horizontal) carry VDD and VSS from bumps at a 50 um pitch
 across the unit, in a checkerboard of 11 by 8 sites centred on the unit, with
-VDD where the column and row indices add up to an even number. Each bump column
-has a bundle of two VDD stripes of M9 on one side and two VSS stripes on the
-other, and each bump row the same of M8. The stripes are 2 um wide (the widest
-the kit allows on M8 and M9) and 4 um apart, and the two bundles are 3.2 um
-apart (the grid generator kept only every other stripe of bundles of four at a
-1 um space). M7 straps of 0.544 um at a 5.4 um pitch join them to the slices'
-M6 straps, which are the slice's power pins. M8 and M9 are thin in this kit
-(0.4 ohm a square): with one 1.6 um stripe of each supply, the first routed top
-dropped 39% on VDD at the full-load workload, and with the bundles of two it
-drops 16.9%, against the top's 1.8%. The feed points of the drop analysis lie
-on the two M9 stripes of a bump's own supply beside it, within 9.6 um of its
-centre, which takes a bump pad and via that cover the bundle. In the
-slice the cell rows have M1 and M2 rails with M5 and M6 straps above, and M5
-straps cross each SRAM's M4 rails.
+VDD where the column and row indices add up to an even number. In the slice the
+cell rows have M1 and M2 rails with M5 and M6 straps above, and M5 straps cross
+each SRAM's M4 rails. The slice's M6 straps (0.288 um, every 5.4 um for each
+supply) are its power pins.
 
 The static drop limit is 3% per rail at 1.25 times full load. Drop scales with
 current, so at the full-load workload, where it is measured, the two levels
@@ -846,6 +845,57 @@ Standard-cell power at idle (clock running, no records) must be at most 15% of
 full load, and at partial load (one producer port at half rate) at most 40%.
 At idle the unit gate is closed. SLVT cells are at most 25% of instances, and
 LVT is used first.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is sized from the current that it carries. At the full-load workload
+each slice draws 62.4 mW, or 89 mA at 0.7 V, over 126.5 by 139.9 um, which is
+5.0 mA for each 1,000 um2. The top's own cells add 40 mW over the strips. Each
+supply has 44 bumps, one for each 5,000 um2 (a 50 um checkerboard), so a bump
+over the slices feeds about 25 mA. The top's share of the drop is 1.8% of 0.7 V,
+12.6 mV, from the bumps to the slices' M6 pins. Sign-off counts 0.401 ohm a
+square on M7, M8 and M9, 0.38 on M6, 8.2 ohm a cut on V6 and V7 and 6.3 on V8.
+
+A mesh whose straps of width w stand at a pitch p for each supply acts as a
+sheet of 0.401 p / w ohm a square in each direction. Current I fed over a pad of
+effective radius a, into a region of radius b = sqrt(5,000 / pi) = 40 um, drops
+I R / (2 pi) (ln(b / a) - 1/2). M8 and M9 are at most 2 um wide, and 1 um apart
+at that width.
+
+- Two 2 um straps of each supply beside each bump line (the first grid) give
+  0.401 x 50 / 4 = 5.0 ohm a square: 25 mA x 5.0 / 2 pi x 2.1 = 42 mV, 6% before
+  any other loss. M7 then carries each slice strap's current up to 25 um to the
+  nearest bundle: an M7 strap of 0.544 um (0.74 ohm/um) takes 27 uA/um from a
+  5.4 um wide band and drops 27 uA x 0.74 x 25^2 / 2 = 6 mV more.
+- A mesh of 2 um straps at 6.25 um for each supply, VDD and VSS alternating
+  3.125 um apart (1.125 um gaps), gives 1.25 ohm a square. Fed at the nine
+  crossings of the bump's own supply under a 20 um pad (a of about 7 um), a bump
+  drops 25 mA x 1.25 / 2 pi x 1.24 = 6.2 mV. No point of an M7 strap lies more
+  than 3.1 um from an M8 strap of its supply, which leaves 0.1 mV on M7.
+- The vias add little: each M8-M9 crossing has about 300 V8 cuts (0.02 ohm, at
+  2.8 mA under a pad), each M7-M8 crossing over a slice about 200 V7 cuts, and
+  each M7 strap meets each slice M6 strap of its supply with 27 V6 cuts at
+  0.14 mA.
+
+The mesh is the grid built: about 6.5 mV, 0.9%, against 1.8%. The pitch of
+6.25 um puts eight straps of each supply in a bump pitch, so every bump sees the
+same pattern, and the bump lines fall midway between a VDD and a VSS strap. M8
+and M9 carry no signals, so the mesh takes no routing track.
+
+The drop analysis draws a slice's current from its M6 pins on the slice's
+vertical centre line, so the M6 pin between that line and the nearest M7 strap
+is in the path: 3.3 mA a pin strap over 2.2 um of 0.288 um M6 is another 5.7
+mV. M7 therefore has pairs of 0.544 um straps, VDD and VSS 0.096 um apart, at
+5.53 um, which divides the slices' pitch of 138.24 um 25 times, and one pair
+stands on the centre line of every slice. Every pair lands on every slice M6
+strap of its supply.
+
+In the strips and channels the rails join M3 straps (0.234 um, at 10.8 um), and
+stacks rise from them to M6 straps only where these cross. A stack from the
+rails straight to M5 puts an M4 pad on every rail, and global routing
+overflowed along each such strap in the north strip. Straps of 0.09 um carried
+up to 0.27 mA between stacks, about 7 mV.
 
 Sizes
 -----
