@@ -34,8 +34,10 @@ foreach bterm [$block getBTerms] {
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
   set y [expr { min(max($y, [lindex $::rgu_floorplan(core) 1] + 1.0), [lindex $::rgu_floorplan(core) 3] - 1.0) }]
+  # A bus port's brackets stay out of the name: sign-off's power step found no such instance in
+  # its own extraction (port_buffer_scan_out[32]).
   set inst [insert_buffer -net [$net getName] -buffer_cell [$port_buffer getName] -location [list $x $y] \
-    -buffer_name port_buffer_[$bterm getName]]
+    -buffer_name port_buffer_[regsub -all {[][]} [$bterm getName] _]]
   # Timing repair would take it out again as a buffer that does not pay
   set_dont_touch $inst
   lappend buffered [$bterm getName]
