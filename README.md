@@ -46,7 +46,7 @@ Figures name the run in `runs/README.rst` that gave them, and its commit.
 | Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R16 (3dee987) |
 | Slice utilization at placement | 54% | 53.88% | R16 (1a5467d) |
 | Static IR drop, slice share | <= 0.6% | 0.46% | R14 (1a5467d) |
-| Static IR drop, top share | <= 1.8% | VDD 16.9%, VSS 5.3% (miss) | R15 (79cc6f8 feed points, 3dee987 layout) |
+| Static IR drop, top share | <= 1.8% | VDD 1.89% (miss, in a north strip row), VSS 1.17%; slices 0.02% at their pins | final_c2 (f826e6e layout) |
 | Idle power vs full load | <= 15% | unit 6.5% (slice 1.7%, top 7.0%) | R16 (3dee987) |
 | Partial-load power vs full load | <= 40% | unit 37.1% (slice 9.7%; top's own cells 41.5%, miss) | R16 (3dee987) |
 | SRAM enabled only when accessed | every cycle | every enable a write or a taken read | R16 (3dee987) |
