@@ -756,7 +756,8 @@ then widened to 3:2, and the extra width is split between the west margin,
 which takes the clock and test pins, and the east margin. The top's cells,
 about 4,500 um², fill about a tenth of the two strips.
 
-The placed top showed that the buses are not what fills the north strip. The
+The placed top (commit 8f9166b) showed that the buses are not what fills the
+north strip. The
 launch muxes take every slice's beat to both ports, and each port's muxes stand
 along its own half of the north edge, so the beats of the far half cross the
 middle of the strip for both ports: 1,640 nets there, against 1,016 across the
@@ -896,6 +897,11 @@ stacks rise from them to M6 straps only where these cross. A stack from the
 rails straight to M5 puts an M4 pad on every rail, and global routing
 overflowed along each such strap in the north strip. Straps of 0.09 um carried
 up to 0.27 mA between stacks, about 7 mV.
+
+On the routed top (run ``final_c2``, commit f826e6e) sign-off reads 1.89% on
+VDD and 1.17% on VSS, and 0.02% or less at the slices' pins. The worst points
+are strip cells in the rows next to the slices, which reach their M3 straps
+over up to 5.4 um of rail; ``runs/top_ir.rst`` gives the figures.
 
 Sizes
 -----
