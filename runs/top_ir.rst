@@ -102,7 +102,12 @@ the north strip's clock tree. That row's cells reach their M3 straps over up to
 5.4 um of 18 nm M1 and M2 rails (about 28 ohm/um together), and the strips' rows
 next to the slices are the worst on both rails. The next step is M3 straps at
 5.4 um in the strips, which halves the longest rail run; the stacks to M6 stay
-where they are.
+where they are. With that grid drawn on the routed top in place of its own (as
+for the second line above, so the signal wires were not rerouted), the drop
+analysis read 0.92% on VDD and 0.72% on VSS (run ``ir_m3_54``). It is not in
+the committed grid, because no layout was routed with it: the straps take
+twice the M3 and the M4 pads of their stacks, and global routing must be seen
+to hold first.
 
 What was not checked
 --------------------
