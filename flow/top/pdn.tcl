@@ -11,29 +11,30 @@ lassign $::rgu_floorplan(core) core_x core_y
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# The rails join M3 straps, not M5 ones: a stack from the rails to M5 puts an M4 pad on every rail,
+# and global routing overflowed on the horizontal layers along each M5 strap of the north strip.
+# From M3 the stacks rise to M6 only where the M6 straps cross, every 10.8 um. Straps of 0.09 um
+# dropped up to 7 mV between those stacks, so they are 0.234 um wide.
+add_pdn_stripe -grid top -layer M3 -width 0.234 -spacing 0.09 -pitch 10.8 -offset 0.288
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
-# M7 runs over the slices too and joins their M6 straps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+# M7 runs over the slices too and joins their M6 straps, a pair on each slice's centre line
+set m7_pitch $::rgu_floorplan(m7_pitch)
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m7_vdd) - $core_x, $m7_pitch) }]
 
-# M8 and M9 bundles beside each row and column of bumps
-set strap_width $::rgu_floorplan(strap_width)
-set strap_gap $::rgu_floorplan(strap_gap)
-set strap_pitch $::rgu_floorplan(strap_pitch)
-set strap_step [expr { $strap_width + $::rgu_floorplan(strap_space) }]
-for { set k 0 } { $k < $::rgu_floorplan(strap_count) } { incr k } {
-  set spacing [expr { $strap_gap + 2 * $k * $strap_step }]
-  # A bundle's outer straps of the first row may fall below the core: the pattern then starts a pitch on
-  add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $spacing -pitch $strap_pitch \
-    -offset [expr { fmod($::rgu_floorplan(m8_first) - $k * $strap_step - $core_y + $strap_pitch, $strap_pitch) }]
-  add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $spacing -pitch $strap_pitch \
-    -offset [expr { fmod($::rgu_floorplan(m9_first) - $k * $strap_step - $core_x + $strap_pitch, $strap_pitch) }]
-}
+# M8 and M9 mesh of both supplies over the whole unit, VDD first
+set mesh_pitch $::rgu_floorplan(mesh_pitch)
+set mesh_width $::rgu_floorplan(mesh_width)
+set mesh_spacing [expr { $mesh_pitch / 2 - $mesh_width }]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m8_vdd) - $core_y, $mesh_pitch) }]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [expr { fmod($::rgu_floorplan(m9_vdd) - $core_x, $mesh_pitch) }]
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 # V6 and V8 arrays at the default pitch break the cut spacing rules
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
