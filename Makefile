@@ -83,7 +83,13 @@ signoff-slice: final-slice views-slice
 signoff-top: signoff-slice final-top
 	signoff run signoff/rgu.toml -j 8 --out build/signoff/rgu
 
-signoff: signoff-slice signoff-top checks
+# The own checks read the sign-off runs' databases and parasitics, so they come after both runs,
+# and run even when a level fails.
+signoff:
+	@status=0; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
 CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice coverage-top coverage-slice ci-flow
