@@ -168,6 +168,23 @@ runs (R12). The clean-clone runs took 14 and 17 minutes, so with coverage CI
 should take about 16 to 20 minutes on an unloaded machine. That is an
 estimate from the step times, not a run.
 
+CI was then run from a clean clone at 69c2879 (``.ci/run`` with an empty
+HOME), while three layout runs went on beside it (load average 14 to 28). It
+passed in 24 min 58 s: ``ci: 8 passed, 0 failed``.
+
+================== ========= ==================================================
+Step               Time (s)  Result
+================== ========= ==================================================
+model-test         2         passed
+bench-top          53        passed
+bench-slice        63        passed
+mutants-top        820       passed
+mutants-slice      188       passed
+coverage-top       63        passed
+coverage-slice     61        passed
+ci-flow            242       passed
+================== ========= ==================================================
+
 Coverage reaches 100% of lines and branches at both levels by the design's
 own bench alone. A first run of the slice's coverage alone took 777 s at a
 load of 50, of which about 9 minutes were the C++ build.
@@ -181,5 +198,5 @@ starts from three random states. The idle time after which the unit sleeps is
 not measured, since the bench waits 3000 idle cycles. ``queue_age`` alone was
 run against mutant 17 in the simulator only; in the sign-off runs
 ``slice_rate`` comes first and catches it. The reasons of the survivors are
-carried from ``bench2.rst`` and not derived again. CI was not run from a clean
-clone, and its total is from a loaded machine.
+carried from ``bench2.rst`` and not derived again. Both CI totals are from a
+loaded machine.
