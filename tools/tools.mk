@@ -9,7 +9,8 @@ SYNTH = gatesyn $(TOOLS_DIR)/synth.tcl -threads $(SYNTH_THREADS)
 # Place and route: the stock flow, run on this executable; $(PNR) SCRIPT runs a script of our own
 PNR_EXE  = /usr/local/bin/laypnr
 PNR      = $(PNR_EXE) -exit
-PNR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs its steps one at a time: a parallel make would start a stage before the one it reads
+PNR_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 # Settings of the place-and-route tool's own for the top's timing repair
 PNR_REPAIR_TCL = $(TOOLS_DIR)/repair_settings.tcl
 # and for the ECO on the routed top
