@@ -45,3 +45,98 @@ for { set round 1 } { $round <= 4 } { incr round } {
   estimate_parasitics -placement
 }
 utl::info FLW 955 "port registers: $added delay buffers ahead of their clock pins"
+
+# The top's own registers within reach of the latest
+# The unit's skew counts every register of the top. The tree builder sometimes hangs a single
+# register two buffers below its cluster, and it then comes 10 ps and more after all others: each
+# such register is moved up onto the net ahead of its leaf buffer. Every register that then lies
+# more than CLOCK_SKEW_WINDOW ahead of the latest gets a delay buffer, twelve a buffer as above.
+# Arrivals are the late ones at the slow corner, which the fitted wire values read within about
+# 10 ps of sign-off's parasitics on the built tree.
+proc ::clock_late_at { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+  if { [regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return $late
+  }
+  return ""
+}
+
+proc ::own_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [get_property [$pin instance] is_macro] } { continue }
+    set arrival [::clock_late_at $pin]
+    if { $arrival ne "" } { lappend arrivals [list $pin $arrival] }
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+set window $::env(CLOCK_SKEW_WINDOW)
+set late_gap $::env(CLOCK_LATE_GAP)
+set moved 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  set arrivals [::own_register_arrivals]
+  set reference [lindex $arrivals end-9 1]
+  set changed 0
+  foreach item [lrange $arrivals end-8 end] {
+    lassign $item pin arrival
+    if { $arrival <= $reference + $late_gap } { continue }
+    set load [sta::sta_to_db_pin $pin]
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { continue }
+    set buffer [$driver getInst]
+    if { ![string match clkbuf_* [$buffer getName]] || [$buffer isDoNotTouch] } { continue }
+    set input [$buffer findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } { continue }
+    $load disconnect
+    $load connect [$input getNet]
+    incr moved
+    incr changed
+    utl::info FLW 956 [format "own registers: %s at %.1f ps, %.1f ps after the tenth latest, moved above %s" \
+                         [get_full_name $pin] $arrival [expr { $arrival - $reference }] [$buffer getName]]
+    # A leaf buffer left without loads goes
+    if { [llength [$net getITerms]] == 1 } {
+      $input disconnect
+      $driver disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  if { !$changed } { break }
+  estimate_parasitics -placement
+}
+
+set delayed 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set arrivals [::own_register_arrivals]
+  set latest [lindex $arrivals end 1]
+  set early_nets {}
+  foreach item $arrivals {
+    lassign $item pin arrival
+    if { $arrival >= $latest - $window } { break }
+    dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  utl::info FLW 957 [format "own registers: round %d, %.1f to %.1f ps, %d leaf nets delayed" $round \
+                       [lindex $arrivals 0 1] $latest [dict size $early_nets]]
+  if { ![dict size $early_nets] } { break }
+  dict for {net pins} $early_nets {
+    set placed {}
+    foreach pin $pins {
+      lappend placed [list [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0] $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    for { set first 0 } { $first < [llength $placed] } { incr first $fanout } {
+      set group {}
+      foreach item [lrange $placed $first [expr { $first + $fanout - 1 }]] {
+        lappend group [lindex $item 1]
+      }
+      set buffer [insert_buffer -load_pins $group -buffer_cell $delay_cell -buffer_name own_clock_delay \
+                    -net_name own_clock_delay]
+      set_dont_touch $buffer
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 958 "own registers: $moved moved up, $delayed delay buffers ahead of their clock pins"

@@ -49,6 +49,12 @@ export CLOCK_PORT_OUTPUT_LATE = 0
 export CLOCK_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
 # registers for each such buffer: one buffer for 40 took the clock's slew to 70 ps at TT (limit 60)
 export CLOCK_PORT_DELAY_FANOUT = 12
+# The top's own registers against the latest, in ps of late arrival at SS: a register more than
+# CLOCK_LATE_GAP after the tenth latest is moved above its leaf buffer, and every register more than
+# CLOCK_SKEW_WINDOW ahead of the latest is delayed. The unit allows 100 ps over all sinks, and the
+# slices' latest flops came 2.6 ps after the top's latest registers on run e.
+export CLOCK_LATE_GAP = 5
+export CLOCK_SKEW_WINDOW = 75
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
