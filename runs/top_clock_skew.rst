@@ -101,7 +101,12 @@ c   --      north reset relays behind one buffer,  7,229 + 2,160 -14.4 / +11.1  
             output-only registers to the mean                                                                at 509 ps
 d   --      scan registers' chain of six, port     7,303 + 2,148 -37.1 / +8.1   stopped        stopped       own skew 101.6 ps: north strip
             registers raised at 32 ps                                                                        at 403 ps
-e   953abc1 north chain of one BUFx8               7,303 + 2,679 +20.2 / +11.3  35.3/21.2/22.4 +30.3 / +11.1 own skew 90.4 ps, kept
+e   953abc1 north chain of one BUFx8               7,303 + 2,679 +20.2 / +11.3  35.3/21.2/22.4 +30.3 / +11.1 own skew 90.4 ps on the layout tool's
+                                                                                                             extraction, 115.3 ps on sign-off's
+                                                                                                             SPEF
+f   ca59fcc merged design from synthesis; own      5,033 + 1,951 +26.4 / +12.0  26.7/23.8/26.9 +31.3 / +11.7 own skew 81.5 ps on sign-off's
+            registers within 75 ps of the latest                                                             SPEF, kept
+            (no change on this tree)
 === ======= ====================================== ============= ============== ============== ============= ===================================
 
 Two changes were judged at the tree stage only and taken back. With no chain
@@ -119,7 +124,7 @@ shortened by about three buffers before it can be judged.
 Result
 ------
 
-Run e (commit 953abc1) is the layout in ``build/top/final``. Its sign-off run
+Run e (commit 953abc1) was the layout in ``build/top/final`` until run f below. Its sign-off run
 (``build/signoff/clock_e``) read::
 
     PASS  clocks       10 of 10 items passed, 993 s
@@ -176,9 +181,82 @@ total                                        13,801   10,079   7,303 at the tree
                                                                2,679 in the ECO
 ============================================ ======== ======== ==========================
 
+Own skew on sign-off's parasitics
+--------------------------------
+
+The clock check (``make check-clock-tree``) now reads sign-off's database and
+SPEF, and it failed on run e: the tree reads about 30 ps longer there than in
+the layout tool's extraction, and two of the top's registers stood out of the
+spread. The reset relay ``slice_relay_rst_n[0]`` sits on the leaf net of the
+south strip's first stretch, whose port registers the balancing had put behind
+a delay buffer while this relay, which is no port register, stayed in front of
+it. The skid register ``skid_valid`` of router column 6 hangs alone two BUFx4
+below its cluster's leaf buffer, and came 12 ps after every other register.
+The next registers in line are the producer registers at 484 ps and the
+output registers of launch port 0 at 560 ps, so without the two the unit
+would have read about 78 ps.
+
+``port_balance.tcl`` now goes on from the port registers to all of the top's
+own registers, at their late arrival at SS. A register more than
+``CLOCK_LATE_GAP`` (5 ps) after the tenth latest is moved onto the net ahead
+of its leaf buffer, and a leaf buffer left without loads is removed. Then
+every register more than ``CLOCK_SKEW_WINDOW`` (75 ps) ahead of the latest
+gets a BUFx4 in front, twelve registers a buffer, in up to four rounds. With
+the fitted wire values of ``layer_rc.tcl`` the flow reads run e's tree close
+to sign-off (the relay at 467.1 against 456.8 ps, the skid register at 572.8
+against 572.1 ps). Tried on run e's tree after repair, the step moved
+``skid_valid`` and two ``busy_stage`` registers up and delayed two leaf nets,
+and the top's registers went from 467.1 to 572.8 ps to 493.3 to 565.4 ps.
+
+Run f is the merged design built again from synthesis, slice first. Its
+tree came out without such outliers: the step read the top's registers at
+493.6 to 557.1 ps and changed nothing. Global routing left an overflow of 31
+tracks in the north strip, so the route stage was run past its stop, and
+detailed routing left two M2 shorts at the pins of two OA332x1 cells of the
+launch muxes (``u_launch/_12887_``, ``u_launch/_10686_``). For this
+measurement both cells were moved four sites and their eleven nets routed
+again by a script outside the project, which left no violation; the ECO and
+final steps then ran as usual.
+
+=================== ===================== ===================== ==================
+Clock check at SS   Run e (953abc1)       Run f (ca59fcc)       Limit
+=================== ===================== ===================== ==================
+slice pins          264.8 to 270.9 ps     271.4 to 281.2 ps
+slice flops         527.8 to 562.6 ps     520.7 to 569.4 ps
+top's registers     456.8 to 572.1 ps     487.9 to 549.6 ps
+unit skew           115.3 ps (FAIL)       81.5 ps (PASS)        100 ps
+insertion           572.1 ps              569.4 ps              595 ps
+=================== ===================== ===================== ==================
+
+Sign-off of run f (``build/signoff/clock_f``, ``--only
+slack,clocks,electrical``) read::
+
+    PASS  electrical   13 of 13 items passed, 226 s
+    PASS  slack        36 of 36 items passed, 227 s
+    PASS  clocks       10 of 10 items passed, 920 s
+    pass port_skew/func/SS/core_clk: 0.026717 ns (at most 0.04545), u_launch/gen_port[0].u_stage.out_data[200]$_DFFE_PP_/CLK at 0.5109, mean 0.4842; 0 of 1864 port registers over
+
+Setup slack is +31.3 ps at SS and hold slack +11.7 ps at FF (run e: +30.3
+and +11.1 ps), and the port registers lie within 26.7, 23.8 and 26.9 ps of
+the mean at SS, TT and FF (run e: 35.3, 21.2 and 22.4 ps). Repair added 5,033
+hold buffers at the tree stage and 1,951 in the ECO.
+
+In run f the slices' flops come last, 20 ps after the top's latest register,
+and the top's earliest register is again a reset relay
+(``slice_relay_rst_n[5]``, 487.9 ps). The step measures its window from the
+top's own latest register, so it does not see the slices' flops. Counting
+them would take the slice view's insertion behind each pin, and the flow
+reads the slice pins about 20 ps later than sign-off does (289.1 to 305.7 ps
+after repair against 271.4 to 281.2 ps), so that is left for a later run.
+
 What was not checked
 --------------------
 
+The own-register step was tried on run e's tree in a session of its own and
+built into run f, where it had nothing to do, so no sign-off run has yet read
+a tree that it changed. Run f was measured past the route stage's stop on
+the north strip's overflow, with the two cells moved by hand as described
+above; neither is in the flow.
 Only the clocks, slack and electrical parts of sign-off ran on these layouts,
 so equivalence, routing, drc, lvs, ir and power were not run on them; the
 added clock buffers are of the kind that equivalence has passed on the top
