@@ -189,6 +189,21 @@ Coverage reaches 100% of lines and branches at both levels by the design's
 own bench alone. A first run of the slice's coverage alone took 777 s at a
 load of 50, of which about 9 minutes were the C++ build.
 
+Producer entry gates and survivor 12
+------------------------------------
+
+The top's producer entry gates now follow ``prdN_valid`` (``top_power.rst``).
+At that RTL the top's mutant run drew survivor 12 (``u_producer_0.clear`` held
+at 1 in ``in_valid | clear``), which opens the entry gate with its enable
+register alone. It changes only power, so no port shows it. The RTL's own
+assertion in ``rgu_producer_port`` catches it, since all eleven runs fail on it
+with the valid term removed, but the sign-off's mutant runs simulate without
+the RTL's assertions. A watcher bound to the gate cells in the testbench caught
+it in the ``latency`` run (28 of 30 against 27 of 30 at cd16a32), but it was
+left out, because the sign-off command's bench may not reach inside the design.
+Survivor 12 therefore stays listed, with the top at 27 of 30 and 17 of 20 in
+control logic at cd16a32.
+
 Not checked
 -----------
 
