@@ -80,13 +80,13 @@ TOP_ROUTE_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/route
 TOP_ROUTE_LOGS    = $(TOP_BUILD)/flow/logs/asap7/rgu/route
 TOP_ROUTE_FLOW    = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/route.mk FLOW_VARIANT=route NUM_CORES=$(TOP_THREADS) \
                     REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL)
-TOP_VIEWS         = build/slice/views/rgu_slice.lef build/slice/views/rgu_slice_slow.lib build/slice/views/rgu_slice_fast.lib
+TOP_SLICE_VIEWS   = build/slice/views/rgu_slice.lef build/slice/views/rgu_slice_slow.lib build/slice/views/rgu_slice_fast.lib
 TOP_FINAL         = $(TOP_BUILD)/final
 
 cts-top: $(TOP_ROUTE_RESULTS)/4_cts.odb
 
 STAMP_top-cts = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/top/config.mk $(TOP_ROUTE_HOOKS) \
-                flow/top/regroup.tcl $(TOP_SDC) $(TOP_VIEWS) $(PNR_REPAIR_TCL)
+                flow/top/regroup.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS) $(PNR_REPAIR_TCL)
 
 $(STAMPS)/top-cts.sha: | $(TOP_RESULTS)/3_place.odb
 
