@@ -13,9 +13,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The rails join M3 straps, not M5 ones: a stack from the rails to M5 puts an M4 pad on every rail,
 # and global routing overflowed on the horizontal layers along each M5 strap of the north strip.
-# From M3 the stacks rise to M6 only where the M6 straps cross, every 10.8 um. Straps of 0.09 um
-# dropped up to 7 mV between those stacks, so they are 0.234 um wide.
-add_pdn_stripe -grid top -layer M3 -width 0.234 -spacing 0.09 -pitch 10.8 -offset 0.288
+# From M3 the stacks rise to M6 only where the M6 straps cross. Straps of 0.09 um dropped up to
+# 7 mV between those stacks, so they are 0.234 um wide. At a pitch of 10.8 um the rows beside the
+# slices reached their straps over up to 5.4 um of rail and dropped 1.89% on VDD, so the pitch is
+# 5.4 um. The added stacks stand under the M6 straps, on M4 tracks that those stacks close already.
+add_pdn_stripe -grid top -layer M3 -width 0.234 -spacing 0.09 -pitch 5.4 -offset 0.288
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # M7 runs over the slices too and joins their M6 straps, a pair on each slice's centre line
