@@ -95,3 +95,63 @@ What was not checked
 - The spread between runs is as large as the last steps: the same settings with
   and without a site of padding gave 12 and 17 tracks, and setup moved by 26 ps.
 - drc did not run on the routed layouts.
+
+Merged layout at global route
+-----------------------------
+
+With the mesh, the fitted wire values, the port register balancing and the
+held router inputs together (commit d26df74), global routing after the tree
+left 31 tracks on 31 edges: 24 in the north strip between y = 325 and 348 um,
+and 6 among the configuration cells in the middle of the south strip. Setup
+after the tree was -31.9 ps (``prd1_valid`` to an entry gate of producer 1)
+and hold +10.0 ps.
+
+The placed north strip showed where the room went. Counted in bins of 40 by
+1.08 um, the rows from 326.7 to 331 um were up to 110% full along the whole
+strip, and the strip above them under 10%. The boundary placement puts the
+launch register of each slice read pin in line with the pin, in the lowest row
+of its band with a free site there, so the 2,544 launch registers filled the
+first rows of their two six-row bands to 73% of the strip's length, and the
+load buffers that repair adds beside them did the rest. Now each north band is
+12 rows deep and its registers take the rows in turn, in order of their pins
+(commit d204946): every band row holds 26%, and the placed bins peak at 75%.
+
+The strips' M3 straps went to a pitch of 5.4 um in the same run (commit
+b38d615, see ``top_ir.rst``). The added stacks to M6 stand under the M6
+straps, where the stacks at 10.8 um already take the M4 tracks. The derated
+capacity of the horizontal layers fell by 0.26% (M4 by 0.6%), and that of M3
+by 5%, which is 17% used.
+
+Overflow is in tracks over the router's derated capacity, at global route
+after the tree; setup and hold are the flow's readings after the tree.
+
+==================================================== ============ ============ ================ ========
+Layout                                               Overflow     North /      Setup / hold     Commit
+                                                                  south edges  (ps)
+==================================================== ============ ============ ================ ========
+merged                                               31 on 31     24 / 6       -31.9 / +10.0    0591e2a
+M3 at 5.4 um, north bands of 12 rows in turn         29 on 29     16 / 12      -199.5 / +10.1   d204946
+same, padded by two sites                            42 on 42     35 / 7       +9.2 / +10.0     \-
+port 1's pins in reverse order, cells swell from     8,420        \-           +21.4 / +10.0    \-
+70% of the routing target
+port 1's pins in reverse order                       6,232        \-           -25.1 / +10.0    \-
+port 1's control pins next to the middle, data in    3,307        \-           +28.2 / +10.0    \-
+bus order
+==================================================== ============ ============ ================ ========
+
+The -199.5 ps path runs from ``prd1_valid``, whose pin stands at the east
+corner in name order (x = 556.8 um), to ``gate_enable[0]`` of producer 0 at
+x = 222 um. Moving port 1's control pins next to the middle of the south edge
+met setup after the tree (+28.2 ps), but in each run with a changed port 1
+pin order the south strip overflowed by thousands of tracks between x = 120
+and 200 um, mostly on nets of ``prd0_data`` and the router and configuration
+cells, and the cause was not found. Padding by two sites moved the north
+strip's overflow to the launch muxes in its middle (y = 355 to 364 um). None
+of these were kept.
+
+Global routing is not yet clean. Every remaining edge is one track over, on
+edges that the router ended with a free track (GRT-9010), and their count
+moved between 29 and 42 with changes that did not touch them. The next
+attempts would be the cause of the south strip's overflow under a moved
+``prd1_valid``, which is the setup fix, and the M4 pads of the M3 to M6 stacks
+under the M6 straps, on which many of the last edges sit.

@@ -100,14 +100,15 @@ is left is in the strips' own grid: VDD exceeds 1.8% on 18 nodes only, all in
 the first row of the north strip between x = 91 and 97 um, at a leaf buffer of
 the north strip's clock tree. That row's cells reach their M3 straps over up to
 5.4 um of 18 nm M1 and M2 rails (about 28 ohm/um together), and the strips' rows
-next to the slices are the worst on both rails. The next step is M3 straps at
-5.4 um in the strips, which halves the longest rail run; the stacks to M6 stay
-where they are. With that grid drawn on the routed top in place of its own (as
-for the second line above, so the signal wires were not rerouted), the drop
-analysis read 0.92% on VDD and 0.72% on VSS (run ``ir_m3_54``). It is not in
-the committed grid, because no layout was routed with it: the straps take
-twice the M3 and the M4 pads of their stacks, and global routing must be seen
-to hold first.
+next to the slices are the worst on both rails. M3 straps at 5.4 um in the
+strips halve the longest rail run; the stacks to M6 stay under the M6 straps.
+With that grid drawn on the routed top in place of its own (as for the second
+line above, so the signal wires were not rerouted), the drop analysis read
+0.92% on VDD and 0.72% on VSS (run ``ir_m3_54``). The straps are at 5.4 um in
+the grid now (commit b38d615). Global routing after the tree overflowed no
+more with them (29 tracks against 31, ``top_congestion.rst``, Merged layout at
+global route), but no layout with them has been routed in detail, so the drop
+of the built grid is still to be read.
 
 What was not checked
 --------------------
