@@ -8,10 +8,6 @@ source $::env(RGU_FLOORPLAN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_rows 6
-# The launch registers of both rows of slices filled the north strip's first six rows each to 73%
-# of their length, and with their buffers global routing overflowed on the horizontal layers there.
-# In the north strip each band is twice as deep, and its registers take its rows in turn.
-set north_band_rows 12
 
 # Flops are scan flops by now, but the test also takes plain ones
 proc is_register { inst } {
@@ -133,38 +129,22 @@ proc place_near { block inst x y rows site } {
   return 1
 }
 
-# Free site in the given rows nearest to a register's target x
-proc band_slot { rows target width site } {
-  set best ""
-  foreach item $rows {
-    lassign $item y row
-    set x0 [[$row getBBox] xMin]
-    set x [expr { $x0 + int(ceil(double($target - $width / 2 - $x0) / $site)) * $site }]
-    set x [first_free $::band_spans($row) $x $width]
-    set x [expr { $x0 + int(ceil(double($x - $x0) / $site)) * $site }]
-    if { $x + $width > [[$row getBBox] xMax] } { continue }
-    if { $best eq "" || abs($x - $target) < abs([lindex $best 0] - $target) } {
-      set best [list $x $y $row]
-    }
-  }
-  return $best
-}
-
-# With spread set, the registers take the band's rows in turn, in order of their pins; else each
-# takes the lowest row with room at its pin.
-proc place_band { block registers rows site {spread 0} } {
+proc place_band { block registers rows site } {
   set placed 0
-  set index 0
   foreach entry [lsort -integer -index 0 $registers] {
     lassign $entry target inst
     set width [[$inst getMaster] getWidth]
     set best ""
-    if { $spread } {
-      set best [band_slot [list [lindex $rows [expr { $index % [llength $rows] }]]] $target $width $site]
-      incr index
-    }
-    if { $best eq "" } {
-      set best [band_slot $rows $target $width $site]
+    foreach item $rows {
+      lassign $item y row
+      set x0 [[$row getBBox] xMin]
+      set x [expr { $x0 + int(ceil(double($target - $width / 2 - $x0) / $site)) * $site }]
+      set x [first_free $::band_spans($row) $x $width]
+      set x [expr { $x0 + int(ceil(double($x - $x0) / $site)) * $site }]
+      if { $x + $width > [[$row getBBox] xMax] } { continue }
+      if { $best eq "" || abs($x - $target) < abs([lindex $best 0] - $target) } {
+        set best [list $x $y $row]
+      }
     }
     if { $best eq "" } { continue }
     lassign $best x y row
@@ -210,7 +190,7 @@ foreach inst [$block getInsts] {
 lassign $::rgu_floorplan(south_strip) sx0 sy0 sx1 sy1
 lassign $::rgu_floorplan(north_strip) nx0 ny0 nx1 ny1
 set south_rows [band_rows $block [expr { round($sy0 * $dbu) }] [expr { round($sy1 * $dbu) }] [expr { 2 * $band_rows }] 1]
-set north_rows [band_rows $block [expr { round($ny0 * $dbu) }] [expr { round($ny1 * $dbu) }] [expr { 2 * $north_band_rows }] 0]
+set north_rows [band_rows $block [expr { round($ny0 * $dbu) }] [expr { round($ny1 * $dbu) }] [expr { 2 * $band_rows }] 0]
 set site [[[lindex [lindex $south_rows 0] 1] getSite] getWidth]
 foreach item [concat $south_rows $north_rows] {
   set row [lindex $item 1]
@@ -219,10 +199,10 @@ foreach item [concat $south_rows $north_rows] {
 set bands [list \
   south_a $south_a [lrange $south_rows 0 [expr { $band_rows - 1 }]] \
   south_b $south_b [lrange $south_rows $band_rows end] \
-  north_b $north_b [lrange $north_rows 0 [expr { $north_band_rows - 1 }]] \
-  north_a $north_a [lrange $north_rows $north_band_rows end]]
+  north_b $north_b [lrange $north_rows 0 [expr { $band_rows - 1 }]] \
+  north_a $north_a [lrange $north_rows $band_rows end]]
 foreach {name registers rows} $bands {
-  set placed [place_band $block $registers $rows $site [string match north_* $name]]
+  set placed [place_band $block $registers $rows $site]
   utl::info FLW 931 "$name: $placed of [llength $registers] boundary registers placed"
 }
 
