@@ -45,4 +45,10 @@ R21  both       6553754 own checks on    +18.6     0         +2.7     --       -
 R22  top        a081185 views read back  --        --        --       --       --    --             ``views.rst``
 R23  top        56b854a detailed route,  +12.9     0         +10.9    633      0     150,765        ``top_power.rst``
                         slack, clocks
+R24  both       b5f3f76 make signoff     +30.2     0         +11.3    54       0     150,410        ``release.rst``
+                        from a clean
+                        checkout; slice
+                        SIGNOFF PASS,
+                        top FAIL (ir,
+                        record)
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

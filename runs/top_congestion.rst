@@ -155,3 +155,13 @@ moved between 29 and 42 with changes that did not touch them. The next
 attempts would be the cause of the south strip's overflow under a moved
 ``prd1_valid``, which is the setup fix, and the M4 pads of the M3 to M6 stacks
 under the M6 straps, on which many of the last edges sit.
+
+The run of ``make signoff`` from a clean checkout (R24, ``release.rst``) went
+without the north bands (e85a810), which cost setup on the south strip's
+``prd1_valid`` paths: its global routing left 54 tracks on 54 edges, each one
+track over, which the route stage now lets pass up to 100 tracks. Detailed
+routing then ended with five shorts on M2 among the launch muxes. Moving the
+28 cells at them by four sites, with every other cell held, and routing their
+nets again cleared them in one round (``flow/top/routed.tcl``), and the top's
+sign-off found 0 router and drc violations. Global routing without overflow
+before detailed routing is not reached.

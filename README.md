@@ -11,55 +11,61 @@ floorplan and clocking); `doc/integration.rst` is for the chip team.
 
 ![Routed unit](runs/rgu_top_routed.png)
 
-The routed unit (R15): eight slices in two rows of four, the producer ports,
+The routed unit (R24): eight slices in two rows of four, the producer ports,
 router and configuration in the south strip, the launch arbiter in the north
 strip, and the clock trunk along the channel between the rows. The routed
 slice is in `runs/rgu_slice_routed.png`.
 
-**Status: not signed off.** The slice (`rgu_slice`) passes the whole
-sign-off command (SIGNOFF PASS, R14, and again after the freeze, R17). The top
-(`rgu`) is routed to GDS with the eight slices merged, and its whole sign-off
-run passes 25 checks, drc and timing among them, and fails four: slews on 10
-pins over the limit, the port registers' clock skew, the static drop of the
-top's supply grid, and the levels check, since the slice's whole run predated
-a change of a file its bench reads (R15); with the slice run again, levels
-passes on its own (R17). The project's own checks pass
-but for flat timing at SS and the top level's own partial-load power (R16).
-The RTL is frozen (see below). Open items stand in `signoff/pending`.
+**Status: not signed off.** `make signoff` from a clean checkout (R24,
+commit b5f3f76) gives SIGNOFF PASS at the slice (`rgu_slice`, 29 checks). At
+the top (`rgu`) 28 checks pass, drc, lvs, routing, timing at every corner and
+mode, clocks and port skew, electrical, levels and mutants among them, and two
+fail. The static drop is within the top's share on both rails (VDD 1.39%, VSS
+1.55% against 1.8%), but `ir` fails because `signoff/pending` still listed the
+drop, and `record` fails because the run's cell area and wire length moved more
+than 2% from `runs/signoff.csv`, which the layout changes of this run meant.
+The pending row is taken out since, and the record is renewed by a whole run
+with `--record`. Every project's own check passes on that run: clock tree, flat timing, power at three loads, scan shift, reset, SLVT share, clock gating, SRAM enables, utilization and the DEF's wires. Global routing of the top still leaves 54 edges one
+track over, and the top needs about 9,000 hold buffers (see below). The RTL is
+frozen (see below), with the changes after the freeze listed in
+`runs/freeze.rst`.
 
 ## Targets and results
 
 Figures name the run in `runs/README.rst` that gave them, and its commit.
+R24 is `make signoff` from a clean checkout (`runs/release.rst`).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R17 (e2c8c39) |
-| Slice setup at SS / hold at FF, func | >= 0 ps | +53.6 / +14.5 ps | R14 (1a5467d) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed ir, clocks (port skew), electrical (slews), levels | R15 (3dee987) |
-| Top setup / hold, every corner and mode | >= 0 ps | +18.6 / +8.5 ps | R15 (3dee987) |
-| Top slew, capacitance, fanout, port buffers | limits of Liberty | 10 pins over at SS (worst 449 ps against 320 ps) (miss) | R15 (3dee987) |
-| Top port register skew | 45.5 ps | 75.6 ps at SS (miss) | R15 (3dee987) |
-| Flat timing over both levels, every corner and mode | >= 0 ps | SS setup -33.8 ps on 8 ends (miss); hold +9.5 ps at FF | R16 (3dee987) |
-| Unit clock insertion / skew | <= 595 / 100 ps | 436.7 to 516.6 ps / 79.8 ps | R16 (3dee987) |
-| Slice clock insertion / skew | 290 / 60 ps planned | 256 / 27 ps | R14 (1a5467d) |
-| SLVT share | <= 25% | slice 1.1%, top 4.9%, unit 2.0% | R16 (3dee987) |
-| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R16 (3dee987) |
-| Slice utilization at placement | 54% | 53.88% | R16 (1a5467d) |
-| Static IR drop, slice share | <= 0.6% | 0.46% | R14 (1a5467d) |
-| Static IR drop, top share | <= 1.8% | VDD 1.89% (miss, in a north strip row), VSS 1.17%; slices 0.02% at their pins | final_c2 (f826e6e layout) |
-| Idle power vs full load | <= 15% | unit 6.5% (slice 1.7%, top 7.0%) | R16 (3dee987) |
-| Partial-load power vs full load | <= 40% | unit 37.1% (slice 9.7%; top's own cells 41.5%, miss) | R16 (3dee987) |
-| SRAM enabled only when accessed | every cycle | every enable a write or a taken read | R16 (3dee987) |
-| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R16 (3dee987) |
-| Control outputs known after reset | no unknown | slice and unit | R16 (3dee987) |
-| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R14, R15 |
-| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 17/20 | R15, R14 |
-| Launch latency, no contention | <= 11 cycles | 11 | R14 (1a5467d) |
-| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R14 (1a5467d) |
-| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R14 (1a5467d) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R24 (b5f3f76) |
+| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R24 (b5f3f76) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; failed ir (a stale pending row, the drop passes) and record (figures moved, renewed since) | R24 (b5f3f76) |
+| Top setup at SS / hold at FF, every mode | >= 0 ps | +30.2 / +11.3 ps | R24 (b5f3f76) |
+| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R24 (b5f3f76) |
+| Top port register skew | 45.5 ps | 32.3 ps at SS | R24 (b5f3f76) |
+| Flat timing over both levels, every corner and mode | >= 0 ps | SS func setup +25.0 ps, FF hold +10.2 ps, on sign-off's netlists and SPEF | R24 (b5f3f76) |
+| Unit clock insertion / skew | <= 595 / 100 ps | 485.3 to 571.8 ps / 86.5 ps (sign-off's parasitics) | R24 (b5f3f76) |
+| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R24 (b5f3f76) |
+| SLVT share | <= 25% | slice 2.1%, top 6.8%, unit 3.1% | R24 (b5f3f76) |
+| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R24 (b5f3f76) |
+| Slice utilization at placement | 54% | 53.92% | R24 (b5f3f76) |
+| Static IR drop, slice share | <= 0.6% | 0.49% | R24 (b5f3f76) |
+| Static IR drop, top share | <= 1.8% | VDD 1.39%, VSS 1.55% | R24 (b5f3f76) |
+| Idle power vs full load | <= 15% | unit 4.7% (slice 1.6%, top's own cells 3.0%) | R24 (b5f3f76) |
+| Partial-load power vs full load | <= 40% | unit 35.5% (slice 9.5%, top's own cells 38.0%) | R24 (b5f3f76) |
+| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R24 (b5f3f76) |
+| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R24 (b5f3f76) |
+| Control outputs known after reset | no unknown | slice and unit | R24 (b5f3f76) |
+| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R24 (b5f3f76) |
+| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 19/20 | R24 (b5f3f76) |
+| Launch latency, no contention | <= 11 cycles | 11 | R24 (b5f3f76) |
+| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R24 (b5f3f76) |
+| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R24 (b5f3f76) |
+| Top global-route overflow | none (aim) | 54 tracks on 54 edges, one track each (miss) | R24 (b5f3f76) |
+| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss) | R24 (b5f3f76) |
+| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R24 (b5f3f76) |
 | Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
-| Unit outline | 3:2 | 563.3 x 375.3 um | R06 (d4e062b) |
-| Slice / top size | 24,000 / 17,000 instances planned | 24,501 placed / 30,674 synthesized | R14, R15 |
+| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 30,655 synthesized, 56,300 placed | R24 (b5f3f76) |
 
 Power, IR drop and timing through the SRAMs rest on the kit's typical-only
 SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
