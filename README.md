@@ -70,6 +70,12 @@ R24 is `make signoff` from a clean checkout (`runs/release.rst`).
 Power, IR drop and timing through the SRAMs rest on the kit's typical-only
 SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
 
+Open beyond the table: the hand-off views were read back on the layout of R15
+(R22) and not yet rebuilt from R24's; the unit's Liberty view carries a second
+clock-to-output arc on `lch0_first` and `lch0_last` that no netlist path has
+(`runs/views.rst`); top mutant 12 (the producer gate's valid term) is seen only
+by the RTL's own assertion (`runs/bench3.rst`).
+
 ## RTL freeze
 
 The RTL is frozen at commit 99f042a. The outline that the plan and a 54%
@@ -94,6 +100,8 @@ Other targets: `make model` (scheduler rate table), `make place-slice`,
 `make final-slice views-slice` (slice to GDS and hand-off views),
 `make place-top`, `make final-top` (the top to GDS with the slices merged),
 `make reset-start` (resets from random start states with assertions on),
+`make views` and `make check-views` (hand-off views of both levels and their
+read-back),
 `make checks` (the project's own checks beside sign-off) and `make signoff`,
 which rebuilds both levels to GDS and runs the sign-off command at each level
 and the own checks. `make help` lists them all.
@@ -118,4 +126,4 @@ which tool runs each step.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, plan, design review and integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | tests of the reference and cycle models |
+| `tests/` | tests of the reference and cycle models, and a board design that reads the unit's hand-off views back |
