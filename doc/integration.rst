@@ -222,13 +222,12 @@ all eight slices are enabled.
 Sign-off status
 ---------------
 
-The slice is signed off: SIGNOFF PASS on the whole sign-off command in the
-run of ``make signoff`` from a clean checkout (R24, commit b5f3f76). The top is
-not signed off yet. In the same run 28 of its checks pass, timing at every
-corner and mode, drc, lvs, clocks, electrical and levels among them, and two
-fail for reasons outside the layout: ``ir``, whose drop passes on both rails
-(VDD 1.39%, VSS 1.55% against the top's 1.8%) while the pending list still
-named it, and ``record``, whose recorded figures predated this layout. The
-project's own checks on that run are listed in its record
-(``runs/release.rst``). Open items and the measured results against every
-target are in the README of the project, section Targets and results.
+The slice passes the whole sign-off command (SIGNOFF PASS) in the run of
+``make signoff`` from a clean checkout (R24, commit b5f3f76), and the top
+passes it on the same layout (R25) once a stale entry of the pending list was
+taken out and the record of its figures renewed. In R24 itself the top failed
+only those two items, and every one of the project's own checks passed. The
+unit is signed off once a single ``make signoff`` run gives both verdicts,
+which has not been run yet. Measured results against every target are in the
+README of the project, section Targets and results, and the runs in
+``runs/release.rst``.

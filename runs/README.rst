@@ -51,4 +51,8 @@ R24  both       b5f3f76 make signoff     +30.2     0         +11.3    54       0
                         SIGNOFF PASS,
                         top FAIL (ir,
                         record)
+R25  top        9fcc29b whole sign-off   +30.2     0         +11.3    --       0     150,410        ``release.rst``
+                        of R24's layout
+                        with --record,
+                        SIGNOFF PASS
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -119,6 +119,24 @@ flow:
   flow's setup at -17.7 ps after the ECO, so the bands were taken out again
   (e85a810) and this run followed without them. That run was stopped.
 
+R25: the top's whole run again
+------------------------------
+
+With the pending row of the drop taken out (9fcc29b), the top's whole run was
+repeated on R24's layout and slice run, copied into a clone of 9fcc29b, with
+``--record`` to renew ``runs/signoff.csv`` for the new layout::
+
+    signoff run signoff/rgu.toml -j 8 --record --out build/signoff/rgu
+    SIGNOFF PASS rgu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal R24's: setup +30.2 ps, hold +11.3 ps, drop within 1.8% on
+both rails (``ir`` 2 of 2 items), drc 3 of 3 items in 3,725 s, mutants 27 of 30
+and 17 of 20. The renewed ``runs/signoff.csv`` is committed with it. This is a
+whole run of the sign-off command at the top, but not a run of ``make
+signoff``: the unit counts as signed off only once one ``make signoff`` run
+gives SIGNOFF PASS at both levels with every own check passing. CI from a clean
+clone at 33782a5 passed 8 of 8 steps in 23 min 46 s.
+
 Not checked
 -----------
 
@@ -129,4 +147,5 @@ has (``views.rst``). Global routing of the top leaves 54 edges one track over,
 and the top's tree and ECO add 9,020 hold buffers, both short of their aims.
 Survivor 12 of the top's mutants (the producer gate's valid term) is seen only
 by the RTL's assertion, which the mutant runs do not simulate (``bench3.rst``).
-``signoff run --release`` was not run, since the top is not signed off.
+``signoff run --release`` was not run, since no single ``make signoff`` run has
+signed off both levels yet.

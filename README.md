@@ -16,19 +16,21 @@ router and configuration in the south strip, the launch arbiter in the north
 strip, and the clock trunk along the channel between the rows. The routed
 slice is in `runs/rgu_slice_routed.png`.
 
-**Status: not signed off.** `make signoff` from a clean checkout (R24,
-commit b5f3f76) gives SIGNOFF PASS at the slice (`rgu_slice`, 29 checks). At
-the top (`rgu`) 28 checks pass, drc, lvs, routing, timing at every corner and
-mode, clocks and port skew, electrical, levels and mutants among them, and two
-fail. The static drop is within the top's share on both rails (VDD 1.39%, VSS
-1.55% against 1.8%), but `ir` fails because `signoff/pending` still listed the
-drop, and `record` fails because the run's cell area and wire length moved more
-than 2% from `runs/signoff.csv`, which the layout changes of this run meant.
-The pending row is taken out since, and the record is renewed by a whole run
-with `--record`. Every project's own check passes on that run: clock tree, flat timing, power at three loads, scan shift, reset, SLVT share, clock gating, SRAM enables, utilization and the DEF's wires. Global routing of the top still leaves 54 edges one
-track over, and the top needs about 9,000 hold buffers (see below). The RTL is
-frozen (see below), with the changes after the freeze listed in
-`runs/freeze.rst`.
+**Status: not signed off by one run yet.** Both levels pass the whole
+sign-off command on the same layout, and every project's own check passes,
+but not yet within a single `make signoff` run, which is the project's rule
+for signing off. `make signoff` from a clean checkout (R24, commit b5f3f76)
+gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and passed every own
+check. At the top (`rgu`) it passed 28 checks and failed two that were not
+faults of the layout: `ir`, whose drop passes on both rails (VDD 1.39%, VSS
+1.55% against 1.8%) while `signoff/pending` still listed it, and `record`,
+whose recorded figures predated the new layout. With the pending row taken out
+and the record renewed (`--record`), the top's whole run on the same layout
+gives SIGNOFF PASS with 29 checks (R25, commit 9fcc29b). A repeat of
+`make signoff` at this commit is the step that remains. Global routing of the
+top still leaves 54 edges one track over, and the top needs about 9,000 hold
+buffers (see below). The RTL is frozen (see below), with the changes after the
+freeze listed in `runs/freeze.rst`.
 
 ## Targets and results
 
@@ -39,7 +41,7 @@ R24 is `make signoff` from a clean checkout (`runs/release.rst`).
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R24 (b5f3f76) |
 | Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R24 (b5f3f76) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; failed ir (a stale pending row, the drop passes) and record (figures moved, renewed since) | R24 (b5f3f76) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on R24's layout (R25); in R24 itself FAIL on ir (a stale pending row, the drop passes) and record (figures moved) | R25 (9fcc29b), R24 (b5f3f76) |
 | Top setup at SS / hold at FF, every mode | >= 0 ps | +30.2 / +11.3 ps | R24 (b5f3f76) |
 | Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R24 (b5f3f76) |
 | Top port register skew | 45.5 ps | 32.3 ps at SS | R24 (b5f3f76) |
