@@ -58,20 +58,20 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       500.2 ps
-TT       398.8 ps
-FF       340.7 ps
+SS       485.5 ps
+TT       381.7 ps
+FF       322.5 ps
 ======== ================================
 
-These come from the R15 layout with sign-off's extraction, like the arcs
-(``runs/views.rst``).
+These come from the release layout (R26) with sign-off's extraction, like the
+arcs (``runs/release.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
-with timing of the top's netlist and SPEF (``runs/views.rst``). They agree
-within 1.3 ps on outputs and 9.1 ps on inputs, except ``lch0_first`` and
-``lch0_last``, whose Liberty arcs are up to 258.6 ps too slow at SS. The
-Liberty views hold no power data. The SRAM has only a typical timing view,
+with timing of the top's netlist and SPEF (``runs/views.rst``). On the release
+layout they agree within 1.4 ps on every output and 3.0 ps on every input, and
+the budgets are met on the board with setup +70.2 ps at SS and hold +36.0 ps at
+FF. The Liberty views hold no power data. The SRAM has only a typical timing view,
 derated by 10% at all corners, and timing figures through it are estimates.
 
 Clock
@@ -86,10 +86,10 @@ Figure                                               Value
 ==================================================== ===============================
 insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 485.3 to 571.8 ps
                                                      at SS with sign-off's parasitics
-                                                     (R24)
-skew over every flop and SRAM                        100 ps at most; 86.5 ps (R24)
+                                                     (R26)
+skew over every flop and SRAM                        100 ps at most; 86.5 ps (R26)
 port registers                                       within 45.5 ps of their mean
-                                                     arrival; 32.3 ps (R24)
+                                                     arrival; 32.3 ps (R26)
 ==================================================== ===============================
 
 The insertion matches that of the register file and the wave launcher. The
@@ -143,7 +143,7 @@ load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
 slice). The package and bump drop is outside it. For the drop analysis each SRAM
 draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
-On the routed unit of R24 the top's share reads 1.39% on VDD and 1.55% on VSS,
+On the routed unit of R26 the top's share reads 1.39% on VDD and 1.55% on VSS,
 and the slice's 0.49%, all at the full-load workload. The power of each level
 at idle, partial and full load, with the SRAMs' share, is tabled in *Design
 plan of the record gather unit*, section Power. At full load the unit takes
@@ -222,12 +222,9 @@ all eight slices are enabled.
 Sign-off status
 ---------------
 
-The slice passes the whole sign-off command (SIGNOFF PASS) in the run of
-``make signoff`` from a clean checkout (R24, commit b5f3f76), and the top
-passes it on the same layout (R25) once a stale entry of the pending list was
-taken out and the record of its figures renewed. In R24 itself the top failed
-only those two items, and every one of the project's own checks passed. The
-unit is signed off once a single ``make signoff`` run gives both verdicts,
-which has not been run yet. Measured results against every target are in the
-README of the project, section Targets and results, and the runs in
+Release 1.0 is signed off. One run of ``make signoff`` from a clean checkout
+(R26, commit c187f0b) rebuilt both levels to GDS and gave SIGNOFF PASS at the
+slice and at the top, and every one of the project's own checks passed. Nothing
+is on the pending list. Measured results against every target are in the
+README of the project, section Targets and results, and the run in
 ``runs/release.rst``.

@@ -874,7 +874,7 @@ full load, and at partial load (one producer port at half rate) at most 40%.
 At idle the unit gate is closed. SLVT cells are at most 25% of instances, and
 LVT is used first.
 
-The routed unit of R24 (commit b5f3f76) gives the following, from the bench's
+The release run R26 (commit c187f0b, the layouts of R24) gives the following, from the bench's
 own ``idle``, ``partial`` and ``workload`` runs on the final netlists, with
 wires extracted from the layouts, at TT (0.7 V, 25 C), the corner of the power
 check. The slice is ``u_slice_0``, the one that the workload drives at its full

@@ -55,4 +55,10 @@ R25  top        9fcc29b whole sign-off   +30.2     0         +11.3    --       0
                         of R24's layout
                         with --record,
                         SIGNOFF PASS
+R26  both       c187f0b make signoff     +30.2     0         +11.3    54       0     150,410        ``release.rst``
+                        from a clean
+                        checkout, the
+                        release run;
+                        SIGNOFF PASS at
+                        both levels
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -1,5 +1,109 @@
+Release 1.0: make signoff from a clean checkout
+===============================================
+
+R26: the release run
+--------------------
+
+``make -k -j2 signoff`` ran at c187f0b in a fresh clone whose build folder
+was an empty folder under ``/var/cache``, from synthesis of both levels to
+GDS, the sign-off command's whole run at each level and the project's own
+checks. It started at 13:40 UTC and ended at 15:32 UTC, and needed no restart.
+The top's whole sign-off run took 67 minutes, of which drc was 3,627 s.
+
+::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed (each printed PASS, and ``def_wires``, which prints no
+PASS line, exited 0), and ``signoff/pending`` is empty. Release 1.0 is the
+commit that records this run, which changes only the records and documents of
+c187f0b (the README, ``doc/`` and ``runs/``). Both levels
+came out as in R24: the final DEF of each level equals R24's apart from its
+date line (the same checksum), and every figure below is the one that R24 and
+R25 gave. Layout and timing of the release are therefore those of the R24
+tables further down.
+
+=============== ===============================================================
+Check           Figure (R26)
+=============== ===============================================================
+slice slack     setup +56.7 ps (SS, func), hold +13.8 ps (FF)
+slice ir        0.49% (3.4 mV)
+slice goals     die 17,695 um2 against 17,700
+top slack       setup +30.2 ps (SS, func), hold +11.3 ps (FF), 36 of 36 items
+top clocks      port register skew 32.3 ps against 45.5 ps
+top ir          VDD 1.39% (9.7 mV), VSS 1.55% (10.9 mV) against 1.8%
+top drc, lvs    0 violations
+top mutants     27 of 30, 17 of 20 in control logic (survivors 12, 18, 20;
+                94, 100, 105); slice 29 of 30, 19 of 20
+coverage        100% of lines and branches at both levels
+top goals       die 211,417 um2 against 211,420
+top record      19 of 19 figures within their bands of ``runs/signoff.csv``
+power           slice 62.06 mW, unit 535.7 mW at the full-load workload
+=============== ===============================================================
+
+=============== ===============================================================
+Own check       Figures (R26)
+=============== ===============================================================
+clock_tree      PASS, insertion 485.3 to 571.8 ps, skew 86.5 ps at SS on
+                sign-off's parasitics
+flat_timing     PASS, SS func setup +25.0 ps, FF hold +10.2 ps, every corner
+                and mode met
+power_loads     PASS, idle / partial against full load: slice 1.6% / 9.5%,
+                top's own cells 3.0% / 38.0%, unit 4.7% / 35.5%
+vt_share        PASS, SLVT slice 2.1%, top 6.8%, unit 3.1%
+gated_flops     PASS, slice 99.85%, top 99.00%, unit 99.81%
+utilization     PASS, 53.92%
+sram_enable     PASS
+scan_shift      PASS, slice 4 chains (5,960 flops), unit 36 chains (59,089)
+xprop_reset     PASS, slice and unit
+def_wires       exit 0, 59,504 nets and 1,663,974.2 um of wire in the DEF as in
+                the database (the script prints no PASS line)
+=============== ===============================================================
+
+Release bars
+~~~~~~~~~~~~
+
+With both verdicts in and nothing pending, the sign-off command ran again at
+each level with the release bars, on the same build folder::
+
+    signoff run signoff/rgu_slice.toml --release -j 6 --out build/signoff/release_rgu_slice
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/rgu.toml --release -j 6 --out build/signoff/release_rgu
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views check-views`` then ran in the same clone and build folder and
+wrote only the views. The check passed (``PASS views``): the LEF abstract is
+563.328 by 375.300 um with its pins on the edges and obstructions on M1 to M9,
+and the Liberty views agree with timing of the views' netlist and SPEF within
+1.4 ps on every output and 3.0 ps on every input (``prd0_kind`` at FF) against
+a tolerance of 5 ps. On the board the budgets are met with setup +70.2 ps at SS
+(``prd1_kind``) and hold +36.0 ps at FF (``lch1_data[19]``), the outside
+registers clocked at the unit's mean arrival (485.5, 381.7 and 322.5 ps at SS,
+TT and FF). The false clock-to-output arc that R15's views had on
+``lch0_first`` and ``lch0_last`` is not in these views (``views.rst``).
+
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+These are aims and findings beyond the specification's limits, and none is a
+failing check:
+
+- Global routing of the top leaves 54 edges one track over
+  (``top_congestion.rst``). Detailed routing then ends without a violation
+  after one round of moved cells.
+- The top's tree and ECO add 9,020 hold buffers (6,249 and 2,771), against an
+  aim of hundreds.
+- Top mutant 12 (the producer gate's valid term) survives, since it changes
+  only power and the RTL assertion that sees it is not simulated by the mutant
+  runs (``bench3.rst``).
+- The cause of the false arc in R15's views was not found (``views.rst``).
+
 R24: make signoff from a clean checkout
-=======================================
+---------------------------------------
 
 ``make -k -j2 signoff`` ran in a fresh clone with an empty build folder, from
 synthesis of both levels to GDS, the sign-off command's whole run at each
@@ -13,7 +117,7 @@ b5f3f76 is the one that main took at 7729f63. The top's whole sign-off run took
 about an hour, most of it in drc (3,670 s).
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -49,7 +153,7 @@ power           535.7 mW at the full-load workload
 =============== ===============================================================
 
 Own checks
-----------
+~~~~~~~~~~
 
 The own checks ran after both sign-off runs, on their databases and
 parasitics (``make -k checks`` inside ``make signoff``).
@@ -76,7 +180,7 @@ def_wires       PASS    59,504 nets, 1,663,974.2 um of wire in the DEF as in the
 =============== ======= =======================================================
 
 Layout
-------
+~~~~~~
 
 ============================= ==================== ==============================
 Figure                        Slice                Top
@@ -96,7 +200,7 @@ die area (goal)               17,695 um2 (17,700)  211,417 um2 (211,420)
 ============================= ==================== ==============================
 
 Runs that led to this one
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four earlier starts of the same target did not finish, and each changed the
 flow:
@@ -120,7 +224,7 @@ flow:
   (e85a810) and this run followed without them. That run was stopped.
 
 R25: the top's whole run again
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the pending row of the drop taken out (9fcc29b), the top's whole run was
 repeated on R24's layout and slice run, copied into a clone of 9fcc29b, with
@@ -138,7 +242,7 @@ gives SIGNOFF PASS at both levels with every own check passing. CI from a clean
 clone at 33782a5 passed 8 of 8 steps in 23 min 46 s.
 
 Not checked
------------
+~~~~~~~~~~~
 
 The hand-off views (``make views``) were not built from this run's layout;
 the views of R22 are from R15's. The unit's Liberty still carries a second

@@ -11,72 +11,69 @@ floorplan and clocking); `doc/integration.rst` is for the chip team.
 
 ![Routed unit](runs/rgu_top_routed.png)
 
-The routed unit (R24): eight slices in two rows of four, the producer ports,
-router and configuration in the south strip, the launch arbiter in the north
-strip, and the clock trunk along the channel between the rows. The routed
+The routed unit (R24, whose layout R26 rebuilt exactly): eight slices in two
+rows of four, the producer ports, router and configuration in the south strip,
+the launch arbiter in the north strip, and the clock trunk along the channel
+between the rows. The routed
 slice is in `runs/rgu_slice_routed.png`.
 
-**Status: not signed off by one run yet.** Both levels pass the whole
-sign-off command on the same layout, and every project's own check passes,
-but not yet within a single `make signoff` run, which is the project's rule
-for signing off. `make signoff` from a clean checkout (R24, commit b5f3f76)
-gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and passed every own
-check. At the top (`rgu`) it passed 28 checks and failed two that were not
-faults of the layout: `ir`, whose drop passes on both rails (VDD 1.39%, VSS
-1.55% against 1.8%) while `signoff/pending` still listed it, and `record`,
-whose recorded figures predated the new layout. With the pending row taken out
-and the record renewed (`--record`), the top's whole run on the same layout
-gives SIGNOFF PASS with 29 checks (R25, commit 9fcc29b). A repeat of
-`make signoff` at this commit is the step that remains. Global routing of the
-top still leaves 54 edges one track over, and the top needs about 9,000 hold
-buffers (see below). The RTL is frozen (see below), with the changes after the
+**Status: signed off.** One run of `make signoff` from a clean checkout
+(R26, commit c187f0b, `runs/release.rst`) rebuilt both levels from the RTL to
+GDS and gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and at the top
+(`rgu`, 30 checks), and every own check of the project passed. Nothing is on
+the pending list. Two aims beyond the specification's limits are missed and
+listed in the table below: global routing of the top leaves 54 edges one track
+over before detailed routing, which then routes clean, and the top needs about
+9,000 hold buffers. The RTL is frozen (see below), with the changes after the
 freeze listed in `runs/freeze.rst`.
 
 ## Targets and results
 
 Figures name the run in `runs/README.rst` that gave them, and its commit.
-R24 is `make signoff` from a clean checkout (`runs/release.rst`).
+R26 is the release run of `make signoff` from a clean checkout
+(`runs/release.rst`); its layouts are those of R24, with the same DEF at both
+levels.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R24 (b5f3f76) |
-| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R24 (b5f3f76) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on R24's layout (R25); in R24 itself FAIL on ir (a stale pending row, the drop passes) and record (figures moved) | R25 (9fcc29b), R24 (b5f3f76) |
-| Top setup at SS / hold at FF, every mode | >= 0 ps | +30.2 / +11.3 ps | R24 (b5f3f76) |
-| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R24 (b5f3f76) |
-| Top port register skew | 45.5 ps | 32.3 ps at SS | R24 (b5f3f76) |
-| Flat timing over both levels, every corner and mode | >= 0 ps | SS func setup +25.0 ps, FF hold +10.2 ps, on sign-off's netlists and SPEF | R24 (b5f3f76) |
-| Unit clock insertion / skew | <= 595 / 100 ps | 485.3 to 571.8 ps / 86.5 ps (sign-off's parasitics) | R24 (b5f3f76) |
-| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R24 (b5f3f76) |
-| SLVT share | <= 25% | slice 2.1%, top 6.8%, unit 3.1% | R24 (b5f3f76) |
-| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R24 (b5f3f76) |
-| Slice utilization at placement | 54% | 53.92% | R24 (b5f3f76) |
-| Static IR drop, slice share | <= 0.6% | 0.49% | R24 (b5f3f76) |
-| Static IR drop, top share | <= 1.8% | VDD 1.39%, VSS 1.55% | R24 (b5f3f76) |
-| Idle power vs full load | <= 15% | unit 4.7% (slice 1.6%, top's own cells 3.0%) | R24 (b5f3f76) |
-| Partial-load power vs full load | <= 40% | unit 35.5% (slice 9.5%, top's own cells 38.0%) | R24 (b5f3f76) |
-| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R24 (b5f3f76) |
-| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R24 (b5f3f76) |
-| Control outputs known after reset | no unknown | slice and unit | R24 (b5f3f76) |
-| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R24 (b5f3f76) |
-| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 19/20 | R24 (b5f3f76) |
-| Launch latency, no contention | <= 11 cycles | 11 | R24 (b5f3f76) |
-| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R24 (b5f3f76) |
-| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R24 (b5f3f76) |
-| Top global-route overflow | none (aim) | 54 tracks on 54 edges, one track each (miss) | R24 (b5f3f76) |
-| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss) | R24 (b5f3f76) |
-| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R24 (b5f3f76) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R26 (c187f0b) |
+| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R26 (c187f0b) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R26 (c187f0b) |
+| Top setup at SS / hold at FF, every mode | >= 0 ps | +30.2 / +11.3 ps | R26 (c187f0b) |
+| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R26 (c187f0b) |
+| Top port register skew | 45.5 ps | 32.3 ps at SS | R26 (c187f0b) |
+| Flat timing over both levels, every corner and mode | >= 0 ps | SS func setup +25.0 ps, FF hold +10.2 ps, on sign-off's netlists and SPEF | R26 (c187f0b) |
+| Unit clock insertion / skew | <= 595 / 100 ps | 485.3 to 571.8 ps / 86.5 ps (sign-off's parasitics) | R26 (c187f0b) |
+| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R26 (c187f0b) |
+| SLVT share | <= 25% | slice 2.1%, top 6.8%, unit 3.1% | R26 (c187f0b) |
+| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R26 (c187f0b) |
+| Slice utilization at placement | 54% | 53.92% | R26 (c187f0b) |
+| Static IR drop, slice share | <= 0.6% | 0.49% | R26 (c187f0b) |
+| Static IR drop, top share | <= 1.8% | VDD 1.39%, VSS 1.55% | R26 (c187f0b) |
+| Idle power vs full load | <= 15% | unit 4.7% (slice 1.6%, top's own cells 3.0%) | R26 (c187f0b) |
+| Partial-load power vs full load | <= 40% | unit 35.5% (slice 9.5%, top's own cells 38.0%) | R26 (c187f0b) |
+| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R26 (c187f0b) |
+| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R26 (c187f0b) |
+| Control outputs known after reset | no unknown | slice and unit | R26 (c187f0b) |
+| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R26 (c187f0b) |
+| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 19/20 | R26 (c187f0b) |
+| Launch latency, no contention | <= 11 cycles | 11 | R26 (c187f0b) |
+| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R26 (c187f0b) |
+| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R26 (c187f0b) |
+| Top global-route overflow | none (aim) | 54 tracks on 54 edges, one track each (miss) | R26 (c187f0b) |
+| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss) | R26 (c187f0b) |
+| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R26 (c187f0b) |
 | Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
-| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 30,655 synthesized, 56,300 placed | R24 (b5f3f76) |
+| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 30,655 synthesized, 56,300 placed | R26 (c187f0b) |
 
 Power, IR drop and timing through the SRAMs rest on the kit's typical-only
 SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
 
-Open beyond the table: the hand-off views were read back on the layout of R15
-(R22) and not yet rebuilt from R24's; the unit's Liberty view carries a second
-clock-to-output arc on `lch0_first` and `lch0_last` that no netlist path has
-(`runs/views.rst`); top mutant 12 (the producer gate's valid term) is seen only
-by the RTL's own assertion (`runs/bench3.rst`).
+Open beyond the table: top mutant 12 (the producer gate's valid term) is seen
+only by the RTL's own assertion (`runs/bench3.rst`), and the cause of a false
+clock-to-output arc that the views of the older R15 layout had on `lch0_first`
+and `lch0_last` was not found. The views of the release layout do not have it
+and pass `make check-views` (`runs/release.rst`, `runs/views.rst`).
 
 ## RTL freeze
 
