@@ -15,6 +15,8 @@ PNR_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE)
 PNR_REPAIR_TCL = $(TOOLS_DIR)/repair_settings.tcl
 # and for the ECO on the routed top
 PNR_ECO_TCL = $(TOOLS_DIR)/eco_settings.tcl
+# and for the timing session that writes the unit's Liberty views
+PNR_VIEWS_TCL = $(TOOLS_DIR)/views_settings.tcl
 
 # Simulation: $(SIM) -f FILES.f MODEL.c --top TB --seed N
 SIM = poppy sim
