@@ -54,9 +54,10 @@ $(UNIT_VIEWS)/rgu_views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(UNIT_VIEWS)/rgu_%.lib: $(TOP_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_%.spef $(UNIT_VIEWS)/rgu_views.sdc flow/views.tcl
+$(UNIT_VIEWS)/rgu_%.lib: $(TOP_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_%.spef $(UNIT_VIEWS)/rgu_views.sdc flow/views.tcl $(PNR_VIEWS_TCL)
 	VIEW=liberty VIEW_MODE=func VIEW_LIBS="$(call view_libraries,$*)" VIEW_ODB=$(TOP_FINAL)/rgu.odb \
-	  VIEW_SPEF=$(UNIT_VIEWS)/rgu_$*.spef VIEW_SDC=$(UNIT_VIEWS)/rgu_views.sdc VIEW_LIBRARY=rgu_$* VIEW_FILE=$@ \
+	  VIEW_SPEF=$(UNIT_VIEWS)/rgu_$*.spef VIEW_SDC=$(UNIT_VIEWS)/rgu_views.sdc VIEW_SETTINGS=$(PNR_VIEWS_TCL) \
+	  VIEW_LIBRARY=rgu_$* VIEW_FILE=$@ \
 	  $(PNR) flow/views.tcl > $(@D)/rgu_$*_lib.log 2>&1 || { tail -20 $(@D)/rgu_$*_lib.log; exit 1; }
 
 # Constraints of each mode as the timer read them, at the slow corner

@@ -25,6 +25,9 @@ foreach clock [all_clocks] {
 }
 
 if {$::env(VIEW) eq "liberty"} {
+    if {[info exists ::env(VIEW_SETTINGS)]} {
+        source $::env(VIEW_SETTINGS)
+    }
     write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_FILE)
 } else {
     write_sdc -no_timestamp $::env(VIEW_FILE)
