@@ -1,27 +1,25 @@
 Hand-off views of the unit, read back
 =====================================
 
-``make views`` wrote the views of both levels from the final layouts of R15
-(top, layout of commit 3dee987) and R14 (slice), with the scripts of commit
-a081185, which take the SPEF from the sign-off runs (R15 and the slice's R17).
-``make check-views`` then read the unit's LEF and Liberty
-views into a board design (``tests/views``), the way a chip team would, and
-compared them with timing of the top's netlist and SPEF from the same views.
+``make views`` wrote the views of both levels from the final layouts of R24
+(layout of commit b5f3f76), with the views flow of commit 4236ade, which takes
+the SPEF from sign-off's whole run of that layout. ``make check-views`` then
+read the unit's LEF and Liberty views into a board design (``tests/views``),
+the way a chip team would, and compared them with timing of the top's netlist
+and SPEF from the same views.
+
+The build folder was a copy of R24's. The stamps of the top's clock tree and
+ECO stages name the repair and ECO settings by the absolute path of the folder
+that built R24, so a plain ``make views`` would have taken them as changed and
+rebuilt the top from its clock tree. We therefore ran ``make`` with ``-o`` on
+every file in ``build/stamps``. Its dry run then wrote only the views, and
+every layout stage stayed as R24 left it.
 
 The LEF abstract is 563.328 by 375.300 um. It has 562 signal pins on the south
 edge and 640 on the north edge, all on M5, and 75 on the west edge on M4. VDD
 and VSS are the M9 stripes, and the obstructions cover the block on M1 to M9
 (and on the threshold implant layers). The board design links against it in
 OpenROAD with no missing master.
-
-The views' SPEF is sign-off's extraction of the final layout, which counts via
-resistance. A first set of views on the layout tool's own extraction had the
-unit's clock 17 ps earlier at SS (mean arrival 483.2 against 500.2 ps), and its
-Liberty views differed from timing on sign-off's SPEF by 14.7 to 35.6 ps on
-every group of ports (most on ``lch0_data[16]`` at FF). Reading sign-off's
-SPEF onto the final database leaves four drivers without parasitics, the
-buffers ``clock_port_tap_north_1_0_0`` to ``_1_1_1``, whose nets have no load in
-the layout.
 
 Liberty against the netlist
 ---------------------------
@@ -32,87 +30,138 @@ output's worst slack gives its clock-to-output, an input's its setup and hold
 requirement against the edge at ``clk`` (negative setup means data may arrive
 after that edge, because the unit's tree delays its registers). The netlist
 session read the top's netlist and SPEF from the views, with the slices by
-their Liberty views, since every port is registered in the top. Both apply the
-SDC's 5% derates. Worst figure of each group, in ps, and the largest difference
-of any port in the group:
+their Liberty views, since every port is registered in the top. Every loaded
+driver had parasitics. Both apply the SDC's 5% derates. Worst figure of each
+group, in ps, and the largest difference of any port in the group:
 
 ====== ======================= =================== ======== ======== ===============================
 Corner Ports                   Figure              Liberty  Netlist  Largest difference
 ====== ======================= =================== ======== ======== ===============================
-SS     producer inputs         setup               -112.6   -121.7   9.1 (``prd0_valid``)
-SS     producer inputs         hold                432.3    432.3    8.6 (``prd0_kind``)
-SS     launch inputs           setup               -124.5   -124.7   0.2 (``lch0_ready``)
-SS     launch inputs           hold                386.4    386.4    0.1 (``lch1_ready``)
-SS     reset and scan inputs   setup               -223.3   -223.2   0.1 (``scan_in[35]``)
-SS     reset and scan inputs   hold                415.1    415.1    0.2 (``scan_in[35]``)
-SS     producer outputs        clock-to-output max 734.5    733.6    1.0 (``prd1_ready``)
-SS     producer outputs        clock-to-output min 629.9    630.4    0.5 (``prd1_ready``)
-SS     launch outputs          clock-to-output max 1,144.3  886.7    258.6 (``lch0_first``)
-SS     launch outputs          clock-to-output min 602.7    603.2    1.2 (``lch1_data[89]``)
-SS     reset and scan outputs  clock-to-output max 852.3    851.7    1.3 (``scan_out[33]``)
-SS     reset and scan outputs  clock-to-output min 604.4    604.7    0.3 (``scan_out[32]``)
-TT     producer inputs         setup               -131.5   -136.5   4.9 (``prd0_valid``)
-TT     launch outputs          clock-to-output max 809.7    690.0    143.8 (``lch0_first``)
+SS     producer inputs         setup               -93.5    -93.5    0.2 (``prd0_data[220]``)
+SS     producer inputs         hold                441.2    441.1    0.2 (``prd0_data[172]``)
+SS     launch inputs           setup               -104.6   -104.6   0.1 (``lch1_ready``)
+SS     launch inputs           hold                378.3    378.2    0.1 (``lch0_ready``)
+SS     reset and scan inputs   setup               -193.7   -193.7   0.1 (``scan_in[13]``)
+SS     reset and scan inputs   hold                420.7    420.7    0.1 (``scan_in[33]``)
+SS     producer outputs        clock-to-output max 758.5    757.5    1.0 (``prd1_ready``)
+SS     producer outputs        clock-to-output min 601.3    601.5    0.3 (``prd0_ready``)
+SS     launch outputs          clock-to-output max 832.5    831.4    1.4 (``lch0_data[237]``)
+SS     launch outputs          clock-to-output min 583.2    583.6    1.3 (``lch1_data[70]``)
+SS     reset and scan outputs  clock-to-output max 810.7    810.0    1.0 (``scan_out[35]``)
+SS     reset and scan outputs  clock-to-output min 615.4    615.5    0.5 (``scan_out[10]``)
+TT     launch outputs          clock-to-output max 622.9    622.7    0.8 (``lch0_data[36]``)
 TT     every other group       all                                   0.8 at most
-FF     producer inputs         setup               -124.7   -126.7   2.0 (``prd1_valid``)
-FF     launch outputs          clock-to-output max 639.1    579.8    93.3 (``lch0_first``)
-FF     every other group       all                                   1.0 at most
+FF     launch outputs          clock-to-output max 511.0    510.6    0.9 (``lch0_data[141]``)
+FF     every other group       all                                   0.8 at most
 ====== ======================= =================== ======== ======== ===============================
 
-Apart from two ports the Liberty views agree with the netlist within 1.3 ps on
-every output and within 0.2 ps on every input but the producer ports. The
-producer inputs differ by up to 9.1 ps at SS (4.9 at TT, 2.0 at FF), the view
-being the more pessimistic on setup. The check's tolerance is 5 ps, so it
-fails on these and on the two ports below.
+The Liberty views agree with the netlist within 1.4 ps on every output and
+within 0.2 ps on every input, at all three corners. The check's tolerance is
+5 ps, and it passes. The outputs come out about 1 ps slow in the view, which
+stays within the tolerance and was not traced further.
 
-``lch0_first`` and ``lch0_last`` carry a second clock-to-output arc in every
-Liberty view that no path of the netlist has: 1,061 ps and more at SS for
-``lch0_first``, where the netlist's worst path
-(``out_valid`` of launch port 0 through the output AND gate) takes 886.7 ps.
-The layout tool's own session on the final database also finds only that path
-and one from ``out_data[317]``. The views overstate these two outputs by 258.6
-and 246.1 ps at SS, 143.8 and 131.6 at TT and 93.3 and 80.0 at FF. The cause
-was not found and the miss is open. The same ports of launch port 1 agree
-within 1 ps.
+Producer inputs
+~~~~~~~~~~~~~~~
+
+With the views flow of commit c187f0b the check also passed on this layout,
+but ``prd0_kind`` stood apart from every other input, its setup arc being the
+more pessimistic:
+
+====== ========================== ============================
+Corner ``prd0_kind`` setup,       ``prd0_kind`` setup,
+       views flow of c187f0b      views flow of 4236ade
+====== ========================== ============================
+SS     0.6 ps above the netlist   0.1 ps
+TT     2.3 ps above the netlist   0.1 ps
+FF     3.0 ps above the netlist   0.1 ps
+====== ========================== ============================
+
+Its worst path at FF runs from the port buffer into ``B1`` of the
+``AO332x1`` ``u_producer_0/_0619_``, whose ``B3`` sits on the same net. The
+layout tool's delay calculation times two inputs that carry one signal as
+switching together and adds a delay for it (2.6 ps on that stage at FF, before
+derating). The netlist session, like sign-off, times them one by one. The rest
+of the path matched within 0.2 ps. Only the setup arcs of
+``prd0_kind`` and ``prd1_kind`` changed when the views were written again
+without the joint inputs (by up to 5.8 ps over the table at SS), so the
+setting is confined to the session that writes the unit's Liberty views
+(``tools/README.rst``). The 9.1 ps of R22 on ``prd0_valid`` at SS, on R15's
+layout, is likely the same effect, but that layout is no longer at hand to
+show it.
+
+Launch outputs ``lch0_first`` and ``lch0_last``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On R15's layout (R22), these two ports carried a late clock-to-output arc
+from 1,045 to 1,329 ps at SS, which no path of the netlist had. The views
+overstated them by up to 258.6 ps, and the cause was not found. On R24's layout
+the same flow gives both ports arcs that match the netlist:
+
+====== ==================== ===================== ==================== =====================
+Corner ``lch0_first`` max,  ``lch0_first`` min,   ``lch0_last`` max,   ``lch0_last`` min,
+       Liberty / netlist    Liberty / netlist     Liberty / netlist    Liberty / netlist
+====== ==================== ===================== ==================== =====================
+SS     793.7 / 792.7        656.9 / 657.2         785.0 / 783.7        640.1 / 640.6
+TT     598.5 / 597.9        499.9 / 500.1         585.4 / 584.8        486.1 / 486.1
+FF     488.9 / 488.2        408.0 / 408.1         472.8 / 472.1        395.1 / 395.1
+====== ==================== ===================== ==================== =====================
+
+The fan-in of each port holds four or five gates and buffers and the two
+stage registers of launch port 0 (``out_valid`` and ``out_data[317]`` or
+``out_data[316]``). There is no input port, slice pin or latch in it, and the
+top holds no latch at all (its 762 clock gates aside). The worst path of
+``lch0_first`` starts at ``out_data[317]`` behind the clock gate
+``u_launch/clockgate$_246`` and takes 792.7 ps at SS. We also wrote the SS
+view again with one change at a time. Input and output delays of 800 ps, and
+in another session loads of 50 fF, left the file unchanged, so the SDC's port
+budgets and loads do not enter the arcs. Without the case analysis on
+``scan_en`` only that port gained setup and hold arcs, and every other table
+stayed the same. Without the SDC's derates the clock-to-output and clock tree
+arcs stayed the same and the setup and hold arcs moved by up to 43.9 ps.
+
+The same scripts and the same layout tool wrote the false arc from R15's
+layout and correct arcs from R24's, so it came from something in R15's layout
+or in the slice views of that time, which R24 no longer has. Its cause stays
+open, because neither can be examined here. The check would show such an arc
+again, as it did on R15.
 
 The layout tool writes the clock-to-output arcs without the SDC's derates and
 the setup and hold arcs with them. The board therefore derates the view's cell
-delays by 5% and leaves its checks alone, so that the table compares like with
-like. Without that derate the outputs came out 5% apart (up to 39.6 ps at SS).
+delays by 5% and leaves its checks alone, so that the tables compare like with
+like.
 
 Budgets on the board
 --------------------
 
 ``tests/views/rgu_board.sdc`` clocks the outside registers with a virtual clock
-whose latency is the unit's mean clock arrival at its own registers, from the
-netlist session: 500.2 ps at SS, 398.8 at TT and 340.7 at FF. The unit's clock
-is propagated, because an ideal clock takes the view's clock tree path off its
-setup and hold arcs. Inputs are driven by ``BUFx2_ASAP7_75t_L``, outputs carry
-10 fF, and the budgets are 410 ps in and 455 ps out with 30 and 8 ps
-uncertainty.
+whose latency is the unit's mean clock arrival at its own 11,409 registers,
+from the netlist session: 485.5 ps at SS, 381.7 at TT and 322.5 at FF. The
+unit's clock is propagated, because an ideal clock takes the view's clock tree
+path off its setup and hold arcs. Inputs are driven by ``BUFx2_ASAP7_75t_L``,
+outputs carry 10 fF, and the budgets are 410 ps in and 455 ps out with 30 and
+8 ps uncertainty.
 
-====== ============================ ==================================== ===================================
-Corner Worst setup                  Worst setup without ``lch0_first``   Worst hold
-                                    and ``lch0_last``
-====== ============================ ==================================== ===================================
-SS     -220.1 ps (``lch0_first``)   +36.9 ps (``lch0_data[240]``),       +94.5 ps (``lch1_data[122]``)
-                                    inputs +74.5 (``prd0_valid``)
-TT     +13.2 ps (``lch0_first``)    +132.7 ps (``lch0_data[53]``)        +54.9 ps (``scan_out[33]``)
-FF     +125.6 ps (``lch0_first``)   +184.6 ps (``lch0_data[53]``)        +31.5 ps (``scan_out[33]``)
-====== ============================ ==================================== ===================================
+====== ================================= ====================================
+Corner Worst setup                       Worst hold
+====== ================================= ====================================
+SS     +70.3 ps (``prd1_kind``)          +79.2 ps (``prd0_data[230]``)
+TT     +182.0 ps (``prd1_valid``)        +56.3 ps (``lch1_data[72]``)
+FF     +235.5 ps (``lch0_data[237]``)    +36.0 ps (``lch1_data[19]``)
+====== ================================= ====================================
 
-The second column comes from the same board session listing its four worst
-paths. The budgets are met on the board by every port but the two with the
-false arc. Sign-off of R15 found the outputs at +74.2 ps at SS on
-``lch0_data[240]``: it counts the budget from one reference register and its
-own mean of 511.6 ps, which was not matched here.
+Every budget is met on the board. Sign-off of this layout finds its worst
+setup on the same port, at +30.2 ps at SS, mostly because it counts the input
+budget from one reference register, clocked at 534.9 ps, rather than from the
+mean arrival.
 
 Not checked
 -----------
 
-The check failed on a bad input: with the slice's LEF in place of the unit's
-it stops at "no MACRO rgu with a SIZE". The shift mode has SDC files but no
+The cause of R15's false arc on ``lch0_first`` and ``lch0_last`` is open. The
+slice's Liberty views, which the top's layout and sign-off read, are still
+written with the joint inputs of the layout tool's default, and were not
+compared with flat timing of the slice. The shift mode has SDC files but no
 Liberty view. The GDS view is the final GDS as copied, and the SDC and SPEF
-views were read back only by the netlist session (SS, TT and FF, every loaded
-driver annotated). The cause of the false arc on the two launch outputs is
-open.
+views were read back only by the netlist session (SS, TT and FF). The check's
+failure on a bad input was seen on R22 (the slice's LEF in place of the
+unit's) and not repeated.
