@@ -117,7 +117,14 @@ in another session loads of 50 fF, left the file unchanged, so the SDC's port
 budgets and loads do not enter the arcs. Without the case analysis on
 ``scan_en`` only that port gained setup and hold arcs, and every other table
 stayed the same. Without the SDC's derates the clock-to-output and clock tree
-arcs stayed the same and the setup and hold arcs moved by up to 43.9 ps.
+arcs stayed the same and the setup and hold arcs moved by up to 43.9 ps. Two
+other causes are ruled out on this layout. The enable of
+``u_launch/clockgate$_246`` arrives at 879.7 ps at SS, some 400 ps after the
+gate's own clock edge, and the view's late arc still follows the clock alone,
+so the view does not carry a gate's enable into the gated registers' launch.
+Held at 0 or 1 by case analysis, the enable changed the arc and the timing
+alike. Across the 676 outputs, the view's difference from the netlist does not
+grow with the wire load inside the block (up to 14.5 fF on ``lch0_valid``).
 
 The same scripts and the same layout tool wrote the false arc from R15's
 layout and correct arcs from R24's, so it came from something in R15's layout
