@@ -12,12 +12,13 @@ export YOSYS_MAX_THREADS := 1
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp that holds the checksums of its inputs and is
-# rewritten only when one of them differs.
+# rewritten only when one of them differs. Inputs are named relative to the
+# project, so that a build folder copied to another checkout stays valid.
 STAMPS = build/stamps
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(STAMP_$*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
