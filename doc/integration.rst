@@ -69,7 +69,8 @@ arcs (``runs/release.rst``).
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
 with timing of the top's netlist and SPEF (``runs/views.rst``). On the release
-layout they agree within 1.4 ps on every output and 3.0 ps on every input, and
+layout they agree within 1.4 ps on every output and 0.2 ps on every input (3.0
+ps on ``prd0_kind`` with the views flow of release 1.0), and
 the budgets are met on the board with setup +70.2 ps at SS and hold +36.0 ps at
 FF. The Liberty views hold no power data. The SRAM has only a typical timing view,
 derated by 10% at all corners, and timing figures through it are estimates.

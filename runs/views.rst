@@ -13,7 +13,14 @@ ECO stages name the repair and ECO settings by the absolute path of the folder
 that built R24, so a plain ``make views`` would have taken them as changed and
 rebuilt the top from its clock tree. We therefore ran ``make`` with ``-o`` on
 every file in ``build/stamps``. Its dry run then wrote only the views, and
-every layout stage stayed as R24 left it.
+every layout stage stayed as R24 left it. The stamps name their inputs relative
+to the project since 76229d5.
+
+The release run R26 rebuilt the same layout at both levels (the same final
+DEF), and ``make views check-views`` in its own build folder, with the views
+flow of release 1.0 (c187f0b), gave the figures of that flow below: PASS, with
+``prd0_kind`` 3.0 ps above the netlist at FF as the largest difference
+(``release.rst``).
 
 The LEF abstract is 563.328 by 375.300 um. It has 562 signal pins on the south
 edge and 640 on the north edge, all on M5, and 75 on the west edge on M4. VDD
