@@ -72,6 +72,9 @@ each level with the release bars, on the same build folder::
     signoff run signoff/rgu.toml --release -j 6 --out build/signoff/release_rgu
     SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+CI from a clean clone of the release commit (6d5b739, tagged v1.0) passed 8
+of 8 steps in 22 min 59 s (``ci: 8 passed, 0 failed``).
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
