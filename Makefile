@@ -13,7 +13,10 @@ export YOSYS_MAX_THREADS := 1
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp that holds the checksums of its inputs and is
 # rewritten only when one of them differs. Inputs are named relative to the
-# project, so that a build folder copied to another checkout stays valid.
+# project, so that a stamp does not depend on where the project is checked out.
+# Top synthesis and the floorplan scripts still go by date, so a build folder
+# copied beside a fresh checkout is redone from synthesis unless it is touched
+# in stage order.
 STAMPS = build/stamps
 
 $(STAMPS)/%.sha: FORCE
