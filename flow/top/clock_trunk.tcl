@@ -276,7 +276,17 @@ proc add_taps { net name x } {
         set input [[$cell findITerm Y] getNet]
       }
     }
+    # Gated registers of the south strip take the free clock's trunk and a copy of the unit gate at
+    # each stretch. Free and gated registers there then share the clock down to the stretch, and
+    # hold between producers and router gets the derate of that common path back.
+    if { $name eq "clock_register_tap" && $side eq "south" && [info exists ::south_free_stretches] } {
+      lappend roots {*}[add_gate_copies $loads $::south_free_stretches [expr { ($y0 + $y1) / 2.0 }]]
+      continue
+    }
     set stretches [add_strip_trunk ${name}_$side $input $x0 $x1 [expr { ($y0 + $y1) / 2.0 }] $::strip_levels]
+    if { $name eq "clock_port_tap" && $side eq "south" && $::env(CLOCK_SOUTH_SHARED) } {
+      set ::south_free_stretches $stretches
+    }
     foreach load $loads {
       set load_x [expr { [lindex [[$load getInst] getLocation] 0] / double($::dbu) }]
       foreach stretch $stretches {
@@ -295,6 +305,43 @@ proc add_taps { net name x } {
   }
   return $roots
 }
+# Copies of the unit gate on the stretch taps, one for each stretch with gated loads
+proc add_gate_copies { loads stretches y } {
+  set roots {}
+  set index 0
+  foreach stretch $stretches {
+    lassign $stretch low high tap_net
+    set group {}
+    foreach load $loads {
+      set load_x [expr { [lindex [[$load getInst] getLocation] 0] / double($::dbu) }]
+      if { ($load_x >= $low || $stretch eq [lindex $stretches 0]) && ($load_x < $high || $stretch eq [lindex $stretches end]) } {
+        lappend group $load
+      }
+    }
+    if { ![llength $group] } { continue }
+    incr index
+    set copy [odb::dbInst_create $::block [$::unit_gate getMaster] [$::unit_gate getName]_south$index]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$::unit_gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect $tap_net
+    set net [odb::dbNet_create $::block [$copy getName]_clk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    put_at $copy [expr { ($low + $high) / 2.0 + 2.0 }] $y
+    lappend ::gate_copies $copy
+    lappend roots $net
+  }
+  utl::info FLW 959 "south strip: $index copies of the unit gate on the free clock's stretches"
+  return $roots
+}
+set ::gate_copies {}
+set ::unit_gate $gate
+
 set ::spur_master $spur_master
 set ::gated_net $gated
 set ::north_master [$db findMaster $::env(CLOCK_REGISTER_NORTH_CELL)]
@@ -321,6 +368,9 @@ foreach half {0 1} {
 # The tree builder and repair keep all this as built
 set_dont_touch [get_cells [$gate getName]]
 set_dont_touch [get_nets [$gated getName]]
+foreach inst $::gate_copies {
+  set_dont_touch [get_cells [$inst getName]]
+}
 foreach inst $::clock_cells {
   set_dont_touch [get_cells [$inst getName]]
   set net [[$inst findITerm Y] getNet]
