@@ -5,7 +5,7 @@ read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 
 proc is_hold { inst } {
-  return [regexp {(^|/)hold[0-9]+$} [$inst getName]]
+  return [regexp {(^|/)(boundary_)?hold[0-9]+$} [$inst getName]]
 }
 
 proc group_of_inst { inst } {
