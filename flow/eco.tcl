@@ -120,8 +120,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin $setup_margin -verbose
     }
+    # Hold options of the router's own, where its settings above name any
     if {$hold_miss} {
-        repair_timing -hold -hold_margin $hold_margin -verbose
+        set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
+        repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
     }
 
     # Sign-off reads hold on paths from ports and from the slices' pins up to 15 ps below this
