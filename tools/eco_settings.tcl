@@ -4,3 +4,7 @@
 # buffers, whose rerouting left thousands of router violations. Placement and the tree keep them,
 # since without them the routed top missed setup by 253 ps instead of 35.
 set_signoff_parts -noise_cures 0
+
+# Hold repair goes only to the ends under its margin. By default it also pads the ends that meet
+# the margin: on R26 it had hold at +5.9 ps after 322 buffers and went on to +11.4 ps with 2,771.
+set ::eco_hold_options {-hold_missed_only}
