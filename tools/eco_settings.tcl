@@ -5,6 +5,7 @@
 # since without them the routed top missed setup by 253 ps instead of 35.
 set_signoff_parts -noise_cures 0
 
-# Hold repair goes only to the ends under its margin. By default it also pads the ends that meet
-# the margin: on R26 it had hold at +5.9 ps after 322 buffers and went on to +11.4 ps with 2,771.
-set ::eco_hold_options {-hold_missed_only}
+# Hold repair pads every end up to its margin and beyond by default: on R26 it had hold at +5.9 ps
+# after 322 buffers and went on to +11.4 ps with 2,771. The hold trial repaired only the ends under
+# the margin with {-hold_missed_only}; that stays off until a whole run signs it off.
+set ::eco_hold_options {}
