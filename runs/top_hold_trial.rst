@@ -126,8 +126,8 @@ to 12 ps at ends from ports and slice pins, which get one buffer each
 repair went on padding ends that already met its margin, up to +11.4 ps with
 2,771 buffers. Run a began with 108 ends (-33.9 ps, -208.3 ps in all) and added
 2,538 buffers the same way. The router's hold repair does this by default and
-has an option to leave the ends that meet the margin alone. The top's ECO
-settings (``tools/eco_settings.tcl``) now give it, and ``flow/eco.tcl`` passes
+has an option to leave the ends that meet the margin alone. For run b the top's
+ECO settings (``tools/eco_settings.tcl``) gave it, and ``flow/eco.tcl`` passes
 on whatever hold options these settings name, so the slice's ECO is as before.
 Ends from ports and slice pins then come to the boundary step under 12 ps, which
 buffers them as it was written to.
@@ -135,8 +135,8 @@ buffers them as it was written to.
 Runs
 ----
 
-Run a is the shared clock path alone, run b adds the ECO change on run a's
-routed layout. Setup and hold are the flow's readings after the tree (after
+Run a (R27) is the shared clock path alone, run b (R28) adds the ECO change on
+run a's routed layout. Setup and hold are the flow's readings after the tree (after
 repair) and after the ECO, and port registers are against the mean of all the
 top's registers at SS, from ``clock_report.tcl`` after repair. Sign-off ran
 ``--only slack,clocks,electrical``; the clock check is ``make check-clock-tree``
@@ -227,6 +227,19 @@ the early end used to cost the producer-router paths as much as it gained, but
 those now have some 35 ps of common path credit, and only 231 of their ends
 were under the margin at the tree.
 
+The flow as kept
+----------------
+
+Neither change is signed off by a whole run, so both are kept in the flow but
+switched off: ``CLOCK_SOUTH_SHARED = 0`` in ``flow/top/route.mk`` and an empty
+hold option list in ``tools/eco_settings.tcl`` (``{-hold_missed_only}`` turns
+the second one on). With both off, ``make final-top`` from R26's placement at
+61d05bf rebuilt the top from its tree stage (run R29) with 6,249 and 2,771 hold
+buffers, and its final DEF has the same checksum as R26's apart from the date
+line, so the flow still builds the released layout. Adopting the trial takes
+both switches on, then the whole sign-off at both levels and the own checks,
+equivalence with the unit gate's copies included.
+
 What failed or was not checked
 ------------------------------
 
@@ -238,7 +251,9 @@ What failed or was not checked
   the top's registers came later, at 471.3 to 552.9 ps at SS as built (R26:
   454.5 to 522.5 ps, mean 519.0 against 495.8 ps). A shorter chain on the free
   clock would give room back, and was not tried.
-- Run b's hold after the ECO is the margins' own: +5.3 ps in the flow, +16.5 / +12.0NOTE
+- Run b's hold after the ECO is the margins' own: +5.3 ps in the flow and
+  +5.1 ps at sign-off at FF (+16.5 and +12.0 ps at SS and TT), against +11.4
+  and +11.3 ps in R26.
 - The own checks other than the clock check (gated flops, scan shift, flat
   timing) were not run on either layout.
 - The stages after the tree were run once for each change, so the spread
