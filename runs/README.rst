@@ -61,4 +61,18 @@ R26  both       c187f0b make signoff     +30.2     0         +11.3    54       0
                         release run;
                         SIGNOFF PASS at
                         both levels
+R27  top        bfb9b96 hold trial a:    +34.6     0         +9.9     20       --    --             ``top_hold_trial.rst``
+                        shared clock in
+                        the south strip;
+                        slack, clocks,
+                        electrical PASS
+R28  top        b4aa868 hold trial b:    +32.3     0         +5.1     20       --    --             ``top_hold_trial.rst``
+                        and ECO hold to
+                        its margin only;
+                        3,502 hold
+                        buffers
+R29  top        61d05bf both trial       --        --        --       54       --    --             ``top_hold_trial.rst``
+                        changes off:
+                        R26's final DEF
+                        again
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

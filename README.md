@@ -64,7 +64,7 @@ levels.
 | Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R26 (c187f0b) |
 | Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R26 (c187f0b) |
 | Top global-route overflow | none (aim) | 54 tracks on 54 edges, one track each (miss) | R26 (c187f0b) |
-| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss) | R26 (c187f0b) |
+| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss); 3,502 in a trial that is not signed off and stays switched off (`runs/top_hold_trial.rst`) | R26 (c187f0b); trial R28 (b4aa868) |
 | Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R26 (c187f0b) |
 | Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
 | Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 30,655 synthesized, 56,300 placed | R26 (c187f0b) |
