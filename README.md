@@ -23,12 +23,13 @@ and gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and at the top
 (`rgu`, 30 checks), and every own check of the project passed. Nothing is on
 the pending list. Release 1.0 is the tag `v1.0` (commit 6d5b739, which adds
 only the run's records to c187f0b); later commits change the hand-off views'
-settings and the build stamps, not the layout. Two aims beyond the
-specification's limits are missed and listed in the table below: global
-routing of the top leaves 54 edges one track over before detailed routing,
-which then routes clean, and the top needs about 9,000 hold buffers. The RTL
-is frozen (see below), with the changes after the freeze listed in
-`runs/freeze.rst`.
+settings and the build stamps, and add a hold trial that is switched off, so
+the flow still builds the released layout (`runs/top_hold_trial.rst`). Two
+aims beyond the specification's limits are missed and listed in the table
+below: global routing of the top leaves 54 edges one track over before
+detailed routing, which then routes clean, and the top needs about 9,000 hold
+buffers. The RTL is frozen (see below), with the changes after the freeze
+listed in `runs/freeze.rst`.
 
 ## Targets and results
 
