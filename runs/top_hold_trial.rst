@@ -236,7 +236,10 @@ hold option list in ``tools/eco_settings.tcl`` (``{-hold_missed_only}`` turns
 the second one on). With both off, ``make final-top`` from R26's placement at
 61d05bf rebuilt the top from its tree stage (run R29) with 6,249 and 2,771 hold
 buffers, and its final DEF has the same checksum as R26's apart from the date
-line, so the flow still builds the released layout. Adopting the trial takes
+line. The slice's ECO, which reads the changed ``flow/eco.tcl``, was then run
+again (``make final-slice views-slice``), and its final DEF, LEF and Liberty
+views equal R26's byte for byte. The flow therefore still builds the released
+layout. Adopting the trial takes
 both switches on, then the whole sign-off at both levels and the own checks,
 equivalence with the unit gate's copies included.
 
