@@ -56,9 +56,9 @@ export CLOCK_PORT_DELAY_FANOUT = 12
 export CLOCK_LATE_GAP = 5
 export CLOCK_SKEW_WINDOW = 75
 # With 1, the south strip's gated registers hang on the free clock's stretch taps behind copies of
-# the unit gate, so that producers and router share their clock path down to the stretch. It is 0
-# until a whole run signs it off (runs/top_hold_trial.rst).
-export CLOCK_SOUTH_SHARED = 0
+# the unit gate, so that producers and router share their clock path down to the stretch
+# (runs/top_hold_trial.rst). Release 1.0 was built with 0.
+export CLOCK_SOUTH_SHARED = 1
 # Longest stretch of registers, in um, that one leaf gate clocks; the gate is copied for each
 export CLOCK_GATE_STRETCH = 40
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
