@@ -6,6 +6,5 @@
 set_signoff_parts -noise_cures 0
 
 # Hold repair pads every end up to its margin and beyond by default: on R26 it had hold at +5.9 ps
-# after 322 buffers and went on to +11.4 ps with 2,771. The hold trial repaired only the ends under
-# the margin with {-hold_missed_only}; that stays off until a whole run signs it off.
-set ::eco_hold_options {}
+# after 322 buffers and went on to +11.4 ps with 2,771, so only the ends under the margin are repaired.
+set ::eco_hold_options {-hold_missed_only}
