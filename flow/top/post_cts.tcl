@@ -16,6 +16,9 @@ puts "Port registers balanced:"
 port_report slow
 port_report fast
 
+# Scan chains along the tree
+source $top_flow/scan_order.tcl
+
 # Setup, then hold at both corners; new buffers join the fence they were put in
 if { [info exists ::env(REPAIR_SETTINGS_TCL)] } {
   source $::env(REPAIR_SETTINGS_TCL)
