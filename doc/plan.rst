@@ -717,7 +717,11 @@ Scan
 Full scan uses ``SDFHx*`` flops, which have only an inverting output, and a
 chain inverts once per flop. The flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement, and the
-stitching records each chain's length and parity.
+stitching records each chain's length and parity. Once the clock tree stands,
+the top's chains are stitched again in the order of the tree, so that the flops
+of one leaf net follow each other, and then those of one branch and one strip
+tap. Each chain keeps its flops, its first and last flop and so its pins, and
+few of its links then need hold buffers for the shift.
 
 ========= ====== ========================================= ======================
 Level     Chains Ports                                     Flops per chain
