@@ -123,7 +123,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # Hold options of the router's own, where its settings above name any
     if {$hold_miss} {
         set hold_options [expr {[info exists ::eco_hold_options] ? $::eco_hold_options : {}}]
+        if {[info exists ::env(HOLD_CELLS)]} {
+            unset_dont_use $::env(HOLD_CELLS)
+        }
         repair_timing -hold -hold_margin $hold_margin {*}$hold_options -verbose
+        if {[info exists ::env(HOLD_CELLS)]} {
+            set_dont_use $::env(HOLD_CELLS)
+        }
     }
 
     # Sign-off reads hold on paths from ports and from the slices' pins up to 15 ps below this

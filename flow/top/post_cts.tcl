@@ -19,12 +19,20 @@ port_report fast
 # Scan chains along the tree
 source $top_flow/scan_order.tcl
 
-# Setup, then hold at both corners; new buffers join the fence they were put in
+# Setup, then hold at both corners, hold with the delay cells freed; new buffers join the fence
+# they were put in
 if { [info exists ::env(REPAIR_SETTINGS_TCL)] } {
   source $::env(REPAIR_SETTINGS_TCL)
 }
 source $top_flow/regroup.tcl
-repair_timing_helper
+repair_timing_helper -setup
+if { [info exists ::env(HOLD_CELLS)] } {
+  unset_dont_use $::env(HOLD_CELLS)
+}
+repair_timing_helper -hold
+if { [info exists ::env(HOLD_CELLS)] } {
+  set_dont_use $::env(HOLD_CELLS)
+}
 source $top_flow/regroup.tcl
 detailed_placement
 check_placement -verbose

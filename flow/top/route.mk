@@ -72,6 +72,9 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/rgu.sdc
 
 # Timing repair, in ps
 export HOLD_SLACK_MARGIN = 10
+# Delay cells for hold repair alone, which the platform keeps out of every step. An HB4xp67 gives
+# about 70 ps at SS and 35 ps at FF in the room of a BUFx4, where a BUFx2 gives 25 and 13.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ECO on the routed database: slews repaired to this percentage below the limit, and hold to this
 # margin in ps. On nets of 50 um and more sign-off's extraction reads at most 9% more capacitance
