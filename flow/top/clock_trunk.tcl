@@ -185,10 +185,11 @@ foreach load [$port_net getITerms] {
 put $gate [expr { $middle_x - 3.0 }]
 set gated [[$gate findITerm GCLK] getNet]
 
-# Chains: the port stage beside the gate, one stage longer for the gate itself
+# Chains: the port stage beside the gate, the register stage behind it
 set length $::env(CLOCK_REGISTER_CHAIN)
+set port_length $::env(CLOCK_PORT_CHAIN)
 set gate_pin [$gate findITerm CLK]
-set port_root [add_chain clock_port_delay $input_net [list $gate_pin] [expr { $middle_x - 4.5 - 1.5 * ($length + 1) }] [expr { $length + 1 }]]
+set port_root [add_chain clock_port_delay $input_net [list $gate_pin] [expr { $middle_x - 4.5 - 1.5 * $port_length }] $port_length]
 set register_root [add_chain clock_register_delay $gated {} [expr { $middle_x + 4.5 }] $length]
 
 # Strip taps

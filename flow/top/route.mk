@@ -23,15 +23,21 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(ROUTE_DIR)/clock_trunk.tcl
 # Buffers ahead of the top's registers, about 25 ps each at SS
 export CLOCK_REGISTER_CHAIN = 2
+# and on the free clock beside the gate. The south strip's trunk hangs on this chain, with its gated
+# registers behind copies of the unit gate. With three stages the top's latest register came at
+# 591.9 ps at sign-off (runs/top_hold_trial.rst), with two at 575.8 ps. The channel and the north
+# strip get the third stage back in their own chains.
+export CLOCK_PORT_CHAIN = 2
 # Further buffers ahead of the registers in the channel, which the strip trunks do not reach
 export CLOCK_CHANNEL_CHAIN = 7
 # and on the free clock, whose channel registers (scan ports) came 20 to 30 ps after the mean, the
-# latest of the top's registers
-export CLOCK_PORT_CHANNEL_CHAIN = 6
+# latest of the top's registers; one of them stands in for the free chain's third stage
+export CLOCK_PORT_CHANNEL_CHAIN = 7
 # and ahead of the free clock's trunk in the north strip, whose reset relays came at 431 to 438 ps
-# against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers); one since
-# the north strip's register trunk starts earlier, when two put them 109.7 ps after its earliest
-export CLOCK_PORT_NORTH_CHAIN = 1
+# against 450 to 533 ps for the other registers (skew 101.9 ps over the top's registers). One of the
+# two stands in for the free chain's third stage; with a further one the relays came 109.7 ps after
+# the north strip's earliest.
+export CLOCK_PORT_NORTH_CHAIN = 2
 # and the north strip's register trunk its own chain from the gate, shorter by a buffer, to clock the
 # registers that take the slices' outputs ahead of the slices' flops
 export CLOCK_REGISTER_NORTH_CHAIN = 1
