@@ -107,3 +107,42 @@ proc ::port_report { scene } {
             $low $high [expr { $low - $mean }] [expr { $high - $mean }]]
   }
 }
+
+# Register groups of the clock plan, by instance name
+proc ::register_group { name } {
+  foreach {pattern group} {
+    u_producer_*/entry_* producer_entry
+    u_producer_*         producer
+    u_router/*           router
+    u_config/*           config
+    u_launch/*           launch
+    u_clock_reset/*      clock_reset
+    u_scan_io/*          scan_io
+  } {
+    if { [string match $pattern $name] } { return $group }
+  }
+  return other
+}
+
+# Arrival window of each group against the mean of all registers, at one corner, and the latest
+# late arrival, which the insertion limit bounds
+proc ::group_report { scene } {
+  set mean [::register_mean $scene]
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if { [get_property [$pin instance] is_macro] } { continue }
+    with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
+    if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } { continue }
+    dict lappend groups [::register_group [get_full_name [$pin instance]]] [list [expr { ($early + $late) / 2.0 }] $late]
+  }
+  puts [format "register groups (%s): mean of all registers %.1f ps" $scene $mean]
+  puts [format "  %-15s %6s %8s %8s %8s %8s" group count low high mean late]
+  foreach group {producer_entry producer router config clock_reset scan_io launch other} {
+    if { ![dict exists $groups $group] } { continue }
+    set mids [lmap item [dict get $groups $group] { lindex $item 0 }]
+    set lates [lmap item [dict get $groups $group] { lindex $item 1 }]
+    puts [format "  %-15s %6d %+8.1f %+8.1f %+8.1f %8.1f" $group [llength $mids] \
+            [expr { [tcl::mathfunc::min {*}$mids] - $mean }] [expr { [tcl::mathfunc::max {*}$mids] - $mean }] \
+            [expr { [tcl::mathop::+ {*}$mids] / [llength $mids] - $mean }] [tcl::mathfunc::max {*}$lates]]
+  }
+}

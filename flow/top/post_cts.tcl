@@ -42,3 +42,5 @@ puts "After repair:"
 clock_report
 port_report slow
 port_report fast
+group_report slow
+group_report fast

@@ -86,7 +86,9 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # margin in ps. On nets of 50 um and more sign-off's extraction reads at most 9% more capacitance
 # than the flow's in 99 nets of 100, and 1% more resistance (runs/top_rc.rst).
 export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# Sign-off read hold at FF 1 ps below the flow at the end that the repair left at its margin (run
+# expB: +5.3 and +4.3 ps), so the margin keeps 2 ps over the aim of +5 ps.
+export ECO_HOLD_MARGIN = 7
 # and, for the ends of paths from ports and slice pins, which sign-off read up to 11.1 ps below the
 # flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
 # every end took 11,883 hold buffers and cost 90 ps of setup.
