@@ -17,6 +17,7 @@
     "rtl/rgu_producer_port.sv",
     "rtl/rgu_config.sv",
     "rtl/rgu_router.sv",
+    "rtl/rgu_launch_half.sv",
     "rtl/rgu_launch_arbiter.sv",
     "rtl/rgu_clock_reset.sv",
     "rtl/rgu_scan_io.sv",

@@ -49,6 +49,7 @@ module rgu_launch_arbiter
   logic [1:0]            move;
   logic [1:0]            stage_room;
   logic [1:0]            stage_room_next;
+  launch_beat_t          half_beat [2][2];
   launch_beat_t          moved [2];
   logic [SLICE_BITS-1:0] moved_slice [2];
   logic [STAGE_BITS-1:0] stage_data [2];
@@ -109,15 +110,30 @@ module rgu_launch_arbiter
     end
   end
 
-  // moves from the reserved slice
+  // Moves from the reserved slice. Each port selects its beat in two halves, the slices of
+  // columns 0 and 1 and those of columns 2 and 3. Synthesis keeps the halves whole, so each is
+  // placed beside its slices' north registers and only one bus a half runs along the strip to the
+  // port; with one select over all eight slices the muxes of both ports gathered in the middle of
+  // the strip and crowded its horizontal layers.
+  for (genvar port = 0; port < 2; port++) begin : gen_select
+    for (genvar half = 0; half < 2; half++) begin : gen_half
+      rgu_launch_half u_half (
+        .select ({own_select[port][2 * half + 5], own_select[port][2 * half + 4],
+                  own_select[port][2 * half + 1], own_select[port][2 * half]}),
+        .beat   ({north_beat[2 * half + 5], north_beat[2 * half + 4],
+                  north_beat[2 * half + 1], north_beat[2 * half]}),
+        .out    (half_beat[port][half])
+      );
+    end
+  end
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       move[port]        = own_valid[port] & stage_room[port] & ((own_select[port] & north_valid) != '0);
-      moved[port]       = '0;
+      moved[port]       = half_beat[port][0] | half_beat[port][1];
       moved_slice[port] = '0;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (own_select[port][slice]) begin
-          moved[port]       = moved[port] | north_beat[slice];
           moved_slice[port] = moved_slice[port] | SLICE_BITS'(slice);
         end
       end

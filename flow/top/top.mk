@@ -7,7 +7,7 @@ endif
 TOP_BUILD   = build/top
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/rgu/base
 TOP_RTL    ?= rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv rtl/rgu_clock_gate.sv rtl/rgu_skid_buffer.sv \
-              rtl/rgu_producer_port.sv rtl/rgu_config.sv rtl/rgu_router.sv rtl/rgu_launch_arbiter.sv \
+              rtl/rgu_producer_port.sv rtl/rgu_config.sv rtl/rgu_router.sv rtl/rgu_launch_half.sv rtl/rgu_launch_arbiter.sv \
               rtl/rgu_clock_reset.sv rtl/rgu_scan_io.sv rtl/rgu.sv
 TOP_SDC    ?= constraints/rgu.sdc
 # Settings and hooks of the stages after placement, which the placement does not depend on
@@ -25,7 +25,7 @@ SLICE_LIB ?= build/slice/rgu_slice.lib
 $(SLICE_LIB): $(SLICE_LEF) ;
 
 # The strip fences find their cells by these modules, so synthesis keeps them whole.
-TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_arbiter rgu_clock_reset rgu_scan_io
+TOP_MODULES = rgu_producer_port rgu_config rgu_router rgu_launch_half rgu_launch_arbiter rgu_clock_reset rgu_scan_io
 
 TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk NUM_CORES=$(TOP_THREADS) \
            SDC_FILE=$(CURDIR)/$(TOP_SDC) REPAIR_SETTINGS_TCL=$(PNR_REPAIR_TCL) SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB))
