@@ -472,6 +472,16 @@ output reaches the pick. Each port has its own round-robin pointer. While port
 never reserve one slice. With two slices ready and both ports free, port 0
 reserves one and port 1 the other a cycle later.
 
+A port takes its beat from the reserved slice in two halves, one for the
+slices of columns 0 and 1 and one for those of columns 2 and 3
+(``rgu_launch_half``), and ORs the two. Synthesis keeps each half as a module
+of its own, so the placer puts it beside its four north registers, and only one
+beat per half runs along the strip to the port's stage. With one select over
+all eight slices, every bit's mux was drawn to the middle of the strip by its
+inputs, and the muxes of both ports crowded the horizontal layers there: in
+global routing after the tree the middle of the north strip held most of the
+edges over capacity.
+
 The groups of one slice keep their closing order across the two ports by one
 rule. A slice may start a group on the port other than that of its previous
 group only after the previous group's first beat has been transferred at the

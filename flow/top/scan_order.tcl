@@ -304,7 +304,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
                        $wire $wire_before $removed $buffered]
 }
 
-# Legalised here: left on their flops, the link buffers kept the repair from legalising its own
-# cells, and the final legalisation then moved thousands of cells, clock buffers among them.
+# The link buffers are legalised here, and only they: left on their flops, they kept the repair from
+# legalising its own cells, and the final legalisation then moved thousands of cells, clock buffers
+# among them. Legalising every cell here moved 72,000 um of cells in all, the slices' clock spurs
+# too, whose pins then came up to 88 ps apart.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match scan_link* [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
