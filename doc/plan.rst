@@ -644,6 +644,95 @@ top 112 of the 11,408 flops are ungated: the 64 scan I/O flops, the west-edge
 reset registers and slice relays, the settle count, the unit gate's enable and
 the port stages' control. Of the unit's 59,072 flops, 99.81% are gated.
 
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+The top's tree is built so that each group of registers arrives in a window
+against the mean arrival of all the top's registers, and the hold of each path
+class follows from the windows of its two ends. A hold check needs the capture
+clock's lead over the launch clock, 5% of each of the two clock paths beyond
+the point that they share (the derates), 8 ps of uncertainty and the hold time
+of 4 to 8 ps. The data path pays for that, and hold cells make up the rest.
+The windows are bounded three ways. Sign-off holds the registers of port paths
+within 45 ps (5% of the period) of the mean at every corner, so we build them
+within 35 ps at SS. The latest register's late arrival at SS must stay under
+the insertion limit of 595 ps, and we aim at 585 ps. All sinks of the unit,
+the slices' flops at 517 to 570 ps among them, must lie within the 100 ps skew
+limit.
+
+================= ================================ ===============================================
+Branch            From ``clk``                     Clocks
+================= ================================ ===============================================
+free, south       input buffer, two-stage free     the producers' port stages and, behind the
+                  chain, south strip trunk of      port entry gates, their entries; behind a copy
+                  three levels to eight stretch    of the unit gate at each tap, the router, the
+                  taps                             decoder and the south strip's reset copy
+free, channel     free chain, seven more stages    west-edge reset registers, slice relays, scan
+                                                   I/O flops
+free, north       free chain, two more stages,     north strip reset relays
+                  north strip trunk
+gated, north      unit gate, one ``BUFx8`` stage,  north registers, launch arbiter, launch port
+                  north strip trunk                stages
+gated, channel    unit gate, two stages, seven     the gated registers in the channel
+                  more
+gated, slices     unit gate, trunk root, two       the eight slice clock pins
+                  halves, four spurs
+================= ================================ ===============================================
+
+The south strip's gated registers hang on the free trunk behind the eight
+copies of the unit gate, which share its enable and test enable. Producers and
+router thus share their clock down to the stretch tap, and a check between
+them gets about 30 ps of common path credit back at FF, where with separate
+trees it got 3 ps. The free chain has two stages, so that the south strip,
+which holds the router, does not come last. The channel and north branches of
+the free clock take the missing stage in their own chains.
+
+The windows are mid-way between early and late arrival, in ps against the
+mean of all the top's registers, which was 505.4 ps at SS and 334.2 ps at FF
+after the tree of run R35. The flow prints the same table after the tree's
+repair (``clock_report.tcl``).
+
+=================== ========= ================ ================ ================
+Group               Registers Built to, at SS  R35 at SS        R35 at FF
+=================== ========= ================ ================ ================
+producer entries    1,120     -35 to +35       -5.7 to +12.6    -0.5 to +10.5
+producer stages     14        -35 to +35       -4.3 to +13.1    +0.4 to +9.2
+router              5,300     -20 to +35       -4.9 to +27.2    -2.1 to +17.3
+decoder             961       -20 to +35       -2.4 to +16.3    +2.1 to +13.8
+clock and reset     41        -35 to +35       -24.7 to +22.5   -20.8 to +18.0
+scan I/O            64        -35 to +35       -4.5 to -2.6     -19.6 to -17.8
+launch              3,901     -35 to +35       -33.6 to +28.5   -23.7 to +9.4
+latest late arrival           at most 585 ps   572.8 ps
+=================== ========= ================ ================ ================
+
+The classes below give the hold requirement as the mean shortfall to the
+repair's 10 ps margin over the ends under it, read at the tree of R35 with its
+hold cells taken out (``scripts/hold_paths.tcl``). The producer ports dominate.
+Their input delay counts from a reference register at the mean arrival, and
+the timer gives no common path credit between that register's clock and the
+capturing one, so a producer input pays the derates on both full clock paths,
+51 ps at SS and 34 ps at FF. That is more than any window can take back, so
+each such input gets one delay cell (``HB1xp67`` to ``HB4xp67``, up to 70 ps at
+SS and 35 ps at FF), which hold repair uses alone.
+
+==================================== ============================== ========= ================
+Class                                Clock paths                    Ends, FF  Shortfall at FF
+==================================== ============================== ========= ================
+producer ports into entries          reference register, entry      796       55.5 ps
+scan ports into scan I/O flops       reference register, scan I/O   32        47.9 ps
+scan I/O flops into scan ports       scan I/O, reference register   27        10.3 ps
+launch registers among themselves    share the north trunk, 36 ps   14        3.7 ps
+router among itself                  share the stretch, 34 ps       13        2.5 ps
+launch registers into launch ports   reference register             9         2.7 ps
+producers and router, both ways      share the stretch, 32 ps       3         0.5 ps
+slices into north registers          slice pin, north register      0
+router into slices                   router, slice pin              0
+==================================== ============================== ========= ================
+
+Scan links need little once the chains follow the tree (see `Scan`_). At SS
+only the port classes fall under the margin (743 producer inputs short by
+81.7 ps on the mean, 32 scan inputs by 98.6 ps).
+
 Reset
 -----
 

@@ -125,7 +125,8 @@ proc ::register_group { name } {
 }
 
 # Arrival window of each group against the mean of all registers, at one corner, and the latest
-# late arrival, which the insertion limit bounds
+# late arrival, which the insertion limit bounds. At the corner of CLOCK_GROUP_CORNER each group is
+# held to its window of the clock plan (CLOCK_GROUP_WINDOWS) and the latest to CLOCK_LATEST_AIM.
 proc ::group_report { scene } {
   set mean [::register_mean $scene]
   set groups {}
@@ -135,14 +136,43 @@ proc ::group_report { scene } {
     if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } { continue }
     dict lappend groups [::register_group [get_full_name [$pin instance]]] [list [expr { ($early + $late) / 2.0 }] $late]
   }
+  set windows {}
+  if { [info exists ::env(CLOCK_GROUP_CORNER)] && $::env(CLOCK_GROUP_CORNER) eq $scene } {
+    set windows $::env(CLOCK_GROUP_WINDOWS)
+  }
   puts [format "register groups (%s): mean of all registers %.1f ps" $scene $mean]
-  puts [format "  %-15s %6s %8s %8s %8s %8s" group count low high mean late]
+  puts [format "  %-15s %6s %8s %8s %8s %8s  %s" group count low high mean late window]
+  set outside 0
+  set latest 0.0
   foreach group {producer_entry producer router config clock_reset scan_io launch other} {
     if { ![dict exists $groups $group] } { continue }
     set mids [lmap item [dict get $groups $group] { lindex $item 0 }]
     set lates [lmap item [dict get $groups $group] { lindex $item 1 }]
-    puts [format "  %-15s %6d %+8.1f %+8.1f %+8.1f %8.1f" $group [llength $mids] \
-            [expr { [tcl::mathfunc::min {*}$mids] - $mean }] [expr { [tcl::mathfunc::max {*}$mids] - $mean }] \
-            [expr { [tcl::mathop::+ {*}$mids] / [llength $mids] - $mean }] [tcl::mathfunc::max {*}$lates]]
+    set low [expr { [tcl::mathfunc::min {*}$mids] - $mean }]
+    set high [expr { [tcl::mathfunc::max {*}$mids] - $mean }]
+    set late [tcl::mathfunc::max {*}$lates]
+    set latest [expr { max($latest, $late) }]
+    set verdict ""
+    if { [dict exists $windows $group] } {
+      lassign [dict get $windows $group] window_low window_high
+      set verdict [format "%+.0f to %+.0f" $window_low $window_high]
+      if { $low < $window_low || $high > $window_high } {
+        append verdict " outside"
+        incr outside
+      }
+    }
+    puts [format "  %-15s %6d %+8.1f %+8.1f %+8.1f %8.1f  %s" $group [llength $mids] $low $high \
+            [expr { [tcl::mathop::+ {*}$mids] / [llength $mids] - $mean }] $late $verdict]
+  }
+  if { [llength $windows] } {
+    if { $latest > $::env(CLOCK_LATEST_AIM) } {
+      incr outside
+      utl::warn FLW 961 [format "latest register at %.1f ps, after the clock plan's %s ps" $latest $::env(CLOCK_LATEST_AIM)]
+    }
+    if { $outside } {
+      utl::warn FLW 960 "$outside register groups outside their windows of the clock plan at $scene"
+    } else {
+      utl::info FLW 960 "every register group within its window of the clock plan at $scene"
+    }
   }
 }

@@ -61,6 +61,12 @@ export CLOCK_PORT_DELAY_FANOUT = 12
 # slices' latest flops came 2.6 ps after the top's latest registers on run e.
 export CLOCK_LATE_GAP = 5
 export CLOCK_SKEW_WINDOW = 75
+# Windows of the register groups of the clock plan, in ps against the mean of all registers at SS,
+# which the report after the tree's repair holds the tree to, and the aim for the latest late arrival
+export CLOCK_GROUP_CORNER = slow
+export CLOCK_GROUP_WINDOWS = producer_entry {-35 35} producer {-35 35} router {-20 35} config {-20 35} \
+                             clock_reset {-35 35} scan_io {-35 35} launch {-35 35}
+export CLOCK_LATEST_AIM = 585
 # With 1, the south strip's gated registers hang on the free clock's stretch taps behind copies of
 # the unit gate, so that producers and router share their clock path down to the stretch
 # (runs/top_hold_trial.rst). Release 1.0 was built with 0.
