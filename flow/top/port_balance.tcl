@@ -10,6 +10,30 @@ set early $::env(CLOCK_PORT_EARLY)
 set output_late $::env(CLOCK_PORT_OUTPUT_LATE)
 set delay_cell $::env(CLOCK_PORT_DELAY_CELL)
 set fanout $::env(CLOCK_PORT_DELAY_FANOUT)
+
+# One buffer for every few registers along each net, taken from west to east, so that the clock's
+# slew stays low. Returns the number of buffers.
+proc ::delay_leaf_nets { nets cell fanout name } {
+  set count 0
+  dict for {net pins} $nets {
+    set placed {}
+    foreach pin $pins {
+      lappend placed [list [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0] $pin]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    for { set first 0 } { $first < [llength $placed] } { incr first $fanout } {
+      set group {}
+      foreach item [lrange $placed $first [expr { $first + $fanout - 1 }]] {
+        lappend group [lindex $item 1]
+      }
+      set buffer [insert_buffer -load_pins $group -buffer_cell $cell -buffer_name $name -net_name $name]
+      set_dont_touch $buffer
+      incr count
+    }
+  }
+  return $count
+}
+
 set added 0
 for { set round 1 } { $round <= 4 } { incr round } {
   set mean [::register_mean slow]
@@ -23,24 +47,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
     }
   }
   if { ![dict size $late_nets] } { break }
-  # One buffer for every few registers along the net, so that the clock's slew stays low
-  dict for {net pins} $late_nets {
-    set placed {}
-    foreach pin $pins {
-      lappend placed [list [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0] $pin]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    for { set first 0 } { $first < [llength $placed] } { incr first $fanout } {
-      set group {}
-      foreach item [lrange $placed $first [expr { $first + $fanout - 1 }]] {
-        lappend group [lindex $item 1]
-      }
-      set buffer [insert_buffer -load_pins $group -buffer_cell $delay_cell -buffer_name port_clock_delay \
-                    -net_name port_clock_delay]
-      set_dont_touch $buffer
-      incr added
-    }
-  }
+  incr added [::delay_leaf_nets $late_nets $delay_cell $fanout port_clock_delay]
   utl::info FLW 954 [format "port registers: round %d, mean %.1f ps, %d leaf nets delayed" $round $mean [dict size $late_nets]]
   estimate_parasitics -placement
 }
@@ -120,23 +127,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   utl::info FLW 957 [format "own registers: round %d, %.1f to %.1f ps, %d leaf nets delayed" $round \
                        [lindex $arrivals 0 1] $latest [dict size $early_nets]]
   if { ![dict size $early_nets] } { break }
-  dict for {net pins} $early_nets {
-    set placed {}
-    foreach pin $pins {
-      lappend placed [list [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 0] $pin]
-    }
-    set placed [lsort -integer -index 0 $placed]
-    for { set first 0 } { $first < [llength $placed] } { incr first $fanout } {
-      set group {}
-      foreach item [lrange $placed $first [expr { $first + $fanout - 1 }]] {
-        lappend group [lindex $item 1]
-      }
-      set buffer [insert_buffer -load_pins $group -buffer_cell $delay_cell -buffer_name own_clock_delay \
-                    -net_name own_clock_delay]
-      set_dont_touch $buffer
-      incr delayed
-    }
-  }
+  incr delayed [::delay_leaf_nets $early_nets $delay_cell $fanout own_clock_delay]
   estimate_parasitics -placement
 }
 utl::info FLW 958 "own registers: $moved moved up, $delayed delay buffers ahead of their clock pins"
