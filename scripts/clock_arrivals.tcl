@@ -50,21 +50,8 @@ puts $out "# $::env(CLOCK_DEF), mode $::env(CLOCK_MODE), wires $wires"
 puts $out "tree\t[llength [get_cells -quiet clkbuf_*]]"
 
 # Loaded drivers without parasitics
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-foreach line [split $text "\n"] {
-    if {[string match "Found * partially*" $line]} {
-        break
-    }
-    if {[regexp {^\s+(\S+)$} $line -> name]} {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-        if {$net eq "" || [llength [get_pins -of_objects $net]] > 1} {
-            incr unannotated
-        }
-    }
-}
-set partial 0
-regexp {Found (\d+) partially unannotated drivers} $text -> partial
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+lassign [unannotated_drivers] unannotated partial
 puts $out "unannotated\t[expr {$unannotated + $partial}]"
 
 # Sinks: flops, SRAMs and partitions, by their rising clock

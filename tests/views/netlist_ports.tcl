@@ -18,19 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 source [file join [file dirname [info script]] port_figures.tcl]
 
 # Loaded drivers without parasitics
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set unannotated 0
-foreach line [split $text "\n"] {
-    if {[string match "Found * partially*" $line]} {
-        break
-    }
-    if {[regexp {^\s+(\S+)$} $line -> name]} {
-        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-        if {$net eq "" || [llength [get_pins -of_objects $net]] > 1} {
-            incr unannotated
-        }
-    }
-}
+source [file join [file dirname [info script]] .. .. scripts parasitic_annotation.tcl]
+lassign [unannotated_drivers] unannotated
 
 # Mean clock arrival at the top's registers, from which the port budgets count
 set sum 0.0
