@@ -16,15 +16,7 @@ read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics: read, extracted from the routed wires, or estimated from the placement
-# Names that hold '/' as a plain character (those of kept modules) come with another divider in a
-# SPEF, and the timer must read it with that one.
-proc read_parasitics {file} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    sta::set_path_divider $divider
-    read_spef $file
-    sta::set_path_divider /
-}
-
+source [file join [file dirname [info script]] parasitics.tcl]
 if {$::env(CLOCK_SPEF) ne ""} {
     read_parasitics $::env(CLOCK_SPEF)
     set wires "SPEF $::env(CLOCK_SPEF)"
@@ -50,7 +42,6 @@ puts $out "# $::env(CLOCK_DEF), mode $::env(CLOCK_MODE), wires $wires"
 puts $out "tree\t[llength [get_cells -quiet clkbuf_*]]"
 
 # Loaded drivers without parasitics
-source [file join [file dirname [info script]] parasitic_annotation.tcl]
 lassign [unannotated_drivers] unannotated partial
 puts $out "unannotated\t[expr {$unannotated + $partial}]"
 

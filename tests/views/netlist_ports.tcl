@@ -18,7 +18,7 @@ set_timing_derate -late 1.05 -net_delay
 source [file join [file dirname [info script]] port_figures.tcl]
 
 # Loaded drivers without parasitics
-source [file join [file dirname [info script]] .. .. scripts parasitic_annotation.tcl]
+source [file join [file dirname [info script]] .. .. scripts parasitics.tcl]
 lassign [unannotated_drivers] unannotated
 
 # Mean clock arrival at the top's registers, from which the port budgets count

@@ -1,4 +1,13 @@
-# Drivers without parasitics, for clock_arrivals.tcl and the views' read-back
+# Parasitics read from a SPEF, and drivers left without them
+
+# Names that hold '/' as a plain character (those of kept modules) come with another divider in a
+# SPEF, and the timer must read it with that one.
+proc read_parasitics {file} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    sta::set_path_divider $divider
+    read_spef $file
+    sta::set_path_divider /
+}
 
 # Returns the drivers with no parasitics that drive a load, and those with part of their net
 # unannotated. The timer lists a driver whose net has no other pin too, and those are left out.
