@@ -5,8 +5,9 @@ Each row is a fault shown with a failing case, with its severity, the change
 made, and the testbench case, run or flow step that covers it. The first
 thirteen rows are the findings of *Design review of the architecture plan*. The
 next fifteen were found on the detailed plan by working cases through it, and
-the last seven by the testbench, the rate model, the layout runs of the top and
-the project's own checks. Their fixes are written into *Design plan of the record gather unit*. A
+the next seven by the testbench, the rate model, the layout runs of the top and
+the project's own checks. The last ten come from a review of the clock plan of
+release 1.1. Their fixes are written into *Design plan of the record gather unit*. A
 case of the testbench is named by its run and its name, and a numbered run
 (R01 and on) is a row of the run table in *Runs*. Where nothing covers a fault
 yet, the row says so.
@@ -373,6 +374,97 @@ Testbench, rate model, layout and own checks
        supply, which brings VDD to 16.9% and VSS to 5.3%; the grid over the
        slices needs more metal than that.
      - The top's sign-off drop analysis, which fails (R15).
+
+Clock plan of release 1.1
+-------------------------
+
+The clock arrival plan of release 1.1 (the south strip's gated registers on
+the free trunk behind copies of the unit gate, a shorter free chain, scan
+chains stitched along the tree, delay cells for hold, and the launch select in
+halves) was reviewed on the requirements and the changed plan alone. Run R35 is
+the layout of that plan, with sign-off read on it before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The plan gave each producer input one delay cell of at most 35 ps at
+       FF, but the mean end there was 45.5 ps short of zero slack, so one cell
+       would leave about half the ends failing hold.
+     - high
+     - The plan now says about one cell an end, and more where one is short,
+       as hold repair places them (853 cells for 796 ends in R35).
+     - Sign-off hold of R35: +6.7 ps at FF, +22.6 ps at SS; flat timing +5.3 ps
+       at FF.
+   * - The plan quoted the top's drop as 1.89% on VDD, over the top's 1.8%,
+       and its strap pitch as 10.8 um.
+     - high
+     - The text was out of date: the M3 straps have been at 5.4 um since
+       release 1.0. The plan now gives both pitches and their figures.
+     - Sign-off ir of R26 (VDD 1.39%, VSS 1.55%) and of R35.
+   * - Delay cells on ``prdN_valid`` would sit on the path into the port entry
+       gates' enables, which the plan keeps free of hold repair, and one such
+       cell would leave 6 ps of the 76 ps setup slack.
+     - medium
+     - None needed: in R35 each ``prdN_valid`` pin drives a port buffer that
+       drives the enable logic straight, with no hold cell, and hold repair
+       buffers only the branches of ends that miss.
+     - The database of R35 read by hand, and sign-off setup of R35 (+54.0 ps
+       at SS, no enable path among the worst).
+   * - The unit gate's enable register now drives the gate and its eight
+       copies along the south strip, the load that once missed setup by 61 to
+       122 ps.
+     - medium
+     - The copies are clocked some 250 ps after the unit gate, so their enable
+       paths have that much more time than the gate's own. The plan now says
+       what the register drives.
+     - Sign-off setup of R35 (+54.0 ps at SS).
+   * - The plan mixed mid and late arrivals: the slices' flops at 517 to
+       570 ps read as mid values would be 598 ps late, and the latest register
+       of 572.8 ps matched no window.
+     - medium
+     - The plan now says which figures are late arrivals at SS. The 572.8 ps
+       register is a launch stage register (``u_launch/gen_port[0].u_stage``)
+       at +28.5 ps mid, whose late arrival runs 39 ps above its mid value.
+     - ``make check-clock-tree`` on R35's sign-off parasitics: top registers
+       474.2 to 562.8 ps, the slices' flops 514.7 to 567.0 ps, late at SS.
+   * - The windows are relative to the mean, so they do not bound the unit's
+       skew, whose margin was 1.8 ps in the plan's own figures.
+     - medium
+     - The plan says that the clock check bounds the skew, not the windows.
+     - ``make check-clock-tree`` on R35: unit skew 92.7 ps against 100 ps.
+   * - The slice's port budgets still assumed that the top's registers were
+       clocked at most 25 ps before the slice's flops.
+     - medium
+     - The plan now gives the relation of R35 and rests the boundary paths on
+       flat timing, which times both trees as built.
+     - ``make check-flat-timing`` on R35: +46.1 ps setup at SS, +5.3 ps hold
+       at FF.
+   * - The plan builds clock pins to a slew set at the typical corner, and the
+       requirements ask for a tree built to the slow corner's limit.
+     - medium
+     - None: that rule holds where the SDC limits clock-path slew, and this
+       SDC sets no such limit. Sign-off reads the clock slew at every corner.
+     - Sign-off clocks of R35 (10 of 10).
+   * - Smaller faults of wording: common path credits that the arrivals seem
+       not to allow, "inputs" where ends were counted, eight registers missing
+       from the window table, branches that did not name every register on
+       the gated clock, the gate count of the top, and the half-select's
+       placement credited to the hierarchy, which the placer does not see.
+     - low
+     - Fixed in the plan. The credits are the timer's, which reads early and
+       late slews apart as well as the derates.
+     - \-
+   * - Figures that predate the change: the entry gates' enable slack
+       (56b854a) and the power table (R26).
+     - low
+     - The plan names the run of each figure; the power table is read again
+       on the release run.
+     - The release run's sign-off and power check.
 
 Proposed: producer entry gates that follow valid
 ------------------------------------------------

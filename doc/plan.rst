@@ -322,8 +322,10 @@ ways. ``scan_en`` is constant in each mode. The minimum of 0 costs hold buffers
 on the input paths (1,180 in the routed slice), because the timer takes the
 input with the early derate against the capturing flop's late clock. We keep
 it, since the top's fastest register gives 22 ps of clock-to-output at FF with
-the early derate and the top's registers may be clocked up to 25 ps before the
-slice's flops.
+the early derate and the top's registers are clocked before the slice's flops
+(about 15 ps on the mean at SS in R35, and the launch group up to 40 ps
+earlier). Flat timing over both levels, one of the project's own checks,
+times these boundary paths with both trees as built.
 
 Top
 ---
@@ -475,12 +477,14 @@ reserves one and port 1 the other a cycle later.
 A port takes its beat from the reserved slice in two halves, one for the
 slices of columns 0 and 1 and one for those of columns 2 and 3
 (``rgu_launch_half``), and ORs the two. Synthesis keeps each half as a module
-of its own, so the placer puts it beside its four north registers, and only one
-beat per half runs along the strip to the port's stage. With one select over
-all eight slices, every bit's mux was drawn to the middle of the strip by its
-inputs, and the muxes of both ports crowded the horizontal layers there: in
-global routing after the tree the middle of the north strip held most of the
-edges over capacity.
+of its own, so that it cannot merge the two selects into one tree again. The
+placer, which sees the netlist flat, then draws each half's cells to its four
+north registers, and only one beat per half runs along the strip to the
+port's stage. With one select over all eight slices, the gates of every bit
+had inputs from all four columns and were drawn to the middle of the strip,
+where the muxes of both ports crowded the horizontal layers: in global routing
+after the tree the middle of the north strip held most of the edges over
+capacity.
 
 The groups of one slice keep their closing order across the two ports by one
 rule. A slice may start a group on the port other than that of its previous
@@ -556,12 +560,14 @@ skew                                20 ps    60 ps    100 ps limit
 =================================== ======== ======== ==========================
 
 The top's figures are to and over the eight slice clock pins. The top's own
-registers are balanced to the slices' flops (550 ps, within 25 ps), not to the
-slice pins. Paths across the boundary then see no skew, and the top's tree
-builder is given the slice's pin-to-flop latency from its timing view. The port
-registers sit within 30 ps of their mean arrival. The level budgets of 20 and
+registers are balanced to the slices' flops (planned at 550 ps), not to the
+slice pins, and the top's tree builder is given the slice's pin-to-flop latency
+from its timing view. The windows that the tree is built to, and where it puts
+the port registers, are in `Clock arrival plan`_. The level budgets of 20 and
 60 ps leave 20 ps of the unit's 100 for the spread between slice copies. Clock
-pins are built to the 60 ps slew allowed at the typical corner. The routed
+pins are built to the 60 ps slew allowed at the typical corner, and sign-off
+reads the clock slew at every corner. The SDC sets no clock-path slew limit of
+its own. The routed
 slice reaches its flops in 250 to 286 ps at SS (269 ps on average) and its SRAM
 clock pins in 261 to 275 ps, with LVT buffers in its tree. The first trial of
 the top's tree reached the slice pins at 271 to 272 ps but left the top's own
@@ -588,7 +594,8 @@ leaf        inferred by synthesis        the register's load enable            t
 Hand-placed gates are instances of ``rgu_clock_gate`` with ``scan_en`` on
 ``test_enable``. The slice has 17 of them, its slice gate, eight bank gates and
 eight slot gates, and synthesis adds 409 inferred gates. The top has five, the
-unit gate and the four port entry gates. A bank gate clocks its
+unit gate and the four port entry gates, and the flow adds copies of them (see
+`Clock arrival plan`_). A bank gate clocks its
 SRAM alone. Every hand-placed gate's enable comes straight from a register,
 except at the port entry gates, and the gate is forced open while its local
 reset is asserted, because a synchronous reset cannot reach flops whose clock
@@ -603,9 +610,11 @@ free of hold repair. For an inferred gate the reset is part of the load
 enable. The unit gate's enable register is
 balanced with the port registers at 550 ps while the gate is clocked about
 450 ps earlier, which leaves that enable path about 350 ps. The register sits
-in the south strip with its inputs and has the gate as its only load, since the
-port stages' pops take a copy of it. Repair after the tree then drives its long
-wire to the gate in the middle of the channel. In the first trees, where one
+in the south strip with its inputs and drives the gate and the gate's eight
+copies in the south strip, while the port stages' pops take a copy of it.
+Repair after the tree then drives its long wire to the gate in the middle of
+the channel. The copies are clocked at the stretch taps, some 250 ps after the
+gate at SS, so their enable paths have that much more time than the gate's. In the first trees, where one
 register served both, that path missed by 61 to 122 ps. The slice gate's
 enable register is late against its gate in the same way, by most of the
 slice's insertion delay.
@@ -657,22 +666,31 @@ The windows are bounded three ways. Sign-off holds the registers of port paths
 within 45 ps (5% of the period) of the mean at every corner, so we build them
 within 35 ps at SS. The latest register's late arrival at SS must stay under
 the insertion limit of 595 ps, and we aim at 585 ps. All sinks of the unit,
-the slices' flops at 517 to 570 ps among them, must lie within the 100 ps skew
-limit.
+the slices' flops among them, must lie within the 100 ps skew limit. The
+windows float with the mean, so they do not bound the skew. The clock check
+(``make check-clock-tree``) does, on sign-off's parasitics: in R35 the top's
+registers came at 474.2 to 562.8 ps and the slices' flops at 514.7 to 567.0 ps,
+late arrivals at SS, a skew of 92.7 ps. On the mean the top's registers are
+thus clocked before the slices' flops, and flat timing over both levels times
+the paths between them with both trees as built.
 
 ================= ================================ ===============================================
 Branch            From ``clk``                     Clocks
 ================= ================================ ===============================================
 free, south       input buffer, two-stage free     the producers' port stages and, behind the
                   chain, south strip trunk of      port entry gates, their entries; behind a copy
-                  three levels to eight stretch    of the unit gate at each tap, the router, the
-                  taps                             decoder and the south strip's reset copy
+                  three levels to eight stretch    of the unit gate at each tap, every register
+                  taps                             of the south strip on the unit clock (router,
+                                                   decoder, ``south_rst_n``, the reset and busy
+                                                   registers of the row A slices)
 free, channel     free chain, seven more stages    west-edge reset registers, slice relays, scan
                                                    I/O flops
 free, north       free chain, two more stages,     north strip reset relays
                   north strip trunk
-gated, north      unit gate, one ``BUFx8`` stage,  north registers, launch arbiter, launch port
-                  north strip trunk                stages
+gated, north      unit gate, one ``BUFx8`` stage,  every register of the north strip on the unit
+                  north strip trunk                clock (north registers, launch arbiter, launch
+                                                   port stages, ``north_rst_n``, the row B
+                                                   slices' reset registers)
 gated, channel    unit gate, two stages, seven     the gated registers in the channel
                   more
 gated, slices     unit gate, trunk root, two       the eight slice clock pins
@@ -689,8 +707,10 @@ the free clock take the missing stage in their own chains.
 
 The windows are mid-way between early and late arrival, in ps against the
 mean of all the top's registers, which was 505.4 ps at SS and 334.2 ps at FF
-after the tree of run R35. The flow prints the same table after the tree's
-repair (``clock_report.tcl``).
+after the tree of run R35 with the flow's wire estimates. At SS a register's
+late arrival runs 35 to 40 ps above its mid value. The flow prints the same
+table after the tree's repair (``clock_report.tcl``) and warns where a group
+leaves its window at SS or the latest late arrival passes 585 ps.
 
 =================== ========= ================ ================ ================
 Group               Registers Built to, at SS  R35 at SS        R35 at FF
@@ -702,6 +722,7 @@ decoder             961       -20 to +35       -2.4 to +16.3    +2.1 to +13.8
 clock and reset     41        -35 to +35       -24.7 to +22.5   -20.8 to +18.0
 scan I/O            64        -35 to +35       -4.5 to -2.6     -19.6 to -17.8
 launch              3,901     -35 to +35       -33.6 to +28.5   -23.7 to +9.4
+other               8                          -27.6 to +14.4   -41.5 to +14.4
 latest late arrival           at most 585 ps   572.8 ps
 =================== ========= ================ ================ ================
 
@@ -712,8 +733,12 @@ Their input delay counts from a reference register at the mean arrival, and
 the timer gives no common path credit between that register's clock and the
 capturing one, so a producer input pays the derates on both full clock paths,
 51 ps at SS and 34 ps at FF. That is more than any window can take back, so
-each such input gets one delay cell (``HB1xp67`` to ``HB4xp67``, up to 70 ps at
-SS and 35 ps at FF), which hold repair uses alone.
+each such end gets delay cells (``HB1xp67`` to ``HB4xp67``, up to 70 ps at SS
+and 35 ps at FF), which hold repair uses alone, one for most ends and more
+where one falls short: 853 cells for 796 ends in R35. The credits in the table
+are the timer's. It takes the early and late arrivals of the shared point,
+whose slews differ as well as their derates, so a credit can exceed 10% of the
+shared delay.
 
 ==================================== ============================== ========= ================
 Class                                Clock paths                    Ends, FF  Shortfall at FF
@@ -730,8 +755,10 @@ router into slices                   router, slice pin              0
 ==================================== ============================== ========= ================
 
 Scan links need little once the chains follow the tree (see `Scan`_). At SS
-only the port classes fall under the margin (743 producer inputs short by
-81.7 ps on the mean, 32 scan inputs by 98.6 ps).
+only the port classes fall under the margin (743 ends behind producer inputs
+short by 81.7 ps on the mean, 32 behind scan inputs by 98.6 ps). The last
+column of the group table, ``other``, holds eight registers outside the named
+modules, which no window binds.
 
 Reset
 -----
@@ -1049,16 +1076,17 @@ mV. M7 therefore has pairs of 0.544 um straps, VDD and VSS 0.096 um apart, at
 stands on the centre line of every slice. Every pair lands on every slice M6
 strap of its supply.
 
-In the strips and channels the rails join M3 straps (0.234 um, at 10.8 um), and
+In the strips and channels the rails join M3 straps (0.234 um, at 5.4 um), and
 stacks rise from them to M6 straps only where these cross. A stack from the
 rails straight to M5 puts an M4 pad on every rail, and global routing
 overflowed along each such strap in the north strip. Straps of 0.09 um carried
-up to 0.27 mA between stacks, about 7 mV.
+up to 0.27 mA between stacks, about 7 mV, so they are 0.234 um wide.
 
-On the routed top (run ``final_c2``, commit f826e6e) sign-off reads 1.89% on
-VDD and 1.17% on VSS, and 0.02% or less at the slices' pins. The worst points
-are strip cells in the rows next to the slices, which reach their M3 straps
-over up to 5.4 um of rail; ``runs/top_ir.rst`` gives the figures.
+With the straps at 10.8 um (run ``final_c2``, commit f826e6e) sign-off read
+1.89% on VDD, over the top's 1.8%. The worst points were strip cells in the
+rows next to the slices, which reached their M3 straps over up to 5.4 um of
+rail. At 5.4 um the release run R26 read 1.39% on VDD and 1.55% on VSS
+(``runs/top_ir.rst``, ``runs/release.rst``).
 
 Sizes
 -----
