@@ -14,8 +14,9 @@ if {[llength [get_cells -quiet clkbuf_*]]} {
 }
 
 # Parasitics: read, extracted from the routed wires, or estimated from the placement
+source [file join [file dirname [info script]] parasitics.tcl]
 if {$::env(POWER_SPEF) ne ""} {
-    read_spef $::env(POWER_SPEF)
+    read_parasitics $::env(POWER_SPEF)
     puts "wires: SPEF $::env(POWER_SPEF)"
 } elseif {$::env(POWER_RCX) ne ""} {
     define_process_corner -ext_model_index 0 X
