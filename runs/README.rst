@@ -75,4 +75,28 @@ R29  top        61d05bf both trial       --        --        --       54       -
                         changes off:
                         R26's final DEF
                         again
+R30  top        549d5a5 ECO, trial       +21.2     0         +5.3     20       0     --             ``top_recovery.rst``
+                        switches on:
+                        R28's layout
+                        again
+R31  top        trial   ECO; slack,      +27.9     0         +4.3     46       0     --             ``top_recovery.rst``
+                        clocks and
+                        electrical
+                        PASS; delay
+                        cells, 1,731
+                        hold cells
+R32  top        trial   ECO; launch      +26.4     0         +5.8     19       0     --             ``top_recovery.rst``
+                        select in
+                        halves, mutants
+                        PASS
+R33  top        e3be203 clock tree;      +22.5     0         +10.1    --       --    --             ``top_recovery.rst``
+                        chains along
+                        the tree
+R34  top        bbe957b ECO; 3,324       +35.5     0         +7.9     20       0     --             ``top_recovery.rst``
+                        hold cells, the
+                        slices' clock
+                        spurs moved
+R35  top        3e24caf whole sign-off,  +54.0     0         +6.7     16       0     149,801        ``top_recovery.rst``
+                        own checks;
+                        1,220 hold cells
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

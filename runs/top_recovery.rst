@@ -16,7 +16,8 @@ registers behind copies of the unit gate on the free clock's stretch taps, and
 ECO hold repair that leaves the ends over its margin alone. It rebuilt R28's
 layout exactly (3,502 hold buffers, ECO +21.2 / +5.3 ps, 20 tracks over).
 
-R31 (1e1f5ab) freed the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+R31 (a trial branch of 549d5a5 with the changes of 11cb47c and 7d6855b) freed
+the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
 the platform keeps out of every step, for hold repair alone, and took the
 free clock chain beside the unit gate from three stages to two, so that the
 south strip, which the gate copies now hang on, is no longer the latest. A
@@ -28,7 +29,7 @@ and hold +4.3 ps at FF, the ECO having repaired hold to 5 ps and no further, so
 the ECO's margin is now 7 ps. Global routing left 46 tracks over, 42 of them
 in the middle of the north strip.
 
-R32 (a branch of R31, with the change of bbe957b) split each launch port's
+R32 (R31's branch with the change of bbe957b) split each launch port's
 select in two halves of four slices. With one select over all eight slices,
 every bit's gates had inputs from all four columns and were drawn to the
 middle of the north strip: in a box of 75 by 20 um there, cells took 33% of the
