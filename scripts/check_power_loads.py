@@ -83,7 +83,7 @@ def power(args, level, runs):
     env = dict(os.environ, POWER_LEFS=" ".join(lefs), POWER_LIBS=" ".join(libs), POWER_DEF=getattr(args, f"{level}_def"),
                POWER_SDC=getattr(args, f"{level}_sdc"), POWER_SPEF=getattr(args, f"{level}_spef") or "",
                POWER_RCX=args.extract_rules if getattr(args, f"{level}_routed") else "",
-               POWER_PARASITICS=args.parasitics, POWER_RUNS=items, PLATFORM_DIR=args.platform)
+               POWER_PARASITICS=args.parasitics, POWER_RUNS=items, PLATFORM_DIR=args.platform, POWER_WORK=str(work))
     log = work / f"power_{level}.log"
     with open(log, "w") as handle:
         subprocess.run(["openroad", "-no_init", "-threads", "2", "-exit", str(HERE / "power.tcl")], env=env,

@@ -19,13 +19,30 @@ if {$::env(POWER_SPEF) ne ""} {
     read_parasitics $::env(POWER_SPEF)
     puts "wires: SPEF $::env(POWER_SPEF)"
 } elseif {$::env(POWER_RCX) ne ""} {
+    # The extraction stays in the database until it is written and read back. Without that step
+    # every driver of the top was left without parasitics, and its power came out 38% low (R26).
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(POWER_RCX)
+    set work [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : [pwd]}]
+    set extracted [file join $work [file rootname [file tail $::env(POWER_DEF)]]_extracted.spef]
+    write_spef $extracted
+    # Names that hold '/' as a plain character are written with the divider '/', so the file gets another.
+    exec sed -i {s/^\*DIVIDER \/$/*DIVIDER |/} $extracted
+    read_parasitics $extracted
     puts "wires: extracted from the routed wires"
 } else {
     source $::env(POWER_PARASITICS)
     estimate_parasitics -placement
     puts "wires: estimated from placement"
+}
+
+# A routed level is powered only with every loaded driver's wires
+if {$::env(POWER_SPEF) ne "" || $::env(POWER_RCX) ne ""} {
+    lassign [unannotated_drivers] unannotated partial
+    puts "parasitics: $unannotated loaded drivers without, $partial in part"
+    if {$unannotated > 0} {
+        error "$unannotated loaded drivers have no parasitics"
+    }
 }
 
 # Pins and input ports by name, for the activity tables
