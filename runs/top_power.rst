@@ -1,6 +1,14 @@
 R23: partial-load power of the top's own cells
 ==============================================
 
+Note that the power check of these runs timed the routed top without its
+wires: its extraction stayed in the database and never reached the timer, so
+the top's milliwatts below are low by about a third (R26: 24.0 mW at full load
+against 38.9 mW on sign-off's parasitics, ``top_recovery_before.rst``). The
+check has written its extraction out and read it back since 365e9b9. Its
+shares of full load, on which the findings here rest, moved by 2 points or
+less on R26.
+
 The own power check (R16) measured the top's standard cells at 41.5% of full
 load at partial load, against a limit of 40%. The unit passed at 37.1% and the
 slice at 9.7%, but the check judges every level. The split below traced the
