@@ -55,7 +55,26 @@ padded the router's paths into the slices. Only the link buffers are
 legalised there now (3e24caf).
 
 R35 (3e24caf) is the layout of this job: 1,220 hold cells, 16 tracks over
-after the tree, ECO setup +20.5 ps and hold +7.3 ps.
+after the tree, ECO setup +20.5 ps and hold +7.3 ps. Sign-off ran on it in the
+working build (``build/signoff/rgu``) and passed every part that it reached:
+lock, size, placement, structure, design, equiv (with the eight copies of the
+unit gate), crossings, grid, rtl, coverage, macros, parasitics, electrical,
+lvs, corners, slack, power, ir, exceptions, clocks, constrained, sdc, bench,
+routing, gatesim and mutants. It was stopped in drc, at 220 of 434 windows, to
+give the machine to the release run, which ran it in full. Its timing read::
+
+    func SS setup +54.0 ps   hold +22.6 ps
+    func TT setup +161.6 ps  hold +15.6 ps
+    func FF setup +215.7 ps  hold +6.7 ps
+
+That build held no sign-off run of the slice, so its drop analysis charged the
+slices nothing (35.4 mW in all against R26's 536 mW) and its ir figures are not
+the unit's. The own checks on R35 all passed: clock tree (top's registers 474.2
+to 562.8 ps, unit skew 92.7 ps, late at SS on sign-off's parasitics), flat
+timing (+46.1 ps setup at SS, +5.3 ps hold at FF), power loads, scan shift,
+gated flops, SLVT share (top 8.9%), reset X, SRAM enables and utilization.
+The power check gave the top 21.36 mW at full load, and 34.69 mW once it timed
+the top with its extracted wires (365e9b9).
 
 =============================== ========= ========= ========= ========= ========= =========
 Figure                          R26       R30       R31       R32       R34       R35
@@ -111,7 +130,7 @@ What was not checked
 --------------------
 
 - R31 to R34 ran sign-off's slack, clocks and electrical parts at most, and
-  only R31 did that. R35's whole sign-off is in the release record.
+  only R31 did that. R35's sign-off stopped in drc.
 - Each configuration ran once, so the spread between runs of one setting is
   not known. R30 and R31 share a placement and differ by 26 tracks of
   overflow, so the tree and its repair alone move it by tens of tracks.

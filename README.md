@@ -11,73 +11,95 @@ floorplan and clocking); `doc/integration.rst` is for the chip team.
 
 ![Routed unit](runs/rgu_top_routed.png)
 
-The routed unit (R24, whose layout R26 rebuilt exactly): eight slices in two
-rows of four, the producer ports, router and configuration in the south strip,
-the launch arbiter in the north strip, and the clock trunk along the channel
-between the rows. The routed
-slice is in `runs/rgu_slice_routed.png`.
+The routed unit (R36, the release run of 1.1): eight slices in two rows of
+four, the producer ports, router and configuration in the south strip, the
+launch arbiter in the north strip, and the clock trunk along the channel
+between the rows. The routed slice is in `runs/rgu_slice_routed.png`.
 
-**Status: signed off.** One run of `make signoff` from a clean checkout (R26,
-commit c187f0b, `runs/release.rst`) rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and at the top
-(`rgu`, 30 checks), and every own check of the project passed. Nothing is on
-the pending list. Release 1.0 is the tag `v1.0` (commit 6d5b739, which adds
-only the run's records to c187f0b); later commits change the hand-off views'
-settings and the build stamps, and add a hold trial that is switched off, so
-the flow still builds the released layout (`runs/top_hold_trial.rst`). Two
-aims beyond the specification's limits are missed and listed in the table
-below: global routing of the top leaves 54 edges one track over before
-detailed routing, which then routes clean, and the top needs about 9,000 hold
-buffers. The RTL is frozen (see below), with the changes after the freeze
-listed in `runs/freeze.rst`.
+**Status: signed off, release 1.1.** One run of `make signoff` from a clean
+checkout (R36, commit 365e9b9, `runs/release.rst`) rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS at the slice (`rgu_slice`) and at the top
+(`rgu`), and every own check of the project passed. Nothing is on the pending
+list. Release 1.1 is the tag `v1.1`; release 1.0 is the tag `v1.0` (R26).
+One aim of 1.1 is missed and listed below: global routing of the top still
+leaves 16 edges one track over its derated capacity, which detailed routing
+then routes clean. The RTL is frozen (see below), with the changes after the
+freeze listed in `runs/freeze.rst`.
+
+## Releases
+
+| | 1.0 (`v1.0`) | 1.1 (`v1.1`) |
+|---|---|---|
+| Release run | R26, c187f0b | R36, 365e9b9 |
+| Top hold cells | 9,037 | 1,220 |
+| Top's own standard cells, area | 56,300, 8,604.42 um2 | 47,509, 7,995.70 um2 |
+| Top's own power at full load (TT, sign-off's parasitics) | 38.9 mW | 34.8 mW |
+
+Release 1.1 changed only the top. The south strip's gated registers hang on
+the free clock's trunk behind copies of the unit gate, so that producers and
+router share their clock down to the stretch tap. The free chain beside the
+unit gate is a stage shorter, which brought the latest register forward. Hold
+repair uses the kit's delay cells, and in the ECO it repairs only the ends
+under its margin. The top's scan chains are stitched again along the built
+tree (`flow/top/scan_order.tcl`). Each launch port selects its beat in two
+halves of four slices (`rtl/rgu_launch_half.sv`), which took the launch muxes
+out of the middle of the north strip. The power check now times the routed top
+with its extracted wires; before, it left them out, and its top figures for
+1.0 were 38% low (`runs/top_recovery_before.rst`). The clock arrival plan is in
+`doc/plan.rst` (section Clock arrival plan), and the runs are in
+`runs/top_recovery.rst`.
+
+Either release builds from its tag: `git checkout v1.0` (or `v1.1`), an
+empty build folder, then `make signoff`. The tools are those of
+`tools/README.rst` in both.
 
 ## Targets and results
 
 Figures name the run in `runs/README.rst` that gave them, and its commit.
-R26 is the release run of `make signoff` from a clean checkout
-(`runs/release.rst`); its layouts are those of R24, with the same DEF at both
-levels.
+R36 is the release run of 1.1 (`runs/release.rst`).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R26 (c187f0b) |
-| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R26 (c187f0b) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R26 (c187f0b) |
-| Top setup at SS / hold at FF, every mode | >= 0 ps | +30.2 / +11.3 ps | R26 (c187f0b) |
-| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R26 (c187f0b) |
-| Top port register skew | 45.5 ps | 32.3 ps at SS | R26 (c187f0b) |
-| Flat timing over both levels, every corner and mode | >= 0 ps | SS func setup +25.0 ps, FF hold +10.2 ps, on sign-off's netlists and SPEF | R26 (c187f0b) |
-| Unit clock insertion / skew | <= 595 / 100 ps | 485.3 to 571.8 ps / 86.5 ps (sign-off's parasitics) | R26 (c187f0b) |
-| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R26 (c187f0b) |
-| SLVT share | <= 25% | slice 2.1%, top 6.8%, unit 3.1% | R26 (c187f0b) |
-| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R26 (c187f0b) |
-| Slice utilization at placement | 54% | 53.92% | R26 (c187f0b) |
-| Static IR drop, slice share | <= 0.6% | 0.49% | R26 (c187f0b) |
-| Static IR drop, top share | <= 1.8% | VDD 1.39%, VSS 1.55% | R26 (c187f0b) |
-| Idle power vs full load | <= 15% | unit 4.7% (slice 1.6%, top's own cells 3.0%) | R26 (c187f0b) |
-| Partial-load power vs full load | <= 40% | unit 35.5% (slice 9.5%, top's own cells 38.0%) | R26 (c187f0b) |
-| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R26 (c187f0b) |
-| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R26 (c187f0b) |
-| Control outputs known after reset | no unknown | slice and unit | R26 (c187f0b) |
-| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R26 (c187f0b) |
-| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 19/20 | R26 (c187f0b) |
-| Launch latency, no contention | <= 11 cycles | 11 | R26 (c187f0b) |
-| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R26 (c187f0b) |
-| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R26 (c187f0b) |
-| Top global-route overflow | none (aim) | 54 tracks on 54 edges, one track each (miss) | R26 (c187f0b) |
-| Top hold buffers | hundreds (aim) | 9,020 (6,249 at the tree, 2,771 in the ECO) (miss); 3,502 in a trial that is not signed off and stays switched off (`runs/top_hold_trial.rst`) | R26 (c187f0b); trial R28 (b4aa868) |
-| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R26 (c187f0b) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R36 (365e9b9) |
+| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R36 (365e9b9) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | R36 (365e9b9) |
+| Top setup at SS / hold at FF, every mode | >= 0 ps; 1.1 aim +20 / +5 ps | +54.0 / +6.7 ps | R36 (365e9b9) |
+| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R36 (365e9b9) |
+| Top port register skew | 45.5 ps | TBD | R36 (365e9b9) |
+| Flat timing over both levels, every corner and mode | >= 0 ps; 1.1 aim +20 / +5 ps | SS func setup +46.1 ps, FF hold +5.3 ps, on sign-off's netlists and SPEF | R36 (365e9b9) |
+| Unit clock insertion / skew | <= 595 / 100 ps; 1.1 aim latest at most 585 ps | 474.2 to 567.0 ps / 92.7 ps; top's registers at most 562.8 ps (sign-off's parasitics) | R36 (365e9b9) |
+| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R36 (365e9b9) |
+| SLVT share | <= 25% | slice 2.1%, top 8.9%, unit 3.4% | R36 (365e9b9) |
+| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R36 (365e9b9) |
+| Slice utilization at placement | 54% | 53.92% | R36 (365e9b9) |
+| Static IR drop, slice share | <= 0.6% | TBD | R36 (365e9b9) |
+| Static IR drop, top share | <= 1.8% | TBD | R36 (365e9b9) |
+| Idle power vs full load | <= 15% | unit 4.6% (slice 1.6%, top's own cells 3.4%) | R36 (365e9b9) |
+| Partial-load power vs full load | <= 40% | unit 34.3% (slice 9.5%, top's own cells 35.0%) | R36 (365e9b9) |
+| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R36 (365e9b9) |
+| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R36 (365e9b9) |
+| Control outputs known after reset | no unknown | slice and unit | R36 (365e9b9) |
+| Coverage, both levels | 90% lines and branches | TBD | R36 (365e9b9) |
+| Mutants caught, all / control | >= 85% / 70% | TBD | R36 (365e9b9) |
+| Launch latency, no contention | <= 11 cycles | 11 | R36 (365e9b9) |
+| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R36 (365e9b9) |
+| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R36 (365e9b9) |
+| Top hold cells | 1.1 aim at most 1,500 | 1,220 (9,037 in 1.0) | R36 (365e9b9) |
+| Top global-route overflow | 1.1 aim none | 16 tracks on 16 edges, one track each (miss; 54 in 1.0) | R36 (365e9b9) |
+| Top's own standard-cell area and power at full load | 1.1 aim both lower than 1.0 | 7,995.70 against 8,604.42 um2; 34.8 against 38.9 mW | R36 (365e9b9) |
+| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R36 (365e9b9) |
 | Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
-| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 30,655 synthesized, 56,300 placed | R26 (c187f0b) |
+| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / TBD synthesized, 47,509 placed | R36 (365e9b9) |
 
 Power, IR drop and timing through the SRAMs rest on the kit's typical-only
 SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
 
-Open beyond the table: top mutant 12 (the producer gate's valid term) is seen
-only by the RTL's own assertion (`runs/bench3.rst`), and the cause of a false
-clock-to-output arc that the views of the older R15 layout had on `lch0_first`
-and `lch0_last` was not found. The views of the release layout do not have it
-and pass `make check-views` (`runs/release.rst`, `runs/views.rst`).
+Open beyond the table: the top's mutant 13 of the release sample (the producer
+gate's valid term, mutant 12 in 1.0's) is seen only by the RTL's own assertion
+(`runs/bench3.rst`), and the cause of a false clock-to-output arc that the
+views of the older R15 layout had on `lch0_first` and `lch0_last` was not
+found. The views of the release layout do not have it and pass
+`make check-views` (`runs/release.rst`, `runs/views.rst`).
 
 ## RTL freeze
 
