@@ -405,7 +405,8 @@ the layout of that plan, with sign-off read on it before the release run.
      - high
      - The text was out of date: the M3 straps have been at 5.4 um since
        release 1.0. The plan now gives both pitches and their figures.
-     - Sign-off ir of R26 (VDD 1.39%, VSS 1.55%) and of R35.
+     - Sign-off ir of R26 (VDD 1.39%, VSS 1.55%) and of R38 (1.38% and
+       1.56%).
    * - Delay cells on ``prdN_valid`` would sit on the path into the port entry
        gates' enables, which the plan keeps free of hold repair, and one such
        cell would leave 6 ps of the 76 ps setup slack.

@@ -58,21 +58,24 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       485.5 ps
-TT       381.7 ps
-FF       322.5 ps
+SS       479.9 ps
+TT       378.0 ps
+FF       319.4 ps
 ======== ================================
 
-These come from the release layout (R26) with sign-off's extraction, like the
-arcs (``runs/release.rst``).
+These come from the layout of release 1.1 (R38) with sign-off's extraction,
+like the arcs (``runs/release.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
-with timing of the top's netlist and SPEF (``runs/views.rst``). On the release
-layout they agree within 1.4 ps on every output and 0.2 ps on every input (3.0
-ps on ``prd0_kind`` with the views flow of release 1.0), and
-the budgets are met on the board with setup +70.2 ps at SS and hold +36.0 ps at
-FF. The Liberty views hold no power data. The SRAM has only a typical timing view,
+with timing of the top's netlist and SPEF (``runs/views.rst``). On the layout
+of release 1.1 they agree within 1.3 ps on every port but two. The views give
+``lch0_first`` and ``lch0_last`` a second clock-to-output arc that no path of
+the netlist has, up to 305.6 ps late at SS, and the check fails on it. Time
+these two outputs from the netlist and SPEF views (812.9 ps at SS for
+``lch0_first`` with the check's load), which sign-off and flat timing of the
+layout meet. The other budgets are met on the board, with hold +24.6 ps at FF.
+The Liberty views hold no power data. The SRAM has only a typical timing view,
 derated by 10% at all corners, and timing figures through it are estimates.
 
 Clock
@@ -85,12 +88,12 @@ the west edge, in line with the channel between the two slice rows.
 ==================================================== ===============================
 Figure                                               Value
 ==================================================== ===============================
-insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 485.3 to 571.8 ps
+insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 474.2 to 567.0 ps
                                                      at SS with sign-off's parasitics
-                                                     (R26)
-skew over every flop and SRAM                        100 ps at most; 86.5 ps (R26)
+                                                     (R38)
+skew over every flop and SRAM                        100 ps at most; 92.7 ps (R38)
 port registers                                       within 45.5 ps of their mean
-                                                     arrival; 32.3 ps (R26)
+                                                     arrival; 42.0 ps (R38)
 ==================================================== ===============================
 
 The insertion matches that of the register file and the wave launcher. The
@@ -144,12 +147,12 @@ load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
 slice). The package and bump drop is outside it. For the drop analysis each SRAM
 draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
-On the routed unit of R26 the top's share reads 1.39% on VDD and 1.55% on VSS,
+On the routed unit of R38 the top's share reads 1.38% on VDD and 1.56% on VSS,
 and the slice's 0.49%, all at the full-load workload. The power of each level
 at idle, partial and full load, with the SRAMs' share, is tabled in *Design
 plan of the record gather unit*, section Power. At full load the unit takes
-about 112 mW in the bench's workload by the project's power check at TT. The
-sign-off command's power figure for the unit is 535.7 mW, because it counts
+about 123 mW in the bench's workload by the project's power check at TT. The
+sign-off command's power figure for the unit is 531.8 mW, because it counts
 each of the eight slices with its own run at the slice's full rate (62.06 mW),
 which is the worst case that the drop analysis assumes.
 
@@ -223,9 +226,10 @@ all eight slices are enabled.
 Sign-off status
 ---------------
 
-Release 1.0 is signed off. One run of ``make signoff`` from a clean checkout
-(R26, commit c187f0b) rebuilt both levels to GDS and gave SIGNOFF PASS at the
+Release 1.1 is signed off. One run of ``make signoff`` from a clean checkout
+(R38, commit c76d7c5) rebuilt both levels to GDS and gave SIGNOFF PASS at the
 slice and at the top, and every one of the project's own checks passed. Nothing
-is on the pending list. Measured results against every target are in the
+is on the pending list, and the views' two false arcs above are the one known
+fault of the hand-off. Measured results against every target are in the
 README of the project, section Targets and results, and the run in
 ``runs/release.rst``.

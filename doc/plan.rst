@@ -1004,13 +1004,15 @@ full load, and at partial load (one producer port at half rate) at most 40%.
 At idle the unit gate is closed. SLVT cells are at most 25% of instances, and
 LVT is used first.
 
-The release run R26 (commit c187f0b, the layouts of R24) gives the following, from the bench's
-own ``idle``, ``partial`` and ``workload`` runs on the final netlists, with
-wires extracted from the layouts, at TT (0.7 V, 25 C), the corner of the power
-check. The slice is ``u_slice_0``, the one that the workload drives at its full
-rate. SRAM power is the kit's SRAM Liberty view, which has a typical corner
-only, so the SRAM and total columns are estimates. The limits bind standard-cell
-power only.
+The release run R38 of release 1.1 (commit c76d7c5) gives the following, from
+the bench's own ``idle``, ``partial`` and ``workload`` runs on the final
+netlists, with wires extracted from the layouts, at TT (0.7 V, 25 C), the
+corner of the power check. The slice is ``u_slice_0``, the one that the
+workload drives at its full rate. SRAM power is the kit's SRAM Liberty view,
+which has a typical corner only, so the SRAM and total columns are estimates.
+The slices and their activity are those of release 1.0, so the unit's SRAM
+column is R26's. The limits bind standard-cell power only. Before 1.1 the check
+timed the top without its wires, and gave its own cells 24.0 mW at full load.
 
 =================== ======== ========= ========== =============== =========
 Level and load      Cells    SRAMs     Total      Cells / full    Limit
@@ -1019,12 +1021,12 @@ Level and load      Cells    SRAMs     Total      Cells / full    Limit
 slice, idle         0.237    1.031     1.268      1.6%            15%
 slice, partial      1.386    2.566     3.953      9.5%            40%
 slice, full         14.571   24.421    38.991
-top's own, idle     0.727    --        0.727      3.0%            15%
-top's own, partial  9.130    --        9.130      38.0%           40%
-top's own, full     24.035   --        24.035
-unit, idle          2.621    8.250     10.871     4.7%            15%
-unit, partial       19.962   20.253    40.215     35.5%           40%
-unit, full          56.306   55.565    111.871
+top's own, idle     1.189    --        1.189      3.4%            15%
+top's own, partial  12.126   --        12.126     35.0%           40%
+top's own, full     34.690   --        34.690
+unit, idle          3.083    8.250     11.333     4.6%            15%
+unit, partial       22.958   20.253    43.211     34.3%           40%
+unit, full          66.961   55.565    122.526
 =================== ======== ========= ========== =============== =========
 
 In the same run 99.85% of the slice's flops, 99.00% of the top's and 99.81%

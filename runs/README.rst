@@ -99,4 +99,17 @@ R34  top        bbe957b ECO; 3,324       +35.5     0         +7.9     20       0
 R35  top        3e24caf whole sign-off,  +54.0     0         +6.7     16       0     149,801        ``top_recovery.rst``
                         own checks;
                         1,220 hold cells
+R36  both       365e9b9 make signoff,    --        --        --       16       --    --             ``release.rst``
+                        slice SIGNOFF
+                        PASS; stopped in
+                        the top's
+                        sign-off (record
+                        of 1.0)
+R37  top        365e9b9 --record of the  +54.0     0         +6.7     --       --    149,801        ``release.rst``
+                        top's figures on
+                        R36's build
+R38  both       c76d7c5 make signoff     +54.0     0         +6.7     16       0     149,801        ``release.rst``
+                        from a clean
+                        checkout, the
+                        1.1 release run
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

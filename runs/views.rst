@@ -179,3 +179,34 @@ Liberty view. The GDS view is the final GDS as copied, and the SDC and SPEF
 views were read back only by the netlist session (SS, TT and FF). The check's
 failure on a bad input was seen on R22 (the slice's LEF in place of the
 unit's) and not repeated.
+
+Views of release 1.1 (R38)
+--------------------------
+
+``make views check-views`` ran in the clone and build folder of R38 after its
+sign-off runs. The check failed::
+
+    FAIL views: SS: clock-to-output max of lch0_first differs by 305.6 ps
+    FAIL views: SS: budget setup slack -214.7 ps, u_unit/lch0_first to lch0_first
+    FAIL views: TT: clock-to-output max of lch0_first differs by 156.9 ps
+    FAIL views: FF: clock-to-output max of lch0_last differs by 95.4 ps
+
+Every other figure agrees with timing of the views' netlist and SPEF within
+1.3 ps (``scan_out[30]`` at SS), and the LEF abstract is as before (563.328 by
+375.300 um, 1,277 signal pins). The false arc of R15 is back on the same two
+ports. The SS view gives ``lch0_first`` two rising-edge arcs from ``clk``: one
+of 658 to 1,005 ps over the table, which matches the netlist (812.9 ps at the
+check's load and slew), and a second one of 999 to 1,393 ps, which no path of
+the netlist has. The board then reads setup -214.7 ps at SS on that port,
+against +43.0 ps at TT and +168.6 ps at FF; the outside registers are clocked
+at 479.9, 378.0 and 319.4 ps. The layout itself meets timing there: sign-off
+and flat timing over both levels time the port with the netlist and pass.
+
+The second arc starts about where R15's did (1,045 ps at SS), which is close
+to the arrival of the enable of the port's clock gate (879.7 ps on R15) plus
+the gate's clock path to the pin, so the model writer may be launching the
+stage registers from their gate's enable. The kit's clock gate has no arc from
+``ENA`` to ``GCLK``, and this was not examined further before the release. The
+views of release 1.1 must therefore not be used for the clock-to-output of
+``lch0_first`` and ``lch0_last``; the netlist with its SPEF gives it
+(``doc/integration.rst``).
