@@ -1,8 +1,154 @@
-Release 1.0: make signoff from a clean checkout
-===============================================
+Release runs: make signoff from a clean checkout
+================================================
 
-R26: the release run
---------------------
+R38: release 1.1
+----------------
+
+``make -k -j2 signoff`` ran at c76d7c5 in a fresh clone whose build folder
+was an empty folder under ``/var/cache``, from synthesis of both levels to
+GDS, the sign-off command's whole run at each level and the project's own
+checks. It started at 00:28 UTC and ended at 02:51 UTC, and needed no
+restart.
+
+::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed, and ``signoff/pending`` is empty. The top's final DEF
+equals R35's and R36's, and the slice's equals R26's, apart from the date line.
+Release 1.1 is the commit that records this run.
+
+R36 and R37
+~~~~~~~~~~~
+
+A first run of ``make signoff`` at 365e9b9 (R36) built both levels to GDS and
+gave SIGNOFF PASS at the slice. It was stopped in the top's sign-off, since
+``runs/signoff.csv`` still held the figures of release 1.0, and the record
+check fails when a main figure moves more than 2% (the cell area moved 7%). On
+R36's build, ``signoff run signoff/rgu.toml --only
+size,placement,routing,power,slack,constrained,exceptions,record --record``
+(R37) passed those checks and wrote the top's new figures, which c76d7c5
+commits: 33,397 synthesized cells, 7,995.7 um2 of cells, 1.4603e+06 um of
+wire, 531.8 mW, setup +54.0 ps and hold +6.7 ps. The slice's figures did not
+move.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures are those of each release run. Power is the top's own
+standard cells at TT on sign-off's parasitics, with the power check's activity
+(``top_recovery_before.rst`` for R26, the same commands for R38).
+
+============================================= ================ ================
+Figure                                        1.0 (R26)        1.1 (R38)
+============================================= ================ ================
+top's own standard cells                      56,300           47,509
+their area (um2)                              8,604.42         7,995.70
+synthesized cells of the top                  30,655           33,397
+hold cells                                    9,037            1,220
+  producer ports into producer registers      3,175            953
+  producer and router registers, both ways    3,843            7
+  slice outputs into launch registers         586              0
+  launch registers among themselves           372              63
+  scan ports and scan I/O registers           319              112
+  router registers among themselves           339              13
+  other                                       403              72
+global-route overflow (tracks)                54               16
+wire length (um)                              1.6628e+06       1.4603e+06
+sign-off setup at SS / hold at FF (ps)        +30.2 / +11.3    +54.0 / +6.7
+flat timing setup at SS / hold at FF (ps)     +25.0 / +10.2    +46.1 / +5.3
+top's registers, late at SS (ps)              485.3 to 571.8   474.2 to 562.8
+unit skew (ps)                                86.5             92.7
+port register skew (ps)                       32.3             42.0
+static drop of the top, VDD / VSS             1.39% / 1.55%    1.38% / 1.56%
+top's power at full load (mW)                 38.876           34.788
+  at partial load                             13.989 (36.0%)   12.163 (35.0%)
+  at idle                                     1.050 (2.7%)     1.192 (3.4%)
+sign-off's power figure of the unit (mW)      535.7            531.8
+============================================= ================ ================
+
+The synthesized top grew by 2,742 cells, because synthesis keeps the launch
+select's halves whole and does not optimize across them; the placed top is
+smaller by 8,791 cells, most of them hold buffers.
+
+=============== ===============================================================
+Own check       Figures (R38)
+=============== ===============================================================
+clock_tree      PASS, unit 474.2 to 567.0 ps, skew 92.7 ps at SS on sign-off's
+                parasitics; top's registers 474.2 to 562.8 ps
+flat_timing     PASS, SS func setup +46.1 ps, FF hold +5.3 ps, every corner
+                and mode met
+power_loads     PASS, idle / partial against full load: slice 1.6% / 9.5%,
+                top's own cells 3.4% / 35.0% (34.69 mW full), unit 4.6% / 34.3%
+vt_share        PASS, SLVT slice 2.1%, top 8.9%, unit 3.4%
+gated_flops     PASS, slice 99.85%, top 99.00%, unit 99.81%
+utilization     PASS, 53.92%
+sram_enable     PASS
+scan_shift      PASS, slice 4 chains (5,960 flops), unit 36 chains (59,089)
+xprop_reset     PASS, slice and unit
+def_wires       exit 0, 50,712 nets and 1,461,311.8 um of wire in the DEF as in
+                the database (the script prints no PASS line)
+=============== ===============================================================
+
+=============== ===============================================================
+Check           Figure (R38)
+=============== ===============================================================
+top slack       setup +54.0 ps (SS, func), hold +6.7 ps (FF), 36 of 36 items
+top clocks      port register skew 42.0 ps against 45.5 ps, clock slew 31.6 ps
+top ir          VDD 1.381% (9.67 mV), VSS 1.557% (10.9 mV) against 1.8%
+slice ir        0.464% and 0.487% against 0.6%
+top drc, lvs    0 violations
+top mutants     27 of 30, 17 of 20 in control logic (survivors 13, 19, 21;
+                94, 100, 105); slice 29 of 30, 19 of 20
+coverage        100% of lines and branches at both levels
+top record      19 of 19 figures within their bands of ``runs/signoff.csv``
+power           slice 62.06 mW, unit 531.8 mW at the full-load workload
+=============== ===============================================================
+
+Release bars
+~~~~~~~~~~~~
+
+The slice's release bars ran on R36's build, which holds the same layouts,
+after that clone had moved to c76d7c5 (its build stamps unchanged)::
+
+    signoff run signoff/rgu_slice.toml --release -j 3 --out build/signoff/release_rgu_slice
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release bars started on the same build and were stopped at routing,
+with every part that had run passed, to give the machine to R38's drc: run side
+by side, the two drc runs would have taken R38 past the end of the session.
+The top's ``--release`` run is therefore not done for 1.1.
+
+CI from a clean clone of b7817c2, which differs from the release commit only
+in documents and ``runs/signoff.csv``, passed 8 of 8 steps
+(``ci: 8 passed, 0 failed``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views check-views`` ran in R38's clone and build folder. The check
+failed on the clock-to-output of ``lch0_first`` and ``lch0_last``, whose
+Liberty views carry a second, false arc (up to 305.6 ps over the netlist at
+SS); every other port agreed within 1.3 ps (``views.rst``).
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Global routing of the top leaves 16 edges one track over its derated
+  capacity (``top_recovery.rst``), which detailed routing routes without a
+  violation.
+- The views' false clock-to-output arc on ``lch0_first`` and ``lch0_last``
+  fails ``make check-views`` (``views.rst``); its cause is not found.
+- The top's ``--release`` run was not finished.
+- The top's port register skew is 42.0 ps against the 45.5 ps limit.
+- Top mutant 13 of the release sample (the producer gate's valid term, 12 in
+  1.0's) survives, since it changes only power and the RTL assertion that sees
+  it is not simulated by the mutant runs (``bench3.rst``).
+- The cause of the false arc in R15's views was not found (``views.rst``).
+
+R26: release 1.0
+----------------
 
 ``make -k -j2 signoff`` ran at c187f0b in a fresh clone whose build folder
 was an empty folder under ``/var/cache``, from synthesis of both levels to

@@ -202,11 +202,13 @@ against +43.0 ps at TT and +168.6 ps at FF; the outside registers are clocked
 at 479.9, 378.0 and 319.4 ps. The layout itself meets timing there: sign-off
 and flat timing over both levels time the port with the netlist and pass.
 
-The second arc starts about where R15's did (1,045 ps at SS), which is close
-to the arrival of the enable of the port's clock gate (879.7 ps on R15) plus
-the gate's clock path to the pin, so the model writer may be launching the
-stage registers from their gate's enable. The kit's clock gate has no arc from
-``ENA`` to ``GCLK``, and this was not examined further before the release. The
+The second arc starts about where R15's did (1,045 ps at SS), near the
+arrival of the enable of the port's clock gate plus the gate's clock path to
+the pin. That idea was tested and ruled out: the SS view written again with
+timing disabled at the enables of all 762 clock gates of the top (one session,
+``set_disable_timing`` on their ``ENA`` pins) kept both arcs with the same
+tables. The kit's clock gate has no arc from ``ENA`` to ``GCLK`` either. The
+cause is not found. The
 views of release 1.1 must therefore not be used for the clock-to-output of
 ``lch0_first`` and ``lch0_last``; the netlist with its SPEF gives it
 (``doc/integration.rst``).
