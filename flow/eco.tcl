@@ -64,6 +64,67 @@ proc net_pins {block} {
     return $pins
 }
 
+# An output port's net drives the port alone. Repairs had hung the unit's own logic on four port nets
+# (lch0_valid, prd0_ready, prd1_ready, scan_out[34] on R38), so the board's load on such a port
+# slowed that logic too, and the Liberty views, which put every other output at its load limit while
+# they time one, gave lch0_first and lch0_last, behind lch0_valid, arcs 305.6 ps above the netlist's at
+# SS. A copy of the port's driver, a combinational cell fed by the same nets, takes the inner loads.
+proc shared_output_nets {block} {
+    set shared {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend shared $bterm
+                break
+            }
+        }
+    }
+    return $shared
+}
+
+proc split_output_nets {block} {
+    foreach bterm [shared_output_nets $block] {
+        set net [$bterm getNet]
+        set drivers {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set port [$bterm getName]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 1} {
+            error "ECO: the net of output $port has [llength $drivers] drivers and [llength [$net getBTerms]] ports"
+        }
+        set driver [lindex $drivers 0]
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            error "ECO: output $port is driven by the register [$inst getName] and has inner loads"
+        }
+        set name port_split_[regsub -all {[^A-Za-z0-9_]} $port _]
+        set copy [odb::dbInst_create $block $master $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set inner [odb::dbNet_create $block ${name}_net]
+        [$copy findITerm [[$driver getMTerm] getName]] connect $inner
+        foreach load $loads {
+            $load disconnect
+            $load connect $inner
+        }
+        $copy setOrient [$inst getOrient]
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        puts "ECO: [llength $loads] inner loads of output $port moved from [$inst getName] ([$master getName]) to $name"
+    }
+}
+
 extract $spef
 puts "Before the ECO:"
 # Rounds: hold buffers and rerouting can leave setup misses that a further round repairs.
@@ -76,7 +137,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$round == 1 && $slew_margin > 0} {
         set limit_miss 1
     }
-    if {!($setup_miss || $hold_miss || $limit_miss)} {
+    set shared_miss [expr {[llength [shared_output_nets [ord::get_db_block]]] > 0}]
+    if {!($setup_miss || $hold_miss || $limit_miss || $shared_miss)} {
         puts "ECO: nothing to repair in round $round"
         break
     }
@@ -131,6 +193,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
             set_dont_use $::env(HOLD_CELLS)
         }
     }
+
+    # after the repairs of the round, which may hang logic on a port's net again
+    split_output_nets $block
 
     # Sign-off reads hold on paths from ports and from the slices' pins up to 15 ps below this
     # timing, so each such end under its own margin gets a buffer in front, in up to two rounds.
@@ -203,6 +268,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "After round $round of the ECO:"
 }
 misses $setup_margin $hold_margin
+set shared [shared_output_nets [ord::get_db_block]]
+if {[llength $shared]} {
+    error "ECO: [llength $shared] output nets still drive inner loads ([[lindex $shared 0] getName] ...)"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
