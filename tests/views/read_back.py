@@ -74,6 +74,28 @@ def ports(path):
     return found
 
 
+def shared_outputs(path):
+    """Outputs of the views' netlist whose net reaches a pin besides its driver's, and the number of
+    output bits read; a port's net that feeds the unit's own logic ties that logic to the board's load."""
+    text = Path(path).read_text()
+    outputs = []
+    for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+        bits = [int(bit) for bit in re.findall(r"\d+", width)] if width else None
+        for name in (name.strip() for name in names.split(",")):
+            if bits:
+                low, high = sorted(bits)
+                outputs.extend(f"{name}[{index}]" for index in range(low, high + 1))
+            else:
+                outputs.append(name)
+    net_of = {port.strip(): net.strip() for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+(?: )?)\s*;", text, re.M)}
+    uses = {}
+    for net in re.findall(r"\.\w+\(\s*(\\\S+ |[^()\s]+)\s*\)", text):
+        net = net.strip()
+        uses[net] = uses.get(net, 0) + 1
+    shared = [port for port in outputs if uses.get(net_of.get(port, port), 0) > 1]
+    return shared, len(outputs)
+
+
 def corner_run(args, corner):
     work = Path(args.work)
     views = Path(args.views)
@@ -162,6 +184,17 @@ def main():
     if missing:
         misses.append(f"LEF: no obstruction on {', '.join(missing)}")
 
+    netlist = Path(args.views) / "rgu.v"
+    if not netlist.is_file():
+        misses.append(f"netlist: no {netlist}")
+    else:
+        shared, count = shared_outputs(netlist)
+        if not count:
+            misses.append(f"netlist: no output ports read from {netlist}")
+        print(f"netlist {netlist}: {count} output bits, {len(shared)} whose net also feeds the unit's logic")
+        if shared:
+            misses.append(f"netlist: {len(shared)} output nets feed the unit's logic besides the port ({', '.join(shared)})")
+
     with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
         outcomes = list(pool.map(lambda corner: corner_run(args, corner), CORNERS))
 
@@ -207,7 +240,7 @@ def main():
         print(f"FAIL views: {miss}")
     if misses:
         sys.exit(1)
-    print(f"PASS views: LEF pins on the edges and obstructions on M1 to M9; Liberty within {args.tolerance:g} ps "
+    print(f"PASS views: LEF pins on the edges and obstructions on M1 to M9; each output's net drives its port alone; Liberty within {args.tolerance:g} ps "
           f"of the netlist's timing and the budgets met at {', '.join(CORNERS)}")
 
 
