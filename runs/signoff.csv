@@ -4,18 +4,18 @@ rgu,bench_slice_read_beats_per_cycle,0.918
 rgu,bench_slice_write_beats_per_cycle,0.914
 rgu,bench_unit_read_beats_per_cycle,1.969
 rgu,bench_unit_write_beats_per_cycle,2
-rgu,cell_area_um2,7995.7
+rgu,cell_area_um2,7996.11
 rgu,core_area_um2,207381
 rgu,die_area_um2,211417
 rgu,excepted_endpoints,0
 rgu,exceptions,2
 rgu,hold_slack_ns,0.006695
 rgu,period_ns,0.909
-rgu,power_mw,531.832
-rgu,setup_slack_ns,0.053995
+rgu,power_mw,531.833
+rgu,setup_slack_ns,0.053407
 rgu,synth_cells,33397
 rgu,timed_endpoints,53168
-rgu,wire_length_um,1.46032e+06
+rgu,wire_length_um,1.46035e+06
 rgu_slice,bench_launch_latency_cycles,11
 rgu_slice,bench_slice_read_beats_per_cycle,0.918
 rgu_slice,bench_slice_write_beats_per_cycle,0.914
