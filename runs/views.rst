@@ -212,3 +212,46 @@ cause is not found. The
 views of release 1.1 must therefore not be used for the clock-to-output of
 ``lch0_first`` and ``lch0_last``; the netlist with its SPEF gives it
 (``doc/integration.rst``).
+
+Cause of the false arc, and the fix (R39)
+-----------------------------------------
+
+The outputs of the false arcs are fed from another output's net. In R38's
+final netlist the net of ``lch0_valid`` (driven by its port buffer, a
+``BUFx4f_ASAP7_75t_R``) also drives two gates that the top's timing repair
+had added, an inverter into the ``NOR2`` before the port buffer of
+``lch0_first`` and an ``AND2`` before that of ``lch0_last``. The layout tool's
+model writer times each output with every other output at its load limit
+(184.32 fF), so the view's late arc of ``lch0_first`` carried ``lch0_valid``
+at that load. Timed in the view session with ``lch0_valid`` at 184.32 fF, the
+latest arrival at ``lch0_first`` is 1,056.0 ps at SS (derates off), against
+the view's second arc, 1,046.5 ps at the smallest load of its table; at 10 fF
+it is 774.2 ps. The netlist session gives every output the check's 10 fF, so
+only these two ports disagreed, and the earlier trials that changed the SDC's
+loads did not move the arc. The dependence itself is real: a board that loads
+``lch0_valid`` heavily slows ``lch0_first`` and ``lch0_last``. R38's netlist had
+four such nets, ``lch0_valid``, ``prd0_ready``, ``prd1_ready`` (each into one gate
+of the producer ports) and ``scan_out[34]`` (into a gate of the clock and reset
+unit).
+
+The ECO (``flow/eco.tcl``) now gives each output port a net of its own: where
+an output's net feeds inner pins, a copy of the port's driver, fed by the same
+nets, takes those pins, in each round after the repairs, and the stage stops if
+such a net is left. ``make check-views`` reads the views' netlist for it and
+fails R38's netlist with the four nets named.
+
+R39 ran the top's ECO and final stages again on R38's routed database (a copy
+of R38's build folder, at a3806d8), then ``make views-top check-views`` with the
+layout tool's own extraction (R38's sign-off parasitics no longer fit). The
+ECO moved 2, 1, 1 and 1 inner loads to four new buffers and ended at setup
++25.9 ps and hold +7.2 ps in its own timing (R38: +20.5 / +7.3 ps). The check
+passed::
+
+    netlist build/top/views/rgu.v: 676 output bits, 0 whose net also feeds the unit's logic
+    PASS views: LEF pins on the edges and obstructions on M1 to M9; each output's net drives its port alone; Liberty within 5 ps of the netlist's timing and the budgets met at SS, TT, FF
+
+The largest difference is 1.3 ps (``lch1_data[217]``, clock-to-output max at
+SS); ``lch0_first`` and ``lch0_last`` are within it. On the board the worst
+setup is +98.8 ps at SS (``lch1_data[58]``) and the worst hold +21.3 ps at FF
+(``scan_out[34]``). R39's views were written from the layout tool's SPEF and
+are not the release's; those of the release run follow below.
