@@ -118,7 +118,10 @@ after that clone had moved to c76d7c5 (its build stamps unchanged)::
 The top's release bars started on the same build and were stopped at routing,
 with every part that had run passed, to give the machine to R38's drc: run side
 by side, the two drc runs would have taken R38 past the end of the session.
-The top's ``--release`` run is therefore not done for 1.1.
+They then ran in R38's own clone and build folder, from 03:23 to 05:08 UTC::
+
+    signoff run signoff/rgu.toml --release -j 6 --out build/signoff/release_rgu
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 CI from a clean clone of b7817c2, which differs from the release commit only
 in documents and ``runs/signoff.csv``, passed 8 of 8 steps

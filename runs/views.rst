@@ -237,8 +237,12 @@ unit).
 The ECO (``flow/eco.tcl``) now gives each output port a net of its own: where
 an output's net feeds inner pins, a copy of the port's driver, fed by the same
 nets, takes those pins, in each round after the repairs, and the stage stops if
-such a net is left. ``make check-views`` reads the views' netlist for it and
-fails R38's netlist with the four nets named.
+such a net is left. ``make check-views`` reads the views' netlist for it. Run
+on R38's views (``tests/views/read_back.py`` with R38's views folder), it
+fails with the four nets named, beside the arcs of before::
+
+    netlist /work/rel12/build/top/views/rgu.v: 676 output bits, 4 whose net also feeds the unit's logic
+    FAIL views: netlist: 4 output nets feed the unit's logic besides the port (lch0_valid, prd0_ready, prd1_ready, scan_out[34])
 
 R39 ran the top's ECO and final stages again on R38's routed database (a copy
 of R38's build folder, at a3806d8), then ``make views-top check-views`` with the
