@@ -110,6 +110,18 @@ R37  top        365e9b9 --record of the  +54.0     0         +6.7     --       -
                         R36's build
 R38  both       c76d7c5 make signoff     +54.0     0         +6.7     16       0     149,801        ``release.rst``
                         from a clean
+                        checkout, first
+                        release run of
+                        1.1; views FAIL
+R39  top        a3806d8 ECO and final    +53.4     0         +6.7     16       0     149,802        ``views.rst``
+                        again on R38's
+                        routed database,
+                        output nets
+                        split; views
+                        PASS
+R40  both       6421798 make signoff     +53.4     0         +6.7     16       0     149,802        ``release.rst``
+                        from a clean
                         checkout, the
-                        1.1 release run
+                        1.1 release run;
+                        views PASS
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

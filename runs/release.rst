@@ -1,8 +1,123 @@
 Release runs: make signoff from a clean checkout
 ================================================
 
-R38: release 1.1
+R40: release 1.1
 ----------------
+
+``make -k -j2 signoff`` ran at 6421798 in a fresh clone whose build folder
+was an empty folder under ``/var/cache``, from synthesis of both levels to
+GDS, the sign-off command's whole run at each level and the project's own
+checks. It started at 04:21 UTC and ended at 06:40 UTC, and needed no
+restart. (A ``make checks`` left over from a stopped first attempt in a clone
+of the same path wrote into the same log until 04:21:52 and then failed, since
+its folder had been deleted; it reached nothing of this run's folder.)
+
+::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check passed, and ``signoff/pending`` is empty. R40 differs from R38
+in the top's ECO alone, which now gives each output port a net of its own
+(``views.rst``, section Cause of the false arc): four copies of port drivers,
+and the nets that the ECO's rounds routed again. The top's final DEF equals
+R39's and the slice's equals R38's, byte for byte.
+Release 1.1 is the commit that records this run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures are those of each release run. Power is the top's own
+standard cells at TT on sign-off's parasitics, with the power check's activity
+(``top_recovery_before.rst`` for R26, the same commands for R38 and R40).
+Hold cells are counted by ``scripts/hold_buffers.tcl`` and grouped as in
+``top_recovery.rst``.
+
+============================================= ================ ================ ================
+Figure                                        1.0 (R26)        R38              1.1 (R40)
+============================================= ================ ================ ================
+top's own standard cells                      56,300           47,509           47,514
+their area (um2)                              8,604.42         7,995.70         7,996.11
+synthesized cells of the top                  30,655           33,397           33,397
+hold cells                                    9,037            1,220            1,222
+  producer ports into producer registers      3,175            953              955
+  producer and router registers, both ways    3,843            7                7
+  slice outputs into launch registers         586              0                0
+  launch registers among themselves           372              63               62
+  scan ports and scan I/O registers           319              112              112
+  router registers among themselves           339              13               13
+  other                                       403              72               73
+global-route overflow (tracks)                54               16               16
+wire length (um)                              1.6628e+06       1.4603e+06       1.4604e+06
+sign-off setup at SS / hold at FF (ps)        +30.2 / +11.3    +54.0 / +6.7     +53.4 / +6.7
+flat timing setup at SS / hold at FF (ps)     +25.0 / +10.2    +46.1 / +5.3     +47.9 / +4.2
+top's registers, late at SS (ps)              485.3 to 571.8   474.2 to 562.8   474.2 to 562.7
+unit skew (ps)                                86.5             92.7             92.7
+port register skew (ps)                       32.3             42.0             41.9
+static drop of the top, VDD / VSS             1.39% / 1.55%    1.38% / 1.56%    1.38% / 1.56%
+top's power at full load (mW)                 38.876           34.788           34.789
+  at partial load                             13.989 (36.0%)   12.163 (35.0%)   12.163 (35.0%)
+  at idle                                     1.050 (2.7%)     1.192 (3.4%)     1.192 (3.4%)
+sign-off's power figure of the unit (mW)      535.7            531.8            531.8
+outputs whose net feeds the unit's logic      not counted      4                0
+============================================= ================ ================ ================
+
+Flat hold at FF fell from +5.3 to +4.2 ps against the aim of +5 ps: the worst
+end is the same as R38's (``prd1_data[50]`` into
+``u_producer_1/entry_beat_1[50]``, through the port's load buffer), and its
+wires are among those that the ECO's rounds routed again. Flat timing meets
+hold there (the check's limit is 0), and sign-off's own hold at FF is +6.7 ps
+as before; the aim is missed by 0.8 ps and listed.
+
+=============== ===============================================================
+Own check       Figures (R40)
+=============== ===============================================================
+clock_tree      PASS, unit 474.2 to 567.0 ps, skew 92.7 ps at SS on sign-off's
+                parasitics; top's registers 474.2 to 562.7 ps
+flat_timing     PASS, SS func setup +47.9 ps, FF hold +4.2 ps, every corner
+                and mode met
+power_loads     PASS, idle / partial against full load: slice 1.6% / 9.5%,
+                top's own cells 3.4% / 35.0% (34.69 mW full), unit 4.6% / 34.3%
+vt_share        PASS, SLVT slice 2.1%, top 8.9%, unit 3.4%
+gated_flops     PASS, slice 99.85%, top 99.00%, unit 99.81%
+utilization     PASS, 53.92%
+sram_enable     PASS
+scan_shift      PASS, slice 4 chains (5,960 flops), unit 36 chains (59,089)
+xprop_reset     PASS, slice and unit
+def_wires       exit 0, 50,717 nets and 1,461,341.2 um of wire in the DEF as in
+                the database (the script prints no PASS line)
+=============== ===============================================================
+
+=============== ===============================================================
+Check           Figure (R40)
+=============== ===============================================================
+top slack       setup +53.4 ps (SS, func), hold +6.7 ps (FF), 36 of 36 items
+top clocks      port register skew 41.9 ps against 45.5 ps, clock slew 32.3 ps
+top ir          VDD 1.381% (9.67 mV), VSS 1.557% (10.9 mV) against 1.8%
+slice ir        0.464% and 0.487% against 0.6%
+top drc, lvs    0 violations
+top mutants     27 of 30, 17 of 20 in control logic (survivors 13, 19, 21;
+                94, 100, 105); slice 29 of 30, 19 of 20
+coverage        100% of lines and branches at both levels
+top record      19 of 19 figures within their bands of ``runs/signoff.csv``
+power           slice 62.06 mW, unit 531.8 mW at the full-load workload
+=============== ===============================================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-top check-views`` ran in R40's clone and build folder after its
+sign-off runs, with sign-off's extraction, and passed (``views.rst``, section
+Views of release 1.1)::
+
+    PASS views: LEF pins on the edges and obstructions on M1 to M9; each output's net drives its port alone; Liberty within 5 ps of the netlist's timing and the budgets met at SS, TT, FF
+
+CI from a clean clone of 6421798 with an empty ``HOME`` (``.ci/run``) passed
+8 of 8 steps (``ci: 8 passed, 0 failed``, 05:18 to 05:46 UTC).
+
+
+R38: first release run of 1.1
+-----------------------------
 
 ``make -k -j2 signoff`` ran at c76d7c5 in a fresh clone whose build folder
 was an empty folder under ``/var/cache``, from synthesis of both levels to
@@ -17,7 +132,8 @@ restart.
 
 Every own check passed, and ``signoff/pending`` is empty. The top's final DEF
 equals R35's and R36's, and the slice's equals R26's, apart from the date line.
-Release 1.1 is the commit that records this run.
+Its hand-off views then failed ``make check-views`` (below), so the release
+was built again as R40.
 
 R36 and R37
 ~~~~~~~~~~~
@@ -280,7 +396,7 @@ The top's two failures are not faults of the layout. In ``ir`` both rails
 pass (``drop/VDD``: 1.3861% at most 1.8, 9.7 mV at ``u_slice_2``;
 ``drop/VSS``: 1.5533%, 10.9 mV at ``u_slice_5``), and the third item fails
 because ``signoff/pending`` still listed the drop: "nothing fails under the
-pending row rgu:ir:*: remove the row". In ``record`` the cell area (8,604.4
+pending row ``rgu:ir:*``: remove the row". In ``record`` the cell area (8,604.4
 against 8,820 recorded) and the wire length (1.6628e+06 against 1.6016e+06 um)
 moved more than 2% from ``runs/signoff.csv``, which still held R15's layout.
 The row is taken out of the pending list since, and the record is renewed by a

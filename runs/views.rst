@@ -232,7 +232,8 @@ loads did not move the arc. The dependence itself is real: a board that loads
 ``lch0_valid`` heavily slows ``lch0_first`` and ``lch0_last``. R38's netlist had
 four such nets, ``lch0_valid``, ``prd0_ready``, ``prd1_ready`` (each into one gate
 of the producer ports) and ``scan_out[34]`` (into a gate of the clock and reset
-unit).
+unit). R15's layout is no longer at hand, so whether its arc on the same two
+ports had the same cause is not shown.
 
 The ECO (``flow/eco.tcl``) now gives each output port a net of its own: where
 an output's net feeds inner pins, a copy of the port's driver, fed by the same
@@ -259,3 +260,31 @@ SS); ``lch0_first`` and ``lch0_last`` are within it. On the board the worst
 setup is +98.8 ps at SS (``lch1_data[58]``) and the worst hold +21.3 ps at FF
 (``scan_out[34]``). R39's views were written from the layout tool's SPEF and
 are not the release's; those of the release run follow below.
+
+Views of release 1.1 (R40)
+--------------------------
+
+``make views-top check-views`` ran in the clone and build folder of R40 after
+its sign-off runs, with sign-off's extraction of the final layout, and
+passed::
+
+    netlist build/top/views/rgu.v: 676 output bits, 0 whose net also feeds the unit's logic
+    PASS views: LEF pins on the edges and obstructions on M1 to M9; each output's net drives its port alone; Liberty within 5 ps of the netlist's timing and the budgets met at SS, TT, FF
+
+The LEF abstract is as before (563.328 by 375.300 um; 640 signal pins on the
+north edge and 562 on the south edge on M5, 75 on the west edge on M4). Every
+figure of the Liberty views agrees with timing of the views' netlist and SPEF
+within 1.3 ps; the largest differences are the clock-to-output max of
+``lch1_data[217]`` and ``scan_out[30]`` at SS (1.3 ps each).
+
+====== ============================= ============================= ============================
+Corner Outside registers at (ps)     Worst setup on the board      Worst hold on the board
+====== ============================= ============================= ============================
+SS     479.8                         +97.1 ps (``prd1_valid``)     +67.0 ps (``prd1_data[45]``)
+TT     377.9                         +189.4 ps (``prd1_valid``)    +44.1 ps (``scan_out[34]``)
+FF     319.3                         +239.2 ps (``prd1_valid``)    +23.4 ps (``scan_out[34]``)
+====== ============================= ============================= ============================
+
+``lch0_first`` and ``lch0_last`` now agree with the netlist like every other
+port. The shift mode still has SDC files but no Liberty view, and the slice's
+Liberty views were not compared with flat timing of the slice.
