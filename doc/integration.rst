@@ -58,23 +58,24 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       479.9 ps
-TT       378.0 ps
-FF       319.4 ps
+SS       479.8 ps
+TT       377.9 ps
+FF       319.3 ps
 ======== ================================
 
-These come from the layout of release 1.1 (R38) with sign-off's extraction,
+These come from the layout of release 1.1 (R40) with sign-off's extraction,
 like the arcs (``runs/release.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
 with timing of the top's netlist and SPEF (``runs/views.rst``). On the layout
-of release 1.1 they agree within 1.3 ps on every port but two. The views give
-``lch0_first`` and ``lch0_last`` a second clock-to-output arc that no path of
-the netlist has, up to 305.6 ps late at SS, and the check fails on it. Time
-these two outputs from the netlist and SPEF views (812.9 ps at SS for
-``lch0_first`` with the check's load), which sign-off and flat timing of the
-layout meet. The other budgets are met on the board, with hold +24.6 ps at FF.
+of release 1.1 they agree within 1.3 ps on every port, and every budget is met
+on the board, with setup +97.1 ps at SS and hold +23.4 ps at FF. Each output
+port's net drives that port alone, so a board's load on one output does not
+reach the unit's logic or any other output; the Liberty view writer times each
+output with the others at their load limit, and a shared net had given
+``lch0_first`` and ``lch0_last`` arcs up to 305.6 ps too late at SS in the
+first release run of 1.1 (R38).
 The Liberty views hold no power data. The SRAM has only a typical timing view,
 derated by 10% at all corners, and timing figures through it are estimates.
 
@@ -90,10 +91,10 @@ Figure                                               Value
 ==================================================== ===============================
 insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 474.2 to 567.0 ps
                                                      at SS with sign-off's parasitics
-                                                     (R38)
-skew over every flop and SRAM                        100 ps at most; 92.7 ps (R38)
+                                                     (R40)
+skew over every flop and SRAM                        100 ps at most; 92.7 ps (R40)
 port registers                                       within 45.5 ps of their mean
-                                                     arrival; 42.0 ps (R38)
+                                                     arrival; 41.9 ps (R40)
 ==================================================== ===============================
 
 The insertion matches that of the register file and the wave launcher. The
@@ -147,7 +148,7 @@ load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
 slice). The package and bump drop is outside it. For the drop analysis each SRAM
 draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
-On the routed unit of R38 the top's share reads 1.38% on VDD and 1.56% on VSS,
+On the routed unit of R40 the top's share reads 1.38% on VDD and 1.56% on VSS,
 and the slice's 0.49%, all at the full-load workload. The power of each level
 at idle, partial and full load, with the SRAMs' share, is tabled in *Design
 plan of the record gather unit*, section Power. At full load the unit takes
@@ -227,9 +228,9 @@ Sign-off status
 ---------------
 
 Release 1.1 is signed off. One run of ``make signoff`` from a clean checkout
-(R38, commit c76d7c5) rebuilt both levels to GDS and gave SIGNOFF PASS at the
+(R40, commit 6421798) rebuilt both levels to GDS and gave SIGNOFF PASS at the
 slice and at the top, and every one of the project's own checks passed. Nothing
-is on the pending list, and the views' two false arcs above are the one known
-fault of the hand-off. Measured results against every target are in the
+is on the pending list, the release bars of the sign-off command passed at
+both levels, and the hand-off views pass their read-back. Measured results against every target are in the
 README of the project, section Targets and results, and the run in
 ``runs/release.rst``.

@@ -1004,7 +1004,7 @@ full load, and at partial load (one producer port at half rate) at most 40%.
 At idle the unit gate is closed. SLVT cells are at most 25% of instances, and
 LVT is used first.
 
-The release run R38 of release 1.1 (commit c76d7c5) gives the following, from
+The release run R40 of release 1.1 (commit 6421798) gives the following, from
 the bench's own ``idle``, ``partial`` and ``workload`` runs on the final
 netlists, with wires extracted from the layouts, at TT (0.7 V, 25 C), the
 corner of the power check. The slice is ``u_slice_0``, the one that the
@@ -1023,10 +1023,10 @@ slice, partial      1.386    2.566     3.953      9.5%            40%
 slice, full         14.571   24.421    38.991
 top's own, idle     1.189    --        1.189      3.4%            15%
 top's own, partial  12.126   --        12.126     35.0%           40%
-top's own, full     34.690   --        34.690
+top's own, full     34.691   --        34.691
 unit, idle          3.083    8.250     11.333     4.6%            15%
 unit, partial       22.958   20.253    43.211     34.3%           40%
-unit, full          66.961   55.565    122.526
+unit, full          66.962   55.565    122.527
 =================== ======== ========= ========== =============== =========
 
 In the same run 99.85% of the slice's flops, 99.00% of the top's and 99.81%

@@ -103,6 +103,20 @@ top record      19 of 19 figures within their bands of ``runs/signoff.csv``
 power           slice 62.06 mW, unit 531.8 mW at the full-load workload
 =============== ===============================================================
 
+Release bars
+~~~~~~~~~~~~
+
+Both ran on R40's build in its clone::
+
+    signoff run signoff/rgu_slice.toml --release -j 3 --out build/signoff/release_rgu_slice
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/rgu.toml --release -j 6 --out build/signoff/release_rgu
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's ran from 06:08 to 06:49 UTC and the top's from 05:48 to 07:21
+UTC; the top's started while R40's own sign-off run of the top was still in
+drc.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
