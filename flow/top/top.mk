@@ -97,8 +97,9 @@ $(TOP_ROUTE_RESULTS)/4_cts.odb: $(STAMPS)/top-cts.sha
 	LAYOUT_ODB=$@ LAYOUT_DEF=$(TOP_BUILD)/def/4_cts.def $(PNR) flow/top/export_def.tcl
 
 # Global routing first: the flow stops there on overflow above TOP_OVERFLOW_LIMIT tracks, and the
-# congestion report tells where. The aim is none, but the strips still leave 29 to 54 edges each one
-# track over (runs/top_congestion.rst), which detailed routing must then clear. The stop is for a
+# congestion report tells where. The aim is none, but the strips still leave 16 edges each one track
+# over on the layout of release 1.1 (runs/top_recovery.rst), which detailed routing must then clear,
+# and 29 to 54 before it (runs/top_congestion.rst). The stop is for a
 # floorplan or setting that overflows by hundreds of tracks or more, as R15 did with 1,704.
 TOP_OVERFLOW_LIMIT ?= 100
 # The router ends global routing without an error while every edge over its derated capacity still
