@@ -180,8 +180,8 @@ views were read back only by the netlist session (SS, TT and FF). The check's
 failure on a bad input was seen on R22 (the slice's LEF in place of the
 unit's) and not repeated.
 
-Views of release 1.1 (R38)
---------------------------
+Views of R38, the first release run of 1.1
+------------------------------------------
 
 ``make views check-views`` ran in the clone and build folder of R38 after its
 sign-off runs. The check failed::
@@ -208,10 +208,8 @@ the pin. That idea was tested and ruled out: the SS view written again with
 timing disabled at the enables of all 762 clock gates of the top (one session,
 ``set_disable_timing`` on their ``ENA`` pins) kept both arcs with the same
 tables. The kit's clock gate has no arc from ``ENA`` to ``GCLK`` either. The
-cause is not found. The
-views of release 1.1 must therefore not be used for the clock-to-output of
-``lch0_first`` and ``lch0_last``; the netlist with its SPEF gives it
-(``doc/integration.rst``).
+cause was not found in that run; it is in the next section. R38's views were
+not released.
 
 Cause of the false arc, and the fix (R39)
 -----------------------------------------
