@@ -111,7 +111,8 @@ Opcode Name             Fields and action
 0x01   node size        ``data[13:8]`` node, ``data[21:16]`` lanes (8 to 32),
                         ``data[28:24]`` dwords (1 to 16); sets the node's size
 0x02   slice mask       ``data[15:8]`` enable mask, one bit per slice, not zero;
-                        runs the mask change below
+                        runs the mask change below when it differs from the
+                        applied mask
 0x03   flush node       ``data[13:8]`` node; closes every open group of the node
 0x04   flush all        closes every open group of every node
 ====== ================ ========================================================
@@ -138,8 +139,45 @@ A slice mask change stops both producer ports (ready low), closes every open
 group in every enabled slice as a flush of all nodes does, waits until every
 group has been transferred on the launch ports and no beat is left in the unit,
 and only then applies the new mask and opens the ports again. Every record
-transferred before the packet is launched under the old mask. A mask packet runs this sequence even when the mask is
-unchanged.
+transferred before the packet is launched under the old mask.
+
+A mask packet whose mask equals the applied mask changes nothing: it stops no
+port, closes no group, and leaves the node map as it is. It is still a packet,
+taken alone and ordered against the other port as above, so the other port's
+ready is low from the edge after it transfers until the router takes it. The
+applied mask is ``0xFF`` after reset and then the mask of the last completed
+change. A packet is never taken while a change runs, so it always compares with
+the mask that the last change applied, never with a mask still waiting to be
+applied. Releases 1.0 and 1.1 ran the whole change on an unchanged mask.
+
+These cases follow from the rule:
+
+* An unchanged mask in the middle of a group leaves the group open. Its later
+  beats join it, and it launches full (``partial = 0``) if it completes.
+* Sent to an idle unit whose clock is stopped, the packet is taken as any beat
+  is there, one cycle later than in a running unit, and the unit stops its clock
+  again with nothing launched.
+* In the first cycle after reset the applied mask is ``0xFF``. A packet with
+  ``0xFF`` that is valid then is taken when ready rises and changes nothing; any
+  other mask that is not zero runs the change.
+* A mask packet that comes after a changed mask on the other port waits until
+  that change has ended, and compares with the mask that the change applied. So
+  with ``0x0F`` applied, ``0xF0`` on one port followed by ``0xF0`` on the other
+  runs one change, and ``0xF0`` followed by ``0x0F`` runs two.
+* Two packets that transfer at the same edge, one on each port, are taken one
+  after the other in either order, and each compares with the mask applied when
+  it is taken. With ``0x0F`` applied, ``0xF0`` and ``0x0F`` at one edge end
+  either with ``0x0F`` after two changes or with ``0xF0`` after one.
+* A mask packet behind a flush is taken once the flush's beats have entered the
+  slices, as any packet is. The flush closes its groups as usual, and an
+  unchanged mask then adds nothing to it.
+
+Software that sent the applied mask again to drain the unit now sends a flush of
+all nodes, which closes the same groups with ``partial = 1`` but does not stop
+the ports. Where it must also hold new records back until every earlier group
+has launched, it waits for those groups' last launch beats before it sends
+more, or changes the mask to another value and back, since each change drains
+the unit.
 
 Node n is handled by the slice that is the ``(n mod E)``-th set bit of the
 enable mask, counting from bit 0, where E is the number of set bits. A disabled
@@ -248,6 +286,10 @@ port
 Mask change and records            Records transferred before the packet launch under the
                                    old mask, records transferred after it under the new
                                    one; at the same edge either.
+Unchanged mask and records         Nothing changes; records are ordered against the
+                                   packet as against any packet.
+Mask packets on both ports at one  Taken in either order, each compared with the mask
+edge                               applied when it is taken.
 Two slices on one launch port      Round-robin between slices; a group keeps the port from
                                    first to last beat. Order between slices is free.
 One slice's groups on two ports    In closing order; see `Launch order`_.
