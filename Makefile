@@ -33,8 +33,10 @@ include flow/views.mk
 include scripts/checks.mk
 include flow/ci.mk
 include tb/bench.mk
+include eco/eco.mk
 
-.PHONY: help test ci model model-test bench-slice bench-top early mutants-top mutants-slice coverage-top coverage-slice
+.PHONY: help test ci model model-test model-test-eco bench-slice bench-top bench-eco early mutants mutants-top mutants-slice mutants-eco \
+        coverage-top coverage-slice
 
 help:
 	@echo "make test        bench, design and lock checks at both levels, model tests"
@@ -44,7 +46,8 @@ help:
 	@echo "make place-slice / place-top    layout through global placement"
 	@echo "make final-slice views-slice / final-top    each level to GDS, and the slice's views"
 	@echo "make views       hand-off views of the unit and the slice (views-slice, views-top); make check-views reads them back"
-	@echo "make signoff     every level to GDS, the sign-off command at each level, and the own checks"
+	@echo "make signoff     every level to GDS, the ECO of release 1.2, the sign-off command at each level, and the own checks"
+	@echo "make eco-final   the functional ECO of release 1.2 on the top's final layout (eco/eco.mk)"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 
 # Models
@@ -61,7 +64,17 @@ bench-slice:
 bench-top:
 	signoff run signoff/rgu.toml --only lock,design,bench --out build/signoff/bench_top
 
-test: model-test bench-top bench-slice
+# The ECO level on its patched copy of the sources; a patch that no longer applies fails here
+model-test-eco: eco-source
+	cd build/eco/source && python3 -m pytest -q tests/model
+
+bench-eco: eco-source
+	signoff run signoff/rgu_eco.toml --only lock,design,bench --out build/signoff/bench_eco
+
+mutants-eco: eco-source
+	signoff run signoff/rgu_eco.toml --only mutants --out build/signoff/mutants_eco -j 8
+
+test: model-test model-test-eco bench-top bench-slice bench-eco
 
 # Mutants of the RTL, caught by the bench
 mutants-top:
@@ -87,16 +100,22 @@ signoff-slice: final-slice views-slice
 signoff-top: signoff-slice final-top
 	signoff run signoff/rgu.toml -j 8 --out build/signoff/rgu
 
-# The own checks read the sign-off runs' databases and parasitics, so they come after both runs,
-# and run even when a level fails.
+# The functional ECO of release 1.2 runs on the top's final layout, and its level is signed off
+# beside the top. The own checks read the sign-off runs' databases and parasitics, so they come
+# after the runs, and run even when a level fails.
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k signoff-top signoff-eco || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS = model-test bench-top bench-slice mutants-top mutants-slice coverage-top coverage-slice ci-flow
+CI_STEPS = model-test model-test-eco bench-top bench-slice bench-eco mutants coverage-top coverage-slice ci-flow
+
+# The three mutant runs side by side, which keeps CI near 20 minutes
+mutants: eco-source
+	$(MAKE) --no-print-directory -j3 mutants-top mutants-slice mutants-eco
 
 ci:
 	@passed=0; failed=0; \

@@ -5,7 +5,12 @@ ifndef PNR_FLOW
 include tools/tools.mk
 endif
 
-UNIT_VIEWS    = $(TOP_BUILD)/views
+# The final layout that the unit's views come from; the ECO's views name its own
+UNIT_VIEWS   ?= $(TOP_BUILD)/views
+UNIT_FINAL   ?= $(TOP_FINAL)
+UNIT_RESULTS ?= $(TOP_ECO_RESULTS)
+UNIT_SDC     ?= $(TOP_SDC)
+UNIT_SIGNOFF_RUN ?= $(TOP_SIGNOFF_RUN)
 VIEW_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEW_CORNERS = SS TT FF
 VIEW_MODES   = func shift
@@ -27,43 +32,43 @@ views-top: $(UNIT_VIEWS)/rgu.gds $(UNIT_VIEWS)/rgu.lef $(UNIT_VIEWS)/rgu.v \
            $(foreach mode,$(VIEW_MODES),$(UNIT_VIEWS)/rgu_$(mode).sdc)
 
 # The final GDS holds the eight slices already.
-$(UNIT_VIEWS)/rgu.gds: $(TOP_FINAL)/rgu.gds
+$(UNIT_VIEWS)/rgu.gds: $(UNIT_FINAL)/rgu.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(UNIT_VIEWS)/rgu.v: $(TOP_FINAL)/rgu.gds
+$(UNIT_VIEWS)/rgu.v: $(UNIT_FINAL)/rgu.gds
 	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.v $@
+	cp $(UNIT_RESULTS)/6_final.v $@
 
 # Parasitics: sign-off's extraction of the final layout where its run is there, since it counts
 # via resistance, else the layout tool's. The kit has one set of extraction rules, so the corners
 # share one extraction.
 view_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
 
-$(UNIT_VIEWS)/rgu_%.spef: $(TOP_FINAL)/rgu.gds
+$(UNIT_VIEWS)/rgu_%.spef: $(UNIT_FINAL)/rgu.gds
 	mkdir -p $(@D)
-	cp $(call view_spef,$(TOP_SIGNOFF_RUN),$*,$(TOP_ECO_RESULTS)/6_final.spef) $@
+	cp $(call view_spef,$(UNIT_SIGNOFF_RUN),$*,$(UNIT_RESULTS)/6_final.spef) $@
 
-$(UNIT_VIEWS)/rgu.lef: $(TOP_FINAL)/rgu.gds flow/views.tcl
+$(UNIT_VIEWS)/rgu.lef: $(UNIT_FINAL)/rgu.gds flow/views.tcl
 	mkdir -p $(@D)
-	VIEW=lef VIEW_ODB=$(TOP_FINAL)/rgu.odb VIEW_FILE=$@ $(PNR) flow/views.tcl > $(@D)/rgu_lef.log 2>&1 \
+	VIEW=lef VIEW_ODB=$(UNIT_FINAL)/rgu.odb VIEW_FILE=$@ $(PNR) flow/views.tcl > $(@D)/rgu_lef.log 2>&1 \
 	  || { tail -20 $(@D)/rgu_lef.log; exit 1; }
 
 # The views' SDC has no set_driving_cell: the model would count the clock port's driver into every arc.
-$(UNIT_VIEWS)/rgu_views.sdc: $(TOP_SDC)
+$(UNIT_VIEWS)/rgu_views.sdc: $(UNIT_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(UNIT_VIEWS)/rgu_%.lib: $(TOP_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_%.spef $(UNIT_VIEWS)/rgu_views.sdc flow/views.tcl $(PNR_VIEWS_TCL)
-	VIEW=liberty VIEW_MODE=func VIEW_LIBS="$(call view_libraries,$*)" VIEW_ODB=$(TOP_FINAL)/rgu.odb \
+$(UNIT_VIEWS)/rgu_%.lib: $(UNIT_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_%.spef $(UNIT_VIEWS)/rgu_views.sdc flow/views.tcl $(PNR_VIEWS_TCL)
+	VIEW=liberty VIEW_MODE=func VIEW_LIBS="$(call view_libraries,$*)" VIEW_ODB=$(UNIT_FINAL)/rgu.odb \
 	  VIEW_SPEF=$(UNIT_VIEWS)/rgu_$*.spef VIEW_SDC=$(UNIT_VIEWS)/rgu_views.sdc VIEW_SETTINGS=$(PNR_VIEWS_TCL) \
 	  VIEW_LIBRARY=rgu_$* VIEW_FILE=$@ \
 	  $(PNR) flow/views.tcl > $(@D)/rgu_$*_lib.log 2>&1 || { tail -20 $(@D)/rgu_$*_lib.log; exit 1; }
 
 # Constraints of each mode as the timer read them, at the slow corner
-$(UNIT_VIEWS)/rgu_%.sdc: $(TOP_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_SS.spef $(TOP_SDC) flow/views.tcl
-	VIEW=sdc VIEW_MODE=$* VIEW_LIBS="$(call view_libraries,SS)" VIEW_ODB=$(TOP_FINAL)/rgu.odb \
-	  VIEW_SPEF=$(UNIT_VIEWS)/rgu_SS.spef VIEW_SDC=$(TOP_SDC) VIEW_FILE=$@ \
+$(UNIT_VIEWS)/rgu_%.sdc: $(UNIT_FINAL)/rgu.gds $(UNIT_VIEWS)/rgu_SS.spef $(UNIT_SDC) flow/views.tcl
+	VIEW=sdc VIEW_MODE=$* VIEW_LIBS="$(call view_libraries,SS)" VIEW_ODB=$(UNIT_FINAL)/rgu.odb \
+	  VIEW_SPEF=$(UNIT_VIEWS)/rgu_SS.spef VIEW_SDC=$(UNIT_SDC) VIEW_FILE=$@ \
 	  $(PNR) flow/views.tcl > $(@D)/rgu_$*_sdc.log 2>&1 || { tail -20 $(@D)/rgu_$*_sdc.log; exit 1; }
 
 # The slice's SPEF at each corner and the SDC of each mode, beside the views of slice.mk
@@ -81,5 +86,5 @@ $(SLICE_VIEWS)/rgu_slice_%.sdc: $(SLICE_VIEWS)/rgu_slice.lef $(SLICE_SDC) flow/v
 # The unit's views read back by a board design: LEF pins and obstructions, the Liberty views against
 # the budgets and against timing of the views' netlist and parasitics
 check-views:
-	python3 tests/views/read_back.py --views $(UNIT_VIEWS) --slice-views $(SLICE_VIEWS) --work $(TOP_BUILD)/views/read_back \
+	python3 tests/views/read_back.py --views $(UNIT_VIEWS) --slice-views $(SLICE_VIEWS) --work $(UNIT_VIEWS)/read_back \
 	  --tech-lef $(TECH_LEF_ASAP7) --platform $(FLOW_HOME)/platforms/asap7

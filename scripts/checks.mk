@@ -11,6 +11,11 @@ CHECK_RULES  = $(ASAP7_DIR)/rcx_patterns.rules
 CHECK_WIRES  = flow/slice/parasitics.tcl
 CELL_MODELS  = $(CHECKS)/cells/asap7_cells.v
 SRAM_MODEL   = tb/models/fakeram_256x64.v
+# The design's sources, bench, constraints and synthesized top; the ECO's checks name its own
+CHECK_DESIGN    ?= design.json
+CHECK_BENCH     ?= tb
+CHECK_SDC       ?= $(TOP_SDC)
+CHECK_TOP_SYNTH ?= $(TOP_BUILD)/synth/rgu.v
 
 # Layouts by stage, latest first. The variables are expanded when a check runs, so they see the
 # layouts that exist then.
@@ -80,7 +85,7 @@ check-clock-tree:
 	  $(if $(call routed,$(SLICE_CLOCK_STAGE)),--slice-routed) \
 	  $(addprefix --slice-spef ,$(call SLICE_SPEF,$(SLICE_CLOCK_STAGE))) \
 	  $(addprefix --top-run ,$(call signoff_run,$(TOP_SIGNOFF_RUN))) \
-	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(TOP_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-routed) \
+	  --top-def "$(top_def_$(TOP_CLOCK_STAGE))" --top-sdc $(CHECK_SDC) $(if $(call routed,$(TOP_CLOCK_STAGE)),--top-routed) \
 	  $(addprefix --partition-lef ,$(PARTITION_LEF)) $(addprefix --partition-lib slow=,$(PARTITION_SLOW)) \
 	  $(foreach corner,typical fast,$(addprefix --partition-lib $(corner)=,$(wildcard $(SLICE_BUILD)/views/rgu_slice_$(corner).lib)))
 
@@ -105,8 +110,8 @@ SRAM_RUNS = +test=workload +test=slice_rate +test=latency +test=idle +test=parti
 
 check-sram-enable:
 	mkdir -p $(CHECKS)/sram
-	printf '%s\n' $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  tb/models/*.v tb/rgu_tb_pkg.sv tb/rgu_tb.sv scripts/sram_enable_check.sv > $(CHECKS)/sram/files.f
+	printf '%s\n' $$(python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))') \
+	  tb/models/*.v $(CHECK_BENCH)/rgu_tb_pkg.sv $(CHECK_BENCH)/rgu_tb.sv scripts/sram_enable_check.sv > $(CHECKS)/sram/files.f
 	python3 scripts/check_sram_enable.py --work $(CHECKS)/sram \
 	  --simulate "$(call sim_run,$(CHECKS)/sram/files.f,rgu_tb)" $(foreach run,$(SRAM_RUNS),--run "$(subst $(comma), ,$(run))")
 
@@ -124,7 +129,7 @@ check-power-loads: $(CELL_MODELS)
 	$(if $(TOP_STAGE),$(call layout_netlist,$(top_odb_$(TOP_STAGE)),$(CHECKS)/power/rgu.v))
 	printf '%s\n' rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv \
 	  $(if $(TOP_STAGE),$(CHECKS)/power/rgu.v,$(filter-out rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv,$(TOP_RTL))) \
-	  $(CHECKS)/power/rgu_slice.v $(CELL_MODELS) $(SRAM_MODEL) tb/rgu_tb_pkg.sv tb/rgu_tb.sv scripts/power_run.sv \
+	  $(CHECKS)/power/rgu_slice.v $(CELL_MODELS) $(SRAM_MODEL) $(CHECK_BENCH)/rgu_tb_pkg.sv $(CHECK_BENCH)/rgu_tb.sv scripts/power_run.sv \
 	  > $(CHECKS)/power/files.f
 	python3 scripts/check_power_loads.py --work $(CHECKS)/power --platform $(ASAP7_DIR) \
 	  --parasitics $(CHECK_WIRES) --extract-rules $(CHECK_RULES) $(addprefix --lef ,$(CHECK_LEFS)) \
@@ -132,7 +137,7 @@ check-power-loads: $(CELL_MODELS)
 	  --activity "$(call sim_activity,{saif},{scope},{start})" $(addprefix --load ,$(POWER_LOADS)) \
 	  --slice-netlist $(CHECKS)/power/rgu_slice.v --slice-def $(slice_def_$(SLICE_STAGE)) --slice-sdc $(SLICE_SDC) \
 	  $(if $(call routed,$(SLICE_STAGE)),--slice-routed) $(addprefix --slice-spef ,$(call SLICE_SPEF,$(SLICE_STAGE))) \
-	  $(if $(TOP_STAGE),--top-netlist $(CHECKS)/power/rgu.v --top-def $(top_def_$(TOP_STAGE)) --top-sdc $(TOP_SDC)) \
+	  $(if $(TOP_STAGE),--top-netlist $(CHECKS)/power/rgu.v --top-def $(top_def_$(TOP_STAGE)) --top-sdc $(CHECK_SDC)) \
 	  $(if $(call routed,$(TOP_STAGE)),--top-routed) \
 	  $(addprefix --partition-lef ,$(PARTITION_LEF)) $(addprefix --partition-lib ,$(PARTITION_TYPICAL))
 
@@ -164,8 +169,8 @@ check-xprop-reset: $(CELL_MODELS) $(SLICE_BUILD)/synth/rgu_slice.v
 	set -o pipefail; $(call sim_run,$(CHECKS)/xprop/slice.f,xprop_slice_tb) $(SIM_NETLIST) 2>&1 \
 	  | tee $(CHECKS)/xprop/slice.log | grep -E "^(PASS|FAIL|ERROR)|rgu_slice:" \
 	  || { grep -q "^FAIL" $(CHECKS)/xprop/slice.log || echo "FAIL xprop_reset: the slice's run failed, see $(CHECKS)/xprop/slice.log"; exit 1; }
-	@test -f $(TOP_BUILD)/synth/rgu.v || { echo "FAIL xprop_reset: the unit not run: no synthesized netlist of the top"; exit 1; }
-	printf '%s\n' rtl/rgu_pkg.sv $(TOP_BUILD)/synth/rgu.v $(SLICE_BUILD)/synth/rgu_slice.v $(CELL_MODELS) \
+	@test -f $(CHECK_TOP_SYNTH) || { echo "FAIL xprop_reset: the unit not run: no synthesized netlist of the top"; exit 1; }
+	printf '%s\n' rtl/rgu_pkg.sv $(CHECK_TOP_SYNTH) $(SLICE_BUILD)/synth/rgu_slice.v $(CELL_MODELS) \
 	  $(SRAM_MODEL) scripts/xprop_tb.sv > $(CHECKS)/xprop/unit.f
 	set -o pipefail; $(call sim_run,$(CHECKS)/xprop/unit.f,xprop_unit_tb) $(SIM_NETLIST) 2>&1 \
 	  | tee $(CHECKS)/xprop/unit.log | grep -E "^(PASS|FAIL|ERROR)|rgu:" \
@@ -176,7 +181,7 @@ check-xprop-reset: $(CELL_MODELS) $(SLICE_BUILD)/synth/rgu_slice.v
 # A missing run fails the check.
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --work $(CHECKS)/flat --platform $(ASAP7_DIR) \
-	  --top-run $(TOP_SIGNOFF_RUN) --sdc $(TOP_SDC) --slice-run $(SLICE_SIGNOFF_RUN) --slice-sdc $(SLICE_SDC)
+	  --top-run $(TOP_SIGNOFF_RUN) --sdc $(CHECK_SDC) --slice-run $(SLICE_SIGNOFF_RUN) --slice-sdc $(SLICE_SDC)
 
 # The top's final DEF, which sign-off reads, against its database: every net's routed wire length
 # as OpenROAD reads the DEF back
