@@ -36,7 +36,7 @@ include tb/bench.mk
 include eco/eco.mk
 
 .PHONY: help test ci model model-test model-test-eco bench-slice bench-top bench-eco early mutants mutants-top mutants-slice mutants-eco \
-        coverage-top coverage-slice
+        proof-mutant13 coverage-top coverage-slice
 
 help:
 	@echo "make test        bench, design and lock checks at both levels, model tests"
@@ -83,6 +83,22 @@ mutants-top:
 mutants-slice:
 	signoff run signoff/rgu_slice.toml --only mutants --out build/signoff/mutants_slice -j 8
 
+# The top's mutant 13 (the producer entry gate's valid term) by proof: every output of the port
+# stage that the router reads stays equal, so no port-level test can catch it. The live task, which
+# also asks for the head beat while it is not valid, must fail, since the entries do differ.
+MUTANT13 = build/mutant13
+
+proof-mutant13:
+	rm -rf $(MUTANT13)
+	mkdir -p $(MUTANT13)
+	python3 tests/cases/mutant13/ports.py --rtl rtl/rgu_producer_port.sv --out $(MUTANT13)
+	cp rtl/rgu_pkg.sv rtl/rgu_top_pkg.sv tests/cases/mutant13/miter.sv tests/cases/mutant13/mutant13.sby $(MUTANT13)/
+	(cd $(MUTANT13) && timeout 600 sby -f mutant13.sby proof > proof.log 2>&1); \
+	  grep -q "DONE (PASS" $(MUTANT13)/proof.log || { tail -5 $(MUTANT13)/proof.log; echo "FAIL mutant13: not proved"; exit 1; }
+	(cd $(MUTANT13) && timeout 600 sby -f mutant13.sby live > live.log 2>&1); \
+	  grep -q "DONE (FAIL" $(MUTANT13)/live.log || { tail -5 $(MUTANT13)/live.log; echo "FAIL mutant13: the live task found no difference"; exit 1; }
+	@echo "PASS mutant13: the port stage's outputs are equal under the mutant, and its entries are not"
+
 # Line and branch coverage of the RTL by the benches
 coverage-top:
 	signoff run signoff/rgu.toml --only coverage --out build/signoff/coverage_top -j 8
@@ -111,7 +127,7 @@ signoff:
 	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS = model-test model-test-eco bench-top bench-slice bench-eco mutants coverage-top coverage-slice ci-flow
+CI_STEPS = model-test model-test-eco bench-top bench-slice bench-eco mutants proof-mutant13 coverage-top coverage-slice ci-flow
 
 # The three mutant runs side by side, which keeps CI near 20 minutes
 mutants: eco-source

@@ -6,8 +6,9 @@ made, and the testbench case, run or flow step that covers it. The first
 thirteen rows are the findings of *Design review of the architecture plan*. The
 next fifteen were found on the detailed plan by working cases through it, and
 the next seven by the testbench, the rate model, the layout runs of the top and
-the project's own checks. The last ten come from a review of the clock plan of
-release 1.1. Their fixes are written into *Design plan of the record gather unit*. A
+the project's own checks. The next ten come from a review of the clock plan of
+release 1.1, and the last six from a review of release 1.2's mask rule and its
+functional ECO (*Functional ECO of release 1.2*). Their fixes are written into *Design plan of the record gather unit*. A
 case of the testbench is named by its run and its name, and a numbered run
 (R01 and on) is a row of the run table in *Runs*. Where nothing covers a fault
 yet, the row says so.
@@ -751,3 +752,77 @@ The change is accepted with conditions:
    on the built change.
 5. The plan's gating rule and table, and R23's timing paragraph, are corrected
    as the last row says.
+
+Mask rule and functional ECO of release 1.2
+-------------------------------------------
+
+The review read the changed specification, the RTL patch and the ECO plan, and
+worked packet sequences through the router and the decoder in simulation. It
+found the router's flush-all and the decoder's drain in agreement on every
+packet, since both read the same gated field, and the compare made against the
+applied mask in every case it tried: a changed mask followed by a mask on the
+other port, both ports at one edge, a mask behind a flush, and a packet in the
+first cycle after reset. The faults it showed are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The bench and both reference models still ran a change on an unchanged
+       mask. With only the router patched, ``+test=config`` failed in its first
+       case, 14 groups never launched, since every case ends in a drain that
+       resends the applied mask.
+     - high
+     - The patch brings the bench's model and the Python model to the new rule,
+       and the bench drains with a flush of all nodes, as the specification
+       now tells software to do. Directed cases for every case of the rule.
+     - * mask_repeat: every case
+       * ``tests/model``
+   * - The load split of the plan stops at the wrong place. Each route
+       register bit is a scan flop with only an inverted output, whose one
+       inverter drives shared buffers into both the write columns and the
+       decode, so no load would have moved and 0xFF on 0xFF would still have
+       drained.
+     - high
+     - The ECO follows the loads through buffers and inverters with their
+       polarity, classifies each leaf by its fan-out cone, and stops if one
+       cone reaches both sides or a decode load takes the field inverted.
+     - * equiv at ``rgu_eco``
+       * the ECO's list of the 32 moved pins
+   * - Followed that way, the rule would also have moved 15 of the 16 scan
+       inputs on these nets onto the gated field, and scan shift would then
+       have lost a bit whenever the opcode flops read 0x02 and the field flops
+       equalled the mask, which a random shift pattern meets about once in
+       65,536 cycles.
+     - high
+     - The trace passes no register pin, scan inputs included, and the ECO
+       adds or removes no register or scan cell.
+     - * the ECO's list of moved pins (no register pin)
+       * ``check-scan-shift`` on the ECO'd unit
+       * frozen ``clock_tree`` at ``rgu_eco``
+   * - Gating ``packet_node`` of a repeated mask changes nothing at the ports,
+       since ``flush_node`` is read only while ``flush_pending`` is high, so a
+       mutant there could not be caught.
+     - low
+     - None. One multiplexer of 1.1's netlist serves the node and mask fields,
+       so the ECO gates the field once ahead of it. The RTL says so, and a
+       mutant drawn there is listed with this reason.
+     - mutants at ``rgu_eco``
+   * - The plan named no start database. 1.1's final top is the routed top
+       after its own ECO and fill, which has no free sites.
+     - low
+     - The ECO starts from 1.1's final database, takes filler sites for its
+       cells and fills the gaps again.
+     - frozen at ``rgu_eco`` against 1.1's final DEF
+   * - The plan left out the hand-off views, the level's own targets and the
+       records, and 1.1's flat hold at FF (+4.2 ps) could get worse by the
+       rerouting.
+     - note
+     - Views rebuilt, read back and compared with 1.1's. Own checks on the
+       ECO'd unit, flat timing included. Records in *Runs*.
+     - * ``make views-check-eco``
+       * ``make checks-eco``
