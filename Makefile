@@ -118,12 +118,13 @@ signoff-top: signoff-slice final-top
 
 # The functional ECO of release 1.2 runs on the top's final layout, and its level is signed off
 # beside the top. The own checks read the sign-off runs' databases and parasitics, so they come
-# after the runs, and run even when a level fails.
+# after the runs, and run even when a level fails; the views of both tops follow.
 signoff:
 	@status=0; \
 	$(MAKE) -k signoff-top signoff-eco || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
+	$(MAKE) -k views-check-eco || status=1; \
 	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
