@@ -19,10 +19,11 @@ export YOSYS_MAX_THREADS := 1
 # in stage order.
 STAMPS = build/stamps
 
+# Sub-makes that run side by side may check one stamp at once, so each writes its own new copy.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(patsubst $(CURDIR)/%,%,$(STAMP_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(STAMP_$*)) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -122,9 +123,7 @@ signoff-top: signoff-slice final-top
 signoff:
 	@status=0; \
 	$(MAKE) -k signoff-top signoff-eco || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
-	$(MAKE) -k views-check-eco || status=1; \
+	$(MAKE) -k checks checks-eco views-check-eco || status=1; \
 	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
