@@ -22,7 +22,7 @@ gives each launch port to one slice at a time. Configuration packets come in on
 the producer ports and are handled by the decoder in the south strip. The unit
 holds 64 SRAMs (``fakeram_256x64`` behind ``rgu_sram``). A routed slice has
 23,893 instances with its SRAMs, not counting taps and fill, and the top has
-30,744 cells after synthesis, 11,408 of them registers.
+33,397 cells after synthesis, 11,409 of them registers.
 
 Slice
 -----
@@ -1133,6 +1133,9 @@ scan I/O       one flop each way on the 32 slice chains              0      64
 total                                                                10,700 11,408
 ============== ===================================================== ====== ======
 
+The built figures are those of release 1.0; release 1.1 has 11,409 flops, and
+the ECO of release 1.2 adds none.
+
 The plan had one router register per slice and a two-entry slice buffer in the
 north strip. The column buffers and route registers add about 2,900 flops to
 the router, and a north register of one entry per slice saves about 2,500 in
@@ -1145,15 +1148,19 @@ slice                 5,958 flops, 18,028 standard cells and 8 SRAMs after
                       synthesis, 23,893 instances with the SRAMs after routing
                       (taps and fill not counted), 9,428 um² of cells, taps and
                       SRAMs at placement in 126.52 x 139.86 um
-top                   11,408 flops and 30,744 cells after synthesis, against
-                      about 10,700 flops, 17,000 instances and 4,500 um²
-                      planned
+top                   11,409 flops and 33,397 cells after synthesis in release
+                      1.1 (30,744 in 1.0, before each launch port selected its
+                      beat in two halves), against about 10,700 flops, 17,000
+                      instances and 4,500 um² planned
+ECO of release 1.2    92 cells added to 1.1's routed top (84 by the ECO, 8
+                      buffers by its repair), no register; the patched RTL
+                      synthesizes to 33,480 cells with the same 11,409 flops
 unit                  563.33 x 375.30 um, 0.211 mm², 64 SRAMs
 ===================== ==========================================================
 
 The top's synthesized cells exceed the 17,000 instances planned but stay
-inside the specification's ceiling of 34,000, which leaves about 3,300 for the
-buffers of placement, the clock tree and hold repair.
+inside the specification's ceiling of 34,000, by 603 cells in 1.1 and 520 for
+the patched RTL of 1.2.
 
 Scheduler rate model
 --------------------

@@ -16,6 +16,23 @@ rgu,setup_slack_ns,0.053407
 rgu,synth_cells,33397
 rgu,timed_endpoints,53168
 rgu,wire_length_um,1.46035e+06
+rgu_eco,bench_launch_latency_cycles,11
+rgu_eco,bench_slice_read_beats_per_cycle,0.918
+rgu_eco,bench_slice_write_beats_per_cycle,0.914
+rgu_eco,bench_unit_read_beats_per_cycle,1.969
+rgu_eco,bench_unit_write_beats_per_cycle,2
+rgu_eco,cell_area_um2,8008.37
+rgu_eco,core_area_um2,207381
+rgu_eco,die_area_um2,211417
+rgu_eco,excepted_endpoints,332
+rgu_eco,exceptions,4
+rgu_eco,hold_slack_ns,0.006706
+rgu_eco,multicycles,3
+rgu_eco,period_ns,0.909
+rgu_eco,power_mw,532.294
+rgu_eco,setup_slack_ns,0.038838
+rgu_eco,synth_cells,33480
+rgu_eco,wire_length_um,1.46624e+06
 rgu_slice,bench_launch_latency_cycles,11
 rgu_slice,bench_slice_read_beats_per_cycle,0.918
 rgu_slice,bench_slice_write_beats_per_cycle,0.914
