@@ -14,7 +14,7 @@ ECO_FINAL   = $(ECO_BUILD)/final
 ECO_RUN     = build/signoff/rgu_eco
 
 .PHONY: eco-source eco-synth eco-layout eco-final signoff-eco checks-eco views-eco check-views-eco compare-views-eco \
-        views-check-eco
+        views-check-eco picture-eco
 
 # Sources of release 1.1 with the patch applied, in a copy; a patch that no longer applies stops here
 eco-source: $(ECO_BUILD)/source.done
@@ -116,3 +116,10 @@ views-check-eco:
 	$(MAKE) --no-print-directory check-views-eco || status=1; \
 	$(MAKE) --no-print-directory compare-views-eco || status=1; \
 	exit $$status
+
+# The ECO's cells in the south strip, over the cells of release 1.1
+picture-eco: $(ECO_BUILD)/rgu_eco_cells.png
+
+$(ECO_BUILD)/rgu_eco_cells.png: $(ECO_FINAL)/rgu.gds eco/picture.py
+	python3 eco/picture.py --def $(ECO_FINAL)/rgu.def --start $(TOP_FINAL)/rgu.def --new-cells 92 \
+	  $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $@
