@@ -32,6 +32,7 @@ rgu_eco,period_ns,0.909
 rgu_eco,power_mw,532.294
 rgu_eco,setup_slack_ns,0.038838
 rgu_eco,synth_cells,33480
+rgu_eco,timed_endpoints,53168
 rgu_eco,wire_length_um,1.46624e+06
 rgu_slice,bench_launch_latency_cycles,11
 rgu_slice,bench_slice_read_beats_per_cycle,0.918

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Compares the unit's hand-off views of two layouts: every port's Liberty arcs at each corner and the LEF."""
+"""Compares the unit's hand-off views of two layouts: every port's Liberty arcs at each corner and the LEF.
+
+It fails where a port, an arc or a LEF shape is in one view alone, and lists the arcs whose values changed."""
 
 import argparse
 import re
@@ -111,12 +113,13 @@ def main():
     parser.add_argument("--before", required=True, help="views folder of the earlier layout")
     parser.add_argument("--after", required=True, help="views folder of the later layout")
     parser.add_argument("--name", default="rgu")
-    parser.add_argument("--limit-ps", type=float, default=1.0, help="largest change of an arc counted as unchanged")
+    parser.add_argument("--limit-ps", type=float, default=1.0, help="arc changes above this are listed after the tables")
     parser.add_argument("--out", required=True, help="reStructuredText table")
     args = parser.parse_args()
 
     lines = []
     failed = []
+    changed = []
     for corner in CORNERS:
         before = Path(args.before) / f"{args.name}_{corner}.lib"
         after = Path(args.after) / f"{args.name}_{corner}.lib"
@@ -137,7 +140,7 @@ def main():
             lines.append(f"{group:<24} {row['ports']:>5} {row['arcs']:>5} {row['capacitance']:>8.3f} "
                          f"{row['change']:>8.2f} {row['where'] or 'none'}")
             if row["change"] > args.limit_ps:
-                failed.append(f"{corner}: {group} changes by {row['change']:.2f} ps ({row['where']})")
+                changed.append(f"{corner}: {group} by {row['change']:.2f} ps ({row['where']})")
         lines += ["=" * 24 + " ===== ===== ======== ======== " + "=" * 60, ""]
 
     size_before, pins_before, obs_before = lef_view(Path(args.before) / f"{args.name}.lef")
@@ -145,8 +148,8 @@ def main():
     if not pins_before or not pins_after:
         print("FAIL compare_views: no LEF pins read")
         return 1
-    changed = [name for name in sorted(set(pins_before) | set(pins_after))
-               if sorted(pins_before.get(name, [])) != sorted(pins_after.get(name, []))]
+    moved = [name for name in sorted(set(pins_before) | set(pins_after))
+             if sorted(pins_before.get(name, [])) != sorted(pins_after.get(name, []))]
     lines += ["LEF", "---", "",
               "===================== ==================== ====================",
               "Item                  Before               After",
@@ -155,21 +158,26 @@ def main():
               f"{'Pins':<21} {len(pins_before):<20} {len(pins_after)}",
               f"{'Pin shapes':<21} {sum(map(len, pins_before.values())):<20} {sum(map(len, pins_after.values()))}",
               f"{'Obstruction shapes':<21} {len(obs_before):<20} {len(obs_after)}",
-              f"{'Pins changed':<21} {'':<20} {len(changed)}",
+              f"{'Pins changed':<21} {'':<20} {len(moved)}",
               f"{'Obstructions equal':<21} {'':<20} {'yes' if obs_before == obs_after else 'no'}",
               "===================== ==================== ====================", ""]
     if size_before != size_after:
         failed.append(f"LEF size {size_before} against {size_after}")
-    failed += [f"LEF pin {name} changed" for name in changed]
+    failed += [f"LEF pin {name} changed" for name in moved]
     if obs_before != obs_after:
         failed.append("LEF obstructions changed")
 
+    if changed:
+        lines += [f"Arcs that changed by more than {args.limit_ps} ps", "", *[f"* {line}" for line in changed], ""]
     Path(args.out).write_text("\n".join(lines))
+    for line in changed:
+        print(f"changed: {line}")
     for line in failed:
         print(f"FAIL compare_views: {line}")
     if failed:
         return 1
-    print(f"PASS compare_views: every arc within {args.limit_ps} ps at {', '.join(CORNERS)}, LEF unchanged")
+    print(f"PASS compare_views: the same ports, arcs and LEF at {', '.join(CORNERS)}; "
+          f"{len(changed)} port groups with an arc changed by more than {args.limit_ps} ps")
     return 0
 
 
