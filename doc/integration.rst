@@ -224,6 +224,37 @@ format and opcodes are given in *Interface of the record gather unit*, section
 Configuration packets. After reset each node has 32 lanes by 16 dwords, and
 all eight slices are enabled.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one rule for software. A slice mask packet (opcode 0x02)
+whose mask equals the applied mask now changes nothing: it stops no port,
+closes no group and keeps the node map (*Interface of the record gather unit*,
+Configuration packets). Releases 1.0 and 1.1 ran the whole mask change on such
+a packet, which drained the unit and launched every open group with
+``lchN_partial = 1``. A driver that writes the mask at the start of every
+dispatch therefore no longer cuts its groups short. Software that resent the
+applied mask to drain the unit sends a flush of all nodes (opcode 0x04)
+instead, which closes the same groups but leaves the ports open. Where it must
+also hold new records back until every earlier group has launched, it waits
+for those groups' last launch beats, or changes the mask to another value and
+back. A packet with a different mask that is not zero runs the mask change as
+before, and every packet is still taken alone and ordered against the other
+port.
+
+The change is a functional ECO on 1.1's signed-off layout. The outline, the
+pins, the clock tree, the scan chains and the place of every cell of 1.1 are
+unchanged, and 92 cells were added to the top's own logic. The views have the
+same ports, arcs and abstract as 1.1's. The routing around the new cells moved
+port arcs by up to 6.9 ps at SS (``prd1_data`` setup) and 9.5 ps at TT
+(``prd0_ready``), and the minimum period of ``clk`` by 14.8 ps, since the
+block's worst internal path now has +38.8 ps at SS (``runs/views_eco.rst``). On
+the board design of the read-back, the budgets keep +96.3 ps of setup at SS and
++23.1 ps of hold at FF. The block's constraints gain one exception inside the
+block (``eco/rgu_eco.sdc``, a two-cycle path from the applied mask through the
+new compare), which the views' SDC carries. Release 1.2's views are written by
+``make views-eco`` to ``build/eco/views``, with the same names as those of 1.1.
+
 Sign-off status
 ---------------
 

@@ -124,4 +124,25 @@ R40  both       6421798 make signoff     +53.4     0         +6.7     16       0
                         checkout, the
                         1.1 release run;
                         views PASS
+R41  both       df9045f make signoff     --        --        --       16       --    149,802        ``eco.rst``
+                        from a clean
+                        checkout: both
+                        layouts equal
+                        R40's; stopped
+                        at the lock
+R42  ECO        6c0a74c ECO trials on    +38.8     0         +6.7     --       0     149,814        ``eco.rst``
+                        R40's layout,
+                        sign-off timing
+                        of the fourth
+R43  all        eb7b172 make signoff     --        --        --       --       --    --             ``release.rst``
+                        from a clean
+                        checkout,
+                        stopped: no
+                        record rows for
+                        the ECO level
+R44  ECO        6c0a74c sign-off of the  +38.8     0         +6.7     --       0     149,814        ``eco.rst``
+                        ECO on R40's
+                        layout, without
+                        drc and lvs;
+                        figures recorded
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
