@@ -78,7 +78,7 @@ The compare of the field with the applied mask adds about 200 ps to the decode
 of a packet, which had 136 ps to spare at its worst input in 1.1. The taps
 beside the route registers start the compare at the register rather than at the
 end of the write columns' buffer tree, which leaves the new paths from the
-route registers with +38.8 ps at SS in sign-off's timing (run E3 in *Runs*).
+route registers with +38.8 ps at SS in sign-off's timing (R42, trial 4, and R45 in *Runs*).
 
 The applied mask is quasi-static. It changes only at the edge that ends a mask
 change, and the router then stays held for the three cycles of the settle
