@@ -145,4 +145,13 @@ R44  ECO        6c0a74c sign-off of the  +38.8     0         +6.7     --       0
                         layout, without
                         drc and lvs;
                         figures recorded
+R45  all        4ad0f25 make signoff     +38.8     0         +6.7     16       0     149,814        ``release.rst``
+                        from a clean
+                        checkout, the
+                        1.2 release run:
+                        slice and 1.1
+                        PASS, ECO level
+                        failed record
+                        alone; views
+                        PASS
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -30,16 +30,16 @@ gate take four levels of logic, about 200 ps. The trials found where that time
 can come from.
 
 ==== ============================================= ============ ============ ===========================================
-Try  Compare                                        Setup before Setup after  Outcome
-                                                    repair       repair
+Try  Compare                                       Setup before Setup after  Outcome
+                                                   repair       repair
 ==== ============================================= ============ ============ ===========================================
-1    on the decode's side, fed by the mask and      -646.3       --           the mask registers' weak outputs drove
-     field registers' own outputs                                             47 fF over 120 um (762 ps slew); stopped
-2    on the decode's side, fed by the decode's own  -285.0       --           repair added 146 buffers, resized 129
-     field nets, the mask through a buffer                                    cells and still missed; stopped
-3    fed by taps beside the route registers, RVT,   -224.5       +8.9         sign-off +12.3 ps at SS, short of +20
+1    on the decode's side, fed by the mask and     -646.3       --           the mask registers' weak outputs drove
+     field registers' own outputs                                            47 fF over 120 um (762 ps slew); stopped
+2    on the decode's side, fed by the decode's own -285.0       --           repair added 146 buffers, resized 129
+     field nets, the mask through a buffer                                   cells and still missed; stopped
+3    fed by taps beside the route registers, RVT,  -224.5       +8.9         sign-off +12.3 ps at SS, short of +20
      the mask path a two-cycle path
-4    as 3, with SLVT taps and gates, XOR2x2,        +13.5        +37.7        sign-off +38.8 ps at SS; kept
+4    as 3, with SLVT taps and gates, XOR2x2,       +13.5        +37.7        sign-off +38.8 ps at SS; kept
      OR4x2, two copies of keep, AND2x6
 ==== ============================================= ============ ============ ===========================================
 
@@ -75,18 +75,18 @@ cells of trial 4:
 ================================ ======= ========================================== ======================
 Cells                            Count   Place                                      Why there
 ================================ ======= ========================================== ======================
-``mask_copy_buffer_*``           8       beside the mask registers, x 333 to 360 um the registers' outputs
+``mask_copy_buffer_*``           8       beside the mask registers, x 335 to 370 um the registers' outputs
                                                                                     are weak
-``mask_repeat_p_tap_*``          32      beside each route register, x 80 (port 0)  the compare starts at
-                                         and 208 um (port 1)                        the register
+``mask_repeat_p_tap_*``          32      beside each route register, x 49 to 125 um the compare starts at
+                                         (port 0) and 206 to 221 um (port 1)        the register
 ``mask_repeat_p_compare_*``,     2 x 14  among each port's decode loads, around     the decode's inputs
-the OR4 gates and ``keep``               216.5 and 249.5 um, 13 to 15 um up        have the least time
+the OR4 gates and ``keep``               216.5 and 249.5 um, 13 to 15 um up         have the least time
 ``mask_field_p_b_gate``          16      at the mean of their two decode loads      short gated nets
 repair buffers                   8       on the changed nets                        slew and setup repair
 ================================ ======= ========================================== ======================
 
 Every cell took the place of filler cells in the nearest free row span, within
-1.2 um of its aim. 117 fillers were removed and 225 placed in the gaps
+1.5 um of its aim. 117 fillers were removed and 225 placed in the gaps
 afterwards, and sign-off's frozen check counts none of them.
 
 R44: sign-off of the ECO on R40's layout
