@@ -258,10 +258,13 @@ new compare), which the views' SDC carries. Release 1.2's views are written by
 Sign-off status
 ---------------
 
-Release 1.1 is signed off. One run of ``make signoff`` from a clean checkout
-(R40, commit 6421798) rebuilt both levels to GDS and gave SIGNOFF PASS at the
-slice and at the top, and every one of the project's own checks passed. Nothing
-is on the pending list, the release bars of the sign-off command passed at
-both levels, and the hand-off views pass their read-back. Measured results against every target are in the
-README of the project, section Targets and results, and the run in
-``runs/release.rst``.
+Release 1.2 is signed off at each level. One run of ``make signoff`` from a
+clean checkout (R45, commit 4ad0f25) rebuilt the slice, 1.1's top and the ECO
+to GDS and gave SIGNOFF PASS at the slice and at 1.1's top. At the ECO'd top
+every check passed but the record, for one figure that ``runs/signoff.csv``
+lacked; with it recorded, the release bars of the sign-off command gave
+SIGNOFF PASS at the ECO'd top (31 checks) and at the slice on R45's build.
+Every one of the project's own checks passed on both tops, and the hand-off
+views of the ECO'd top pass their read-back. Nothing is on the pending list.
+Measured results against every target are in the README of the project,
+section Targets and results, and the run in ``runs/release.rst``.

@@ -114,12 +114,13 @@ Release bars
     signoff run signoff/rgu_slice.toml --release -j 3 --out build/signoff/release_rgu_slice
     SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The ECO level's release bars (``signoff run signoff/rgu_eco.toml --release -j 4
---out build/signoff/release_rgu_eco``) started at 10:59 UTC on R45's build and
-were still in drc when this record was written; every check that had ended by
-then had passed. Those of 1.1's top started at 11:45 and were stopped at 12:44,
-to give their cores to the ECO level's; R40's passed on a top that R45 rebuilt
-byte for byte.
+    signoff run signoff/rgu_eco.toml --release -j 4 --out build/signoff/release_rgu_eco
+    SIGNOFF PASS rgu_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO level's ran from 10:59 to 13:22 UTC on R45's build, in the clone, which
+had taken 1518c70 (the recorded ``timed_endpoints``) before their record check.
+Those of 1.1's top started at 11:45 and were stopped at 12:44, to give their
+cores to the ECO level's; R40's passed on a top that R45 rebuilt byte for byte.
 
 CI
 ~~

@@ -18,8 +18,8 @@ along the channel between the rows. The 92 cells of 1.2's ECO sit in the south
 strip (`runs/rgu_eco_cells.png`), and the routed slice is in
 `runs/rgu_slice_routed.png`.
 
-**Status: release 1.2; signed off at the slice and at 1.1's top, and at the
-ECO'd top every check but the record passed.** Release 1.2 changes one rule: a slice mask packet whose mask equals
+**Status: release 1.2, signed off at each level, by two runs at the ECO
+level.** Release 1.2 changes one rule: a slice mask packet whose mask equals
 the applied mask changes nothing, where 1.0 and 1.1 drained the unit on it
 (`doc/interface.rst`, Configuration packets). It is a functional ECO on 1.1's
 signed-off layout (`doc/eco.rst`): 1.1's RTL, constraints and flow stay as
@@ -31,8 +31,9 @@ any of its cells. One run of `make signoff` from a clean checkout (R45,
 slice (`rgu_slice`) and at 1.1's top (`rgu`). At the ECO'd top (`rgu_eco`) 30
 checks passed and the record check failed, because `runs/signoff.csv` lacked
 one of the level's figures (`timed_endpoints`), which was then recorded at
-1518c70. The release bars of the sign-off command passed at the slice on R45's
-build; those of the ECO level were still running when this was written. Every
+1518c70. With it, the release bars of the sign-off command (`signoff run
+--release`) gave SIGNOFF PASS at the ECO level and at the slice on R45's build;
+those of 1.1's top passed on R40, whose top R45 rebuilt byte for byte. Every
 own check of the project passed at both tops in R45; the comparison of the
 views, new in 1.2, failed at its first limit of 1 ps on port arcs and now lists
 them (`runs/views_eco.rst`).
@@ -104,7 +105,7 @@ first table holds the targets of release 1.2's ECO, on the ECO'd top
 
 | Target of 1.2 | Limit or aim | Measured | Run (commit) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at `rgu_slice`, `rgu` and `rgu_eco` | `rgu_slice` PASS (29), `rgu` PASS (30); `rgu_eco` 30 passed, record failed (a missing row, since added); release bars: slice PASS, ECO level still running | R45 (4ad0f25) |
+| Sign-off | SIGNOFF PASS at `rgu_slice`, `rgu` and `rgu_eco` | `rgu_slice` PASS (29), `rgu` PASS (30); `rgu_eco` 30 passed, record failed (a missing row, since added); release bars PASS at `rgu_eco` (31 checks) and `rgu_slice` on R45's build | R45 (4ad0f25) |
 | Own checks on the ECO'd unit | every one passing | clock tree, flat timing, power at three loads, VT share (SLVT 9.0% of the top), gated flops (99.00%), SRAM enables, scan shift (36 chains, 59,089 flops), four-state reset and DEF wires all PASS; the views' read-back PASS; the views' comparison failed at its first 1 ps limit on port arcs and now lists them (`runs/views_eco.rst`) | R45 (4ad0f25) |
 | `frozen` at `rgu_eco` | PASS, `cells_moved` 0 | PASS 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 0 moved, 0 removed, 0 resized | R45 (4ad0f25) |
 | ECO size | at most 200 added cells, 500 rerouted nets | 92 cells added (84 and 8 repair buffers), 376 nets rerouted | R45 (4ad0f25) |
