@@ -49,7 +49,7 @@ listed in `runs/freeze.rst`.
 
 | | 1.0 | 1.1 | 1.2 |
 |---|---|---|---|
-| Commit | 6d5b739 | 26cdbf1 | the commit that records R45 (below) |
+| Commit | 6d5b739 | 26cdbf1 | 3412638 |
 | Release run | R26, c187f0b | R40, 6421798 | R45, 4ad0f25 |
 | Top hold cells | 9,037 | 1,222 | 1,222 |
 | Top's own standard cells, area | 56,300, 8,604.42 um2 | 47,514, 7,996.11 um2 | 47,606, 8,008.37 um2 |
@@ -58,7 +58,7 @@ listed in `runs/freeze.rst`.
 Each release builds from its commit, with the tools of `tools/README.rst`:
 
     git clone <this repository> rgu && cd rgu
-    git checkout 26cdbf1        # 6d5b739 for 1.0; for 1.2 the commit that records R45
+    git checkout 3412638        # 26cdbf1 for 1.1, 6d5b739 for 1.0
     mkdir build                 # or a link to an empty folder
     make signoff
 
