@@ -56,7 +56,8 @@
       "+test=errors",
       "+test=slots",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mask_repeat"
     ]
   },
   "spec": "doc/interface.rst",

@@ -242,7 +242,8 @@ class Unit:
             return [(slice_of(node, self.mask), SliceBeat(True, False, node, 0, 0, 0, 0, 0))]
         if opcode in (OP_FLUSH_ALL, OP_SLICE_MASK):
             mask = word >> 8 & 0xFF
-            if opcode == OP_SLICE_MASK and mask == 0:
+            # A mask packet of zero or of the applied mask changes nothing.
+            if opcode == OP_SLICE_MASK and mask in (0, self.mask):
                 return []
             flushes = [(s, SliceBeat(True, True, 0, 0, 0, 0, 0, 0))
                        for s in range(SLICES) if self.mask >> s & 1]

@@ -9,6 +9,8 @@
 // when that half is already waiting. A packet is taken alone and only once the
 // other port holds no record, and a flush packet then holds both ports until
 // its flush beat has entered the column of its slice, or of every enabled one.
+// A mask packet that repeats the applied mask reads as a zero mask, which
+// changes nothing.
 module rgu_router
   import rgu_pkg::*;
   import rgu_top_pkg::*;
@@ -85,6 +87,8 @@ module rgu_router
   write_beat_t           column_beat [SLICES];
   logic [1:0]            take_flush;
   logic [1:0]            take_every;
+  logic [1:0]            mask_repeat;
+  logic [7:0]            packet_field [2];
 
   // node lookup of the heads
   always_comb begin
@@ -148,7 +152,10 @@ module rgu_router
       formed[port].dwords    = route_dwords[port];
       formed[port].data      = route_beat[port].data;
 
-      take_every[port] = (route_beat[port].data[7:0] == OP_FLUSH_ALL) | ((route_beat[port].data[7:0] == OP_SLICE_MASK) & (route_beat[port].data[15:8] != '0));
+      mask_repeat[port]  = (route_beat[port].data[7:0] == OP_SLICE_MASK) & (route_beat[port].data[15:8] == mask);
+      packet_field[port] = route_beat[port].data[15:8] & {8{~mask_repeat[port]}};
+
+      take_every[port] = (route_beat[port].data[7:0] == OP_FLUSH_ALL) | ((route_beat[port].data[7:0] == OP_SLICE_MASK) & (packet_field[port] != '0));
       take_flush[port] = (route_beat[port].data[7:0] == OP_FLUSH_NODE) | take_every[port];
     end
   end
@@ -165,9 +172,13 @@ module rgu_router
   // packet still held after this edge
   assign packet_held = is_packet & ~packet_pop;
 
+  // The compare with the applied mask is timed over two cycles, so no packet is taken in the
+  // cycle after the mask changes (the change's settle wait holds the router longer).
+  assert property (@(posedge clk) disable iff (!rst_n) packet_turn |-> $stable(mask));
+
   assign packet_opcode = packet_port ? route_beat[1].data[7:0] : route_beat[0].data[7:0];
-  assign packet_node   = packet_port ? route_beat[1].data[13:8] : route_beat[0].data[13:8];
-  assign packet_mask   = packet_port ? route_beat[1].data[15:8] : route_beat[0].data[15:8];
+  assign packet_node   = packet_port ? packet_field[1][5:0] : packet_field[0][5:0];
+  assign packet_mask   = packet_port ? packet_field[1] : packet_field[0];
   assign packet_lanes  = packet_port ? route_beat[1].data[21:16] : route_beat[0].data[21:16];
   assign packet_dwords = packet_port ? route_beat[1].data[28:24] : route_beat[0].data[28:24];
 

@@ -88,6 +88,7 @@ module rgu_tb;
   longint   max_cycles = 250000;
   int       max_errors = 1;
   int       reset_edges_min = 8;
+  int       packet_hold_limit = 4;
 
   rgu_rng   rng;
   rgu_model model;
@@ -147,6 +148,10 @@ module rgu_tb;
   int       tb_lanes [64];
   int       tb_dwords [64];
   bit [7:0] tb_mask = 8'hFF;
+
+  // beats valid in the first cycle after the next reset, in place of the usual records
+  item_t    reset_beat [2];
+  bit       reset_beat_set [2] = '{0, 0};
 
   // stream traffic for the rate runs
   int       stream_nodes [2][$];
@@ -441,6 +446,16 @@ module rgu_tb;
     quiet();
   endtask
 
+  // An unchanged mask closes nothing, so a flush of all nodes sent the same way
+  // takes its place. The model orders both ports around it as around a mask change.
+  task automatic flush_barrier(int p);
+    quiet();
+    model.quiet_flush = 1;
+    send_packet(p, flush_all_packet());
+    wait_sent(p);
+    quiet();
+  endtask
+
   task automatic wait_launched(int limit = 20000);
     int waited = 0;
     while (model.pending_count() != 0 || lch_active[0] || lch_active[1]) begin
@@ -464,7 +479,7 @@ module rgu_tb;
     feed[1] = 0;
     all_ready();
     wait_both_sent(limit);
-    barrier(rng.below(2), mask_packet(tb_mask));
+    flush_barrier(rng.below(2));
     wait_launched(limit);
     cycles(20);
   endtask
@@ -474,7 +489,8 @@ module rgu_tb;
   endtask
 
   task automatic set_mask(int p, bit [7:0] enables);
-    barrier(p, mask_packet(enables));
+    if (enables == tb_mask) flush_barrier(p);
+    else barrier(p, mask_packet(enables));
   endtask
 
   task automatic case_start(string name);
@@ -508,6 +524,12 @@ module rgu_tb;
       for (int p = 0; p < 2; p++) begin
         current[p] = record_item(6'(8 * p + 1), 10'(p), 3 + p, p[0], rng.data(), 0);
         holding[p] = 1;
+      end
+    for (int p = 0; p < 2; p++)
+      if (reset_beat_set[p]) begin
+        current[p] = reset_beat[p];
+        holding[p] = 1;
+        reset_beat_set[p] = 0;
       end
     for (int p = 0; p < 2; p++) drive_port(p);
     rst_n = 1'b1;
@@ -981,7 +1003,7 @@ module rgu_tb;
           send_packet(pp, data, 3);
           send(rp, r);
           wait_both_sent();
-          barrier(pp, mask_packet(tb_mask));
+          flush_barrier(pp);
           wait_launched(600);
         end
     set_mask(0, 8'hFF);
@@ -1070,7 +1092,7 @@ module rgu_tb;
     drain();
   endtask
 
-  // a mask packet on one port while the other port's beats wait for a slot in a full
+  // a mask change on one port while the other port's beats wait for a slot in a full
   // slice; they were taken before the packet, so they launch under the old mask
   task automatic case_mask_after_held_record();
     for (int round = 0; round < 4; round++) begin
@@ -1091,7 +1113,7 @@ module rgu_tb;
       lch_percent[0] = 2;
       lch_percent[1] = 2;
       quiet(12, 60000);
-      send_packet(1 - p, mask_packet(8'hFF));
+      send_packet(1 - p, mask_packet(tb_mask == 8'hFF ? 8'h7F : 8'hFF));
       wait_sent(1 - p, 60000);
       all_ready();
       wait_launched();
@@ -1553,6 +1575,301 @@ module rgu_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- mask repeats
+
+  int ready_low_count [2];
+  int ready_low_longest [2];
+
+  // ready of both ports from the cycle after a transfer on, as the edges will sample it
+  task automatic watch_ready(int span);
+    int run [2] = '{0, 0};
+    for (int p = 0; p < 2; p++) begin
+      ready_low_count[p] = 0;
+      ready_low_longest[p] = 0;
+    end
+    repeat (span) begin
+      for (int p = 0; p < 2; p++)
+        if (prd_ready[p] !== 1'b1) begin
+          ready_low_count[p]++;
+          run[p]++;
+          if (run[p] > ready_low_longest[p]) ready_low_longest[p] = run[p];
+        end else run[p] = 0;
+      cycles(1);
+    end
+  endtask
+
+  // An unchanged mask may hold only the other port, and only until the router has
+  // taken it. The limit is one cycle above what a sleeping unit needs.
+  function automatic void check_ready(int p, bit change, string name);
+    if (change)
+      check(ready_low_count[p] != 0 && ready_low_count[1 - p] != 0,
+            $sformatf("%s: mask change on port %0d left ready high (port 0 low %0d, port 1 low %0d cycles)", name, p,
+                      ready_low_count[0], ready_low_count[1]));
+    else begin
+      check(ready_low_count[p] == 0,
+            $sformatf("%s: ready of port %0d low for %0d cycles after its unchanged mask packet", name, p,
+                      ready_low_count[p]));
+      check(ready_low_count[1 - p] != 0 && ready_low_longest[1 - p] <= packet_hold_limit,
+            $sformatf("%s: ready of port %0d low for %0d cycles after an unchanged mask packet on port %0d", name,
+                      1 - p, ready_low_longest[1 - p], p));
+    end
+  endfunction
+
+  // One mask packet on a quiet unit, nothing behind it. A change of 2 accepts
+  // either outcome and checks the one that ready shows.
+  task automatic send_watched(int p, bit [7:0] enables, int change, string name);
+    quiet();
+    present(p, packet_item(rng, mask_packet(enables), 0));
+    tb_mask = enables;
+    wait_sent(p);
+    watch_ready(40);
+    $display("%s: mask %h on port %0d, ready low %0d / %0d cycles, longest %0d / %0d", name, enables, p,
+             ready_low_count[0], ready_low_count[1], ready_low_longest[0], ready_low_longest[1]);
+    check_ready(p, change == 2 ? ready_low_count[p] != 0 : change[0], name);
+  endtask
+
+  task automatic send_lanes(int p, int node, int tag, int first, int last, bit half);
+    for (int l = first; l <= last; l++) send(p, record_item(6'(node), 10'(tag), l, half, rng.data(), 0));
+  endtask
+
+  task automatic case_repeat_mid_group();
+    case_start("mask_repeat_mid_group");
+    set_mask(0, 8'hFF);
+    set_size(0, 3, 16, 12);
+    set_size(1, 12, 8, 4);
+    wait_both_sent();
+    send_lanes(0, 3, 50, 0, 7, 1'b0);
+    send_lanes(1, 12, 51, 0, 3, 1'b0);
+    send_watched(0, tb_mask, 0, "mask_repeat_mid_group");
+    send_watched(1, tb_mask, 0, "mask_repeat_mid_group");
+    send_lanes(0, 3, 50, 8, 15, 1'b0);
+    send_packet(0, mask_packet(tb_mask));
+    send_lanes(0, 3, 50, 0, 15, 1'b1);
+    send_lanes(1, 12, 51, 4, 7, 1'b0);
+    wait_both_sent();
+    wait_launched(2000);
+    drain();
+  endtask
+
+  // The router takes a beat one cycle late on a sleeping unit, which shows as one
+  // more cycle of low ready on the other port. An open group keeps the unit awake.
+  task automatic case_repeat_idle();
+    int asleep [2];
+    int awake;
+    case_start("mask_repeat_idle");
+    set_size(0, 2, 8, 1);
+    set_size(1, 13, 8, 1);
+    drain();
+    cycles(100);
+    send_watched(0, tb_mask, 0, "mask_repeat_idle asleep");
+    asleep[1] = ready_low_longest[1];
+    cycles(100);
+    send_watched(1, tb_mask, 0, "mask_repeat_idle asleep");
+    asleep[0] = ready_low_longest[0];
+    check(model.pending_count() == 0 && !lch_active[0] && !lch_active[1], "mask_repeat_idle: launch from an idle unit");
+    send(0, record_item(6'd2, 10'd60, 0, 1'b0, rng.data(), 0));
+    wait_sent(0);
+    cycles(20);
+    send_watched(1, tb_mask, 0, "mask_repeat_idle awake");
+    awake = ready_low_longest[0];
+    check(asleep[0] == awake + 1 && asleep[1] == awake + 1,
+          $sformatf("mask_repeat_idle: other port low %0d and %0d cycles asleep, %0d awake, expected one more asleep",
+                    asleep[0], asleep[1], awake));
+    send_lanes(0, 2, 60, 1, 7, 1'b0);
+    wait_sent(0);
+    wait_launched(2000);
+    cycles(100);
+    wake_pair(1, packet_item(rng, mask_packet(tb_mask), 0), record_item(6'd13, 10'd61, 0, 1'b0, rng.data(), 0),
+              record_item(6'd13, 10'd61, 1, 1'b0, rng.data(), 0));
+    send_lanes(1, 13, 61, 2, 7, 1'b0);
+    wait_sent(1);
+    wait_launched(2000);
+    drain();
+  endtask
+
+  // The mask is 0xFF after reset, so 0xFF valid in the first cycle after it
+  // changes nothing and 0x3C runs a change.
+  task automatic case_repeat_after_reset();
+    item_t r;
+    case_start("mask_repeat_after_reset");
+    drain();
+    reset_beat[0] = packet_item(rng, mask_packet(8'hFF), 0);
+    reset_beat[1] = record_item(6'd9, 10'd70, 0, 1'b0, rng.data(), 0);
+    reset_beat_set = '{1, 1};
+    apply_reset(reset_edges_min, 0);
+    watch_ready(40);
+    $display("mask_repeat_after_reset: ready low %0d / %0d cycles, longest %0d / %0d", ready_low_count[0],
+             ready_low_count[1], ready_low_longest[0], ready_low_longest[1]);
+    check_ready(0, 0, "mask_repeat_after_reset");
+    for (int l = 0; l < 32; l++)
+      for (int h = 0; h < 2; h++)
+        if (l != 0 || h != 0) send(1, record_item(6'd9, 10'd70, l, h[0], rng.data(), 0));
+    wait_sent(1);
+    wait_launched(2000);
+
+    case_start("mask_change_after_reset");
+    reset_beat[0] = packet_item(rng, mask_packet(8'h3C), 0);
+    r = record_item(6'd17, 10'd71, 5, 1'b1, rng.data(), 0);
+    r.floating = 1;
+    reset_beat[1] = r;
+    reset_beat_set = '{1, 1};
+    apply_reset(reset_edges_min, 0);
+    tb_mask = 8'h3C;
+    watch_ready(40);
+    check_ready(0, 1, "mask_change_after_reset");
+    send_group(1, 17, 72, 3);
+    wait_sent(1);
+    wait_launched(2000);
+    set_mask(1, 8'hFF);
+    drain();
+  endtask
+
+  // Packets of both ports at one edge are taken in either order. With 0x0F
+  // applied, 0xF0 against 0x0F ends either with 0x0F after two changes or with
+  // 0xF0 after one. Masks with the same number of bits map nodes alike, so a
+  // lone 0x0F afterwards tells the two apart: it changes nothing only after the
+  // first. Either way 0x0F is applied after it, which the model also reaches.
+  task automatic case_repeat_both_ports();
+    bit [7:0] pairs [4][2] = '{'{8'hF0, 8'h0F}, '{8'h0F, 8'hF0}, '{8'h0F, 8'h0F}, '{8'hF0, 8'hF0}};
+    for (int round = 0; round < 4; round++) begin
+      case_start($sformatf("mask_repeat_both_ports %h on 0, %h on 1", pairs[round][0], pairs[round][1]));
+      set_mask(round % 2, 8'h0F);
+      set_size(0, 1, 8, 2);
+      set_size(1, 2, 8, 2);
+      wait_both_sent();
+      send_lanes(0, 1, 80 + round, 0, 3, 1'b0);
+      send_lanes(1, 2, 80 + round, 0, 4, 1'b0);
+      quiet();
+      present(0, packet_item(rng, mask_packet(pairs[round][0]), 0));
+      present(1, packet_item(rng, mask_packet(pairs[round][1]), 0));
+      wait_both_sent();
+      if (pairs[round][0] == 8'h0F && pairs[round][1] == 8'h0F) begin
+        // nothing changed, so both groups are still open
+        send_lanes(0, 1, 80 + round, 4, 7, 1'b0);
+        send_lanes(1, 2, 80 + round, 5, 7, 1'b0);
+        wait_both_sent();
+        wait_launched(2000);
+        tb_mask = 8'h0F;
+      end else if (pairs[round][0] == 8'hF0 && pairs[round][1] == 8'hF0) begin
+        // one change, and the second packet matches what it applied
+        wait_launched(2000);
+        send_watched(round % 2, 8'hF0, 0, "mask_repeat_both_ports");
+      end else begin
+        wait_launched(2000);
+        send_watched(round % 2, 8'h0F, 2, "mask_repeat_both_ports");
+        if (ready_low_count[round % 2] == 0) $display("mask_repeat_both_ports: 0x0F after two changes");
+        else $display("mask_repeat_both_ports: 0xF0 after one change");
+      end
+      drain();
+    end
+  endtask
+
+  // A packet that follows a change on the other port is taken after that change
+  // and compares with the mask it applied. It is sent once the change has
+  // stopped the ports, so that it transfers after the change and its own ready
+  // shows whether it runs another.
+  task automatic case_repeat_after_change();
+    bit [7:0] second [2] = '{8'hF0, 8'h0F};
+    for (int round = 0; round < 2; round++) begin
+      int waited = 0;
+      case_start($sformatf("mask_repeat_after_change 0x0F, 0xF0 on 0, %h on 1", second[round]));
+      set_mask(0, 8'h0F);
+      set_size(0, 1, 8, 2);
+      set_size(1, 3, 8, 2);
+      wait_both_sent();
+      send_lanes(0, 1, 90 + round, 0, 2, 1'b0);
+      send_lanes(1, 3, 90 + round, 0, 5, 1'b0);
+      quiet();
+      present(0, packet_item(rng, mask_packet(8'hF0), 0));
+      wait_sent(0);
+      while (prd_ready[0] === 1'b1) begin
+        cycles(1);
+        if (++waited > 20) finish_fail("mask_repeat_after_change: the mask change did not stop port 0");
+      end
+      present(1, packet_item(rng, mask_packet(second[round]), 0));
+      tb_mask = second[round];
+      wait_sent(1);
+      watch_ready(40);
+      $display("mask_repeat_after_change: ready low %0d / %0d cycles, longest %0d / %0d", ready_low_count[0],
+               ready_low_count[1], ready_low_longest[0], ready_low_longest[1]);
+      check_ready(1, second[round] != 8'hF0, "mask_repeat_after_change");
+      wait_launched(2000);
+      // the mask now applied changes nothing in the middle of a group
+      send_lanes(0, 1, 95 + round, 0, 3, 1'b0);
+      send_packet(0, mask_packet(tb_mask));
+      send_lanes(0, 1, 95 + round, 4, 7, 1'b0);
+      wait_sent(0);
+      wait_launched(2000);
+      drain();
+    end
+  endtask
+
+  // an unchanged mask behind a flush of the same port, and beside one of the other
+  task automatic case_repeat_behind_flush();
+    case_start("mask_repeat_behind_flush same port");
+    set_mask(0, 8'hFF);
+    for (int n = 20; n < 24; n++) set_size(n % 2, n, 8, 2);
+    wait_both_sent();
+    send_lanes(0, 20, 100, 0, 3, 1'b0);
+    send_lanes(0, 22, 101, 0, 2, 1'b0);
+    send_lanes(1, 21, 102, 0, 4, 1'b0);
+    quiet();
+    send_packet(0, flush_packet(20));
+    send_packet(0, mask_packet(tb_mask));
+    send_lanes(0, 22, 101, 3, 7, 1'b0);
+    wait_sent(0);
+    send_lanes(1, 21, 102, 5, 7, 1'b0);
+    wait_both_sent();
+    wait_launched(2000);
+
+    case_start("mask_repeat_behind_flush other port");
+    send_lanes(0, 22, 103, 0, 5, 1'b0);
+    send_lanes(1, 21, 104, 0, 3, 1'b0);
+    send_lanes(1, 23, 105, 0, 1, 1'b0);
+    quiet();
+    present(0, packet_item(rng, mask_packet(tb_mask), 0));
+    present(1, packet_item(rng, flush_packet(21), 0));
+    wait_both_sent();
+    send_lanes(0, 22, 103, 6, 7, 1'b0);
+    send_lanes(1, 23, 105, 2, 7, 1'b0);
+    wait_both_sent();
+    wait_launched(2000);
+    drain();
+  endtask
+
+  // A changed mask still drains, and afterwards nodes 1 and 5 share slice 1, so a
+  // ninth group there evicts the oldest.
+  task automatic case_change_drains();
+    int evictions = model.evictions;
+    case_start("mask_change_drains");
+    set_mask(0, 8'hFF);
+    set_size(0, 1, 8, 2);
+    set_size(0, 5, 8, 1);
+    set_size(1, 6, 8, 2);
+    wait_both_sent();
+    send_lanes(0, 1, 110, 0, 3, 1'b0);
+    send_lanes(1, 6, 111, 0, 2, 1'b0);
+    send_watched(0, 8'h0F, 1, "mask_change_drains");
+    wait_launched(2000);
+    for (int t = 0; t < 8; t++) send(0, record_item(6'd1, 10'(120 + t), 0, 1'b0, rng.data(), 0));
+    send(0, record_item(6'd5, 10'd128, 0, 1'b0, rng.data(), 0));
+    wait_sent(0);
+    wait_launched(2000);
+    check(model.evictions == evictions + 1, "mask_change_drains: bench expects one eviction under the new node map");
+    set_mask(1, 8'hFF);
+    drain();
+  endtask
+
+  task automatic run_mask_repeat();
+    case_repeat_mid_group();
+    case_repeat_idle();
+    case_repeat_after_reset();
+    case_repeat_both_ports();
+    case_repeat_after_change();
+    case_repeat_behind_flush();
+    case_change_drains();
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1595,6 +1912,7 @@ module rgu_tb;
       "errors":     run_errors();
       "slots":      run_slots();
       "random":     run_random();
+      "mask_repeat": run_mask_repeat();
       default:      finish_fail($sformatf("unknown test %s", test));
     endcase
     drain();

@@ -171,6 +171,7 @@ package rgu_tb_pkg;
     int        evictions;
     longint    cycle;
     bit        trace;
+    bit        quiet_flush;
 
     function new();
       errors = 0;
@@ -188,6 +189,7 @@ package rgu_tb_pkg;
       end
       mask = 8'hFF;
       epoch = 0;
+      quiet_flush = 0;
       seq[0] = 0;
       seq[1] = 0;
       for (int s = 0; s < 8; s++) begin
@@ -258,8 +260,9 @@ package rgu_tb_pkg;
         end
     endfunction
 
-    // a mask change orders the beats of both ports around it
-    function void mask_change(int port, int at);
+    // A mask change orders the beats of both ports around it, and so does a flush
+    // of all nodes that the bench sends while both ports are quiet.
+    function void close_ordered(int port, int at);
       for (int s = 0; s < 8; s++)
         while (open[s].size() != 0) close(s, 0, 1, port, at, epoch + 1);
       epoch += 2;
@@ -290,8 +293,8 @@ package rgu_tb_pkg;
           end
         end
         8'h02: begin
-          if (data[15:8] != 0) begin
-            mask_change(port, at);
+          if (data[15:8] != 0 && data[15:8] != mask) begin
+            close_ordered(port, at);
             mask = data[15:8];
           end
         end
@@ -304,7 +307,11 @@ package rgu_tb_pkg;
               close(s, i, 1, port, at, epoch);
             end
         end
-        8'h04: flush_everything(port, at);
+        8'h04: begin
+          if (quiet_flush) close_ordered(port, at);
+          else flush_everything(port, at);
+          quiet_flush = 0;
+        end
         default: ;
       endcase
     endfunction

@@ -111,6 +111,84 @@ def test_mask_change_and_dropped_beats():
     assert sum(len(groups) for groups in launched) == 2
 
 
+def test_unchanged_mask_keeps_open_groups():
+    for applied in (0xFF, 0x0F):
+        beats = [] if applied == 0xFF else [model.slice_mask(applied)]
+        beats += [model.node_size(1, 8, 1)] + records(1, 3, range(4))
+        beats += [model.slice_mask(applied)] + records(1, 3, range(4, 8))
+        unit = model.Unit()
+        for beat in beats:
+            unit.take(beat)
+
+        assert unit.mask == applied
+        assert [group.descriptor() for group in unit.launched[1]] == [(1, 3, 8, 1, 0xFF, False)]
+
+
+def test_unchanged_mask_after_reset():
+    unit = model.Unit()
+    for beat in records(9, 1, [0]) + [model.slice_mask(0xFF)]:
+        unit.take(beat)
+    assert unit.mask == 0xFF
+    assert sum(len(groups) for groups in unit.launched) == 0
+    assert [group.group for group in unit.slices[1].open] == [1]
+
+    unit = model.Unit()
+    for beat in records(9, 1, [0]) + [model.slice_mask(0x3C)] + records(9, 2, [0]):
+        unit.take(beat)
+    assert unit.mask == 0x3C
+    assert [group.descriptor() for group in unit.launched[1]] == [(9, 1, 32, 16, 0x1, True)]
+    assert [group.group for group in unit.slices[3].open] == [2]
+
+
+def test_mask_compares_with_last_applied_mask():
+    # a group opened between the two packets shows whether the second one ran a change
+    for second, changes in ((0xF0, 1), (0x0F, 2)):
+        beats = [model.slice_mask(0x0F), model.node_size(2, 8, 1), model.slice_mask(0xF0)]
+        beats += records(2, 5, range(3)) + [model.slice_mask(second)]
+        unit = model.Unit()
+        for beat in beats:
+            unit.take(beat)
+
+        assert unit.mask == second
+        closed = [group.descriptor() for groups in unit.launched for group in groups]
+        assert closed == ([] if changes == 1 else [(2, 5, 8, 1, 0x7, True)])
+
+
+def test_mask_packets_at_one_edge_in_either_order():
+    outcomes = set()
+    for first, second in ((0xF0, 0x0F), (0x0F, 0xF0)):
+        unit = model.Unit(0x0F)
+        for beat in records(1, 4, range(3)) + [model.slice_mask(first), model.slice_mask(second)]:
+            unit.take(beat)
+        closed = [group.descriptor() for groups in unit.launched for group in groups]
+        assert closed == [(1, 4, 32, 16, 0x7, True)]
+        outcomes.add(unit.mask)
+    assert outcomes == {0x0F, 0xF0}
+
+
+def test_unchanged_mask_behind_flush():
+    beats = [model.node_size(20, 8, 1), model.node_size(22, 8, 1)]
+    beats += records(20, 1, range(4)) + records(22, 2, range(3))
+    beats += [model.flush_node(20), model.slice_mask(0xFF)] + records(22, 2, range(3, 8))
+    launched = model.run(beats)
+
+    assert [group.descriptor() for group in launched[4]] == [(20, 1, 8, 1, 0x0F, True)]
+    assert [group.descriptor() for group in launched[6]] == [(22, 2, 8, 1, 0xFF, False)]
+
+
+def test_changed_mask_drains_and_moves_nodes():
+    beats = [model.node_size(1, 8, 1), model.node_size(5, 8, 1)] + records(1, 0, range(2))
+    beats += [model.slice_mask(0x0F)]
+    for tag in range(1, 9):
+        beats += records(1, tag, [0])
+    beats += records(5, 9, [0])
+    launched = model.run(beats)
+
+    assert [(group.group, group.partial, group.lane_mask) for group in launched[1]] == [
+        (0, True, 0x3), (1, True, 0x1)]
+    assert sum(len(groups) for groups in launched) == 2
+
+
 def slice_stream(seed, count, nodes):
     rng = random.Random(seed)
     sizes = {node: (rng.choice([8, 9, 12, 32]), rng.randint(1, 16)) for node in nodes}
