@@ -34,9 +34,8 @@ include flow/views.mk
 include scripts/checks.mk
 include flow/ci.mk
 include tb/bench.mk
-include eco/eco.mk
 
-.PHONY: help test ci model model-test model-test-eco bench-slice bench-top bench-eco early mutants mutants-top mutants-slice mutants-eco \
+.PHONY: help test ci model model-test bench-slice bench-top early mutants mutants-top mutants-slice \
         proof-mutant13 coverage-top coverage-slice
 
 help:
@@ -47,8 +46,7 @@ help:
 	@echo "make place-slice / place-top    layout through global placement"
 	@echo "make final-slice views-slice / final-top    each level to GDS, and the slice's views"
 	@echo "make views       hand-off views of the unit and the slice (views-slice, views-top); make check-views reads them back"
-	@echo "make signoff     every level to GDS, the ECO of release 1.2, the sign-off command at each level, and the own checks"
-	@echo "make eco-final   the functional ECO of release 1.2 on the top's final layout (eco/eco.mk)"
+	@echo "make signoff     both levels to GDS, the sign-off command at each level, the own checks and the views"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 
 # Models
@@ -65,17 +63,7 @@ bench-slice:
 bench-top:
 	signoff run signoff/rgu.toml --only lock,design,bench --out build/signoff/bench_top
 
-# The ECO level on its patched copy of the sources; a patch that no longer applies fails here
-model-test-eco: eco-source
-	cd build/eco/source && python3 -m pytest -q tests/model
-
-bench-eco: eco-source
-	signoff run signoff/rgu_eco.toml --only lock,design,bench --out build/signoff/bench_eco
-
-mutants-eco: eco-source
-	signoff run signoff/rgu_eco.toml --only mutants --out build/signoff/mutants_eco -j 8
-
-test: model-test model-test-eco bench-top bench-slice bench-eco
+test: model-test bench-top bench-slice
 
 # Mutants of the RTL, caught by the bench
 mutants-top:
@@ -117,21 +105,20 @@ signoff-slice: final-slice views-slice
 signoff-top: signoff-slice final-top
 	signoff run signoff/rgu.toml -j 8 --out build/signoff/rgu
 
-# The functional ECO of release 1.2 runs on the top's final layout, and its level is signed off
-# beside the top. The own checks read the sign-off runs' databases and parasitics, so they come
-# after the runs, and run even when a level fails; the views of both tops follow.
+# The own checks read the sign-off runs' databases and parasitics, so they come after the runs,
+# and run even when a level fails; the views, their read-back and their comparison follow.
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-top signoff-eco || status=1; \
-	$(MAKE) -k checks checks-eco views-check-eco || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k checks views-check || status=1; \
 	exit $$status
 
 # CI: each step runs even when an earlier one failed, and the last line counts them
-CI_STEPS = model-test model-test-eco bench-top bench-slice bench-eco mutants proof-mutant13 coverage-top coverage-slice ci-flow
+CI_STEPS = model-test bench-top bench-slice mutants proof-mutant13 coverage-top coverage-slice ci-flow
 
-# The three mutant runs side by side, which keeps CI near 20 minutes
-mutants: eco-source
-	$(MAKE) --no-print-directory -j3 mutants-top mutants-slice mutants-eco
+# The two mutant runs side by side
+mutants:
+	$(MAKE) --no-print-directory -j2 mutants-top mutants-slice
 
 ci:
 	@passed=0; failed=0; \

@@ -5,7 +5,7 @@ ifndef PNR_FLOW
 include tools/tools.mk
 endif
 
-# The final layout that the unit's views come from; the ECO's views name its own
+# The final layout that the unit's views come from
 UNIT_VIEWS   ?= $(TOP_BUILD)/views
 UNIT_FINAL   ?= $(TOP_FINAL)
 UNIT_RESULTS ?= $(TOP_ECO_RESULTS)
@@ -23,7 +23,7 @@ view_cells    = $(foreach group,AO_%_$(1)_nldm_211120.lib.gz INVBUF_%_$(1)_nldm_
                 $(VIEW_LIB_DIR)/fakeram_256x64.lib
 view_libraries = $(call view_cells,$(1)) $(SLICE_VIEWS)/rgu_slice_$(call view_role,$(1)).lib
 
-.PHONY: views views-top check-views
+.PHONY: views views-top check-views compare-views views-check
 
 views: views-slice views-top
 
@@ -88,3 +88,20 @@ $(SLICE_VIEWS)/rgu_slice_%.sdc: $(SLICE_VIEWS)/rgu_slice.lef $(SLICE_SDC) flow/v
 check-views:
 	python3 tests/views/read_back.py --views $(UNIT_VIEWS) --slice-views $(SLICE_VIEWS) --work $(UNIT_VIEWS)/read_back \
 	  --tech-lef $(TECH_LEF_ASAP7) --platform $(FLOW_HOME)/platforms/asap7
+
+# Every port's arcs at each corner and the LEF against the views of an earlier release, by default
+# release 1.2's (built from its commit); a missing folder fails the comparison
+VIEWS_BEFORE ?= build/release_1.2/views
+VIEWS_COMPARE = $(UNIT_VIEWS)/compare
+
+compare-views:
+	mkdir -p $(VIEWS_COMPARE)
+	python3 tests/views/compare_views.py --before $(VIEWS_BEFORE) --after $(UNIT_VIEWS) --out $(VIEWS_COMPARE)
+
+# Views of the unit, read back and compared
+views-check:
+	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory compare-views || status=1; \
+	exit $$status
