@@ -54,7 +54,7 @@ model:
 	python3 model/rates.py
 
 model-test:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/views/test_compare_views.py
 
 # Sign-off command on the sources: lock, design and bench
 bench-slice:
