@@ -826,3 +826,81 @@ first cycle after reset. The faults it showed are these.
        ECO'd unit, flat timing included. Records in *Runs*.
      - * ``make views-check-eco``
        * ``make checks-eco``
+
+Spare cells of release 1.3
+--------------------------
+
+The review read the plan's section on spare cells against the requirements
+and the floorplan, with the placement script, and worked the clusters of both
+levels through the placed and routed layouts of the first build with spares.
+It recomputed the contents (36 cells and 4.81 um² a slice cluster, 34 cells
+and 4.56 um² a top cluster), the regions and cluster counts (16 and 35) and the
+distances (at most 24.3 um in the slice and 35.9 um at the top with the
+clusters at their centres), and found them as planned. The faults it showed
+are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The top's detailed placement failed on 49 spares (``SDFHx1`` and
+       ``XOR2x1``, whose shapes reach M2) in ten clusters, for example
+       ``spare_01_flop_0`` at (94.662, 17.010) on the M2 pads of the vias to
+       an M3 supply strap. The placement script avoided fixed cells and
+       blockages only.
+     - high
+     - The script takes the boxes of supply straps on M1 to M3 as occupied,
+       as legalization does.
+     - detailed placement of the top; ``check-spares-top``
+   * - Spare flops marked not to be touched stop the top's restitch of the
+       chains along the tree, which rewires their ``SI`` (ODB-0370), and in
+       the slice repair left 23 slews over the limit on the ``scan_en`` tree,
+       whose branches they load.
+     - high
+     - The spare flops are not marked. The check of the spares holds their
+       places and cells.
+     - ``electrical`` at ``rgu_slice``; ``check-spares-slice``,
+       ``check-spares-top``
+   * - Repair buffers the scan links of spare flops: 22 of the slice's 64 drive
+       a hold buffer on ``QN``.
+     - medium
+     - None in the cells. The links are chain links like any other, and a fix
+       that uses a spare flop takes its ``QN`` off the chain first. The plan
+       says so.
+     - listed in the plan and the release notes
+   * - At the top, 64 of the 140 spare flops hung on leaf gates 113 to 149 um
+       away, over the row B slices, where only M7 is free, on a tree with
+       12 ps left to the 585 ps aim.
+     - medium
+     - The top's spare flops go on the free clock, whose branches reach the
+       strips, the channel and the margins, and the clock trunk script hangs
+       each on the branch of its place.
+     - ``check-clock-tree``; ``clocks`` at ``rgu``
+   * - A spare flop behind a leaf gate loads only when an unrelated enable
+       opens the gate. The same flops left equivalence undecided at 23 of the
+       slice's 64, since behind a shut gate a spare keeps its old value.
+     - medium
+     - The slice's spare flops hang on the branch that feeds the nearest leaf
+       gate (the slice gate or a slot gate), the top's on the free clock. A
+       fix builds its load enable from the cluster's gates.
+     - ``equiv`` at both levels
+   * - The plan's fix procedure left out clearing the mark on the cells and tie
+       nets that a fix uses. The database refuses to rewire a marked pin
+       (ODB-0370, ODB-0372).
+     - low
+     - The plan gives the step.
+     - the next fix
+   * - The plan gave LVT as the threshold of most of the logic, which is RVT
+       at both levels.
+     - low
+     - The plan gives the reason that holds: a spare on a patched path is the
+       faster cell.
+     - none needed
+   * - The scan section still gave 1.1's chain lengths.
+     - low
+     - Brought to 1,506 in the slice and 2,871 or 2,872 at the top.
+     - ``check-floorplan``; ``check-scan-shift``

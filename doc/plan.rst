@@ -852,9 +852,11 @@ few of its links then need hold buffers for the shift.
 ========= ====== ========================================= ======================
 Level     Chains Ports                                     Flops per chain
 ========= ====== ========================================= ======================
-slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   1,489 or 1,490, and 2
-                                                           scan I/O flops
-top       4      ``scan_in[32+i]`` to ``scan_out[32+i]``   2,836
+slice s   4      ``scan_in[4s+i]`` to ``scan_out[4s+i]``   1,506 with 16 spare
+                                                           flops, and 2 scan I/O
+                                                           flops
+top       4      ``scan_in[32+i]`` to ``scan_out[32+i]``   2,871 or 2,872 with 35
+                                                           spare flops
 ========= ====== ========================================= ======================
 
 A slice's ``scan_out`` has about 226 ps of clock-to-output, and the up to
@@ -970,6 +972,181 @@ Slices route signals on M2 to M6, with the clock trunks on M5 and M6. The top
 routes on M2 to M7, and its buses to row B and from row A run north on M7 over
 the other row, about 610 wires over each column against about 1,900 M7
 tracks. M8 and M9 carry only power.
+
+Spare cells
+-----------
+
+From release 1.3 on, both levels carry clusters of spare cells, so that a later
+fix can be made in the metal and via layers alone. A cluster is a small group
+of unused gates, flops and two tie cells, placed and fixed before the clock
+tree. A fix rewires a few of its cells into the logic and leaves every other
+cell where it is.
+
+Contents
+~~~~~~~~
+
+A cluster holds the cells that a fix is most likely to need where it stands.
+At the top those are the router, the decoder and the launch arbiter. Their
+cells in release 1.2 (R45's final netlist) are mostly registers, inverters and
+buffers, and-or muxes (``AO32``, ``AO22``, ``AO221``, ``AO21``) and two-input
+``OR``, ``AND`` and ``NOR`` gates, with a few ``XOR`` gates in the compares. In
+the slice, the tracker, the scheduler and the read path use inverters, ``AO32``,
+``OA332``, ``AO21``, ``OA331``, ``OAI22``, ``AND3`` and ``AO221`` most. A
+cluster therefore holds flops, inverters and buffers, the and-or muxes of its
+level, NAND and NOR gates to build any small function from, and XOR gates for a
+compare. Gates are of drive 1, inverters of drive 2, and the buffers
+(``BUFx4f``) can speed up one slow net. All spares are LVT. Most of the logic
+is RVT, and a metal-only fix cannot change a cell's threshold, so a spare on a
+patched path is the faster cell, at a leakage that does not count at 2% of the
+area.
+``flow/spare_plan.txt`` holds the lists, which the flow and the checks read.
+
+======= =========================== ===== === =====================
+Kind    Cell (``_ASAP7_75t_L``)     Slice Top Area each (um²)
+======= =========================== ===== === =====================
+flop    ``SDFHx1``                  4     4   0.365
+inv     ``INVx2``                   4     4   0.058
+buf     ``BUFx4f``                  2     2   0.117
+nand2   ``NAND2x1``                 3     3   0.087
+nor2    ``NOR2x1``                  3     3   0.087
+and2    ``AND2x2``                  1     1   0.087
+or2     ``OR2x2``                   1     1   0.087
+and3    ``AND3x1``                  2     0   0.087
+ao21    ``AO21x1``                  2     2   0.087
+ao22    ``AO22x1``                  0     3   0.131
+ao32    ``AO32x1``                  3     3   0.117
+ao221   ``AO221x1``                 1     2   0.146
+oa332   ``OA332x1``                 2     0   0.160
+aoi22   ``AOI22x1``                 2     1   0.146
+oai22   ``OAI22x1``                 2     1   0.146
+xor2    ``XOR2x1``                  2     2   0.175
+tielo   ``TIELOx1``                 1     1   0.044
+tiehi   ``TIEHIx1``                 1     1   0.044
+total   cells, area                 36    34  4.81 slice, 4.56 top
+======= =========================== ===== === =====================
+
+Places
+~~~~~~
+
+The clusters are spread so that every logic cell lies within 30 um of a
+cluster's centre in the slice and within 40 um at the top. Only rows can hold
+cells, so ``flow/spares.tcl`` reads the rows of the floorplan and joins rows of
+one extent that follow each other into regions. Each region of width W and
+height H gets a grid of nx by ny clusters, the fewest for which half a grid
+step's diagonal stays within reach:
+
+    sqrt((W / 2nx)² + (H / 2ny)²) <= d - 3 um
+
+where d is the distance of the level and 3 um is left for the cells' own spread
+around the centre. In the slice this gives:
+
+================================= ================ ========
+Region                            W x H (um)       Clusters
+================================= ================ ========
+south band                        124.4 x 25.9     3 by 1
+north band                        124.4 x 24.3     3 by 1
+west margin, east margin          5.6 x 87.5, 5.7  1 by 2 each
+two pin channels                  15.2 x 87.5      1 by 2 each
+gap between the pairs             7.0 x 87.5       1 by 2
+total                                              16
+================================= ================ ========
+
+At the top, the rows in the rows of slices lie only in the west and east
+margins (3.1 and 2.8 um wide), and the channels between the columns have no
+rows:
+
+================================= ================ ========
+Region                            W x H (um)       Clusters
+================================= ================ ========
+south strip                       559.0 x 30.2     9 by 1
+north strip                       559.0 x 45.3     10 by 1
+channel between the rows          559.0 x 7.0      8 by 1
+west and east margins, each row   3.1 or 2.8 x 144 1 by 2 each
+total                                              35
+================================= ================ ========
+
+Each cell of a cluster, the widest first, takes the free site nearest the
+centre in the rows close to it, past taps, macros, other spares and the top's
+M3 supply straps, under which legalization places no cell. The cells are then
+fixed (``FIXED`` in DEF), so that later placement legalizes the logic around
+them. The gates, the ties and the tie nets are also marked not to be touched,
+so that no repair resizes, removes or buffers them. The slice's 16 clusters hold 576 cells and 77.0 um²,
+1.9% of the 4,037 um² of standard cells in release 1.2's final slice (R45). The
+top's 35 hold 1,190 cells and 159.7 um², 2.0% of its 7,996 um².
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Every gate input and every flop's ``D`` of a cluster is tied low by the
+cluster's own ``TIELOx1`` (net ``spare_NN_lo``). The cluster's ``TIEHIx1``
+drives the net ``spare_NN_hi``, which has no load, so that a fix can tie a
+used gate's unused input high without a new cell. Every output stays open.
+The names are ``spare_NN_KIND_K`` and ``spare_NN_tielo`` and ``spare_NN_tiehi``
+for cluster NN.
+
+A spare flop must be usable without touching the clock tree or the scan
+chains, so it is made a sink of the tree and a link of a chain from the start.
+Its ``CLK`` is connected, before the tree is built, to a clock net that stays
+on through normal operation:
+
+* In the slice, the net that feeds the leaf clock gate nearest to the cluster.
+  That is the output of the slice gate for 56 of the 64 flops, and of a
+  tracker slot gate for the other 8 (R46).
+* At the top, the free clock. The top's leaf gates stand only in the strips,
+  more than 110 um from the clusters in the channel and the margins, while the
+  free clock's branches reach both strips, the channel and the margins, and the
+  clock trunk script hangs each spare flop on the branch of its place.
+
+We first hung the spare flops on their nearest leaf clock gate. Equivalence
+then left 23 of the slice's 64 spare flops undecided, since behind a shut leaf
+gate a spare flop keeps its old value, which has nothing in the RTL to match.
+On a clock that the RTL's own enables do not gate, or only the slice gate
+does, its next state is the tied ``D`` and equivalence passes. A fix that
+needs a load enable builds it from the cluster's gates as a hold mux (``AO22``
+at the top, ``AOI22`` and an inverter in the slice).
+
+The flop's ``SE`` is on ``scan_en``, and the stitch takes it into the chain of
+its band like any other flop. The chain counts stay as they are: each slice
+chain grows by 16 flops and each of the top's chains by 35 (see `Scan`_). The
+net each flop hangs on is listed in ``runs/spare_cells.csv``.
+
+The spare flops are not marked. A flop that may not be touched stops the tree
+builder and the top's restitch of the chains along the tree, and repair could
+no longer mend the nets on its pins (the ``scan_en`` tree and the chain
+links). The check of the spares holds their places and cells instead. Repair
+may put hold buffers on a chain link into or out of a spare flop, like any
+other link (21 of the slice's 64 spare flops drive one, R46). The spare cell
+stays as it is, and a fix that uses the flop disconnects its ``QN`` from the
+chain first.
+
+Cost
+~~~~
+
+The spares add 1.9% (slice) and 2.0% (top) to the standard-cell area. The
+design cells keep the slice's utilization at about 54% of the free core, and
+the die areas stay as they are. Leakage, clock power and the spares' share of
+the full-load power are measured on the built layouts and given in
+``runs/spares.rst``. The clock power of a spare flop is that of one more sink
+on its leaf, paid only while the leaf's gate is open.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix finds its spares by query: the cells named ``spare_*`` whose centre lies
+nearest to the logic that changes, with the kinds that the new logic needs
+(``runs/spare_cells.csv`` lists them with their places). It clears the mark on
+the cells that it uses and on ``spare_NN_lo`` and ``spare_NN_hi``, since the
+database refuses to rewire a marked pin, disconnects the used inputs from
+``spare_NN_lo``, connects them and the outputs to the fix's nets, marks the
+cells again and routes only the changed nets. The cells, their places and the fill
+stay as they are, so only the routing layers and their vias change (M1 to M7
+and V1 to V6 at the top, M1 to M6 and V1 to V5 in the slice). The fix's sign-off
+configuration holds it to that with a ``[frozen]`` table that keeps
+``base_layers`` (the same cells in the same places, fill included), ``ports``,
+``pins``, ``pin_order`` and ``outline``, and lists those layers under
+``layers``. A used spare flop keeps its clock and its chain position, so
+``clock_tree`` can be kept as well, unless the fix moves its ``CLK`` to another
+leaf.
 
 Power
 -----

@@ -49,6 +49,10 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/parasitics.tcl
 # Placement
 export PLACE_DENSITY                 = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+
+# Spare clusters, placed before the stitch (spares.tcl)
+export SPARE_LEVEL = slice
+export SPARE_PLAN  = $(PROJECT_DIR)/flow/spare_plan.txt
 export POST_RESIZE_TCL               = $(SLICE_FLOW_DIR)/scan_enable.tcl
 
 # Clock tree

@@ -19,6 +19,9 @@ if {$placed == 0} {
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+# Spare clusters first, so that their flops join the chains
+source [file join [file dirname [file normalize [info script]]] .. spares.tcl]
+
 set flops [scan_flops $block]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set band [scan_part $flops $chain $chains]

@@ -9,7 +9,7 @@ SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/rgu_slice/base
 SLICE_RTL    ?= rtl/rgu_pkg.sv $(filter-out rtl/rgu_pkg.sv,$(sort $(wildcard rtl/rgu_slice*.sv))) \
                 rtl/rgu_sram.sv rtl/rgu_clock_gate.sv
 SLICE_SDC     = constraints/rgu_slice.sdc
-SLICE_HOOKS   = $(wildcard flow/slice/*.tcl) flow/scan_chain.tcl flow/slice/config.mk
+SLICE_HOOKS   = $(wildcard flow/slice/*.tcl) flow/scan_chain.tcl flow/slice/config.mk flow/spares.tcl flow/spare_plan.txt
 PLATFORM_LEF  = $(FLOW_HOME)/platforms/asap7/lef
 SLICE_LEFS    = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef
@@ -50,7 +50,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(STAMPS)/slice-floorplan.sha
 
 place-slice: $(SLICE_RESULTS)/3_place.odb
 
-STAMP_slice-place = $(SLICE_RESULTS)/2_floorplan.odb
+# The hooks count here too: spares and the stitch come in at placement, and leave the floorplan as it was.
+STAMP_slice-place = $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_HOOKS)
 
 $(STAMPS)/slice-place.sha: | $(SLICE_RESULTS)/2_floorplan.odb
 

@@ -41,6 +41,9 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/boundary.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place_done.tcl
+# Spare clusters, placed before the stitch (spares.tcl)
+export SPARE_LEVEL = top
+export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan.txt
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -13,7 +13,8 @@ TOP_SDC    ?= constraints/rgu.sdc
 # Settings and hooks of the stages after placement, which the placement does not depend on
 TOP_ROUTE_HOOKS = flow/top/route.mk flow/top/clock_trunk.tcl flow/top/post_cts.tcl flow/top/clock_report.tcl flow/top/port_balance.tcl \
                   flow/top/scan_order.tcl flow/top/routed.tcl
-TOP_HOOKS   = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard flow/top/*.tcl)) flow/top/config.mk flow/slice/scan_swap.tcl flow/scan_chain.tcl $(PNR_REPAIR_TCL)
+TOP_HOOKS   = $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard flow/top/*.tcl)) flow/top/config.mk flow/slice/scan_swap.tcl flow/scan_chain.tcl \
+              flow/spares.tcl flow/spare_plan.txt $(PNR_REPAIR_TCL)
 TECH_LEF_ASAP7 = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 TOP_THREADS ?= 4
 
