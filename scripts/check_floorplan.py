@@ -7,6 +7,8 @@ from pathlib import Path
 
 import odb
 
+import check_spares
+
 SRAM = "fakeram_256x64"
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"DFF|DHL|DLL|SDFL")
@@ -281,6 +283,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="settings written by floorplan.py")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--plan", default="flow/spare_plan.txt", help="the spare plan")
     args = parser.parse_args()
 
     tech_lef = str(Path(args.lef[0]).parent / "asap7_tech_1x_201209.lef")
@@ -299,6 +302,7 @@ def main():
     check_pins(report, placed)
     check_layers(report, placed, settings(args.config))
     check_scan(report, placed)
+    check_spares.check_level(report, placed, "slice", args.plan, "placed")
 
     print(f"{report.misses} checks missed" if report.misses else "all checks passed")
     sys.exit(1 if report.misses else 0)

@@ -56,10 +56,12 @@ PARTITION_SLOW     = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_slow.
 PARTITION_TYPICAL  = $(firstword $(wildcard $(SLICE_BUILD)/views/rgu_slice_typical.lib) $(PARTITION_SLOW))
 
 .PHONY: checks check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires \
+        check-spares-slice check-spares-top spare-list test-spare-check
 
 checks: check-clock-tree check-vt-share check-utilization check-gated-flops check-sram-enable \
-        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires
+        check-power-loads check-scan-shift check-xprop-reset check-flat-timing check-def-wires \
+        check-spares-slice check-spares-top
 
 # Cell models and netlists of the layouts
 $(CELL_MODELS): scripts/cell_models.py
@@ -196,3 +198,58 @@ check-def-wires:
 	openroad -python -exit scripts/check_def_wires.py --def $(top_def_final) --database-wires $(CHECKS)/wires/rgu.tsv \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(PLATFORM_LEF)/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PARTITION_LEF)) \
 	  $(addprefix --show ,$(DEF_WIRE_NETS))
+
+# Spare cells of the final layouts against the plan: clusters, ties, open outputs, the flops' clock,
+# scan enable and chain, and the distance from the logic
+SPARE_PLAN   = flow/spare_plan.txt
+SPARE_CHECKS = $(CHECKS)/spares
+SPARE_LIST   = runs/spare_cells.csv
+spare_check  = openroad -python -exit scripts/check_spares.py --plan $(SPARE_PLAN)
+
+check-spares-slice:
+	@test -f $(slice_def_final) || { echo "FAIL spares: no final DEF of the slice ($(slice_def_final))"; exit 1; }
+	mkdir -p $(SPARE_CHECKS)
+	set -o pipefail; $(spare_check) --def $(slice_def_final) --level slice $(addprefix --lef ,$(CHECK_LEFS)) 2>&1 \
+	  | tee $(SPARE_CHECKS)/slice.log | grep -E '^(PASS|FAIL|INFO)  |checks (missed|passed)' \
+	  || { grep -q '^FAIL' $(SPARE_CHECKS)/slice.log || echo "FAIL spares: the check did not run, see $(SPARE_CHECKS)/slice.log"; exit 1; }
+
+check-spares-top:
+	@test -f $(top_def_final) || { echo "FAIL spares: no final DEF of the top ($(top_def_final))"; exit 1; }
+	@test -n "$(PARTITION_LEF)" || { echo "FAIL spares: no LEF of the slice for the top"; exit 1; }
+	mkdir -p $(SPARE_CHECKS)
+	set -o pipefail; $(spare_check) --def $(top_def_final) --level top $(addprefix --lef ,$(CHECK_LEFS) $(PARTITION_LEF)) 2>&1 \
+	  | tee $(SPARE_CHECKS)/top.log | grep -E '^(PASS|FAIL|INFO)  |checks (missed|passed)' \
+	  || { grep -q '^FAIL' $(SPARE_CHECKS)/top.log || echo "FAIL spares: the check did not run, see $(SPARE_CHECKS)/top.log"; exit 1; }
+
+spare-list:
+	@test -f $(slice_def_final) -a -f $(top_def_final) || { echo "FAIL spare_list: no final DEF of the slice or the top"; exit 1; }
+	mkdir -p $(SPARE_CHECKS)
+	openroad -python -exit scripts/spare_list.py --plan $(SPARE_PLAN) --def $(slice_def_final) --level slice \
+	  --def $(top_def_final) --level top $(addprefix --lef ,$(CHECK_LEFS) $(PARTITION_LEF)) --out $(SPARE_LIST) \
+	  > $(SPARE_CHECKS)/list.log 2>&1 || { grep -E '^(FAIL|WARNING)' $(SPARE_CHECKS)/list.log; exit 1; }
+	grep -E '^(WARNING|wrote|slice|top)' $(SPARE_CHECKS)/list.log
+
+# Broken copies of the latest slice layout, each of which the spare checks must fail, and which
+# check must catch it (listed by the script in cases.txt). The layout itself must pass.
+SPARE_TEST     = $(SPARE_CHECKS)/test
+SPARE_TEST_DEF = $(slice_def_$(SLICE_STAGE))
+spare_test_run = $(spare_check) --level slice $(if $(filter place,$(SLICE_STAGE)),--stage placed) \
+                 $(addprefix --lef ,$(CHECK_LEFS))
+
+test-spare-check:
+	@test -n "$(SLICE_STAGE)" || { echo "FAIL test_spare_check: no placed layout of the slice"; exit 1; }
+	mkdir -p $(SPARE_TEST)
+	python3 tests/cases/spares/bad_def.py --def $(SPARE_TEST_DEF) --out $(SPARE_TEST)
+	$(spare_test_run) --def $(SPARE_TEST_DEF) > $(SPARE_TEST)/good.log 2>&1 \
+	  || { grep '^FAIL' $(SPARE_TEST)/good.log; echo "FAIL  $(SPARE_TEST_DEF) fails, see $(SPARE_TEST)/good.log"; exit 1; }
+	@echo "PASS  $(SPARE_TEST_DEF) passes"
+	@while IFS='|' read -r -a fields; do \
+	  name=$${fields[0]}; \
+	  if $(spare_test_run) --def $(SPARE_TEST)/$$name.def > $(SPARE_TEST)/$$name.log 2>&1; then \
+	    echo "FAIL  $$name.def passes, see $(SPARE_TEST)/$$name.log"; exit 1; \
+	  fi; \
+	  for check in "$${fields[@]:1}"; do \
+	    grep -q "^FAIL  $$check  " $(SPARE_TEST)/$$name.log || { echo "FAIL  $$name.def not caught by $$check"; exit 1; }; \
+	  done; \
+	  echo "PASS  $$name.def fails: $$(grep '^FAIL' $(SPARE_TEST)/$$name.log | cut -c7-34 | sed 's/ *$$//' | paste -sd, -)"; \
+	done < $(SPARE_TEST)/cases.txt
