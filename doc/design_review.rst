@@ -884,9 +884,11 @@ are these.
        opens the gate. The same flops left equivalence undecided at 23 of the
        slice's 64, since behind a shut gate a spare keeps its old value.
      - medium
-     - The slice's spare flops hang on the branch that feeds the nearest leaf
-       gate (the slice gate or a slot gate), the top's on the free clock. A
-       fix builds its load enable from the cluster's gates.
+     - The spare flops of both levels hang on the free clock, on which their
+       next state is the tied ``D``. On the slice gate's branch equivalence
+       passed too, but the 56 flops reshaped the slice's main tree and the
+       static drop reached 0.63% in the west margin. A fix builds its load
+       enable from the cluster's gates.
      - ``equiv`` at both levels
    * - The plan's fix procedure left out clearing the mark on the cells and tie
        nets that a fix uses. The database refuses to rewire a marked pin

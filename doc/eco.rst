@@ -1,15 +1,18 @@
 Functional ECO of release 1.2
 =============================
 
-Release 1.2 changes one rule of the unit: a slice mask packet whose mask equals
+Release 1.2 changed one rule of the unit: a slice mask packet whose mask equals
 the applied mask changes nothing (*Interface of the record gather unit*,
-Configuration packets). Release 1.1's layout is signed off, so the change is
-made on its final layout. The RTL, the constraints and the flow scripts of 1.1
-stay as they are, and make rebuilds 1.1's final layout from them exactly. The
-new RTL and bench are a patch (``eco/rgu_eco.patch``) that make applies to a
-copy of the sources in ``build/eco/source``. The patched RTL is synthesized as
-the reference of the equivalence check, and ``eco/rgu_eco.tcl`` makes the change
-on the layout.
+Configuration packets). Release 1.1's layout was signed off, so 1.2 made the
+change on its final layout. The RTL, the constraints and the flow scripts of
+1.1 stayed as they were, the new RTL and bench were a patch
+(``eco/rgu_eco.patch``) that make applied to a copy of the sources, and
+``eco/rgu_eco.tcl`` made the change on the layout. Those files, the ECO's
+sign-off configuration and its make rules stand at release 1.2's commit
+(3412638), from which 1.2 builds. From release 1.3 on the change is part of
+the RTL and the bench, and both levels are laid out again with it and with
+spare cells for later metal-only fixes (*Design plan*, Spare cells). This
+document keeps the description of 1.2's ECO.
 
 RTL change
 ----------
@@ -87,6 +90,12 @@ after it changed. ``eco/rgu_eco.sdc`` gives the paths from the mask registers
 through the mask buffers a multicycle of two. The patched router asserts
 that no packet is taken in the cycle after the mask changes
 (``packet_turn |-> $stable(mask)``), and every run of the bench checks it.
+
+Synthesized and placed with the rest of the top in release 1.3, the compare
+meets the clock in one cycle: the worst path from a mask register, through the
+compare to ``u_router/flush_pending``, had +170.7 ps at SS after placement with
+ideal clocks and estimated wires (R46). The constraints therefore keep no
+exception for it, and the assertion stays in the RTL.
 
 Checks
 ------

@@ -1086,24 +1086,27 @@ for cluster NN.
 
 A spare flop must be usable without touching the clock tree or the scan
 chains, so it is made a sink of the tree and a link of a chain from the start.
-Its ``CLK`` is connected, before the tree is built, to a clock net that stays
-on through normal operation:
+Its ``CLK`` is connected, before the tree is built, to the free clock (the
+``clk`` port's net, ahead of every clock gate), and the tree builder takes it as
+one more sink. At the top, the clock trunk script hangs each spare flop on the
+free branch of its place: the strip trunks, the channel's tap, and for the
+margins beside the slices the nearer strip's trunk.
 
-* In the slice, the net that feeds the leaf clock gate nearest to the cluster.
-  That is the output of the slice gate for 56 of the 64 flops, and of a
-  tracker slot gate for the other 8 (R46).
-* At the top, the free clock. The top's leaf gates stand only in the strips,
-  more than 110 um from the clusters in the channel and the margins, while the
-  free clock's branches reach both strips, the channel and the margins, and the
-  clock trunk script hangs each spare flop on the branch of its place.
-
-We first hung the spare flops on their nearest leaf clock gate. Equivalence
-then left 23 of the slice's 64 spare flops undecided, since behind a shut leaf
-gate a spare flop keeps its old value, which has nothing in the RTL to match.
-On a clock that the RTL's own enables do not gate, or only the slice gate
-does, its next state is the tied ``D`` and equivalence passes. A fix that
-needs a load enable builds it from the cluster's gates as a hold mux (``AO22``
-at the top, ``AOI22`` and an inverter in the slice).
+Two other clocks were tried first (R46). Behind the nearest leaf clock gate, a
+spare flop keeps its old value while the gate is shut, which has nothing in
+the RTL to match, and equivalence left 23 of the slice's 64 spare flops
+undecided. The top's leaf gates also stand only in the strips, more than 110 um
+from the clusters in the channel and the margins. Hung on the slice gate's
+branch instead, equivalence passed, but the 56 flops reshaped the slice's main
+tree, and a ``BUFx12f`` leaf buffer that it put in the west margin raised the
+static drop there to 0.63%, over the slice's 0.6%. On the free clock the next
+state of a spare flop is its tied ``D``, and the gated trees stay as they were.
+The spare flops are thus the only flops of either level on the free clock
+besides the few that the RTL puts there, and they count as ungated in the
+share of gated flops. A fix that needs a load enable builds it from the
+cluster's gates as a hold mux (``AO22`` at the top, ``AOI22`` and an inverter
+in the slice), or moves the flop's ``CLK`` to a gated leaf, which changes the
+clock tree's sinks.
 
 The flop's ``SE`` is on ``scan_en``, and the stitch takes it into the chain of
 its band like any other flop. The chain counts stay as they are: each slice

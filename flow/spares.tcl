@@ -152,29 +152,10 @@ proc free_spot {row x width} {
 }
 
 # Clock of the spare flops
-# The slice hangs them on the branch that feeds its leaf gates, behind the slice gate. The top hangs
-# them on the free clock, whose branches reach both strips, the channel and the margins; behind a
-# leaf gate, a flop whose next state is its own old value when the gate is shut left equivalence
-# undecided, and the top's leaf gates stand only in the strips.
-set leaf_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clock_reset/* [$inst getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-    set flops_only 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match *DFF* [[[$iterm getInst] getMaster] getName]] &&
-            ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            set flops_only 0
-        }
-    }
-    if {$flops_only} {
-        lappend leaf_gates $inst
-    }
-}
-if {$level eq "slice" && [llength $leaf_gates] == 0} {
-    utl::error FLW 963 "no clock gate feeds only flops"
-}
+# The free clock, ahead of every clock gate. Behind a leaf gate, a spare flop keeps its old value
+# while the gate is shut, which has nothing in the RTL to match, and equivalence left 23 of the
+# slice's 64 undecided. Hung on the slice gate's branch, they reshaped the slice's main tree, and
+# a leaf buffer that it put in the west margin raised the drop there to 0.63%.
 set free_clock [[$block findBTerm clk] getNet]
 
 # Clusters
@@ -244,15 +225,6 @@ foreach centre $centres {
     [[$block findInst ${cluster}_tielo] findITerm L] connect $low
     [[$block findInst ${cluster}_tiehi] findITerm H] connect $high
 
-    if {$level eq "slice"} {
-        set gate [lindex [lsort -real -index 0 [lmap gate $leaf_gates {
-            lassign [$gate getLocation] gx gy
-            list [expr {hypot($gx - $cx, $gy - $cy)}] $gate
-        }]] 0 1]
-        set clock [[$gate findITerm CLK] getNet]
-    } else {
-        set clock $free_clock
-    }
 
     foreach inst $members {
         set master_name [[$inst getMaster] getName]
@@ -264,7 +236,7 @@ foreach centre $centres {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
             switch [$mterm getName] {
-                CLK { $iterm connect $clock }
+                CLK { $iterm connect $free_clock }
                 SE  { $iterm connect $scan_enable }
                 SI  { }
                 default { $iterm connect $low }

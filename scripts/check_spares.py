@@ -401,7 +401,7 @@ def check_flops(report, block, clusters, level, stage):
         detail += "; " + listed(problems)
     report.check(flops and not missing and not problems, "spare flop chains", detail)
 
-    # The slice's spare flops hang behind a clock gate, the top's on the free clock
+    # Spare flops hang on the free clock at both levels
     gates = set()
     hops = []
     unclocked = []
@@ -410,12 +410,12 @@ def check_flops(report, block, clusters, level, stage):
         gate, reason = clock_source(pin) if pin else (None, "no CLK pin")
         if gate is None:
             unclocked.append(f"{spare.inst.getName()} {reason}")
-        elif (gate == "clk") != (level == "top"):
+        elif gate != "clk":
             unclocked.append(f"{spare.inst.getName()} on {gate if gate == 'clk' else gate.getName()}, not the planned clock")
         else:
             gates.add(gate if gate == "clk" else gate.getName())
             hops.append(reason)
-    source = "the clk port" if level == "top" else "a clock gate output"
+    source = "the clk port"
     detail = f"{len(hops)} of {len(flops)} reach {source} ({len(gates)} sources"
     if stage == "placed":
         detail += f", {hops.count(0)} directly)"

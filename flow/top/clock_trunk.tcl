@@ -33,6 +33,8 @@ lassign $::rgu_floorplan(slice_size) slice_width slice_height
 lassign $::rgu_floorplan(channel) channel_x channel_y
 lassign $::rgu_floorplan(core) core_x0
 set row_a_top [expr { [lindex $::rgu_floorplan(slice,0) 1] + $slice_height }]
+set ::channel_bottom [expr { round($row_a_top * $::dbu) }]
+set ::channel_top [expr { round([lindex $::rgu_floorplan(slice,4) 1] * $::dbu) }]
 set trunk_y [expr { ($row_a_top + [lindex $::rgu_floorplan(slice,4) 1]) / 2.0 }]
 
 # Row of the channel nearest to the trunk line
@@ -238,6 +240,11 @@ proc add_taps { net name x } {
     if { ![$load isInputSignal] } { continue }
     set y [lindex [[$load getInst] getLocation] 1]
     set side [expr { $y < $south_top ? "south" : ($y >= $north_bottom ? "north" : "channel") }]
+    # Spare flops in the margins beside the slices join the nearer strip's trunk. On the channel's
+    # tap, those of the east margin came last in the unit, at up to 621 ps against the 585 ps aim.
+    if { $side eq "channel" && [string match spare_* [[$load getInst] getName]] && ($y < $::channel_bottom || $y >= $::channel_top) } {
+      set side [expr { $y - $south_top < $north_bottom - $y ? "south" : "north" }]
+    }
     dict lappend taps $side $load
   }
   set roots {}
