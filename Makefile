@@ -48,6 +48,8 @@ help:
 	@echo "make views       hand-off views of the unit and the slice (views-slice, views-top); make check-views reads them back"
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, the own checks and the views"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
+	@echo "make compare-views   the unit's views against an earlier release's (VIEWS_BEFORE)"
+	@echo "make spare-list / test-spare-check / picture-spares   list, check test and picture of the spare cells"
 
 # Models
 model:

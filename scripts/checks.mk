@@ -253,3 +253,16 @@ test-spare-check:
 	  done; \
 	  echo "PASS  $$name.def fails: $$(grep '^FAIL' $(SPARE_TEST)/$$name.log | cut -c7-34 | sed 's/ *$$//' | paste -sd, -)"; \
 	done < $(SPARE_TEST)/cases.txt
+
+# Pictures of the spare clusters of both final levels over their logic, for the run records
+.PHONY: picture-spares
+spare_picture = python3 scripts/spare_picture.py --plan $(SPARE_PLAN)
+
+picture-spares:
+	@test -f $(slice_def_final) -a -f $(top_def_final) || { echo "FAIL spare_picture: no final DEF of the slice or the top"; exit 1; }
+	@test -n "$(PARTITION_LEF)" || { echo "FAIL spare_picture: no LEF of the slice for the top"; exit 1; }
+	mkdir -p $(SPARE_CHECKS)
+	$(spare_picture) --def $(slice_def_final) --level slice $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --out $(SPARE_CHECKS)/rgu_slice_spares.png
+	$(spare_picture) --def $(top_def_final) --level top $(addprefix --lef ,$(CHECK_LEFS) $(PARTITION_LEF)) \
+	  --out $(SPARE_CHECKS)/rgu_spares.png
