@@ -97,8 +97,10 @@ export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 7
 # and, for the ends of paths from ports and slice pins, which sign-off read up to 11.1 ps below the
 # flow, this one, with one buffer of this cell in front of each end in a round. A margin of 15 ps on
-# every end took 11,883 hold buffers and cost 90 ps of setup.
-export ECO_BOUNDARY_HOLD_MARGIN = 12
+# every end took 11,883 hold buffers and cost 90 ps of setup. At 12 ps, sign-off read +3.2 ps at FF
+# on prd0_data[236], an end that the flow had left above 12 ps (R46), so the margin keeps 11 ps of
+# that gap over the aim of +5 ps.
+export ECO_BOUNDARY_HOLD_MARGIN = 16
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 # Three rounds: after the first, hold buffers and rerouting left setup at -76.8 ps in the launch muxes,
 # and after the second, slews up to 558 ps on nets of the second round's new buffers
