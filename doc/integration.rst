@@ -204,9 +204,9 @@ The block has full scan in 36 chains, ``scan_in[i]`` to ``scan_out[i]``.
 =========== ============= =============================================
 Chains      Through       Length in shift
 =========== ============= =============================================
-``4s`` to   slice s       1,489 or 1,490 scan flops, and a plain flop
-``4s+3``                  at each end near the west pins
-32 to 35    the top       2,836 scan flops
+``4s`` to   slice s       1,506 scan flops (16 of them spare), and a
+``4s+3``                  plain flop at each end near the west pins
+32 to 35    the top       2,871 or 2,872 scan flops (35 of them spare)
 =========== ============= =============================================
 
 The plain flops at the ends of a slice chain add two shift cycles but do not
@@ -254,6 +254,28 @@ the board design of the read-back, the budgets keep +96.3 ps of setup at SS and
 block (``eco/rgu_eco.sdc``, a two-cycle path from the applied mask through the
 new compare), which the views' SDC carries. Release 1.2's views are written by
 ``make views-eco`` to ``build/eco/views``, with the same names as those of 1.1.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 has the function of release 1.2, with 1.2's change in the RTL
+rather than as an ECO, and both levels are laid out again. The outline, the
+pins and their order, the supply bumps and the routing layers are as before.
+The views are new, so the chip team takes all of them again. Every port arc of
+1.3's views was compared with 1.2's (``make compare-views``), and
+``runs/release.rst`` names the arcs that moved by more than 5 ps at SS.
+
+Both levels now carry spare cells for metal-only fixes: 16 clusters of 36
+cells in each slice and 35 clusters of 34 cells at the top, about 2% of each
+level's standard-cell area, so that every logic cell lies within 30 um (slice)
+or 40 um (top) of a cluster. Each cluster holds flops, inverters, buffers,
+NAND, NOR, AND, OR and XOR gates and the and-or gates of its level, with every
+input tied low by the cluster's own tie cell and every output open. The spare
+flops are on the free clock and in the scan chains, which therefore grow (see
+`Scan`_), and they capture 0 in normal operation. ``runs/spare_cells.csv``
+lists every spare with its place, tie and clock, and *Design plan*, section
+Spare cells, says how a fix uses them. A fix of that kind changes only the
+metal and via layers of the block, so the chip's base layers stay as they are.
 
 Sign-off status
 ---------------

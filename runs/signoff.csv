@@ -4,18 +4,18 @@ rgu,bench_slice_read_beats_per_cycle,0.918
 rgu,bench_slice_write_beats_per_cycle,0.914
 rgu,bench_unit_read_beats_per_cycle,1.969
 rgu,bench_unit_write_beats_per_cycle,2
-rgu,cell_area_um2,7996.11
+rgu,cell_area_um2,8154.54
 rgu,core_area_um2,207381
 rgu,die_area_um2,211417
 rgu,excepted_endpoints,0
 rgu,exceptions,2
-rgu,hold_slack_ns,0.006695
+rgu,hold_slack_ns,0.00612
 rgu,period_ns,0.909
-rgu,power_mw,531.833
-rgu,setup_slack_ns,0.053407
-rgu,synth_cells,33397
-rgu,timed_endpoints,53168
-rgu,wire_length_um,1.46035e+06
+rgu,power_mw,538.576
+rgu,setup_slack_ns,0.066753
+rgu,synth_cells,33480
+rgu,timed_endpoints,53478
+rgu,wire_length_um,1.5102e+06
 rgu_eco,bench_launch_latency_cycles,11
 rgu_eco,bench_slice_read_beats_per_cycle,0.918
 rgu_eco,bench_slice_write_beats_per_cycle,0.914
@@ -39,15 +39,15 @@ rgu_slice,bench_slice_read_beats_per_cycle,0.918
 rgu_slice,bench_slice_write_beats_per_cycle,0.914
 rgu_slice,bench_unit_read_beats_per_cycle,1.969
 rgu_slice,bench_unit_write_beats_per_cycle,2
-rgu_slice,cell_area_um2,4089.89
+rgu_slice,cell_area_um2,4142.82
 rgu_slice,core_area_um2,17124.6
 rgu_slice,die_area_um2,17695.4
 rgu_slice,excepted_endpoints,0
 rgu_slice,exceptions,2
-rgu_slice,hold_slack_ns,0.014524
+rgu_slice,hold_slack_ns,0.012755
 rgu_slice,period_ns,0.909
-rgu_slice,power_mw,62.3708
-rgu_slice,setup_slack_ns,0.053637
-rgu_slice,synth_cells,18163
-rgu_slice,timed_endpoints,26518
-rgu_slice,wire_length_um,282410
+rgu_slice,power_mw,62.9399
+rgu_slice,setup_slack_ns,0.058324
+rgu_slice,synth_cells,18111
+rgu_slice,timed_endpoints,26646
+rgu_slice,wire_length_um,281978

@@ -180,26 +180,28 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, the bench, design and lock checks at the slice, at
-1.1's top and at the ECO level on the patched copy of the sources, the mutants
-of all three side by side and the proof of the top's mutant 13, coverage at
-both levels, the slice's flow through placement with its floorplan
-and placement checks, the equivalence of the placed slice with the RTL, and
-the early sign-off of both levels, and ends with a line that counts the passed
-and failed steps. `make test` runs the model tests and the benches alone.
+It runs the model's tests and those of the views comparison, the bench,
+design and lock checks at the slice and the top, the mutants of both levels
+side by side and the proof of the top's mutant 13, coverage at both levels,
+the slice's flow through placement with its floorplan, scan and spare checks,
+the equivalence of the placed slice with the RTL, and the early sign-off of
+both levels, and ends with a line that counts the passed and failed steps.
+`make test` runs the model tests and the benches alone.
 
 Other targets: `make model` (scheduler rate table), `make place-slice`,
 `make final-slice views-slice` (slice to GDS and hand-off views),
 `make place-top`, `make final-top` (the top to GDS with the slices merged),
 `make reset-start` (resets from random start states with assertions on),
 `make views` and `make check-views` (hand-off views of both levels and their
-read-back),
-`make checks` (the project's own checks beside sign-off), `make eco-final`
-(release 1.2's ECO on 1.1's final top, `eco/eco.mk`), `make checks-eco` and
-`make views-check-eco` (the own checks and views of the ECO'd top), and
-`make signoff`, which rebuilds both levels and the ECO to GDS and runs the
-sign-off command at `rgu_slice`, `rgu` and `rgu_eco`, the own checks and the
-views. `make help` lists them all.
+read-back), `make compare-views` (every port arc and the LEF against an
+earlier release's views in `VIEWS_BEFORE`, by default
+`build/release_1.2/views`), `make checks` (the project's own checks beside
+sign-off, the spare checks of both levels among them), `make spare-list`
+(`runs/spare_cells.csv`), `make test-spare-check` (the spare check on four
+broken layouts), `make picture-spares`, and `make signoff`, which rebuilds
+both levels to GDS and runs the sign-off command at `rgu_slice` and `rgu`, the
+own checks, and the views with their read-back and comparison. `make help`
+lists them all.
 
 The build folder is `build/`. The project needs the sign-off command
 `signoff`, OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), the ASAP7 kit
@@ -215,11 +217,10 @@ which tool runs each step.
 | `tb/` | testbench and the simulation models of the SRAM and the clock gate |
 | `model/` | reference model and the cycle model of the slice's scheduler |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | floorplan generators, flow settings and hooks of each level |
+| `flow/` | floorplan generators, flow settings and hooks of each level, the spare cells' plan and placement |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | release 1.2's ECO: the source patch, the layout ECO script, its constraints and make targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, plan, design review and integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | tests of the reference and cycle models, a board design that reads the unit's hand-off views back and compares two sets of them, and the proof of the top's mutant 13 |
+| `tests/` | tests of the reference and cycle models, a board design that reads the unit's hand-off views back, the comparison of two sets of views and its tests, broken layouts for the spare check, and the proof of the top's mutant 13 |
