@@ -154,4 +154,15 @@ R45  all        4ad0f25 make signoff     +38.8     0         +6.7     16       0
                         failed record
                         alone; views
                         PASS
+R46  slice      b282c9e sign-off with    +58.3     0         +12.8    6        0     9,877          ``spares.rst``
+                to      spares; three
+                93b744a clocks tried for
+                        the spare flops,
+                        the last PASS
+R46  top        b282c9e sign-off with    +66.8     0         +6.1     12       0     149,960        ``spares.rst``
+                to      spares, without
+                93b744a drc; placement
+                        stopped first on
+                        spares under M3
+                        straps
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================
