@@ -8,6 +8,7 @@ from pathlib import Path
 import odb
 
 import check_spares
+from check_spares import Report
 
 SRAM = "fakeram_256x64"
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_")
@@ -15,16 +16,6 @@ PLAIN_FLOP = re.compile(r"DFF|DHL|DLL|SDFL")
 PASS_THROUGH = re.compile(r"(BUF|HB\d|INV)\w*_ASAP7_75t_")
 WEST_PINS = ["clk", "rst_n", "slice_en", "busy", "scan_en"] + [f"scan_in[{i}]" for i in range(4)] + \
             [f"scan_out[{i}]" for i in range(4)]
-
-
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def check(self, passed, name, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
-        if not passed:
-            self.misses += 1
 
 
 def load(def_file, lefs):
@@ -195,57 +186,15 @@ def check_layers(report, block, values):
     report.check(grid <= levels and "M6" in grid, "grid layers", " ".join(sorted(grid)))
 
 
-def follow(net, seen):
-    """Scan inputs and scan outputs behind a net, through buffers and inverters."""
-    found = []
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            continue
-        inst = iterm.getInst()
-        master = inst.getMaster().getName()
-        if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
-            found.append(inst)
-        elif PASS_THROUGH.match(master) and inst.getName() not in seen:
-            seen.add(inst.getName())
-            for out in inst.getITerms():
-                if out.isOutputSignal() and out.getNet() is not None:
-                    found += follow(out.getNet(), seen)
-    for bterm in net.getBTerms():
-        if bterm.getName().startswith("scan_out"):
-            found.append(bterm)
-    return found
-
-
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     plain = [inst.getName() for inst in block.getInsts()
              if PLAIN_FLOP.match(inst.getMaster().getName()) and not SCAN_FLOP.match(inst.getMaster().getName())]
     report.check(not plain, "every flop a scan flop", f"{len(flops)} SDFH, {len(plain)} others")
 
-    lengths = []
-    problems = []
-    on_chain = set()
-    for chain in range(4):
-        port = block.findBTerm(f"scan_in[{chain}]")
-        net = port.getNet() if port else None
-        length = 0
-        while net is not None:
-            found = follow(net, set())
-            if len(found) != 1:
-                problems.append(f"chain {chain} forks or ends after {length} flops ({len(found)} loads)")
-                break
-            item = found[0]
-            if isinstance(item, odb.dbBTerm):
-                if item.getName() != f"scan_out[{chain}]":
-                    problems.append(f"chain {chain} ends at {item.getName()}")
-                break
-            if item.getName() in on_chain:
-                problems.append(f"chain {chain} meets {item.getName()} twice")
-                break
-            on_chain.add(item.getName())
-            length += 1
-            net = item.findITerm("QN").getNet()
-        lengths.append(length)
+    positions, chain_lengths, problems = check_spares.trace_chains(block, range(4))
+    lengths = [chain_lengths.get(chain, 0) for chain in range(4)]
+    on_chain = set(positions)
     missing = len(flops) - len(on_chain)
     share = [length / max(1, len(flops)) * 4 for length in lengths]
     balanced = all(0.9 <= value <= 1.1 for value in share)
