@@ -235,23 +235,79 @@ def compare_liberty(corner, before, after):
                 continue
             (a, axes_before), (b, axes_after) = old["arcs"][key], new["arcs"][key]
             row["values"] = len(b)
-            if len(a) != len(b):
-                # The timing model picks its load and slew points per pin, so a table can gain a
-                # point while the arc stays. It is listed, not failed.
-                row["status"] = f"size changed from {len(a)}"
-                continue
-            index = max(range(len(a)), key=lambda entry: abs(b[entry] - a[entry]))
-            row.update(change=abs(b[index] - a[index]), before=a[index], after=b[index])
-            row["status"] = "changed" if row["change"] else "equal"
 
-            # A table's outer points follow the port's own load and slew (the first load is the pin
-            # capacitance), so an index can move while the size stays. Flag the row rather than fail it.
-            if axes_before != axes_after:
-                row["status"] = "index changed"
+            # The timing model picks its load and slew points per pin (the first load is the pin's
+            # own capacitance), so the points can move or grow in number while the arc stays. The
+            # later table is then read at the earlier table's points, linearly between its own.
+            if axes_before == axes_after and len(a) == len(b):
+                later = b
+            else:
+                later = [table_at(b, axes_after, point) for point in points(axes_before)]
+                if len(later) != len(a) or None in later:
+                    row["status"] = f"not compared: {len(a)} values before, {len(b)} after"
+                    problems.append(f"{corner}: arc {arc_text(row)} could not be read at the earlier points")
+                    continue
+            # Points beyond the later table's own range are left out, since a model is not read there.
+            grid = points(axes_before)
+            if len(grid) != len(a):
+                shared = list(range(len(a)))
+            else:
+                shared = [entry for entry, point in enumerate(grid)
+                          if all(min(axis) - 1e-9 <= value <= max(axis) + 1e-9 for value, axis in zip(point, axes_after))]
+            if not shared:
+                row["status"] = "not compared: no earlier point inside the later table"
+                problems.append(f"{corner}: arc {arc_text(row)} has no earlier point inside the later table")
+                continue
+            index = max(shared, key=lambda entry: abs(later[entry] - a[entry]))
+            row.update(change=abs(later[index] - a[index]), before=a[index], after=later[index])
+            row["status"] = "changed" if row["change"] else "equal"
+            if len(a) != len(b):
+                row["status"] += f", size {len(a)} to {len(b)}, read at the earlier points"
+            elif axes_before != axes_after:
+                row["status"] += ", index changed, read at the earlier points"
             if row["change"] > group["change"]:
                 group["change"] = row["change"]
                 group["where"] = arc_text(row)
     return rows, groups, problems
+
+
+def bracket(axis, value):
+    """Indices of the two axis points around a value, for linear inter- or extrapolation."""
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    high = next((k for k in range(1, len(axis)) if axis[k] >= value), len(axis) - 1)
+    low = high - 1
+    span = axis[high] - axis[low]
+    return low, high, (value - axis[low]) / span if span else 0.0
+
+
+def table_at(values, axes, point):
+    """A table's value at a point of its axes, linear between and beyond its points, or None."""
+    sizes = [len(axis) for axis in axes]
+    if not axes:
+        return values[0] if len(values) == 1 else None
+    if len(values) != (sizes[0] * sizes[1] if len(axes) == 2 else sizes[0]):
+        return None
+    if len(axes) == 1:
+        low, high, share = bracket(axes[0], point[0])
+        return values[low] + share * (values[high] - values[low])
+    row_low, row_high, row_share = bracket(axes[0], point[0])
+    column_low, column_high, column_share = bracket(axes[1], point[1])
+    width = sizes[1]
+
+    def along(row):
+        left, right = values[row * width + column_low], values[row * width + column_high]
+        return left + column_share * (right - left)
+    return along(row_low) + row_share * (along(row_high) - along(row_low))
+
+
+def points(axes):
+    """Every point of a table's axes, in the order of its values."""
+    if not axes:
+        return [()]
+    if len(axes) == 1:
+        return [(first,) for first in axes[0]]
+    return [(first, second) for first in axes[0] for second in axes[1]]
 
 
 def rst_table(header, rows, right=()):
@@ -331,10 +387,10 @@ def main():
         else:
             lines += [f"No pin capacitance changed by more than {CAPACITANCE_FF} fF.", ""]
 
-    resized = [row for row in rows if row["status"].startswith("size changed")]
+    resized = [row for row in rows if "size" in row["status"] or "index changed" in row["status"]]
     if resized:
-        lines += heading("Tables whose size changed") + \
-            [f"* {row['corner']}: {arc_text(row)}, {row['status'][5:]} to {row['values']} values" for row in resized] + [""]
+        lines += [f"{len(resized)} tables changed their points or their size, and were read at the earlier "
+                  "points, linearly between the later table's own.", ""]
 
     # arcs named at SS
     arcs = [row for row in rows if row["unit"] == "ps" and row["change"] != ""]

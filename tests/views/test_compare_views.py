@@ -178,15 +178,31 @@ def test_added_port_fails(tmp_path):
                                    for corner in CORNERS]
 
 
-def test_changed_table_size_is_listed(tmp_path):
+def test_table_off_its_points_fails(tmp_path):
     after = unit()
     for row in after["liberty"]["FF"]["out_data[0]"]["timing"][1]["tables"]["cell_rise"]:
         row.append(row[-1] + 50.0)
     status, lines = compare(tmp_path, unit(), after)
 
-    assert status == 0
-    assert "size changed from 6" in (tmp_path / "compare" / "compare.rst").read_text() or \
-        any("size changed from 6" in line for line in (tmp_path / "compare" / "arcs.csv").read_text().splitlines())
+    assert status == 1
+    assert failures(lines)[0] == ("FAIL compare_views: FF: arc out_data[0] rising_edge cell_rise from clk "
+                                  "could not be read at the earlier points")
+
+
+def test_table_with_new_points_is_read_at_the_old_ones():
+    sys.path.insert(0, str(SCRIPT.parent))
+    import compare_views
+
+    before_axes = ((5.0, 40.0), (0.17, 10.0, 100.0))
+    after_axes = ((5.0, 20.0, 40.0), (0.2, 10.0, 50.0, 100.0))
+
+    def delay(slew, load):
+        return 100.0 + 0.5 * slew + 2.0 * load
+
+    before = [delay(*point) for point in compare_views.points(before_axes)]
+    after = [delay(*point) for point in compare_views.points(after_axes)]
+    read = [compare_views.table_at(after, after_axes, point) for point in compare_views.points(before_axes)]
+    assert [round(value, 6) for value in read] == [round(value, 6) for value in before]
 
 
 def test_moved_lef_pin_fails(tmp_path):
