@@ -17,7 +17,7 @@ TIME_UNITS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
 CAPACITANCE_UNITS = {"ff": 1.0, "pf": 1000.0}
 CAPACITANCE_FF = 0.001
 COLUMNS = ("corner", "port", "related_pin", "timing_type", "condition", "table", "values", "change", "unit",
-           "before", "after", "status")
+           "before", "after", "at_board", "status")
 
 
 def liberty_pins(path):
@@ -147,7 +147,8 @@ def store_arc(pin, arc):
     for table, entry in arc["tables"].items():
         if entry["values"]:
             index = tuple(entry["index"][axis] for axis in sorted(entry["index"]))
-            pin["arcs"][(arc["related_pin"], arc["timing_type"], condition, table)] = (entry["values"], index)
+            variables = tuple(entry["variables"].get(axis, "") for axis in sorted(entry["index"]))
+            pin["arcs"][(arc["related_pin"], arc["timing_type"], condition, table)] = (entry["values"], index, variables)
 
 
 def lef_view(path):
@@ -198,7 +199,20 @@ def arc_text(row):
     return f"{text} ({row['condition']})" if row["condition"] else text
 
 
-def compare_liberty(corner, before, after):
+def board_point(variables, load_ff, slew_ps):
+    """The point of a table's axes that the board design uses, or None for an axis of another kind."""
+    point = []
+    for variable in variables:
+        if "capacitance" in variable:
+            point.append(load_ff)
+        elif "transition" in variable:
+            point.append(slew_ps)
+        else:
+            return None
+    return tuple(point)
+
+
+def compare_liberty(corner, before, after, load_ff=10.0, slew_ps=40.0):
     """CSV rows of every pin capacitance and arc, the port groups' summary and the structural differences."""
     rows = []
     groups = {}
@@ -217,7 +231,7 @@ def compare_liberty(corner, before, after):
             group["capacitance"] = max(group["capacitance"], change)
             rows.append({"corner": corner, "port": name, "related_pin": "", "timing_type": "", "condition": "",
                          "table": "capacitance", "values": 1, "change": change, "unit": "fF",
-                         "before": old["capacitance"], "after": new["capacitance"],
+                         "before": old["capacitance"], "after": new["capacitance"], "at_board": "",
                          "status": "changed" if change > CAPACITANCE_FF else "equal"})
 
         for key in sorted(set(old["arcs"]) | set(new["arcs"])):
@@ -225,7 +239,7 @@ def compare_liberty(corner, before, after):
             related, kind, condition, table = key
             row = {"corner": corner, "port": name, "related_pin": related, "timing_type": kind,
                    "condition": condition, "table": table, "values": "", "change": "", "unit": "ps",
-                   "before": "", "after": "", "status": ""}
+                   "before": "", "after": "", "at_board": "", "status": ""}
             rows.append(row)
             if key not in old["arcs"] or key not in new["arcs"]:
                 side = "after" if key in new["arcs"] else "before"
@@ -233,7 +247,7 @@ def compare_liberty(corner, before, after):
                 row["status"] = f"{side} only"
                 problems.append(f"{corner}: arc {arc_text(row)} is only in the {side} view")
                 continue
-            (a, axes_before), (b, axes_after) = old["arcs"][key], new["arcs"][key]
+            (a, axes_before, variables), (b, axes_after, _) = old["arcs"][key], new["arcs"][key]
             row["values"] = len(b)
 
             # The timing model picks its load and slew points per pin (the first load is the pin's
@@ -261,6 +275,15 @@ def compare_liberty(corner, before, after):
             index = max(shared, key=lambda entry: abs(later[entry] - a[entry]))
             row.update(change=abs(later[index] - a[index]), before=a[index], after=later[index])
             row["status"] = "changed" if row["change"] else "equal"
+
+            # The change at the board's load and slew, which the chip's timing reads
+            point = board_point(variables, load_ff, slew_ps) if len(points(axes_before)) == len(a) else None
+            if point is not None and len(point) == len(axes_before):
+                early, late = table_at(a, axes_before, point), table_at(b, axes_after, point)
+                if early is not None and late is not None:
+                    row["at_board"] = abs(late - early)
+            elif not axes_before and len(a) == 1:
+                row["at_board"] = row["change"]
             if len(a) != len(b):
                 row["status"] += f", size {len(a)} to {len(b)}, read at the earlier points"
             elif axes_before != axes_after:
@@ -335,6 +358,8 @@ def main():
     parser.add_argument("--name", default="rgu")
     parser.add_argument("--name-ps", type=float, default=5.0,
                         help=f"arcs that moved by more than this at {NAMED_CORNER} are named in the summary")
+    parser.add_argument("--load-ff", type=float, default=10.0, help="the board's load on an output, for the at_board column")
+    parser.add_argument("--slew-ps", type=float, default=40.0, help="the board's slew at an input and at clk")
     parser.add_argument("--out", required=True, help="folder for arcs.csv and compare.rst")
     args = parser.parse_args()
 
@@ -371,7 +396,7 @@ def main():
             lines += [f"The views at {corner} could not be read, so they are not compared.", ""]
             continue
 
-        corner_rows, groups, problems = compare_liberty(corner, *views)
+        corner_rows, groups, problems = compare_liberty(corner, *views, args.load_ff, args.slew_ps)
         rows += corner_rows
         failed += problems
         lines += rst_table(("Ports", "Count", "Arcs", "Cap fF", "Arc ps", "Largest change"),
@@ -405,6 +430,16 @@ def main():
                            right=("Change ps", "Before", "After"))
     else:
         lines += [f"No arc moved by more than {args.name_ps:g} ps at {NAMED_CORNER}.", ""]
+    board = [row for row in arcs if row["corner"] == NAMED_CORNER and row["at_board"] != ""]
+    board_moved = sorted((row for row in board if row["at_board"] > args.name_ps), key=lambda row: -row["at_board"])
+    lines += heading(f"Arcs moved by more than {args.name_ps:g} ps at {NAMED_CORNER} at the board's point")
+    lines += [f"At {args.load_ff:g} fF of load and {args.slew_ps:g} ps of slew, {len(board_moved)} of {len(board)} "
+              f"arcs moved by more than {args.name_ps:g} ps at {NAMED_CORNER}.", ""]
+    if board_moved:
+        lines += rst_table(("Port", "Related pin", "Type", "Condition", "Table", "Change ps"),
+                           [(row["port"], row["related_pin"] or "none", row["timing_type"], row["condition"] or "none",
+                             row["table"], f"{row['at_board']:.2f}") for row in board_moved],
+                           right=("Change ps",))
 
     # LEF
     lef = []
