@@ -58,19 +58,19 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       479.8 ps
-TT       377.9 ps
-FF       319.3 ps
+SS       488.9 ps
+TT       383.9 ps
+FF       323.6 ps
 ======== ================================
 
-These come from the layout of release 1.1 (R40) with sign-off's extraction,
+These come from the layout of release 1.3 (R47) with sign-off's extraction,
 like the arcs (``runs/release.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
 with timing of the top's netlist and SPEF (``runs/views.rst``). On the layout
-of release 1.1 they agree within 1.3 ps on every port, and every budget is met
-on the board, with setup +97.1 ps at SS and hold +23.4 ps at FF. Each output
+of release 1.3 they agree within 1.4 ps on every port, and every budget is met
+on the board, with setup +103.1 ps at SS and hold +27.8 ps at FF (R47). Each output
 port's net drives that port alone, so a board's load on one output does not
 reach the unit's logic or any other output; the Liberty view writer times each
 output with the others at their load limit, and a shared net had given
@@ -89,12 +89,12 @@ the west edge, in line with the channel between the two slice rows.
 ==================================================== ===============================
 Figure                                               Value
 ==================================================== ===============================
-insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 474.2 to 567.0 ps
+insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 477.6 to 574.2 ps
                                                      at SS with sign-off's parasitics
-                                                     (R40)
-skew over every flop and SRAM                        100 ps at most; 92.7 ps (R40)
+                                                     (R47)
+skew over every flop and SRAM                        100 ps at most; 96.6 ps (R47)
 port registers                                       within 45.5 ps of their mean
-                                                     arrival; 41.9 ps (R40)
+                                                     arrival; 17.6 ps (R47)
 ==================================================== ===============================
 
 The insertion matches that of the register file and the wave launcher. The
@@ -148,13 +148,14 @@ load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
 slice). The package and bump drop is outside it. For the drop analysis each SRAM
 draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
-On the routed unit of R40 the top's share reads 1.38% on VDD and 1.56% on VSS,
-and the slice's 0.49%, all at the full-load workload. The power of each level
+On the routed unit of R47 the top's share reads 1.40% on VDD and 1.58% on VSS,
+and the slice's 0.43%, all at the full-load workload (1.38%, 1.56% and 0.49%
+in 1.1 and 1.2). The power of each level
 at idle, partial and full load, with the SRAMs' share, is tabled in *Design
 plan of the record gather unit*, section Power. At full load the unit takes
 about 123 mW in the bench's workload by the project's power check at TT. The
-sign-off command's power figure for the unit is 531.8 mW, because it counts
-each of the eight slices with its own run at the slice's full rate (62.06 mW),
+sign-off command's power figure for the unit is 538.6 mW in 1.3 (531.8 in 1.1), because it counts
+each of the eight slices with its own run at the slice's full rate (62.94 mW in 1.3),
 which is the worst case that the drop analysis assumes.
 
 Supply bumps
@@ -260,10 +261,28 @@ Changes in release 1.3
 
 Release 1.3 has the function of release 1.2, with 1.2's change in the RTL
 rather than as an ECO, and both levels are laid out again. The outline, the
-pins and their order, the supply bumps and the routing layers are as before.
-The views are new, so the chip team takes all of them again. Every port arc of
-1.3's views was compared with 1.2's (``make compare-views``), and
-``runs/release.rst`` names the arcs that moved by more than 5 ps at SS.
+supply bumps, the routing layers, the obstructions and every functional pin
+(``prd*``, ``lch*``, ``clk``, ``rst_n``) are as in 1.2. Forty-three test pins on
+the west edge moved along it, on M4, by 0.1 to 7.4 um: ``scan_en``,
+``scan_in[1]``, ``[8]``, ``[13]``, ``[24]``, ``[29]``, ``[32]`` and ``[33]``, and
+every ``scan_out`` but ``scan_out[34]``. The placer put them next to the scan
+flops at the chains' ends, which moved with the spare flops in the chains. The
+chip's test routing to those pins must follow.
+
+The views are new, so the chip team takes all of them again. ``make
+compare-views`` compared every port arc of 1.3's views with 1.2's (R47,
+``runs/views_13.rst``). The ports and arcs are the same. At SS, 7,413 of the
+7,812 arc tables moved by more than 5 ps somewhere in their range, and 6,026
+at the board's point of 10 fF and 40 ps. The launch outputs moved most: their
+clock-to-output by a median of 12 to 20 ps at 10 fF (up to 114 ps) and their
+transitions by up to 150 ps, since the port registers and their output
+inverters came out of the new layout in other sizes and places. The producer
+inputs' setup and hold moved by a median of 13 to 38 ps (up to 120 ps). The input
+capacitance of 1,276 pins changed, by up to 16.2 fF (``prd0_data[117]``), with
+the hold buffers in front of the producer registers. Every port still meets its
+budget on the read-back (``make check-views``).
+``runs/views_13.rst`` names every moved arc, over its table and at the board's
+point.
 
 Both levels now carry spare cells for metal-only fixes: 16 clusters of 36
 cells in each slice and 35 clusters of 34 cells at the top, about 2% of each
@@ -280,13 +299,12 @@ metal and via layers of the block, so the chip's base layers stay as they are.
 Sign-off status
 ---------------
 
-Release 1.2 is signed off at each level. One run of ``make signoff`` from a
-clean checkout (R45, commit 4ad0f25) rebuilt the slice, 1.1's top and the ECO
-to GDS and gave SIGNOFF PASS at the slice and at 1.1's top. At the ECO'd top
-every check passed but the record, for one figure that ``runs/signoff.csv``
-lacked; with it recorded, the release bars of the sign-off command gave
-SIGNOFF PASS at the ECO'd top (31 checks) and at the slice on R45's build.
-Every one of the project's own checks passed on both tops, and the hand-off
-views of the ECO'd top pass their read-back. Nothing is on the pending list.
+Release 1.3 is signed off at both levels. One run of ``make signoff`` from a
+clean checkout (R47, commit f3504c7) rebuilt both levels to GDS and gave
+SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), and the
+release bars of the sign-off command gave SIGNOFF PASS at both on the same
+build. Every one of the project's own checks passed, and the hand-off views
+pass their read-back. Their comparison with 1.2's views fails on the 43 test
+pins that moved (`Changes in release 1.3`_). Nothing is on the pending list.
 Measured results against every target are in the README of the project,
 section Targets and results, and the run in ``runs/release.rst``.

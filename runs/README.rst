@@ -165,4 +165,15 @@ R46  top        b282c9e sign-off with    +66.8     0         +6.1     12       0
                         stopped first on
                         spares under M3
                         straps
+R47  all        f3504c7 make signoff     +66.8     0         +6.1     12       0     149,960        ``release.rst``
+                        from a clean
+                        checkout, the
+                        1.3 release run:
+                        both levels
+                        PASS, release
+                        bars PASS, own
+                        checks PASS;
+                        views compare
+                        failed on 43
+                        moved test pins
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

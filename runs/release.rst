@@ -1,6 +1,191 @@
 Release runs: make signoff from a clean checkout
 ================================================
 
+R47: release 1.3
+----------------
+
+``make -j2 signoff`` ran at f3504c7 in a fresh clone whose build folder was an
+empty folder under ``/var/cache``, but for 1.2's views, copied from R45's build
+into ``build/release_1.2/views`` for the comparison: synthesis of both levels,
+both layouts to GDS with their spares, the sign-off command's whole run at
+``rgu_slice`` and ``rgu``, the own checks, and the views with their read-back
+and comparison. It started at 15:39 UTC. The slice reached GDS at 15:40 and the
+top at 15:50. The slice's sign-off ran from 15:41 to 15:53 and the top's from
+15:53 to 16:46, beside the release bars of both levels; the own checks and the
+views followed until 17:14, when make ended with an error for the views'
+comparison alone (95 minutes in all).
+
+::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS views: LEF pins on the edges and obstructions on M1 to M9; each output's net drives its port alone; Liberty within 5 ps of the netlist's timing and the budgets met at SS, TT, FF
+    FAIL compare_views: LEF pin scan_en changed its shapes
+    ... (43 pins)
+    FAIL compare_views: 43 failed, 13883 arcs compared at SS, TT, FF, 4425 moved by more than 5 ps at SS, the most 1575.18 ps (lch1_data[241] rising_edge fall_transition from clk)
+
+Every check of the sign-off command passed at both levels, with the record of
+R46's figures, and every own check passed (below). The comparison with 1.2's
+views failed on the LEF, as it must: 43 test pins moved. Its arc figures in
+that run were wrong, and the script was mended after the run (below).
+
+The final DEFs of both levels equal those of R46's last build byte for byte,
+so the layouts repeat exactly from a clean build, and the figures of R46's
+own checks hold for R47's layouts.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================== ================ ================
+Figure                                          1.2 (R45)        1.3 (R47)
+=============================================== ================ ================
+slice standard cells, area (um2)                4,089.89         4,142.82
+slice setup at SS / hold at FF (ps)             +53.6 / +14.5    +58.3 / +12.8
+slice clock, pin to sinks (ps)                  248 late         259.5 to 284.8,
+                                                                 skew 25.3
+slice power figure (mW)                         62.37            62.94
+slice static drop                               0.49%            0.43%
+top standard cells, area (um2)                  8,008.37         8,154.54
+top synthesized cells                           33,480 (patched) 33,480
+top hold cells (``hold_buffers.tcl``)           1,222            1,694
+top global-route overflow (edges, one track)    16               12
+wire length of the top (um)                     1.4662e+06       1.5102e+06
+top setup at SS / hold at FF (ps)               +38.8 / +6.7     +66.8 / +6.1
+flat timing setup at SS / hold at FF (ps)       +38.8 / +6.3     +41.9 / +6.1
+top's registers, late at SS (ps)                474.2 to 563.7   477.6 to 559.9
+unit insertion and skew (ps)                    474.2 to 567.0,  477.6 to 574.2,
+                                                92.7             96.6
+port register skew (ps)                         42.4             17.6
+static drop of the top, VDD / VSS               1.38% / 1.56%    1.40% / 1.58%
+sign-off's power figure of the unit (mW)        532.3            538.6
+unit, power check, full load (mW)               67.23            69.80
+  idle / partial against full                   4.6% / 34.3%     7.9% / 37.3%
+top's own cells, idle / partial                 3.4% / 34.9%     5.3% / 37.3%
+SLVT share, top / unit                          9.0% / 3.4%      9.9% / 3.1%
+gated flops, top / unit                         99.00% / 99.81%  97.80% / 99.57%
+scan flops shifted, unit                        59,089           59,741
+=============================================== ================ ================
+
+The spare cells cost 77.0 um2 a slice and 159.7 um2 at the top. In sign-off's
+power run they draw 0.088 mW a slice (0.23% of its standard cells) and
+0.195 mW at the top (0.56%), most of it in the spare flops' clock pins, since
+they run on the free clock; that is 0.90 mW, 0.17%, of the unit, without the
+clock buffers that the tree gave them. Their leakage is 0.68 uW a slice and
+1.44 uW at the top. The free clock is also why idle power rose most: the spare
+flops clock while every gate is shut.
+
+=============== ===============================================================
+Own check       R47
+=============== ===============================================================
+clock_tree      PASS, unit 477.6 to 574.2 ps, skew 96.6 ps at SS on sign-off's
+                parasitics; top's registers 477.6 to 559.9 ps, slice 259.5 to
+                284.8 ps
+flat_timing     PASS, SS func setup +41.9 ps, FF hold +6.1 ps, every corner and
+                mode met
+power_loads     PASS, idle / partial against full load: unit 7.9% / 37.3% (69.80
+                mW full), top's own cells 5.3% / 37.3% (34.12 mW), slice 3.0% /
+                11.1% (15.27 mW)
+vt_share        PASS, SLVT slice 1.4%, top 9.9%, unit 3.1%
+gated_flops     PASS, slice 98.79%, top 97.80%, unit 99.57%, spare flops counted
+                as ungated
+utilization     PASS, 53.92% at the start of placement (spares come later)
+sram_enable     PASS
+scan_shift      PASS, slice 4 chains of 6,024 flops, unit 36 chains of 59,741,
+                with the layout's length and polarity
+xprop_reset     PASS, slice and unit
+def_wires       exit 0, 51,297 nets and 1,511,158.1 um of wire in the DEF as in
+                the database
+spares          PASS at both levels, every rule of ``check_spares.py``: slice
+                largest distance 24.37 um, 22,939 logic cells; top 35.97 um,
+                45,793 logic cells
+=============== ===============================================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make signoff`` wrote the views of both levels from their sign-off runs'
+extraction, and read the unit's back (PASS above): every port within 5 ps of
+the netlist, the budgets met at every corner.
+
+The comparison with 1.2's views (R45's, copied into the build) failed on the
+LEF. The size, the obstructions and every functional pin are as in 1.2, but 43
+test pins on the west edge moved along it by 0.1 to 7.4 um on M4
+(``scan_en``, seven ``scan_in`` and every ``scan_out`` but ``scan_out[34]``;
+``scan_out[35]`` by 7.4 um). The placer puts these pins beside the scan flops
+at the chains' ends, which the spare flops in the chains moved. This stays a
+listed fault of the release: the chip's test routing must follow the pins, and
+the next layout should fix their places.
+
+The run also showed the arc figures of the comparison to be wrong. Between 1.2
+and 1.3, 13,877 tables had new points (the timing model takes its loads from
+the port's own capacitance), and the script compared their entries by position.
+It now reads the later table at the earlier table's points, inside its own
+range, and gives each arc's change at the board's point too (d108d86,
+31f23de). Run again on R47's views with it:
+
+::
+
+    FAIL compare_views: 43 failed, 23436 arcs compared at SS, TT, FF, 7413 moved by more than 5 ps at SS, the most 908.97 ps (lch0_data[193] rising_edge fall_transition from clk)
+
+At the board's point (10 fF, 40 ps), 6,026 of the 7,812 arc tables at SS
+moved by more than 5 ps. The launch outputs' clock-to-output moved by a median
+of 12 to 20 ps there, and by up to 114 ps, their transitions by up to 150 ps,
+and the producer inputs' setup and hold by a median of 13 to 38 ps (up to 120
+ps). The input capacitance of 1,276 pins changed, by up to 16.2 fF
+(``prd0_data[117]``), with the hold buffers in front of the producer
+registers. The table of every moved arc is ``views_13.rst``. 1.1 against 1.2
+reads as before with the mended script (23,436 arcs, 9 over 5 ps at SS, at
+most 14.8 ps).
+
+Release bars
+~~~~~~~~~~~~
+
+On R47's build, beside ``make signoff``:
+
+::
+
+    signoff run signoff/rgu_slice.toml --release -j 4 --out build/signoff/release_rgu_slice
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/rgu.toml --release -j 6 --out build/signoff/release_rgu
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's ran from 15:41 to 16:05 UTC and the top's from 15:54 to 17:02.
+Mutants at the release bars: top 27 of 30 and 17 of 20 (survivors 13, 19 and
+21, and 94, 100 and 105, as in 1.2), slice 29 of 30 and 19 of 20 (survivors 5
+and 90).
+
+Hold cells against hold slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's hold cells (1,694) miss the aim of 1,500, and the hold aim of +5 ps
+needed them. The margin of the ECO for ends from ports and slice pins was
+tried at three settings on R46's build:
+
+=========== ============================== =================================
+Margin (ps) Top hold cells                 Sign-off hold at FF, worst end
+=========== ============================== =================================
+12          not counted                    +3.2 ps, ``prd0_data[236]``
+14          1,501                          +3.3 ps, ``prd0_data[236]``
+16 (R47)    1,694                          +6.1 ps, a spare flop's chain link
+=========== ============================== =================================
+
+The worst end at 12 and 14 ps is the same producer input, which the flow
+reads 11 to 13 ps better than sign-off. A repair aimed at that class of end,
+rather than a wider margin for all of them, is the next attempt.
+
+CI
+~~
+
+CI from a clean clone of 31f23de (the checks of the landing, after R47's
+commit) with an empty ``HOME`` (``.ci/run``) passed 8 of 8 steps (``ci: 8
+passed, 0 failed``) in 1,035 s, from 17:18 to 17:35 UTC, on a machine that ran
+nothing else (load average 0.05 at the start, 2 to 4 from CI's own runs). The
+two mutant runs side by side took 675 s of it, the slice's flow through
+placement with its checks 156 s. An earlier CI of 9b73a1e took 1,095 s beside
+the development build's sign-off (load 6 to 8).
+
+
 R45: release 1.2
 ----------------
 

@@ -11,72 +11,72 @@ floorplan and clocking); `doc/integration.rst` is for the chip team.
 
 ![Routed unit](runs/rgu_top_routed.png)
 
-The routed unit (R40, the release run of 1.1, whose layout release 1.2 keeps):
-eight slices in two rows of four, the producer ports, router and configuration
-in the south strip, the launch arbiter in the north strip, and the clock trunk
-along the channel between the rows. The 92 cells of 1.2's ECO sit in the south
-strip (`runs/rgu_eco_cells.png`), and the routed slice is in
+The routed unit of release 1.3 (R47): eight slices in two rows of four, the
+producer ports, router and configuration in the south strip, the launch
+arbiter in the north strip, and the clock trunk along the channel between the
+rows. The spare clusters of both levels are drawn in `runs/rgu_spares.png` and
+`runs/rgu_slice_spares.png`, and the routed slice is in
 `runs/rgu_slice_routed.png`.
 
-**Status: release 1.2, signed off at each level, by two runs at the ECO
-level.** Release 1.2 changes one rule: a slice mask packet whose mask equals
-the applied mask changes nothing, where 1.0 and 1.1 drained the unit on it
-(`doc/interface.rst`, Configuration packets). It is a functional ECO on 1.1's
-signed-off layout (`doc/eco.rst`): 1.1's RTL, constraints and flow stay as
-they are, and make rebuilds 1.1's final layout from them byte for byte; the
-ECO's RTL and bench are a patch (`eco/rgu_eco.patch`) that make applies to a
-copy, and `eco/rgu_eco.tcl` adds 92 cells to 1.1's routed top without moving
-any of its cells. One run of `make signoff` from a clean checkout (R45,
-4ad0f25) rebuilt the slice, 1.1's top and the ECO, and gave SIGNOFF PASS at the
-slice (`rgu_slice`) and at 1.1's top (`rgu`). At the ECO'd top (`rgu_eco`) 30
-checks passed and the record check failed, because `runs/signoff.csv` lacked
-one of the level's figures (`timed_endpoints`), which was then recorded at
-1518c70. With it, the release bars of the sign-off command (`signoff run
---release`) gave SIGNOFF PASS at the ECO level and at the slice on R45's build;
-those of 1.1's top passed on R40, whose top R45 rebuilt byte for byte. Every
-own check of the project passed at both tops in R45; the comparison of the
-views, new in 1.2, failed at its first limit of 1 ps on port arcs and now lists
-them (`runs/views_eco.rst`).
-Nothing is on the pending list. One aim of 1.1 stays missed and is listed
-below: global routing of the top leaves 16 edges one track over its derated
-capacity, which detailed routing then routes clean. Its other miss, flat hold
-at FF (+4.2 ps against the aim of +5 ps), reads +6.3 ps on the ECO'd unit,
-since the ECO's routing moved wires at the worst end; no fix of its own took it
-there. The RTL is frozen (see below), with the changes after the freeze
-listed in `runs/freeze.rst`.
+**Status: release 1.3, signed off at both levels; its views' comparison with
+1.2's fails on moved test pins.** Release 1.3 has the function of 1.2 (a
+slice mask packet whose mask equals the applied mask changes nothing,
+`doc/interface.rst`, Configuration packets), now in the RTL, and both levels
+are laid out again with spare cells for later metal-only fixes. One run of
+`make signoff` from a clean checkout with an empty build folder (R47,
+f3504c7) gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and at the
+top (`rgu`, 30 checks), and the release bars (`signoff run --release`) on the
+same build gave SIGNOFF PASS at both. Every own check of the project passed in the same run (clock tree, flat timing, power at three loads, threshold share, gated flops, SRAM enables, scan shift through all 36 chains, four-state reset, DEF wires and the spare checks of both levels). The views were
+rebuilt and read back (`make check-views` PASS). Their comparison with 1.2's
+views fails: 43 test pins on the west edge (`scan_en`, seven `scan_in` and
+35 `scan_out`) moved along it by 0.1 to 7.4 um, since the placer puts them by
+the chain ends, which moved with the spare flops. The ports and arcs are the
+same, and `runs/views_13.rst` names every arc that moved. Nothing is on the
+pending list. The aims that stay missed are listed below the tables.
 
 ## Releases
 
-| | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|
-| Commit | 6d5b739 | 26cdbf1 | 3412638 |
-| Release run | R26, c187f0b | R40, 6421798 | R45, 4ad0f25 |
-| Top hold cells | 9,037 | 1,222 | 1,222 |
-| Top's own standard cells, area | 56,300, 8,604.42 um2 | 47,514, 7,996.11 um2 | 47,606, 8,008.37 um2 |
-| Top's own power at full load (TT, sign-off's parasitics) | 38.9 mW | 34.8 mW (34.69 by the power check) | 34.96 mW by the power check |
+| | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|
+| Commit | 6d5b739 | 26cdbf1 | 3412638 | f3504c7 |
+| Release run | R26, c187f0b | R40, 6421798 | R45, 4ad0f25 | R47, f3504c7 |
+| Function | first release | same | an unchanged slice mask changes nothing | as 1.2 |
+| Layout | first | top rebuilt | 1.1's with a functional ECO | both levels rebuilt, with spare cells |
+| Top hold cells | 9,037 | 1,222 | 1,222 | 1,694 |
+| Top's own standard cells, area | 56,300, 8,604.42 um2 | 47,514, 7,996.11 um2 | 47,606, 8,008.37 um2 | 49,073, 8,154.54 um2 with the spares |
+| Top's own power at full load (TT, sign-off's parasitics) | 38.9 mW | 34.8 mW (34.69 by the power check) | 34.96 mW by the power check | 34.12 mW by the power check |
 
 Each release builds from its commit, with the tools of `tools/README.rst`:
 
     git clone <this repository> rgu && cd rgu
-    git checkout 3412638        # 26cdbf1 for 1.1, 6d5b739 for 1.0
-    mkdir build                 # or a link to an empty folder
+    git checkout f3504c7               # 3412638 for 1.2, 26cdbf1 for 1.1, 6d5b739 for 1.0
+    mkdir build                        # or a link to an empty folder
     make signoff
 
-The tags `v1.0`, `v1.1` and `v1.2` name the same commits where a clone has
-them. The sign-off command's lock check compares a checkout with the lock of
-the day, so an older release's sign-off also needs that release's locked
-limits.
+Release 1.2's layout is 1.1's with its ECO, which make at 3412638 applies
+(`eco/eco.mk` there). The comparison of 1.3's views with 1.2's reads 1.2's
+views from `build/release_1.2/views`: build 1.2 at its commit and copy its
+`build/eco/views` there, or set `VIEWS_BEFORE`. The tags `v1.0` to `v1.3`
+name the same commits where a clone has them. The sign-off command's lock
+check compares a checkout with the lock of the day, which holds the RTL and
+the bench as well as the limits, so an older release's sign-off needs the lock
+of that release's day.
 
-Release 1.2 changed only the router's packet decode, as an ECO
-(`runs/eco.rst`). For each producer port, a compare of the route register's
-mask field with the applied mask gates the 32 inputs of the decode that take
-the field, so that a repeated mask reads as a zero mask, which changes
-nothing. The compare's cells take the places of filler cells near the decode
-and the route registers, the changed nets alone are routed again, and the
-repair works on them alone. The paths from the applied mask through the
-compare are two-cycle paths (`eco/rgu_eco.sdc`), which the patched router
-asserts. The ECO's level, `rgu_eco`, has the top's limits and a frozen table
-that keeps 1.1's ports, pins, outline, clock tree and every cell's place.
+Release 1.3 takes 1.2's change into the RTL (`runs/freeze.rst`) and lays out
+both levels again, with clusters of spare cells for later fixes in the metal
+and via layers alone (`doc/plan.rst`, section Spare cells; `runs/spares.rst`).
+Each slice holds 16 clusters of 36 cells and the top 35 clusters of 34 cells,
+about 2% of each level's standard-cell area, placed so that every logic cell
+lies within 30 um (slice) or 40 um (top) of a cluster's centre. The cells are
+fixed, their inputs tied low by the cluster's own tie cell, their outputs
+open, and the spare flops sit on the free clock and in the scan chains. The
+compare that 1.2's ECO timed as a two-cycle path meets one cycle in the
+rebuilt top, so the constraints are 1.1's. 1.2's ECO path (`eco/`, the
+`rgu_eco` level) stays at 1.2's commit; its limits stay in
+`signoff/rgu_eco.limits.toml` for the next ECO.
+
+Release 1.2 changed only the router's packet decode, as an ECO on 1.1's
+layout (`doc/eco.rst`, and `runs/eco.rst`).
 
 Release 1.1 changed only the top. The south strip's gated registers hang on
 the free clock's trunk behind copies of the unit gate, so that producers and
@@ -86,85 +86,66 @@ repair uses the kit's delay cells, and in the ECO it repairs only the ends
 under its margin. The top's scan chains are stitched again along the built
 tree (`flow/top/scan_order.tcl`). Each launch port selects its beat in two
 halves of four slices (`rtl/rgu_launch_half.sv`), which took the launch muxes
-out of the middle of the north strip. The power check now times the routed top
-with its extracted wires; before, it left them out, and its top figures for
-1.0 were 38% low (`runs/top_recovery_before.rst`). The clock arrival plan is in
-`doc/plan.rst` (section Clock arrival plan), and the runs are in
-`runs/top_recovery.rst`. The top's ECO gives each output port a net of its
-own: R38, the first release run of 1.1, had four output nets that also fed the
-unit's logic, and the Liberty views then timed `lch0_first` and `lch0_last`
-with `lch0_valid` at its load limit, which failed `make check-views`
-(`runs/views.rst`).
+out of the middle of the north strip. The runs are in `runs/top_recovery.rst`.
 
 ## Targets and results
 
 Figures name the run in `runs/README.rst` that gave them, and its commit.
-R45 is the release run of 1.2 and R40 that of 1.1 (`runs/release.rst`). The
-first table holds the targets of release 1.2's ECO, on the ECO'd top
-(`rgu_eco`); the second holds the unit's targets, which 1.2 keeps.
+R47 is the release run of 1.3 (`runs/release.rst`), R46 its development build
+(`runs/spares.rst`), R45 the release run of 1.2 and R40 that of 1.1. The first
+table holds the targets of release 1.3; the second the unit's targets, which
+1.3 keeps.
 
-| Target of 1.2 | Limit or aim | Measured | Run (commit) |
+| Target of 1.3 | Limit or aim | Measured | Run (commit) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at `rgu_slice`, `rgu` and `rgu_eco` | `rgu_slice` PASS (29), `rgu` PASS (30); `rgu_eco` 30 passed, record failed (a missing row, since added); release bars PASS at `rgu_eco` (31 checks) and `rgu_slice` on R45's build | R45 (4ad0f25) |
-| Own checks on the ECO'd unit | every one passing | clock tree, flat timing, power at three loads, VT share (SLVT 9.0% of the top), gated flops (99.00%), SRAM enables, scan shift (36 chains, 59,089 flops), four-state reset and DEF wires all PASS; the views' read-back PASS; the views' comparison failed at its first 1 ps limit on port arcs and now lists them (`runs/views_eco.rst`) | R45 (4ad0f25) |
-| `frozen` at `rgu_eco` | PASS, `cells_moved` 0 | PASS 6 of 6 (ports, pins, pin order, outline, clock tree, placement); 0 moved, 0 removed, 0 resized | R45 (4ad0f25) |
-| ECO size | at most 200 added cells, 500 rerouted nets | 92 cells added (84 and 8 repair buffers), 376 nets rerouted | R45 (4ad0f25) |
-| `equiv`, `rtl` at `rgu_eco` | PASS against the patched RTL | PASS (6 of 6 each) | R45 (4ad0f25) |
-| Bench at `rgu_eco` | every directed test passing, mutants at the bars | 12 runs PASS on RTL, 24 gate-level runs PASS; mutants 27/30, 17/20, none in the changed lines; survivor 13 proved equal at the port stage's outputs (`make proof-mutant13`) | R45 (4ad0f25) |
-| Setup at SS / hold at FF, every mode | at least +20 / +5 ps | +38.8 / +6.7 ps | R45 (4ad0f25) |
-| Flat timing over both levels | setup at least +20 ps; hold no worse than +4.2, aim +5 ps | SS func setup +38.8 ps, FF hold +6.3 ps (1.1: +47.9 / +4.2 on R45's rebuilt 1.1 top) | R45 (4ad0f25) |
-| Insertion, skew, port register skew | unchanged | tree frozen; unit 474.2 to 567.0 ps, skew 92.7 ps; top's registers 474.2 to 563.7 ps (562.7 in 1.1); port register skew 42.4 ps (41.9); clock slew 32.3 ps | R45 (4ad0f25) |
-| IR drop, power, rates, latency | within limits, full-load power within 1% of 1.1 | IR VDD 1.38%, VSS 1.56% (as 1.1); power 532.3 against 531.8 mW (+0.09%); idle and partial load 3.4% and 34.9% of full for the top's own cells, 4.6% and 34.3% for the unit; full load 34.96 mW for the top's own cells, 67.23 mW for the unit in the power check (34.69 and 66.96 in 1.1, +0.8% and +0.4%); rates and latency as 1.1 | R45 (4ad0f25) |
-| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.1 | PASS, every port within 1.3 ps of the netlist; same ports, arcs and LEF as 1.1, arcs changed by up to 6.9 ps at SS and 9.5 ps at TT by the rerouting around the new cells (`runs/views_eco.rst`) | R45 (4ad0f25) |
+| Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout, every own check passing; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder; every own check PASS; release bars SIGNOFF PASS at both on the same build; `make signoff` itself ended in error for the views' comparison (row Hand-off views) | R47 (f3504c7) |
+| Lock | PASS with the RTL and bench of 1.2's patch | LOCK PASS, 31 locked files; `lock` PASS at both levels | R47 (f3504c7) |
+| `equiv`, `rtl` at both levels | PASS, every spare outside every cone | PASS (6 of 6 each) at both levels; the spare flops' next state is their tied input | R47 (f3504c7) |
+| Spare cells | about 2% (at least 1.5%) of each level's standard-cell area; every logic cell within 30 um (slice) or 40 um (top) of a complete cluster; fixed, tied, outputs open, flops on the tree and on chains | slice 16 clusters, 576 cells, 77.0 um2 (1.9% of 1.2's standard cells, 2.10% of the placed cells with them); top 35 clusters, 1,190 cells, 159.7 um2 (2.0%, 2.06%); largest distance 24.35 and 35.97 um; every spare FIXED, tied and open, every spare flop on the free clock and on a chain (`check-spares-slice`, `check-spares-top`) | R47 (f3504c7) |
+| Setup at SS / hold at FF, every mode | at least +20 / +5 ps at both levels | slice +58.3 / +12.8 ps; top +66.8 / +6.1 ps | R47 (f3504c7) |
+| Flat timing over both levels | setup at least +20 ps, hold at least +5 ps | SS func setup +41.9 ps, FF hold +6.1 ps | R47 (f3504c7) |
+| Insertion, skew, port register skew | within 595 and 100 ps, latest register at most 585 ps, port register skew within 45.5 ps | unit 477.6 to 574.2 ps, skew 96.6 ps; top's registers 477.6 to 559.9 ps; port register skew 17.6 ps (41.9 in 1.1) | R47 (f3504c7) |
+| Top hold cells, global-route overflow | at most 1,500; no overflow, or listed | 1,694 hold cells (miss; 1,222 in 1.1 and 1.2); 12 edges one track over (16 in 1.1), listed in `runs/spares.rst` | R47 (f3504c7) |
+| Utilization, die areas | the slice's design cells at 54%, total with spares stated; die areas unchanged | 53.9% at the start of placement, 54.4% with the spares; 17,695 and 211,417 um2 | R47 (f3504c7) |
+| Gated flops, SRAM enables, scan shift, four-state reset | at least 90% with the spare flops counted; PASS with the spare flops in the chains | slice 98.79%, top 97.80%, unit 99.57%; SRAM enables PASS; 4 slice chains of 6,024 flops and 36 unit chains of 59,741 shift; no control output unknown after reset | R47 (f3504c7) |
+| Power | full load within 2% of 1.2's; idle and partial within the limits; the spares' share stated | 538.6 mW against 532.3 (+1.2%); idle 7.9%, partial 37.3% for the unit (power check; limits 15% and 40%); spares 0.90 mW of the unit (0.17%) | R47 (f3504c7) |
+| IR drop | within each level's share | slice 0.43% (0.6%); top VDD 1.40%, VSS 1.58% (1.8%) | R47 (f3504c7) |
+| Mutants, coverage | the sign-off command's bars; survivors listed | top 27/30, 17/20; slice 29/30, 19/20; 100% lines and branches at both; survivors as in 1.2 (below) | R47 (f3504c7) |
+| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.2's | rebuilt; `make check-views` PASS (every port within 5 ps of the netlist, budgets met); comparison with 1.2's FAIL: 43 west-edge test pins moved by 0.1 to 7.4 um (miss); same ports and arcs, 7,413 of 7,812 arc tables at SS moved by more than 5 ps over their range and 6,026 at the board's point, named in `runs/views_13.rst` | R47 (f3504c7) |
+| CI | near 20 minutes, time and load stated | 1,035 s, 8 of 8 steps passed, from a clean clone with an empty `HOME` on an idle machine (load 0.05 at the start, 2 to 4 from CI itself, 15 cores); 1,095 s at 9b73a1e beside a sign-off run (load 6 to 8) | CI (31f23de) |
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars PASS | R40 (6421798) |
-| Slice setup at SS / hold at FF | >= 0 ps | +56.7 / +13.8 ps | R40 (6421798) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; release bars PASS | R40 (6421798) |
-| Top setup at SS / hold at FF, every mode | >= 0 ps; 1.1 aim +20 / +5 ps | +53.4 / +6.7 ps | R40 (6421798) |
-| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R40 (6421798) |
-| Top port register skew | 45.5 ps | 41.9 ps (32.3 in 1.0) | R40 (6421798) |
-| Flat timing over both levels, every corner and mode | >= 0 ps; 1.1 aim +20 / +5 ps | SS func setup +47.9 ps, FF hold +4.2 ps, on sign-off's netlists and SPEF (hold aim missed; +5.3 ps on R38) | R40 (6421798) |
-| Unit clock insertion / skew | <= 595 / 100 ps; 1.1 aim latest at most 585 ps | 474.2 to 567.0 ps / 92.7 ps; top's registers at most 562.7 ps (sign-off's parasitics) | R40 (6421798) |
-| Slice clock insertion / skew | 290 / 60 ps planned | 248 / 33 ps | R40 (6421798) |
-| SLVT share | <= 25% | slice 2.1%, top 8.9%, unit 3.4% | R40 (6421798) |
-| Flops behind clock gates | >= 90% | slice 99.85%, top 99.00%, unit 99.81% | R40 (6421798) |
-| Slice utilization at placement | 54% | 53.92% | R40 (6421798) |
-| Static IR drop, slice share | <= 0.6% | 0.49% | R40 (6421798) |
-| Static IR drop, top share | <= 1.8% | VDD 1.38%, VSS 1.56% | R40 (6421798) |
-| Idle power vs full load | <= 15% | unit 4.6% (slice 1.6%, top's own cells 3.4%) | R40 (6421798) |
-| Partial-load power vs full load | <= 40% | unit 34.3% (slice 9.5%, top's own cells 35.0%) | R40 (6421798) |
-| SRAM enabled only when accessed | every cycle | every enable a write or a read whose word the read path uses | R40 (6421798) |
-| Scan shift through every chain | every chain | slice 4 chains, unit 36 chains (59,089 flops) | R40 (6421798) |
-| Control outputs known after reset | no unknown | slice and unit | R40 (6421798) |
-| Coverage, both levels | 90% lines and branches | 100% / 100% at both levels | R40 (6421798) |
-| Mutants caught, all / control | >= 85% / 70% | top 27/30, 17/20; slice 29/30, 19/20 | R40 (6421798) |
-| Launch latency, no contention | <= 11 cycles | 11 | R40 (6421798) |
-| Slice write / read rate | >= 0.9 beat/cycle | 0.914 / 0.918 | R40 (6421798) |
-| Unit write / read rate | >= 1.8 beat/cycle | 2.000 / 1.969 | R40 (6421798) |
-| Hand-off views read back (`make check-views`) | every port within 5 ps of the netlist | every port within 1.3 ps; every output's net drives its port alone | R40 (6421798) |
-| Top hold cells | 1.1 aim at most 1,500 | 1,222 (9,037 in 1.0) | R40 (6421798) |
-| Top global-route overflow | 1.1 aim none | 16 tracks on 16 edges, one track each (miss; 54 in 1.0) | R40 (6421798) |
-| Top's own standard-cell area and power at full load | 1.1 aim both lower than 1.0 | 7,996.11 against 8,604.42 um2; 34.8 against 38.9 mW | R40 (6421798) |
-| Die area, slice / unit | <= 17,700 / 211,420 um2 | 17,695 / 211,417 um2 | R40 (6421798) |
-| Channels between slices | <= 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
-| Slice / top size | 24,000 / 17,000 instances planned | 23,966 placed / 33,397 synthesized, 47,514 placed | R40 (6421798) |
+| Slice size | 24,000 instances planned | 18,111 cells synthesized, 24,599 placed with spares | R47 (f3504c7) |
+| Top size | 17,000 instances planned, synthesis within 34,000 | 33,480 synthesized, 49,073 placed with spares | R47 (f3504c7) |
+| Top slew, capacitance, fanout, port buffers | limits of Liberty | every pin within (electrical 13 of 13) | R47 (f3504c7) |
+| Slice clock insertion / skew | 290 / 60 ps planned | 259.5 to 284.8 ps / 25.3 ps | R47 (f3504c7) |
+| SLVT share | at most 25% | slice 1.4%, top 9.9%, unit 3.1% | R47 (f3504c7) |
+| Idle power vs full load | at most 15% | unit 7.9% (slice 3.0%, top's own cells 5.3%) | R47 (f3504c7) |
+| Partial-load power vs full load | at most 40% | unit 37.3% (slice 11.1%, top's own cells 37.3%) | R47 (f3504c7) |
+| Launch latency, no contention | at most 11 cycles | 11 | R47 (f3504c7) |
+| Slice write / read rate | at least 0.9 beat/cycle | 0.914 / 0.918 | R47 (f3504c7) |
+| Unit write / read rate | at least 1.8 beat/cycle | 2.000 / 1.969 | R47 (f3504c7) |
+| Channels between slices | at most 12 um | 11.72 / 11.34 um | R06 (d4e062b) |
 
 Power, IR drop and timing through the SRAMs rest on the kit's typical-only
 SRAM view and on the 3.0 mW charged per SRAM, so they are estimates.
 
-Open beyond the tables: the top's mutant 13 of the sample (the producer
-gate's valid term) survives at `rgu` and `rgu_eco`. No test at the ports can
-catch it, since `make proof-mutant13` proves every output of the port stage
-that the router reads equal under it; only the RTL's own assertion and the
-power figures see it (`runs/eco.rst`). The top's port register skew is 42.4 ps
-against 45.5 ps (41.9 in 1.1, 32.3 in 1.0). Global routing of the top leaves
-16 edges one track over their derated capacity, which the ECO did not touch.
-CI does not run the early check at `rgu_eco`, whose one exception names cells
-that only the ECO'd layout has. The views of the older R15 layout had the same
-false arc on `lch0_first` and `lch0_last` as R38's; that layout is no longer at
-hand, so whether it had the same cause is not shown.
+Open beyond the tables: the top's hold cells are 1,694 against the aim of
+1,500. The ECO's hold margin for ends from ports and slice pins went from 12
+to 16 ps to bring sign-off's worst hold at FF from +3.2 ps (R46, an end that
+the flow left above 12 ps) to +6.1 ps, and the extra cells sit on the producer
+inputs (1,122 against 858 in 1.2, counted by `scripts/hold_buffers.tcl`). One
+setting was tried each way; a margin between the two was not. Global routing
+of the top leaves 12 edges one track over their derated capacity, which
+detailed routing routes clean. The spare flops run on the free clock, so they
+add to idle power (the unit's idle share went from 4.6% to 7.9%), and repair
+may put hold buffers on their chain links (21 of the slice's 64 drive one).
+The top's mutant 13 of the sample (the producer gate's valid term) survives;
+no test at the ports can catch it, since `make proof-mutant13` proves every
+output of the port stage that the router reads equal under it. The views' comparison with 1.2's fails on 43 west-edge test pins that moved
+(`runs/release.rst`, section Hand-off views); their places should be fixed at
+1.2's in the next layout.
 
 ## RTL freeze
 
