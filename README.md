@@ -38,7 +38,7 @@ pending list. The aims that stay missed are listed below the tables.
 
 | | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
-| Commit | 6d5b739 | 26cdbf1 | 3412638 | f3504c7 |
+| Commit | 6d5b739 | 26cdbf1 | 3412638 | e7e2afd |
 | Release run | R26, c187f0b | R40, 6421798 | R45, 4ad0f25 | R47, f3504c7 |
 | Function | first release | same | an unchanged slice mask changes nothing | as 1.2 |
 | Layout | first | top rebuilt | 1.1's with a functional ECO | both levels rebuilt, with spare cells |
@@ -49,11 +49,11 @@ pending list. The aims that stay missed are listed below the tables.
 Each release builds from its commit, with the tools of `tools/README.rst`:
 
     git clone <this repository> rgu && cd rgu
-    git checkout f3504c7               # 3412638 for 1.2, 26cdbf1 for 1.1, 6d5b739 for 1.0
+    git checkout e7e2afd               # 3412638 for 1.2, 26cdbf1 for 1.1, 6d5b739 for 1.0
     mkdir build                        # or a link to an empty folder
     make signoff
 
-Release 1.2's layout is 1.1's with its ECO, which make at 3412638 applies
+R47 ran at f3504c7. Release 1.3's commit, e7e2afd, builds the same layouts: it adds the run's records, the mended views comparison and a refactored floorplan check, and no file of the flow, the constraints, the RTL or the sign-off configurations changed between them. Release 1.2's layout is 1.1's with its ECO, which make at 3412638 applies
 (`eco/eco.mk` there). The comparison of 1.3's views with 1.2's reads 1.2's
 views from `build/release_1.2/views`: build 1.2 at its commit and copy its
 `build/eco/views` there, or set `VIEWS_BEFORE`. The tags `v1.0` to `v1.3`
