@@ -1126,11 +1126,15 @@ Cost
 ~~~~
 
 The spares add 1.9% (slice) and 2.0% (top) to the standard-cell area. The
-design cells keep the slice's utilization at about 54% of the free core, and
-the die areas stay as they are. Leakage, clock power and the spares' share of
-the full-load power are measured on the built layouts and given in
-``runs/spares.rst``. The clock power of a spare flop is that of one more sink
-on its leaf, paid only while the leaf's gate is open.
+design cells keep the slice's utilization at 53.9% of the free core at the
+start of placement (54.4% with the spares), and the die areas stay as they
+are. In sign-off's power run of release 1.3 (R47) the spares draw 0.088 mW in a
+slice and 0.195 mW at the top, 0.90 mW or 0.17% of the unit, most of it in the
+spare flops' clock pins; their leakage is 0.68 uW a slice and 1.44 uW at the
+top. The clock buffers that the tree gave the spare flops are not counted in
+that. Since the spare flops run on the free clock, they clock while every gate
+is shut, and the unit's idle power went from 4.6% to 7.9% of full load in the
+power check (``runs/release.rst``).
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
