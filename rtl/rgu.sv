@@ -82,7 +82,10 @@ module rgu
   logic [1:0]            port_record_held;
   logic [1:0]            port_packet_kept;
   logic [1:0]            router_packet_held;
-  logic [1:0]            port_stall;
+  logic [1:0]            port_packet_stall;
+  logic [1:0]            port_turn;
+  logic [1:0]            port_claim;
+  logic [1:0]            port_turn_hold;
 
   logic [NODE_BITS-1:0]  lookup_node [2];
   logic [SIZE_BITS-1:0]  lookup_lanes [2];
@@ -164,41 +167,57 @@ module rgu
   assign port_pop[1] = router_pop[1] & port_enable;
 
   // a packet of the other port in its stage or route register
-  assign port_stall[0] = port_packet_kept[1] | router_packet_held[1];
-  assign port_stall[1] = port_packet_kept[0] | router_packet_held[0];
+  assign port_packet_stall[0] = port_packet_kept[1] | router_packet_held[1];
+  assign port_packet_stall[1] = port_packet_kept[0] | router_packet_held[0];
 
-  rgu_producer_port u_producer_0 (
-    .clk         (clk),
-    .west_rst_n  (port_rst_n[0]),
-    .scan_en     (scan_en),
-    .open        (port_open),
-    .stall       (port_stall[0]),
-    .in_valid    (prd0_valid),
-    .in_ready    (prd0_ready),
-    .in_beat     (port_in_beat[0]),
-    .head_valid  (port_head_valid[0]),
-    .head_beat   (port_head_beat[0]),
-    .pop         (port_pop[0]),
-    .occupied    (port_occupied[0]),
-    .record_held (port_record_held[0]),
-    .packet_kept (port_packet_kept[0])
+  rgu_producer_port #(
+    .YIELD (1'b0)
+  ) u_producer_0 (
+    .clk          (clk),
+    .west_rst_n   (port_rst_n[0]),
+    .scan_en      (scan_en),
+    .open         (port_open),
+    .packet_stall (port_packet_stall[0]),
+    .other_turn   (port_turn[1]),
+    .other_claim  (port_claim[1]),
+    .other_hold   (port_turn_hold[1]),
+    .turn         (port_turn[0]),
+    .claim        (port_claim[0]),
+    .turn_hold    (port_turn_hold[0]),
+    .in_valid     (prd0_valid),
+    .in_ready     (prd0_ready),
+    .in_beat      (port_in_beat[0]),
+    .head_valid   (port_head_valid[0]),
+    .head_beat    (port_head_beat[0]),
+    .pop          (port_pop[0]),
+    .occupied     (port_occupied[0]),
+    .record_held  (port_record_held[0]),
+    .packet_kept  (port_packet_kept[0])
   );
 
-  rgu_producer_port u_producer_1 (
-    .clk         (clk),
-    .west_rst_n  (port_rst_n[1]),
-    .scan_en     (scan_en),
-    .open        (port_open),
-    .stall       (port_stall[1]),
-    .in_valid    (prd1_valid),
-    .in_ready    (prd1_ready),
-    .in_beat     (port_in_beat[1]),
-    .head_valid  (port_head_valid[1]),
-    .head_beat   (port_head_beat[1]),
-    .pop         (port_pop[1]),
-    .occupied    (port_occupied[1]),
-    .record_held (port_record_held[1]),
-    .packet_kept (port_packet_kept[1])
+  rgu_producer_port #(
+    .YIELD (1'b1)
+  ) u_producer_1 (
+    .clk          (clk),
+    .west_rst_n   (port_rst_n[1]),
+    .scan_en      (scan_en),
+    .open         (port_open),
+    .packet_stall (port_packet_stall[1]),
+    .other_turn   (port_turn[0]),
+    .other_claim  (port_claim[0]),
+    .other_hold   (port_turn_hold[0]),
+    .turn         (port_turn[1]),
+    .claim        (port_claim[1]),
+    .turn_hold    (port_turn_hold[1]),
+    .in_valid     (prd1_valid),
+    .in_ready     (prd1_ready),
+    .in_beat      (port_in_beat[1]),
+    .head_valid   (port_head_valid[1]),
+    .head_beat    (port_head_beat[1]),
+    .pop          (port_pop[1]),
+    .occupied     (port_occupied[1]),
+    .record_held  (port_record_held[1]),
+    .packet_kept  (port_packet_kept[1])
   );
 
   // configuration decoder

@@ -5,19 +5,30 @@
 // entry is the next to be written and valid is high, so the data goes straight
 // from the pins into a register and an idle port clocks no entry. While the
 // other port holds a packet, in its stage or in the router, this port's ready
-// is low, which orders that packet against our beats by transfer edge. Ready
-// is cleared by this port's west reset register, and the rest of the stage by
-// a second reset register beside it, so the first two edges that sample the
-// pin low may still fill an entry, and the third empties the stage.
+// is low, which orders that packet against our beats by transfer edge. A port
+// refused for such a packet with valid high takes a turn: the other port's
+// ready stays low until this port has transferred, so that a packet stream
+// cannot hold it off for good. Ready is cleared by this port's west reset
+// register, and the rest of the stage by a second reset register beside it, so
+// the first two edges that sample the pin low may still fill an entry, and the
+// third empties the stage.
 module rgu_producer_port
   import rgu_pkg::*;
   import rgu_top_pkg::*;
-(
+#(
+  parameter bit YIELD = 1'b0
+) (
   input  logic           clk,
   input  logic           west_rst_n,
   input  logic           scan_en,
   input  logic           open,
-  input  logic           stall,
+  input  logic           packet_stall,
+  input  logic           other_turn,
+  input  logic           other_claim,
+  input  logic           other_hold,
+  output logic           turn,
+  output logic           claim,
+  output logic           turn_hold,
 
   input  logic           in_valid,
   output logic           in_ready,
@@ -33,6 +44,8 @@ module rgu_producer_port
 
   logic           local_rst_n;
   logic           clear;
+  logic           stall;
+  logic           packet_refused;
   logic           take;
   logic [1:0]     entry_valid;
   logic [1:0]     valid_next;
@@ -68,6 +81,7 @@ module rgu_producer_port
   // still counted, and the router adds the one it holds.
   assign packet_kept = (entry_valid[0] & entry_beat_0.kind) | (entry_valid[1] & entry_beat_1.kind) | (take & in_beat.kind);
 
+  assign stall               = packet_stall | other_hold;
   assign ready_next          = open & ~stall & ~(valid_next[0] & valid_next[1]);
   assign gate_enable_next[0] = clear | (ready_next & (write_pointer == take));
   assign gate_enable_next[1] = clear | (ready_next & (write_pointer != take));
@@ -99,6 +113,24 @@ module rgu_producer_port
   always_ff @(posedge clk) begin
     gate_enable <= gate_enable_next;
   end
+
+  // Turn. A claim at the same edge as the other port's goes to port 0, and a
+  // turn holds the other port only while this stage has room, since a full
+  // stage waits for its slice and not for the other port's packets.
+  assign claim     = in_valid & ~in_ready & packet_refused & ~turn & ~other_turn & ~(YIELD & other_claim);
+  assign turn_hold = turn & ~(entry_valid[0] & entry_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      packet_refused <= 1'b0;
+      turn           <= 1'b0;
+    end else begin
+      packet_refused <= packet_stall;
+      turn           <= in_valid & ~take & (turn | claim);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (clear) turn |-> ~other_turn);
 
   // The valid pin reaches the gates' enables through this AND, the one
   // exception to registered enables on hand-placed gates. Its setup is

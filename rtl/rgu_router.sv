@@ -56,7 +56,6 @@ module rgu_router
   logic [SIZE_BITS-1:0]  route_lanes [2];
   logic [DWORD_BITS-1:0] route_dwords [2];
   logic [SLICES-1:0]     route_target [2];
-  logic [1:0]            route_drop;
   logic [1:0]            route_match;
   logic [1:0]            route_load;
   logic [1:0]            head_match;
@@ -133,11 +132,9 @@ module rgu_router
     end
   end
 
-  // Route register decode. The size check only decides whether a granted
-  // beat is pushed, so it stays off the lookup and the grant.
+  // route register decode
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      route_drop[port] = ({1'b0, route_beat[port].lane} >= route_lanes[port]) | (route_beat[port].half & (route_dwords[port] <= 5'd8));
       is_record[port] = route_valid[port] & ~route_beat[port].kind;
       is_packet[port] = route_valid[port] & route_beat[port].kind;
       keep[port]      = keep_armed[port] & route_match[port];
@@ -251,10 +248,11 @@ module rgu_router
   end
 
   // Slice columns. Each holds two beats behind a registered room flag, so
-  // that no grant waits for the slice's ready. A dropped beat is granted like
-  // any other but not pushed. A column that is not granted sees zero on its
-  // data input, so that a routed beat toggles only the column that takes it.
-  // A flush beat therefore carries only its node and flush flags.
+  // that no grant waits for the slice's ready. Every record beat goes to its
+  // slice with the node's size, and the slice drops what falls outside it. A
+  // column that is not granted sees zero on its data input, so that a routed
+  // beat toggles only the column that takes it. A flush beat therefore carries
+  // only its node and flush flags.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_column
     always_comb begin
       column_beat[slice] = write_beat_t'(({$bits(write_beat_t){grant[0][slice]}} & formed[0]) | ({$bits(write_beat_t){grant[1][slice]}} & formed[1]));
@@ -265,7 +263,7 @@ module rgu_router
       end
     end
 
-    assign push[slice] = flush_push[slice] | (grant[0][slice] & ~route_drop[0]) | (grant[1][slice] & ~route_drop[1]);
+    assign push[slice] = flush_push[slice] | grant[0][slice] | grant[1][slice];
 
     rgu_skid_buffer #(
       .WIDTH ($bits(write_beat_t))

@@ -1,9 +1,11 @@
 // Group tracker of the slice. It works on the head of the input register: it
 // matches {node, group} against the open slots, opens a group in the lowest
 // free slot, marks the beat's lane and half received and closes a group at its
-// completing beat, at a flush or at an eviction, in beat order. Closed slots
-// wait in closing order, and the head of that order is offered to the read
-// sequencer once no beat or queued word of it is left in the scheduler.
+// completing beat, at a flush or at an eviction, in beat order. A beat outside
+// its size is dropped here: the open group's size for a beat that joins one,
+// the node's size carried with the beat for one that would open a group.
+// Closed slots wait in closing order, and the head of that order is offered to
+// the read sequencer once no beat or queued word of it is left in the scheduler.
 module rgu_slice_tracker
   import rgu_pkg::*;
 (
@@ -123,6 +125,8 @@ module rgu_slice_tracker
   logic                 full_now;
   logic                 evict;
   logic                 outside;
+  logic                 outside_node;
+  logic                 opens;
   logic [SLOTS-1:0]     node_match;
   logic [SLOTS-1:0]     match;
   logic [SLOTS-1:0]     alloc;
@@ -193,27 +197,29 @@ module rgu_slice_tracker
       full_if_hit[s] = ~|(needed(slot_lanes[s], slot_dwords[s]) & ~(slot_received[s] | beat_bit));
   end
 
-  // A node resized while its group is open can pass beats that lie outside
-  // the group's own size. They are taken and dropped.
+  // size tests
   always_comb begin
     for (int s = 0; s < SLOTS; s++)
       outside_if_hit[s] = (SIZE_BITS'(head_lane) >= slot_lanes[s]) | (head_half & (slot_dwords[s] <= DWORD_BITS'(8)));
   end
 
-  assign outside = |(match & outside_if_hit);
+  assign outside_node = (SIZE_BITS'(head_lane) >= head_lanes) | (head_half & (head_dwords <= DWORD_BITS'(8)));
+  assign outside      = hit ? |(match & outside_if_hit) : outside_node;
+  assign opens        = record & ~hit & ~outside_node;
 
   assign full_at_open = ~|(needed(head_lanes, head_dwords) & ~beat_bit);
   assign full_now     = hit ? |(match & full_if_hit) : full_at_open;
   assign target       = hit ? match : alloc;
 
-  // head actions
-  assign head_take  = step & (head_flush | hit | free_any);
+  // Head actions. A beat dropped against the node's size is taken at once: it
+  // opens no slot, evicts nothing and waits for none.
+  assign head_take  = step & (head_flush | hit | free_any | (record & outside_node));
   assign beat_valid = record & ~outside & (hit | free_any);
-  assign evict      = step & record & ~hit & ~free_any & all_open;
+  assign evict      = step & opens & ~free_any & all_open;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      opened[s]      = step & record & ~hit & alloc[s];
+      opened[s]      = step & opens & alloc[s];
       closed_full[s] = step & record & ~outside & target[s] & full_now;
       closed[s]      = (step & head_flush & open_q[s] & (head_flush_all | node_match[s]))
                      | closed_full[s]
