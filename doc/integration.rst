@@ -121,17 +121,18 @@ The budgets count from the mean clock arrival at the block's port registers,
 which the Liberty view includes in its arcs. Inputs are driven by a
 ``BUFx2_ASAP7_75t_L``, and outputs drive 10 fF.
 
-==================================================== ====== ============ =========== ===========
-Ports                                                Mode   Input delay  Output      Block keeps
-                                                            (min, max)   delay
-==================================================== ====== ============ =========== ===========
-``prdN_*``, ``lchN_ready``, ``rst_n``, ``scan_en``   func   0, 410 ps                499 ps
-``prdN_ready`` and the ``lchN_*`` outputs            func                0, 455 ps   454 ps
-all                                                  shift  0, 4.0 ns    0, 4.0 ns   6.0 ns
-==================================================== ====== ============ =========== ===========
+========================================== ====== ============ =========== ===========
+Ports                                      Mode   Input delay  Output      Block keeps
+                                                  (min, max)   delay
+========================================== ====== ============ =========== ===========
+``prdN_*``, ``lchN_ready``, ``rst_n``      func   0, 410 ps                499 ps
+``prdN_ready`` and the ``lchN_*`` outputs  func                0, 455 ps   454 ps
+all but ``scan_en``                        shift  0, 4.0 ns    0, 4.0 ns   6.0 ns
+========================================== ====== ============ =========== ===========
 
-The producer ports expect the export path next door, and the launch ports allow
-for the wave launcher across the core.
+``scan_en`` is held constant in each mode and is not timed. The producer ports
+expect the export path next door, and the launch ports allow for the wave
+launcher across the core.
 
 With no other traffic, a group's first launch beat is valid 11 cycles after the
 edge at which its completing beat is taken at a producer port, which is the

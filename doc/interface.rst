@@ -10,7 +10,9 @@ verified from: every outcome that a testbench checks is stated here, and where
 two requests meet on one resource the outcome or the freedom of order is given.
 
 All ports are synchronous to the rising edge of ``clk``. A transfer happens at a
-rising edge at which valid and ready are both high and ``rst_n`` is high. Every
+rising edge at which valid and ready are both high and ``rst_n`` is high. Once
+``prdN_valid`` is high, it and the beat hold until the beat transfers or a reset
+starts. Every
 port is registered inside the unit, so no output depends combinationally on an
 input.
 
@@ -83,16 +85,16 @@ Producer ports
 A record is up to 16 dwords, sent as one beat (``half = 0``, dwords 0 to 7) or two
 beats (``half = 1`` adds dwords 8 to 15). The two halves of a record may come in
 either order, back to back or apart, and a producer may send only one of them.
-Each beat is handled on its own. Dwords of a beat beyond the record size of the
-node are ignored.
+Each beat is handled on its own. Dwords of a beat beyond its group's record size
+are ignored.
 
-A record beat is dropped, with no other effect, when its lane is at or above the
-lanes per group of its node, or when ``half = 1`` and the node's records have 8
-dwords or fewer. The node's size at the time the router takes the beat is used
-for this. A beat that passes this test but finds an open group of its tag with a
-smaller size (the node's size was changed while the group was open) is checked
-again against the group's own size, and dropped if it falls outside it. A dropped
-beat opens no group and marks nothing.
+A record beat is dropped, with no other effect, when it falls outside its
+group's size: its lane is at or above the group's lanes, or ``half = 1`` and the
+group's records have 8 dwords or fewer. A beat that finds an open group of its
+tag in its slice is tested against that group's size, which is the size the group
+opened with. A beat that would open a group is tested against its node's size at
+the time the router takes the beat. A dropped beat opens no group, marks nothing,
+evicts nothing and waits for no slot.
 
 Beats and packets of one port act in the order of that port. The two ports are
 independent, and the order in which the unit handles records of different ports
@@ -118,7 +120,7 @@ Opcode Name             Fields and action
 ====== ================ ========================================================
 
 A packet with another opcode, or with a field outside its range, changes
-nothing. The router takes a packet alone: in the cycle in which it takes a
+nothing. Bits of data outside the opcode and the packet's fields are ignored. The router takes a packet alone: in the cycle in which it takes a
 packet it takes nothing from the other port. Every beat that the other port
 transferred at an earlier edge than the packet is handled before it, and every
 beat that it transfers at a later edge after it. For a beat of the other port
@@ -138,8 +140,10 @@ the order given above. Each closed group that is not full is launched with
 A slice mask change stops both producer ports (ready low), closes every open
 group in every enabled slice as a flush of all nodes does, waits until every
 group has been transferred on the launch ports and no beat is left in the unit,
-and only then applies the new mask and opens the ports again. Every record
-transferred before the packet is launched under the old mask.
+and only then applies the new mask and opens the ports again. Each port can
+still transfer up to two items after the packet, and they are handled after the
+change. Every record transferred before the packet is launched under the old
+mask.
 
 A mask packet whose mask equals the applied mask changes nothing: it stops no
 port, closes no group, and leaves the node map as it is. It is still a packet,
@@ -204,13 +208,16 @@ opens a new group, which launches after the closed one.
 A repeated beat (a lane and half that the open group has already received)
 replaces the data of the earlier one and is counted once.
 
-Each slice holds at most eight groups, open or waiting to launch. When a beat
+Each slice holds at most eight groups, open or waiting to launch. A closed group
+frees its slot when its last beat is read out of the banks, which can be before
+it has launched. When a beat
 needs a ninth group and all eight slots hold open groups, the oldest of them by
 opening order is evicted: it closes and is launched with ``partial = 1``, and the
 beat waits until that group has been read out. When any of the eight slots holds
 a closed group that is waiting or launching, the beat waits with no eviction.
-While a beat waits, its producer port's ready is low, and beats of the other
-port that go to other slices keep moving.
+While a beat waits, its port can still take up to six more beats for its slice,
+which wait behind it, and beats for other slices until then. Its ready is then
+low, and beats of the other port that go to other slices keep moving.
 
 Launch beats
 ------------
@@ -256,7 +263,7 @@ unit 1.8 of each. The testbench reports these as ``launch_latency_cycles``,
 
 The unit stops its clock while it holds nothing. A beat that arrives then is
 taken at once, but the router takes it one cycle later than in a running unit.
-Of three beats sent back to back to an idle unit, the third is therefore taken
+Of three beats sent back to back to an idle unit, the third therefore transfers
 two cycles after the second.
 
 Requests that meet
@@ -271,7 +278,9 @@ Both producer ports on one slice   Round-robin per record. The winner keeps the 
                                    port is served. The order between ports is free.
 Packet on one port, record on the  The packet is taken alone. Beats of the other port are
 other                              ordered against it by the edge of their transfer; at the
-                                   same edge the order is free.
+                                   same edge the order is free. A port held off by the
+                                   other port's packets takes the next turn: the other
+                                   port transfers at most three more items before it.
 Repeated beat of an open group     Its data replaces the earlier beat's; counted once.
 Beat for a closed group's tag      Opens a new group, which launches after the closed one.
 Write and read on one bank         The read is served; the write's word waits in the
@@ -342,10 +351,11 @@ Port                 Dir   Width Meaning
 ``rd_partial``
 ==================== ===== ===== ====================================================
 
-The router sends a slice only beats that it has already checked: lanes below
-``wr_lanes``, and ``wr_half = 1`` only with ``wr_dwords`` above 8. ``wr_lanes`` and
-``wr_dwords`` size a group when its first beat opens it; a later beat of an open
-group is checked against the group's own size and dropped outside it. ``busy`` is
+Every record beat reaches its slice with its node's size in ``wr_lanes`` and
+``wr_dwords``, and the slice drops the beats that fall outside a group's size as
+`Producer ports`_ states. A beat that joins an open group is tested against the
+group's own size, and a beat that would open a group against ``wr_lanes`` and
+``wr_dwords``, which then size the group. ``busy`` is
 registered and rises no later than the second edge after a beat is transferred
 on ``wr_valid``, so the top waits that long after its last beat to a slice before
 it reads ``busy`` as idle.

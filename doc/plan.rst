@@ -55,10 +55,13 @@ entries are compared, and the head pointer only picks the result, which keeps
 the compare off the pointer. Closed slots no longer match, so a beat whose tag
 belongs to a closed group opens a new group in another slot. On a miss the beat
 opens its group in the lowest free slot, with ``wr_lanes`` and ``wr_dwords`` as
-the size. On a hit the beat is checked against its group's own size. A beat
-with a lane at or above N, or with half 1 when D is 8 or less, is then taken
-and dropped with no effect. The router has already dropped such beats against
-the node table, but the table may have changed since the group opened.
+the size. The size test of the interface's Producer ports section is made here,
+where both sizes are known: on a hit against the group's own size, on a miss
+against ``wr_lanes`` and ``wr_dwords``. A beat with a lane at or above N, or
+with half 1 when D is 8 or less, is then taken and dropped with no effect. A
+beat dropped on a miss is taken even when no slot is free, so it opens, evicts
+and waits for nothing. The node table may have changed since the group opened,
+so the router cannot make this test, and it passes every record beat.
 
 A record beat updates its group (received mask, opening and closing) at the
 edge at which it moves from the tracker into the scheduler stage. While the
@@ -343,8 +346,22 @@ will be ready and the entry is the next to be written, and the gate opens when
 register whether the unit gate is open or not, and an idle port clocks no
 entry.
 ``prdN_ready`` is registered. It is high when the ports are open (out of reset
-and no mask change), no packet of the other port is waiting, and an entry will
-be free after the edge.
+and no mask change), no packet of the other port is waiting, the other port
+holds no turn, and an entry will be free after the edge.
+
+A port that is refused for the other port's packet while its valid is high
+claims a turn, a flag beside its ready register. The turn holds the other
+port's ready low until this port has transferred, so the router takes the
+other port's packets that are already in, this port transfers, and only then
+the other port goes on. Without the turn a stream of packets on one port would
+keep the other port's ready low for good, because the next packet is always in
+the stage before the router takes the last one. Each port sees the other's refusal
+one edge after the fact, so the other port transfers at most two more items
+after a claim, and three after the start of a refusal that began while the
+other port held a turn of its own. Claims at one edge go to port 0, and two
+packet streams then alternate. A turn holds the other port only while the
+claiming stage has a free entry, because a full stage waits for its slice and
+not for the other port.
 
 A beat that arrives while the unit gate is closed is taken at once. The unit
 gate's enable register sees the occupied stage at the next edge, so the router
@@ -382,9 +399,8 @@ one of the route registers that target it, and the beat enters the column at
 the end of the cycle. Every term of a grant is a register (the route registers'
 valid bits, targets and flags, the room flags and the round-robin pointer), so
 a column and a port reach the same decision without a round trip across the
-strip. The drop test of the interface's Producer ports section is made on the
-route register with the size looked up with the beat. A dropped beat is
-granted like any other but is not pushed. A column that is granted to neither
+strip. Every granted beat is pushed, with the size looked up with it, and
+the slice makes the size test. A column that is granted to neither
 port sees zero on its data input, so a routed beat toggles only the column
 that takes it, and a flush beat carries only its node and flush flags.
 
