@@ -8,7 +8,9 @@ change on its final layout. The RTL, the constraints and the flow scripts of
 1.1 stayed as they were, the new RTL and bench were a patch
 (``eco/rgu_eco.patch``) that make applied to a copy of the sources, and
 ``eco/rgu_eco.tcl`` made the change on the layout. Those files, the ECO's
-sign-off configuration and its make rules stand at release 1.2's commit
+make rules (``eco/eco.mk``) and its sign-off configuration
+(``signoff/rgu_eco.toml``) stay in the tree, outside the build and CI. The
+sources already hold the change, so they run only at release 1.2's commit
 (3412638), from which 1.2 builds. From release 1.3 on the change is part of
 the RTL and the bench, and both levels are laid out again with it and with
 spare cells for later metal-only fixes (*Design plan*, Spare cells). This

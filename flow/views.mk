@@ -90,8 +90,8 @@ check-views:
 	  --tech-lef $(TECH_LEF_ASAP7) --platform $(FLOW_HOME)/platforms/asap7
 
 # Every port's arcs at each corner and the LEF against the views of an earlier release, by default
-# release 1.2's (built from its commit); a missing folder fails the comparison
-VIEWS_BEFORE ?= build/release_1.2/views
+# release 1.3's (built from its commit); a missing folder fails the comparison
+VIEWS_BEFORE ?= build/release_1.3/views
 VIEWS_COMPARE = $(UNIT_VIEWS)/compare
 
 compare-views:
