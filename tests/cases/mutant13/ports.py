@@ -15,8 +15,8 @@ def stage(text, name, mutant):
     if count != 1:
         raise ValueError("module header not found")
     text, count = re.subn(r"^\s*assert property .*\n", "", text, flags=re.M)
-    if count != 2:
-        raise ValueError(f"{count} assertions found, 2 expected")
+    if count != 3:
+        raise ValueError(f"{count} assertions found, 3 expected")
     gates = re.findall(r"\n  rgu_clock_gate u_gate_\d \([^;]*\);\n", text)
     if len(gates) != 2:
         raise ValueError(f"{len(gates)} entry gates found, 2 expected")
