@@ -174,7 +174,14 @@ class Slice:
                     launched.append(self.close(group, partial=True))
             return launched
 
+        # A beat that joins an open group is tested against the group's size,
+        # any other against the node's size that it carries. A dropped beat
+        # opens, evicts and marks nothing.
         group = next((g for g in self.open if (g.node, g.group) == (beat.node, beat.group)), None)
+        lanes, dwords = (beat.lanes, beat.dwords) if group is None else (group.lanes, group.dwords)
+        if beat.lane >= lanes or (beat.half == 1 and dwords <= 8):
+            return launched
+
         if group is None:
             if len(self.open) == SLOTS:
                 launched.append(self.close(self.open[0], partial=True))
@@ -183,11 +190,6 @@ class Slice:
             group = Group(beat, slot, self.opened)
             self.opened += 1
             self.open.append(group)
-
-        # A node size change leaves open groups at their old size, so a later
-        # beat can fall outside its group. It is ignored there.
-        if beat.lane >= group.lanes or (beat.half == 1 and group.dwords <= 8):
-            return launched
 
         # data and mask
         for i, value in enumerate(beat.data):
@@ -219,11 +221,13 @@ class Unit:
         self.launched = [[] for _ in range(SLICES)]
 
     def route(self, beat):
-        """Slice beats for one taken beat, as (slice, SliceBeat) pairs."""
+        """Slice beats for one taken beat, as (slice, SliceBeat) pairs.
+
+        Every record beat goes to its slice with its node's size, and the
+        slice decides whether to drop it.
+        """
         if beat.kind == RECORD:
             lanes, dwords = self.table[beat.node]
-            if beat.lane >= lanes or (beat.half == 1 and dwords <= 8):
-                return []
             return [(slice_of(beat.node, self.mask),
                      SliceBeat(False, False, beat.node, beat.group, beat.lane, beat.half,
                                lanes, dwords, beat.data))]

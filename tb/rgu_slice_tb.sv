@@ -144,7 +144,10 @@ module rgu_slice_tb;
     end
     foreach (open_groups[i])
       if (index < 0 && open_groups[i].node == b.node && open_groups[i].tag == b.tag) index = i;
+    // a beat that would open a group is tested against the size it carries,
+    // one that joins a group against the group's own size
     if (index < 0) begin
+      if (b.lane >= b.lanes || (b.half && b.dwords <= 8)) return;
       g = new(next_id++, 0, b.node, b.tag, b.lanes, b.dwords, 0);
       open_groups.push_back(g);
       index = open_groups.size() - 1;
@@ -490,8 +493,9 @@ module rgu_slice_tb;
 
   task automatic run_traffic();
     beat_t fresh [$];
-    case_start("traffic");
     apply_reset(8, fresh);
+    run_group_size();
+    case_start("traffic");
     for (int round = 0; round < 6; round++) begin
       read_ready_pct = round % 2 == 0 ? 100 : 50;
       write_gap_pct = round < 3 ? 0 : 30;
@@ -500,9 +504,82 @@ module rgu_slice_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- group sizes
+
+  // Beats come with their node's size whether or not they fit it. A beat that
+  // joins an open group is kept when it fits the group, whatever it carries.
+  task automatic case_joining_beats();
+    int sizes [2][2] = '{'{8, 16}, '{32, 4}};
+    for (int i = 0; i < 2; i++) begin
+      bit [9:0] tag = 10'(1 + i);
+      case_start($sformatf("joining_beats node size %0dx%0d", sizes[i][0], sizes[i][1]));
+      for (int l = 0; l < 8; l++)
+        for (int h = 0; h < 2; h++) queue.push_back(record_beat(6'd20, tag, l, h[0], 32, 16));
+      for (int l = 8; l < 32; l++)
+        for (int h = 0; h < 2; h++) queue.push_back(record_beat(6'd20, tag, l, h[0], sizes[i][0], sizes[i][1]));
+      all_sent_and_launched();
+    end
+
+    // an 8 by 4 group drops a beat outside it that carries 32 by 16
+    case_start("joining_beats outside a smaller group");
+    queue.push_back(record_beat(6'd20, 10'd3, 0, 1'b0, 8, 4));
+    queue.push_back(record_beat(6'd20, 10'd3, 20, 1'b1, 32, 16));
+    queue.push_back(record_beat(6'd20, 10'd3, 3, 1'b1, 32, 16));
+    for (int l = 1; l < 8; l++) queue.push_back(record_beat(6'd20, 10'd3, l, 1'b0, 32, 16));
+    all_sent_and_launched();
+  endtask
+
+  // A beat that would open a group outside its size opens nothing, so the flush
+  // after it launches nothing.
+  task automatic case_dropped_openers();
+    case_start("dropped_openers");
+    queue.push_back(record_beat(6'd20, 10'd10, 12, 1'b0, 8, 16));
+    queue.push_back(record_beat(6'd20, 10'd11, 5, 1'b1, 32, 4));
+    queue.push_back(record_beat(6'd20, 10'd12, 31, 1'b1, 24, 8));
+    queue.push_back(flush_beat(6'd20, 1'b0));
+    wait_sent();
+    cycles(30);
+    queue_group(6'd20, 10'd10, 8, 16);
+    all_sent_and_launched();
+  endtask
+
+  // A dropped beat needs no slot. It evicts none of eight open groups and does
+  // not wait behind eight closed ones.
+  task automatic case_dropped_in_full_slice();
+    case_start("dropped_in_full_slice open groups");
+    for (int t = 0; t < 8; t++) queue.push_back(record_beat(6'd28, 10'(t), 0, 1'b0, 8, 1));
+    queue.push_back(record_beat(6'd20, 10'd30, 9, 1'b0, 8, 1));
+    queue.push_back(record_beat(6'd20, 10'd31, 2, 1'b1, 32, 8));
+    wait_sent();
+    cycles(30);
+
+    case_start("dropped_in_full_slice closed groups");
+    read_ready_pct = 0;
+    for (int t = 0; t < 8; t++)
+      for (int l = 1; l < 8; l++) queue.push_back(record_beat(6'd28, 10'(t), l, 1'b0, 8, 1));
+    wait_sent();
+    cycles(20);
+    // more beats than the slice's input holds, so a beat that waits stops wr_ready
+    for (int t = 0; t < 8; t++)
+      queue.push_back(t % 2 == 0 ? record_beat(6'd20, 10'(32 + t), 8 + 3 * t, 1'b0, 8, 16)
+                                 : record_beat(6'd20, 10'(32 + t), t, 1'b1, 16, 8));
+    wait_sent(16);
+    read_ready_pct = 100;
+    wait_launched();
+  endtask
+
+  task automatic run_group_size();
+    read_ready_pct = 100;
+    write_gap_pct = 0;
+    case_joining_beats();
+    case_dropped_openers();
+    case_dropped_in_full_slice();
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
+    beat_t fresh [$];
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
@@ -510,6 +587,10 @@ module rgu_slice_tb;
     case (test)
       "reset":   run_reset();
       "traffic": run_traffic();
+      "group_size": begin
+        apply_reset(8, fresh);
+        run_group_size();
+      end
       default:   finish_fail($sformatf("unknown test %s", test));
     endcase
     queue.push_back(flush_beat(6'd0, 1'b1));

@@ -90,6 +90,12 @@ module rgu_tb;
   int       reset_edges_min = 8;
   int       packet_hold_limit = 4;
 
+  // The longest a port may hold valid high without a transfer while the unit
+  // runs, both launch ports are ready and no slice waits for a slot, and the
+  // most items the other port may transfer in that time.
+  localparam int PORT_WAIT_LIMIT = 16;
+  localparam int PORT_TURN_ITEMS = 3;
+
   rgu_rng   rng;
   rgu_model model;
   rgu_source source [2];
@@ -126,6 +132,12 @@ module rgu_tb;
   longint   ready_low_waits [2] = '{0, 0};
   int       latency_max = -1;
   bit       measure_latency = 0;
+  bit       measure_waits = 0;
+  bit       transferred [2];
+  int       wait_run [2] = '{0, 0};
+  int       wait_items [2] = '{0, 0};
+  int       wait_longest [2] = '{0, 0};
+  int       wait_items_most [2] = '{0, 0};
 
   // launch monitors
   rgu_group lch_group_ref [2];
@@ -353,23 +365,46 @@ module rgu_tb;
     if (rst_n !== 1'b1) begin
       low_edges++;
       reset_outputs_low(low_edges - 1);
-      for (int p = 0; p < 2; p++) ready_run[p] = 0;
+      for (int p = 0; p < 2; p++) begin
+        ready_run[p] = 0;
+        wait_run[p] = 0;
+        wait_items[p] = 0;
+      end
       lch_stalled[0] = 0;
       lch_stalled[1] = 0;
     end else begin
       if (low_edges > 0) reset_outputs_low(low_edges);
       low_edges = 0;
       if (checking) begin
+        for (int p = 0; p < 2; p++) transferred[p] = holding[p] && prd_ready[p] === 1'b1;
         for (int p = 0; p < 2; p++) begin
           check(!$isunknown(prd_ready[p]), $sformatf("producer %0d: ready is unknown", p));
-          if (holding[p] && prd_ready[p] === 1'b1) begin
+          if (transferred[p]) begin
             model.take(p, current[p]);
             holding[p] = 0;
             transfers[p]++;
             last_transfer[p] = cycle;
-          end else if (holding[p])
+            wait_run[p] = 0;
+            wait_items[p] = 0;
+          end else if (holding[p]) begin
             ready_low_waits[p]++;
+            wait_run[p]++;
+            if (transferred[1 - p]) wait_items[p]++;
+          end else begin
+            wait_run[p] = 0;
+            wait_items[p] = 0;
+          end
           ready_run[p] = prd_ready[p] === 1'b1 ? ready_run[p] + 1 : 0;
+          if (measure_waits) begin
+            if (wait_run[p] > wait_longest[p]) wait_longest[p] = wait_run[p];
+            if (wait_items[p] > wait_items_most[p]) wait_items_most[p] = wait_items[p];
+            check(wait_run[p] != PORT_WAIT_LIMIT + 1,
+                  $sformatf("producer %0d: valid high for %0d cycles without a transfer, above the bound of %0d",
+                            p, wait_run[p], PORT_WAIT_LIMIT));
+            check(!(transferred[1 - p] && wait_items[p] == PORT_TURN_ITEMS + 1),
+                  $sformatf("producer %0d: the other port transferred %0d items while it waited, above %0d",
+                            p, wait_items[p], PORT_TURN_ITEMS));
+          end
         end
         launch_monitor(0);
         launch_monitor(1);
@@ -1129,6 +1164,8 @@ module rgu_tb;
     case_mask_after_held_record();
     case_packet_race();
     case_bus_walk();
+    run_port_turn();
+    run_group_size();
   endtask
 
   // ---------------------------------------------------------------- errors
@@ -1870,6 +1907,163 @@ module rgu_tb;
     case_change_drains();
   endtask
 
+  // ---------------------------------------------------------------- port turns
+
+  task automatic watch_waits();
+    for (int p = 0; p < 2; p++) begin
+      wait_longest[p] = 0;
+      wait_items_most[p] = 0;
+    end
+    measure_waits = 1;
+  endtask
+
+  task automatic report_waits(string name, longint first [2]);
+    measure_waits = 0;
+    $display("%s: longest wait %0d / %0d cycles (bound %0d), %0d / %0d transfers", name, wait_longest[0],
+             wait_longest[1], PORT_WAIT_LIMIT, transfers[0] - first[0], transfers[1] - first[1]);
+    $display("%s: at most %0d / %0d items of the other port in one wait (bound %0d)", name, wait_items_most[0],
+             wait_items_most[1], PORT_TURN_ITEMS);
+  endtask
+
+  // Flush packets back to back on one port, and from the next cycle a single
+  // record on the other. The record must get its turn while the stream goes on.
+  task automatic case_packet_stream(int p);
+    int r = 1 - p;
+    longint first [2];
+    longint ahead;
+    case_start($sformatf("packet_stream packets on %0d, record on %0d", p, r));
+    all_ready();
+    quiet();
+    first = transfers;
+    watch_waits();
+    for (int k = 0; k < 150; k++) send_packet(p, flush_packet(40 + k % 8));
+    cycles(1);
+    send(r, record_item(6'd1, 10'd1, 1, 1'b0, rng.data(), 0));
+    wait_sent(r, 1000);
+    ahead = transfers[p] - first[p];
+    wait_sent(p, 1000);
+    report_waits("packet_stream", first);
+    $display("packet_stream: the record was taken after %0d of 150 packets", ahead);
+    drain();
+  endtask
+
+  // size and flush packets back to back on both ports
+  task automatic case_packets_both_ports();
+    longint first [2];
+    case_start("packets_both_ports");
+    all_ready();
+    quiet();
+    first = transfers;
+    watch_waits();
+    for (int k = 0; k < 200; k++)
+      for (int p = 0; p < 2; p++)
+        if (k % 2 == 0) send_packet(p, size_packet(48 + 8 * p + k / 2 % 8, 8 + k % 25, 1 + k % 16));
+        else send_packet(p, flush_packet(40 + k % 8));
+    wait_both_sent(2000);
+    report_waits("packets_both_ports", first);
+    drain();
+  endtask
+
+  // one port alternates a record and a flush packet, the other sends records
+  task automatic case_records_against_packets();
+    longint first [2];
+    case_start("records_against_packets");
+    set_size(0, 2, 8, 1);
+    set_size(1, 9, 8, 1);
+    wait_both_sent();
+    all_ready();
+    quiet();
+    first = transfers;
+    watch_waits();
+    for (int k = 0; k < 128; k++) begin
+      send(0, record_item(6'd2, 10'(k / 8), k % 8, 1'b0, rng.data(), 0));
+      send_packet(0, flush_packet(40 + k % 8));
+      send(1, record_item(6'd9, 10'(k / 8), k % 8, 1'b0, rng.data(), 0));
+    end
+    wait_both_sent(2000);
+    report_waits("records_against_packets", first);
+    drain();
+  endtask
+
+  task automatic run_port_turn();
+    case_packet_stream(0);
+    case_packet_stream(1);
+    case_packets_both_ports();
+    case_records_against_packets();
+  endtask
+
+  // ---------------------------------------------------------------- group sizes
+
+  // Group {20, 1} opens at 32 by 16 and node 20 then shrinks. The group's later
+  // beats are tested against its own size, so all 64 of them count and the last
+  // completes it. Beats of a new tag are tested against the new node size.
+  task automatic case_group_keeps_size(int lanes, int dwords);
+    item_t items[$];
+    case_start($sformatf("group_keeps_size node shrinks to %0dx%0d", lanes, dwords));
+    all_ready();
+    set_size(0, 20, 32, 16);
+    for (int l = 0; l < 8; l++)
+      for (int h = 0; h < 2; h++) send(0, record_item(6'd20, 10'd1, l, h[0], rng.data(), 0));
+    set_size(0, 20, lanes, dwords);
+    for (int l = 8; l < 20; l++)
+      for (int h = 0; h < 2; h++) send(0, record_item(6'd20, 10'd1, l, h[0], rng.data(), 0));
+    send(0, record_item(6'd20, 10'd2, 31, 1'b1, rng.data(), 0));
+    send(0, record_item(6'd20, 10'd2, lanes == 8 ? 12 : 5, dwords <= 8, rng.data(), 0));
+    for (int l = 20; l < 32; l++)
+      for (int h = 0; h < 2; h++) send(0, record_item(6'd20, 10'd1, l, h[0], rng.data(), 0));
+    wait_sent(0);
+    wait_launched(200);
+
+    // A group opened by the dropped beats would launch at the flush. The tag then
+    // opens at the new size, and a beat outside that size is dropped from it.
+    case_start("new_tag_after_shrink");
+    send_packet(0, flush_packet(20));
+    wait_sent(0);
+    cycles(40);
+    items = group_items(rng, 6'd20, 10'd2, lanes, dwords, 3, 0);
+    items.insert(3, record_item(6'd20, 10'd2, lanes == 8 ? 8 : 0, dwords <= 8, rng.data(), 0));
+    foreach (items[i]) send(0, items[i]);
+    wait_sent(0);
+    wait_launched(300);
+  endtask
+
+  // A dropped beat of a new tag needs no slot. It evicts none of eight open
+  // groups and does not wait behind eight closed ones.
+  task automatic case_drop_in_full_slice();
+    case_start("drop_in_full_slice open groups");
+    set_size(0, 28, 8, 1);
+    set_size(0, 20, 8, 4);
+    wait_sent(0);
+    all_ready();
+    for (int t = 0; t < 8; t++) send(0, record_item(6'd28, 10'(t), 0, 1'b0, rng.data(), 0));
+    send(0, record_item(6'd20, 10'd30, 9, 1'b0, rng.data(), 0));
+    send(0, record_item(6'd20, 10'd31, 3, 1'b1, rng.data(), 0));
+    wait_sent(0);
+    cycles(40);
+
+    case_start("drop_in_full_slice closed groups");
+    lch_mode[0] = 2;
+    lch_mode[1] = 2;
+    for (int t = 0; t < 8; t++)
+      for (int l = 1; l < 8; l++) send(0, record_item(6'd28, 10'(t), l, 1'b0, rng.data(), 0));
+    wait_sent(0);
+    cycles(20);
+    // more dropped beats than may wait behind one beat, then records of slice 1
+    for (int t = 0; t < 10; t++) send(0, record_item(6'd20, 10'(32 + t), 8 + 2 * t, t[0], rng.data(), 0));
+    for (int l = 0; l < 4; l++) send(0, record_item(6'd1, 10'd5, l, 1'b0, rng.data(), 0));
+    wait_sent(0, 40);
+    all_ready();
+    wait_launched();
+  endtask
+
+  // nodes 20 and 28 share slice 4 under the full mask
+  task automatic run_group_size();
+    set_mask(0, 8'hFF);
+    case_group_keeps_size(8, 16);
+    case_group_keeps_size(32, 4);
+    case_drop_in_full_slice();
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1913,6 +2107,8 @@ module rgu_tb;
       "slots":      run_slots();
       "random":     run_random();
       "mask_repeat": run_mask_repeat();
+      "port_turn":  run_port_turn();
+      "group_size": run_group_size();
       default:      finish_fail($sformatf("unknown test %s", test));
     endcase
     drain();

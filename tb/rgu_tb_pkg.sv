@@ -116,6 +116,11 @@ package rgu_tb_pkg;
       rcv[lane][half] = 1;
     endfunction
 
+    // a beat that joins the group is tested against the group's own size
+    function bit drops(bit [4:0] lane, bit half);
+      return lane >= lanes || (half && dwords <= 8);
+    endfunction
+
     function bit full();
       for (int l = 0; l < lanes; l++) begin
         if (!rcv[l][0]) return 0;
@@ -223,6 +228,7 @@ package rgu_tb_pkg;
       return map(node, mask);
     endfunction
 
+    // a beat that would open a group is tested against its node's size
     function bit drops(bit [5:0] node, bit [4:0] lane, bit half);
       return lane >= node_lanes[node] || (half && node_dwords[node] <= 8);
     endfunction
@@ -321,12 +327,12 @@ package rgu_tb_pkg;
       int n = node_lanes[it.node];
       int d = node_dwords[it.node];
       rgu_group g;
-      if (drops(it.node, it.lane, it.half)) begin
-        dropped++;
-        return;
-      end
       s = slice_of(it.node);
       if (it.floating) begin
+        if (drops(it.node, it.lane, it.half)) begin
+          dropped++;
+          return;
+        end
         g = new(next_id++, -1, it.node, it.group, n, d, port);
         g.alt_lanes = it.alt_lanes;
         g.alt_dwords = it.alt_dwords;
@@ -345,6 +351,10 @@ package rgu_tb_pkg;
       index = -1;
       for (int i = 0; i < open[s].size(); i++)
         if (open[s][i].node == it.node && open[s][i].tag == it.group) index = i;
+      if (index >= 0 ? open[s][index].drops(it.lane, it.half) : drops(it.node, it.lane, it.half)) begin
+        dropped++;
+        return;
+      end
       if (index < 0) begin
         if (open[s].size() == 8) begin
           for (int i = 1; i < 8; i++)

@@ -189,6 +189,64 @@ def test_changed_mask_drains_and_moves_nodes():
     assert sum(len(groups) for groups in launched) == 2
 
 
+def shrink(lanes, dwords, middle=()):
+    """Group {20, 1} opens at 32 by 16, then node 20 shrinks before its last 48 beats."""
+    return (records(20, 1, range(8), halves=(0, 1)) + [model.node_size(20, lanes, dwords)]
+            + records(20, 1, range(8, 20), halves=(0, 1)) + list(middle)
+            + records(20, 1, range(20, 32), halves=(0, 1)))
+
+
+def check_whole_group(group):
+    assert group.descriptor() == (20, 1, 32, 16, 0xFFFFFFFF, False)
+    for lane in range(32):
+        sent = values(20, 1, lane, 0) + values(20, 1, lane, 1)
+        assert [dword(group, lane, index) for index in range(16)] == list(sent)
+
+
+def test_group_keeps_its_lanes_when_its_node_shrinks():
+    launched = model.run(shrink(8, 16))
+    assert sum(len(groups) for groups in launched) == 1
+    check_whole_group(launched[4][0])
+
+
+def test_group_keeps_its_dwords_when_its_node_shrinks():
+    launched = model.run(shrink(32, 4))
+    assert sum(len(groups) for groups in launched) == 1
+    check_whole_group(launched[4][0])
+
+
+def test_new_tag_after_shrink_is_tested_against_the_node_size():
+    for lanes, dwords, lane, half in ((8, 16, 12, 0), (32, 4, 5, 1)):
+        dropped = [model.record(20, 2, lane, half, values(20, 2, lane, half)),
+                   model.record(20, 2, 31, 1, values(20, 2, 31, 1))]
+        beats = shrink(lanes, dwords, dropped) + [model.flush_node(20)]
+        launched = model.run(beats)
+        assert sum(len(groups) for groups in launched) == 1
+        check_whole_group(launched[4][0])
+
+        # the tag then opens at the new size, and drops a beat outside it
+        halves = (0, 1) if dwords > 8 else (0,)
+        beats += records(20, 2, [0]) + dropped + records(20, 2, range(lanes), halves)
+        launched = model.run(beats)[4]
+        assert [group.descriptor() for group in launched] == [
+            (20, 1, 32, 16, 0xFFFFFFFF, False), (20, 2, lanes, dwords, (1 << lanes) - 1, False)]
+
+
+def test_dropped_beat_needs_no_slot():
+    beats = [model.SliceBeat(False, False, 28, tag, 0, 0, 8, 1) for tag in range(8)]
+    beats += [model.SliceBeat(False, False, 20, 30, 9, 0, 8, 1),
+              model.SliceBeat(False, False, 20, 31, 2, 1, 32, 8)]
+    tracker = model.Slice()
+    launched = [group for beat in beats for group in tracker.take(beat)]
+    assert launched == []
+    assert [(group.node, group.group) for group in tracker.open] == [(28, tag) for tag in range(8)]
+
+    # a joining beat is tested against its group's size, not the size it carries
+    tracker.take(model.SliceBeat(False, False, 28, 0, 7, 0, 8, 1))
+    wide = tracker.take(model.SliceBeat(False, False, 28, 0, 20, 0, 32, 16))
+    assert wide == [] and tracker.open[0].received == 1 | 1 << 14
+
+
 def slice_stream(seed, count, nodes):
     rng = random.Random(seed)
     sizes = {node: (rng.choice([8, 9, 12, 32]), rng.randint(1, 16)) for node in nodes}
