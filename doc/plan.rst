@@ -665,9 +665,9 @@ takes nothing, and it rises at the edge after ``slice_en`` rises. The
 slot gates of every open slot and of the two lowest free slots stay open, so
 the first write after a wake finds its slot clocked. At least 90% of the flops
 must sit behind a clock gate. In the slice 5,956 of the 5,958 flops do. In the
-top 112 of the 11,408 flops are ungated: the 64 scan I/O flops, the west-edge
+top 116 of the 11,412 flops are ungated: the 64 scan I/O flops, the west-edge
 reset registers and slice relays, the settle count, the unit gate's enable and
-the port stages' control. Of the unit's 59,072 flops, 99.81% are gated.
+the port stages' control and turns. Of the unit's 59,076 flops, 99.78% are gated.
 
 Clock arrival plan
 ~~~~~~~~~~~~~~~~~~
@@ -1320,8 +1320,8 @@ The top's flops as synthesized by the flow, against the plan's estimate:
 ============== ===================================================== ====== ======
 Top registers  Contents                                              Plan   Built
 ============== ===================================================== ====== ======
-port stages    two entries of 279 bits per port, pointers, ready,    1,120  1,134
-               gate enables
+port stages    two entries of 279 bits per port, pointers, ready,    1,120  1,138
+               gate enables, turn
 router         two route registers of 299 bits, eight column         2,340  5,300
                buffers of two 291-bit entries, pointer, flush state
 decoder        node table, node map, mask change, busy register      700    961
@@ -1330,7 +1330,7 @@ launch         eight north registers of 318 bits, two port stages of 6,390  3,90
 reset and busy west-edge copies, relays, slice and strip registers,  150    48
                settle count, unit gate enable, busy beside slices
 scan I/O       one flop each way on the 32 slice chains              0      64
-total                                                                10,700 11,408
+total                                                                10,700 11,412
 ============== ===================================================== ====== ======
 
 The built figures are those of release 1.0; release 1.1 has 11,409 flops, the

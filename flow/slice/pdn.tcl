@@ -21,3 +21,18 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Margin strips beside the SRAM band
+# The band cuts the rails, and the grid's straps cross each margin strip near one end only, so a
+# clock buffer at the other end drew 0.61% of drop. A pair of straps near that end feeds it as well.
+source $::env(SLICE_FLOORPLAN)
+lassign $slice_core core_x0 core_y0 core_x1 core_y1
+set sram_x {}
+foreach slot $slice_sram_slots {
+    lappend sram_x [lindex $slot 0]
+}
+set west_end [expr {[tcl::mathfunc::min {*}$sram_x] - [lindex $slice_halo 0]}]
+foreach far_end [list $west_end $core_x1] {
+    set offset [expr {round(($far_end - 0.3 - 0.192 - $core_x0) / 0.012) * 0.012}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
