@@ -69,6 +69,9 @@ export HOLD_SLACK_MARGIN  = 10
 
 # ECO on the routed database: slews repaired to this percentage below the limit
 export ECO_SLEW_MARGIN = 10
+# and on the scan enable's tree, which case analysis holds constant in the flow's timing: seven SE
+# pins of one leaf net read 331 ps against the limit of 320 at sign-off
+export ECO_SLEW_HELD_PORTS = scan_en
 
 # Routing
 # The kit has no antenna rules, so the antenna steps run and find nothing. Fillers come in each
