@@ -58,9 +58,12 @@ export CLOCK_PORT_DELAY_FANOUT = 12
 # The top's own registers against the latest, in ps of late arrival at SS: a register more than
 # CLOCK_LATE_GAP after the tenth latest is moved above its leaf buffer, and every register more than
 # CLOCK_SKEW_WINDOW ahead of the latest is delayed. The unit allows 100 ps over all sinks, and the
-# slices' latest flops came 2.6 ps after the top's latest registers on run e.
+# slices' latest flops came 2.6 ps after the top's latest registers on run e. The north strip's
+# registers read about 30 ps earlier on sign-off's parasitics than on the estimate here, so at a
+# window of 75 they came at 471.3 ps against 578.0 for the latest slice flop (unit skew 106.7 ps);
+# at 62 they came at 480.4 ps.
 export CLOCK_LATE_GAP = 5
-export CLOCK_SKEW_WINDOW = 75
+export CLOCK_SKEW_WINDOW = 62
 # Windows of the register groups of the clock plan, in ps against the mean of all registers at SS,
 # which the report after the tree's repair holds the tree to, and the aim for the latest late arrival
 export CLOCK_GROUP_CORNER = slow
