@@ -89,10 +89,10 @@ the west edge, in line with the channel between the two slice rows.
 ==================================================== ===============================
 Figure                                               Value
 ==================================================== ===============================
-insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 477.6 to 574.2 ps
+insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 497.8 to 593.0 ps
                                                      at SS with sign-off's parasitics
-                                                     (R47)
-skew over every flop and SRAM                        100 ps at most; 96.6 ps (R47)
+                                                     (R55)
+skew over every flop and SRAM                        100 ps at most; 95.2 ps (R55)
 port registers                                       within 45.5 ps of their mean
                                                      arrival; 17.6 ps (R47)
 ==================================================== ===============================
@@ -149,14 +149,14 @@ load, 2.4% at full load, measured from the bumps (1.8% in the top, 0.6% in each
 slice). The package and bump drop is outside it. For the drop analysis each SRAM
 draws 3.0 mW when accessed every cycle and 0.2 mW when idle.
 
-On the routed unit of R47 the top's share reads 1.40% on VDD and 1.58% on VSS,
-and the slice's 0.43%, all at the full-load workload (1.38%, 1.56% and 0.49%
-in 1.1 and 1.2). The power of each level
+On the routed unit of R55 the top's share reads 1.40% on VDD and 1.58% on VSS,
+and the slice's 0.33% and 0.34%, all at the full-load workload (0.43% for the
+slice in 1.3). The power of each level
 at idle, partial and full load, with the SRAMs' share, is tabled in *Design
 plan of the record gather unit*, section Power. At full load the unit takes
 about 123 mW in the bench's workload by the project's power check at TT. The
-sign-off command's power figure for the unit is 538.6 mW in 1.3 (531.8 in 1.1), because it counts
-each of the eight slices with its own run at the slice's full rate (62.94 mW in 1.3),
+sign-off command's power figure for the unit is 537.2 mW in 1.4 (538.6 in 1.3), because it counts
+each of the eight slices with its own run at the slice's full rate (62.81 mW in 1.4),
 which is the worst case that the drop analysis assumes.
 
 Supply bumps
@@ -208,7 +208,7 @@ Chains      Through       Length in shift
 =========== ============= =============================================
 ``4s`` to   slice s       1,506 scan flops (16 of them spare), and a
 ``4s+3``                  plain flop at each end near the west pins
-32 to 35    the top       2,871 or 2,872 scan flops (35 of them spare)
+32 to 35    the top       2,872 or 2,873 scan flops (35 of them spare)
 =========== ============= =============================================
 
 The plain flops at the ends of a slice chain add two shift cycles but do not
@@ -297,15 +297,54 @@ lists every spare with its place, tie and clock, and *Design plan*, section
 Spare cells, says how a fix uses them. A fix of that kind changes only the
 metal and via layers of the block, so the chip's base layers stay as they are.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends two defects at the producer ports in the RTL, and both levels
+are laid out again with them.
+
+* A producer port that the other port's packets hold off while its valid is
+  high now takes the next turn. The other port then transfers at most three
+  more items before it (*Interface of the record gather unit*, Requests that
+  meet). In 1.3 a stream of packets on one port could hold the other port off
+  for as long as the stream lasted.
+* A record beat that joins an open group is tested against the group's own
+  size, and only a beat that would open a group against its node's size
+  (*Interface*, Producer ports). In 1.3 every beat was tested against the
+  node's size when the router took it, so a group that opened before its node
+  shrank dropped its own later records and never completed.
+
+Software that sends the two ports' traffic as the interface allows needs no
+change. Rates and latency are not lower than in 1.3.
+
+The outline, the supply bumps, the routing layers, the obstructions and every
+functional pin are as in 1.3. Forty-two test pins on the west edge moved along
+it again, on M4, by 0.1 to 4.5 um: ``scan_en``, ``scan_in[1]``, ``[8]``,
+``[13]``, ``[24]``, ``[29]``, ``[32]`` and ``[33]``, and every ``scan_out`` but
+``scan_out[0]`` and ``scan_out[34]``. The placer puts them next to the chains'
+ends, which moved with the new layout, so the chip's test routing to those pins
+must follow again.
+
+The views are new, so the chip team takes all of them again. ``make
+compare-views`` compared every port arc of 1.4's views with 1.3's
+(``runs/views_14.rst``). The ports and arcs are the same. At SS, 7,578 of the
+7,812 arc tables moved by more than 5 ps somewhere in their range, and 7,085 at
+the board's point of 10 fF and 40 ps, most of all the launch outputs' clock to
+output and transitions and the producer inputs' setup and hold. The input
+capacitance of 1,277 pins changed, by up to 16.2 fF (``prd0_data[117]``), with
+the hold buffers in front of the producer registers. Every port still meets its
+budget on the read-back (``make check-views``).
+
 Sign-off status
 ---------------
 
-Release 1.3 is signed off at both levels. One run of ``make signoff`` from a
-clean checkout (R47, commit f3504c7) rebuilt both levels to GDS and gave
-SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), and the
-release bars of the sign-off command gave SIGNOFF PASS at both on the same
-build. Every one of the project's own checks passed, and the hand-off views
-pass their read-back. Their comparison with 1.2's views fails on the 43 test
-pins that moved (`Changes in release 1.3`_). Nothing is on the pending list.
-Measured results against every target are in the README of the project,
-section Targets and results, and the run in ``runs/release.rst``.
+The layouts of release 1.4 come from commit 5f65fef. One run of ``make
+signoff`` from a clean checkout (R55) rebuilt both levels to GDS and gave
+SIGNOFF PASS at the slice (29 checks), and the slice's release bars gave
+SIGNOFF PASS on the same build. The top's run of R55 was still in progress when
+these notes were written. The project's own checks passed on the development
+build's last layouts, whose final DEFs equal R55's. The views' comparison with
+1.3's fails on the 42 test pins that moved (`Changes in release 1.4`_). Nothing
+is on the pending list. Measured results against every target are in the
+README of the project, section Targets and results, and the run in
+``runs/release.rst``.

@@ -176,4 +176,33 @@ R47  all        f3504c7 make signoff     +66.8     0         +6.1     12       0
                         views compare
                         failed on 43
                         moved test pins
+R48  both       e7e2afd make signoff     +66.8     0         +6.1     12       0     149,960        ``producer_fix.rst``
+                        from a clean
+                        clone: release
+                        1.3 rebuilt,
+                        both PASS
+R49  slice      e034a76 whole sign-off,  +41.8     0         +13.4    --       0     --             ``producer_fix.rst``
+                        FAIL (ir 0.61%,
+                        record)
+R50  slice      0e62281 ir, drc, lvs,    +48.6     0         +12.5    --       0     --             ``producer_fix.rst``
+                        routing, slack
+R51  top        0e62281 slack, clock     +32.9     0         +6.5     15       --    --             ``producer_fix.rst``
+                        check FAIL
+                        (skew 106.7)
+R52  top        0e62281 slack, clock     +52.1     0         +6.6     10       --    --             ``producer_fix.rst``
+                        check FAIL
+                        (skew 103.7),
+                        window 62 ps
+R53  top        0e62281 global route,    --        --        --       236      --    --             ``producer_fix.rst``
+                        stopped
+R54  slice      d8e6cf8 whole sign-off,  +48.6     0         +12.5    --       0     --             ``producer_fix.rst``
+                        SIGNOFF PASS
+R55  all        5f65fef make signoff     +48.7     0         +4.4     16       0     --             ``release.rst``
+                        from a clean
+                        checkout, the
+                        1.4 release
+                        run: slice
+                        PASS, release
+                        bars PASS; top
+                        in progress
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

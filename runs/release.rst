@@ -1,6 +1,33 @@
 Release runs: make signoff from a clean checkout
 ================================================
 
+R55: release 1.4
+----------------
+
+``make -j2 signoff`` runs at 5f65fef in a fresh clone whose build folder was an
+empty folder under ``/var/cache``, but for 1.3's views, copied from R48's build
+into ``build/release_1.3/views`` for the comparison. It started at 05:34 UTC
+beside CI and, from 05:45 and 06:12, the release bars of the slice and the top
+on the same build. The slice's sign-off ended at 06:11:
+
+::
+
+    SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the slice's release bars gave SIGNOFF PASS as well. At 07:50 the top's run
+had passed 25 checks, among them ``mutants`` (27 of 30 and 17 of 20,
+survivors 11, 19, 21, 97, 103 and 108), ``ir`` (1.40% on VDD, 1.58% on VSS) and
+``slack``, and was in ``drc``; the own checks and the views follow it.
+
+The final DEFs of both levels equal those of the development build's last
+layouts byte for byte (``runs/producer_fix.rst``), so the own checks run there
+hold for R55's layouts: clock tree (unit 497.8 to 593.0 ps, skew 95.2 ps),
+SLVT share (slice 1.5%, top 9.4%, unit 3.0%), utilization (54.28%), gated flops
+(slice 98.79%, top 97.77%, unit 99.57%), SRAM enables, power at three loads
+(unit full 68.92 mW, idle 8.4%, partial 37.2%), scan shift (4 slice chains of
+6,024 flops, 36 unit chains of 59,745) and four-state reset all passed.
+
+
 R47: release 1.3
 ----------------
 
