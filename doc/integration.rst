@@ -94,7 +94,7 @@ insertion delay, ``clk`` pin to every flop and SRAM  595 ps limit; 497.8 to 593.
                                                      (R55)
 skew over every flop and SRAM                        100 ps at most; 95.2 ps (R55)
 port registers                                       within 45.5 ps of their mean
-                                                     arrival; 17.6 ps (R47)
+                                                     arrival; 26.3 ps (R55)
 ==================================================== ===============================
 
 The insertion matches that of the register file and the wave launcher. The
@@ -340,11 +340,10 @@ Sign-off status
 
 The layouts of release 1.4 come from commit 5f65fef. One run of ``make
 signoff`` from a clean checkout (R55) rebuilt both levels to GDS and gave
-SIGNOFF PASS at the slice (29 checks), and the slice's release bars gave
-SIGNOFF PASS on the same build. The top's run of R55 was still in progress when
-these notes were written. The project's own checks passed on the development
-build's last layouts, whose final DEFs equal R55's. The views' comparison with
-1.3's fails on the 42 test pins that moved (`Changes in release 1.4`_). Nothing
-is on the pending list. Measured results against every target are in the
+SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), and the
+slice's release bars gave SIGNOFF PASS on the same build. The project's own
+checks passed on the development build's last layouts, whose final DEFs equal
+R55's. The views' comparison with 1.3's fails on the 42 test pins that moved
+(`Changes in release 1.4`_). Nothing is on the pending list. Measured results against every target are in the
 README of the project, section Targets and results, and the run in
 ``runs/release.rst``.

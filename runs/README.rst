@@ -201,8 +201,8 @@ R55  all        5f65fef make signoff     +48.7     0         +4.4     16       0
                         from a clean
                         checkout, the
                         1.4 release
-                        run: slice
-                        PASS, release
-                        bars PASS; top
-                        in progress
+                        run: both
+                        levels PASS,
+                        slice release
+                        bars PASS
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

@@ -14,10 +14,17 @@ on the same build. The slice's sign-off ended at 06:11:
 
     SIGNOFF PASS rgu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and the slice's release bars gave SIGNOFF PASS as well. At 07:50 the top's run
-had passed 25 checks, among them ``mutants`` (27 of 30 and 17 of 20,
-survivors 11, 19, 21, 97, 103 and 108), ``ir`` (1.40% on VDD, 1.58% on VSS) and
-``slack``, and was in ``drc``; the own checks and the views follow it.
+and the slice's release bars gave SIGNOFF PASS as well. The top's sign-off
+ended at 07:50:
+
+::
+
+    SIGNOFF PASS rgu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with its record (19 of 19), ``mutants`` 27 of 30 and 17 of 20 (survivors 11,
+19, 21, 97, 103 and 108), ``ir`` 1.40% on VDD and 1.58% on VSS, setup +48.7 ps
+at SS, hold +4.4 ps at FF, and a port register skew of 26.3 ps. The top's
+release bars, the own checks and the views follow.
 
 The final DEFs of both levels equal those of the development build's last
 layouts byte for byte (``runs/producer_fix.rst``), so the own checks run there

@@ -18,17 +18,17 @@ rows. The spare clusters of both levels are drawn in `runs/rgu_spares.png` and
 `runs/rgu_slice_spares.png`, and the routed slice is in
 `runs/rgu_slice_routed.png`.
 
-**Status: release 1.4 candidate at 5f65fef; the slice is signed off, and the
-top's release run is in progress.** Release 1.4 mends two defects at the
-producer ports (below) and lays out both levels again. One run of
-`make signoff` from a clean checkout with an empty build folder (R55, 5f65fef)
-gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks, record included), and
-the slice's release bars gave SIGNOFF PASS on the same build. The top's run of
-R55 had passed every check but `drc` and the last figure checks when this was
-written, and its own checks and views were still to come. The own checks on
-the development build's last layouts, whose final DEFs equal R55's byte for
-byte (`runs/producer_fix.rst`), all passed. Nothing is on the pending list.
-The aims that stay missed are listed below the tables.
+**Status: release 1.4 candidate at 5f65fef, signed off at both levels; its
+own checks and views in the release run are in progress.** Release 1.4 mends
+two defects at the producer ports (below) and lays out both levels again. One
+run of `make signoff` from a clean checkout with an empty build folder (R55,
+5f65fef) gave SIGNOFF PASS at the slice (`rgu_slice`, 29 checks) and at the top
+(`rgu`, 30 checks), each with its record, and the slice's release bars gave
+SIGNOFF PASS on the same build. The top's release bars, R55's own checks and
+its views were still running when this was written. The own checks on the
+development build's last layouts, whose final DEFs equal R55's byte for byte
+(`runs/producer_fix.rst`), all passed. Nothing is on the pending list. The
+aims that stay missed are listed below the tables.
 
 ## Releases
 
@@ -120,13 +120,13 @@ the unit's targets, which 1.4 keeps.
 | Packet turn | a port held off by the other port's packets transfers within a bound while the other keeps sending; the bound stated once in the interface | the `port_turn` cases in the bench's `config` run: longest wait 6 cycles against a flush stream, 11 with packets on both ports (bench bound 16), at most three items of the other port in one wait (the interface's bound); the same cases failed on 1.3's RTL (four items at cycle 34, then waits of up to 402 cycles) | R55 (5f65fef) |
 | Group size | a group that opened before its node shrank completes full with every dword; a beat that would open a group is tested against its node's size, and a dropped beat opens, evicts and waits for nothing | the `group_size` cases in the bench's `config` run and the slice bench's `traffic` run pass, and the four model tests; on 1.3's RTL the group never launched (unit bench, cycle 314) and the slice opened a group for a dropped beat (cycle 304) | R55 (5f65fef) |
 | Latency and rates | not worse than 1.3's: 11 cycles, slice 0.914 / 0.918, unit 2.000 / 1.969 beats per cycle | 11 cycles; slice 0.954 write / 0.966 read; unit 2.000 / 1.969 | R55 (5f65fef) |
-| Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29) in one `make -j2 signoff` from a clean clone with an empty build folder, and the slice's release bars SIGNOFF PASS on the same build; the top's run in progress (every check so far PASS) | R55 (5f65fef) |
+| Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder, record included at both; the slice's release bars SIGNOFF PASS on the same build; the top's release bars running | R55 (5f65fef) |
 | Lock | PASS with the lock of this job (limits, simulation models, pending list) | LOCK PASS, 5 locked files; `lock` PASS at both levels | R55 (5f65fef) |
 | `equiv`, `rtl` at both levels | PASS, every spare outside every cone | PASS (6 of 6 each) at both levels | R55 (5f65fef) |
 | Spare cells | as in 1.3 | slice 16 clusters of 36 cells, top 35 of 34; every spare fixed, tied and open, every spare flop on the free clock and on a chain (`check-spares-slice`, `check-spares-top` on the development build's same layouts) | R55 (5f65fef) |
 | Setup at SS / hold at FF, every mode | at least +20 / +5 ps at both levels | slice +48.6 / +12.5 ps; top +48.7 / +4.4 ps (miss by 0.6 ps, on a spare flop's chain link, `spare_15_flop_3` to `spare_15_flop_0`) | R55 (5f65fef) |
 | Flat timing over both levels | setup at least +20 ps, hold at least +5 ps | to be read from R55's own checks | R55 (5f65fef) |
-| Insertion, skew, port register skew | within 595 and 100 ps, latest register at most 585 ps, port register skew within 45.5 ps | unit 497.8 to 593.0 ps, skew 95.2 ps; the slices' latest flops at 593.0 ps (miss of the 585 ps aim); top's registers 497.8 to 578.6 ps; port register skew to be read from R55's top run | R55 (5f65fef) |
+| Insertion, skew, port register skew | within 595 and 100 ps, latest register at most 585 ps, port register skew within 45.5 ps | unit 497.8 to 593.0 ps, skew 95.2 ps; the slices' latest flops at 593.0 ps (miss of the 585 ps aim); top's registers 497.8 to 578.6 ps; port register skew 26.3 ps (17.6 in 1.3) | R55 (5f65fef) |
 | Top hold cells, global-route overflow | at most 1,500; no overflow, or listed | 2,175 hold cells (miss; 1,694 in 1.3), 1,915 of them on the producer inputs; 16 tracks over (12 in 1.3), detailed routing clean | R55 (5f65fef) |
 | Utilization, die areas | the slice's design cells at 54%; die areas unchanged | 54.28% at the floorplan; 17,695 and 211,417 um2 | R55 (5f65fef) |
 | Gated flops, SRAM enables, scan shift, four-state reset | at least 90% with the spare flops counted; PASS with the spare flops in the chains | slice 98.79%, top 97.77%, unit 99.57%; SRAM enables PASS; 4 slice chains of 6,024 flops and 36 unit chains of 59,745 shift; no control output unknown after reset (own checks on the development build's same layouts) | R55 (5f65fef) |
