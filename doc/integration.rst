@@ -58,19 +58,19 @@ with that arrival as latency, as ``tests/views/rgu_board.sdc`` does:
 ======== ================================
 Corner   Mean clock arrival at registers
 ======== ================================
-SS       488.9 ps
-TT       383.9 ps
-FF       323.6 ps
+SS       497.2 ps
+TT       393.4 ps
+FF       333.4 ps
 ======== ================================
 
-These come from the layout of release 1.3 (R47) with sign-off's extraction,
+These come from the layout of release 1.4 (R55) with sign-off's extraction,
 like the arcs (``runs/release.rst``).
 
 ``make check-views`` reads the unit's LEF and Liberty views into such a board
 design, times the ports against the budgets and compares the Liberty views
 with timing of the top's netlist and SPEF (``runs/views.rst``). On the layout
-of release 1.3 they agree within 1.4 ps on every port, and every budget is met
-on the board, with setup +103.1 ps at SS and hold +27.8 ps at FF (R47). Each output
+of release 1.4 they agree within 1.4 ps on every port, and every budget is met
+on the board, with setup +78.7 ps at SS and hold +24.5 ps at FF (R55). Each output
 port's net drives that port alone, so a board's load on one output does not
 reach the unit's logic or any other output; the Liberty view writer times each
 output with the others at their load limit, and a shared net had given

@@ -123,17 +123,17 @@ the unit's targets, which 1.4 keeps.
 | Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder, record included at both; the slice's release bars SIGNOFF PASS on the same build; the top's release bars running | R55 (5f65fef) |
 | Lock | PASS with the lock of this job (limits, simulation models, pending list) | LOCK PASS, 5 locked files; `lock` PASS at both levels | R55 (5f65fef) |
 | `equiv`, `rtl` at both levels | PASS, every spare outside every cone | PASS (6 of 6 each) at both levels | R55 (5f65fef) |
-| Spare cells | as in 1.3 | slice 16 clusters of 36 cells, top 35 of 34; every spare fixed, tied and open, every spare flop on the free clock and on a chain (`check-spares-slice`, `check-spares-top` on the development build's same layouts) | R55 (5f65fef) |
+| Spare cells | as in 1.3 | slice 16 clusters of 36 cells, top 35 of 34; largest distance 24.33 and 35.98 um; every spare FIXED, tied and open, every spare flop on the free clock and on a chain (`check-spares-slice`, `check-spares-top`) | R55 (5f65fef) |
 | Setup at SS / hold at FF, every mode | at least +20 / +5 ps at both levels | slice +48.6 / +12.5 ps; top +48.7 / +4.4 ps (miss by 0.6 ps, on a spare flop's chain link, `spare_15_flop_3` to `spare_15_flop_0`) | R55 (5f65fef) |
-| Flat timing over both levels | setup at least +20 ps, hold at least +5 ps | to be read from R55's own checks | R55 (5f65fef) |
+| Flat timing over both levels | setup at least +20 ps, hold at least +5 ps | SS func setup +25.9 ps, FF hold +4.4 ps (miss of the hold aim by 0.6 ps, the same spare chain link) | R55 (5f65fef) |
 | Insertion, skew, port register skew | within 595 and 100 ps, latest register at most 585 ps, port register skew within 45.5 ps | unit 497.8 to 593.0 ps, skew 95.2 ps; the slices' latest flops at 593.0 ps (miss of the 585 ps aim); top's registers 497.8 to 578.6 ps; port register skew 26.3 ps (17.6 in 1.3) | R55 (5f65fef) |
 | Top hold cells, global-route overflow | at most 1,500; no overflow, or listed | 2,175 hold cells (miss; 1,694 in 1.3), 1,915 of them on the producer inputs; 16 tracks over (12 in 1.3), detailed routing clean | R55 (5f65fef) |
 | Utilization, die areas | the slice's design cells at 54%; die areas unchanged | 54.28% at the floorplan; 17,695 and 211,417 um2 | R55 (5f65fef) |
-| Gated flops, SRAM enables, scan shift, four-state reset | at least 90% with the spare flops counted; PASS with the spare flops in the chains | slice 98.79%, top 97.77%, unit 99.57%; SRAM enables PASS; 4 slice chains of 6,024 flops and 36 unit chains of 59,745 shift; no control output unknown after reset (own checks on the development build's same layouts) | R55 (5f65fef) |
+| Gated flops, SRAM enables, scan shift, four-state reset | at least 90% with the spare flops counted; PASS with the spare flops in the chains | slice 98.79%, top 97.77%, unit 99.57%; SRAM enables PASS; 4 slice chains of 6,024 flops and 36 unit chains of 59,745 shift; no control output unknown after reset | R55 (5f65fef) |
 | Power | full load within 2% of 1.3's; idle and partial within the limits | 537.2 mW against 538.6 (-0.2%); idle 8.4%, partial 37.2% for the unit (power check on the same layouts; limits 15% and 40%) | R55 (5f65fef) |
 | IR drop | within each level's share | slice 0.34% (0.6%); top VDD 1.40%, VSS 1.58% (1.8%) | R55 (5f65fef) |
 | Mutants, coverage | the sign-off command's bars; survivors listed | top 27/30, 17/20 (survivors 11, 19 and 21, and 97, 103 and 108); slice 29/30, 19/20 (survivors 5 and 90); 100% lines and branches at both | R55 (5f65fef) |
-| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.3's | compared with 1.3's on the development build's same layouts: 42 west-edge test pins moved by 0.1 to 4.5 um (miss); same ports and arcs, 7,578 of 7,812 arc tables at SS moved by more than 5 ps over their range and 7,085 at the board's point; R55's views to come | R55 (5f65fef) |
+| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.3's | rebuilt; `make check-views` PASS (every port within 1.4 ps of the netlist, budgets met, board setup +78.7 ps at SS and hold +24.5 ps at FF); comparison with 1.3's FAIL: 42 west-edge test pins moved by 0.1 to 4.5 um (miss); same ports and arcs, 7,578 of 7,812 arc tables at SS moved by more than 5 ps over their range and 7,085 at the board's point, named in `runs/views_14.rst` | R55 (5f65fef) |
 | CI | near 20 minutes, time and load stated | 1,995 s, 8 of 8 steps passed, from a clean clone with an empty `HOME`, beside the release run (load 10 to 22 on 15 cores) | CI (5f65fef) |
 
 | Target | Limit | Measured | Run (commit) |
