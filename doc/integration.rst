@@ -342,7 +342,7 @@ The layouts of release 1.4 come from commit 5f65fef. One run of ``make
 signoff`` from a clean checkout (R55) rebuilt both levels to GDS and gave
 SIGNOFF PASS at the slice (29 checks) and at the top (30 checks), and the
 slice's release bars gave SIGNOFF PASS on the same build. The top's release
-bars are run again on that build (``runs/release.rst``). Every own check of
+bars have no verdict yet (``runs/release.rst``). Every own check of
 the project passed in the same run. The views' comparison with 1.3's fails on the 42 test pins that moved
 (`Changes in release 1.4`_). Nothing is on the pending list. Measured results against every target are in the
 README of the project, section Targets and results, and the run in

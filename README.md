@@ -19,7 +19,7 @@ rows. The spare clusters of both levels are drawn in `runs/rgu_spares.png` and
 `runs/rgu_slice_routed.png`.
 
 **Status: release 1.4 candidate at 5f65fef, signed off at both levels; the
-top's release bars are being run again, and the views' comparison with 1.3's
+top's release bars have no verdict yet, and the views' comparison with 1.3's
 fails on moved test pins.** Release 1.4 mends
 two defects at the producer ports (below) and lays out both levels again. One
 run of `make signoff` from a clean checkout with an empty build folder (R55,
@@ -27,7 +27,9 @@ run of `make signoff` from a clean checkout with an empty build folder (R55,
 (`rgu`, 30 checks), each with its record, and the slice's release bars gave
 SIGNOFF PASS on the same build. The top's release bars ran beside the top's
 sign-off until the machine's out-of-memory killer stopped them at 06:21 with
-no verdict; they were started again at 08:35 on the same build. Every own
+no verdict. Run again on the same build from 08:35, they had passed 25
+checks at 09:20, with `drc` and `mutants` still to come, and no verdict of
+theirs is recorded here. Every own
 check of the project passed in R55 (clock tree, flat timing, power at three
 loads, threshold share, gated flops, SRAM enables, scan shift through all 36
 chains, four-state reset, DEF wires and the spare checks of both levels). The
@@ -127,7 +129,7 @@ the unit's targets, which 1.4 keeps.
 | Packet turn | a port held off by the other port's packets transfers within a bound while the other keeps sending; the bound stated once in the interface | the `port_turn` cases in the bench's `config` run: longest wait 6 cycles against a flush stream, 11 with packets on both ports (bench bound 16), at most three items of the other port in one wait (the interface's bound); the same cases failed on 1.3's RTL (four items at cycle 34, then waits of up to 402 cycles) | R55 (5f65fef) |
 | Group size | a group that opened before its node shrank completes full with every dword; a beat that would open a group is tested against its node's size, and a dropped beat opens, evicts and waits for nothing | the `group_size` cases in the bench's `config` run and the slice bench's `traffic` run pass, and the four model tests; on 1.3's RTL the group never launched (unit bench, cycle 314) and the slice opened a group for a dropped beat (cycle 304) | R55 (5f65fef) |
 | Latency and rates | not worse than 1.3's: 11 cycles, slice 0.914 / 0.918, unit 2.000 / 1.969 beats per cycle | 11 cycles; slice 0.954 write / 0.966 read; unit 2.000 / 1.969 | R55 (5f65fef) |
-| Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder, record included at both; the slice's release bars SIGNOFF PASS on the same build; the top's release bars stopped by the out-of-memory killer with no verdict, run again | R55 (5f65fef) |
+| Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder, record included at both; the slice's release bars SIGNOFF PASS on the same build; the top's release bars stopped by the out-of-memory killer with no verdict; run again, 25 checks passed at 09:20, no verdict recorded | R55 (5f65fef) |
 | Lock | PASS with the lock of this job (limits, simulation models, pending list) | LOCK PASS, 5 locked files; `lock` PASS at both levels | R55 (5f65fef) |
 | `equiv`, `rtl` at both levels | PASS, every spare outside every cone | PASS (6 of 6 each) at both levels | R55 (5f65fef) |
 | Spare cells | as in 1.3 | slice 16 clusters of 36 cells, top 35 of 34; largest distance 24.33 and 35.98 um; every spare FIXED, tied and open, every spare flop on the free clock and on a chain (`check-spares-slice`, `check-spares-top`) | R55 (5f65fef) |
