@@ -304,7 +304,7 @@ Release 1.4 mends two defects at the producer ports in the RTL, and both levels
 are laid out again with them.
 
 * A producer port that the other port's packets hold off while its valid is
-  high now takes the next turn. The other port then transfers at most three
+  high now gets a turn. The other port then transfers at most four
   more items before it (*Interface of the record gather unit*, Requests that
   meet). In 1.3 a stream of packets on one port could hold the other port off
   for as long as the stream lasted.

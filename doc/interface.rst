@@ -279,8 +279,8 @@ Both producer ports on one slice   Round-robin per record. The winner keeps the 
 Packet on one port, record on the  The packet is taken alone. Beats of the other port are
 other                              ordered against it by the edge of their transfer; at the
                                    same edge the order is free. A port held off by the
-                                   other port's packets takes the next turn: the other
-                                   port transfers at most three more items before it.
+                                   other port's packets gets a turn: the other port
+                                   transfers at most four more items before it.
 Repeated beat of an open group     Its data replaces the earlier beat's; counted once.
 Beat for a closed group's tag      Opens a new group, which launches after the closed one.
 Write and read on one bank         The read is served; the write's word waits in the

@@ -357,11 +357,14 @@ the other port goes on. Without the turn a stream of packets on one port would
 keep the other port's ready low for good, because the next packet is always in
 the stage before the router takes the last one. Each port sees the other's refusal
 one edge after the fact, so the other port transfers at most two more items
-after a claim, and three after the start of a refusal that began while the
-other port held a turn of its own. Claims at one edge go to port 0, and two
-packet streams then alternate. A turn holds the other port only while the
-claiming stage has a free entry, because a full stage waits for its slice and
-not for the other port.
+after a claim, and four when the claim waits for the other port's turn, whose
+item can be followed by a packet before the claim is seen. When both ports are
+refused for each other's packets at one edge, port 0 takes the turn; port 1,
+whose refusal flag is registered from the packet stall, claims only after port
+0's turn item and a packet behind it, and port 0 then transfers the two items
+after a claim. Claims at one edge go to port 0, and two packet streams then
+alternate. A turn holds the other port only while the claiming stage has a free
+entry, because a full stage waits for its slice and not for the other port.
 
 A beat that arrives while the unit gate is closed is taken at once. The unit
 gate's enable register sees the occupied stage at the next edge, so the router

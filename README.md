@@ -76,9 +76,9 @@ lock of that release's day.
 
 Release 1.4 mends two defects at the producer ports (`runs/freeze.rst`,
 changes after the freeze). A port that is refused for the other port's packet
-while its valid is high now takes the next turn, so a stream of packets on one
+while its valid is high now gets a turn, so a stream of packets on one
 port no longer holds the other off without bound: the other port transfers at
-most three more items before it (`doc/interface.rst`, Requests that meet). A
+most four more items before it (`doc/interface.rst`, Requests that meet). A
 record beat that joins an open group is tested against the group's own size,
 and only a beat that would open a group against its node's size, so a group
 that opened before its node shrank completes with its own later records
@@ -126,7 +126,7 @@ the unit's targets, which 1.4 keeps.
 
 | Target of 1.4 | Limit or aim | Measured | Run (commit) |
 |---|---|---|---|
-| Packet turn | a port held off by the other port's packets transfers within a bound while the other keeps sending; the bound stated once in the interface | the `port_turn` cases in the bench's `config` run: longest wait 6 cycles against a flush stream, 11 with packets on both ports (bench bound 16), at most three items of the other port in one wait (the interface's bound); the same cases failed on 1.3's RTL (four items at cycle 34, then waits of up to 402 cycles) | R55 (5f65fef) |
+| Packet turn | a port held off by the other port's packets transfers within a bound while the other keeps sending; the bound stated once in the interface | the `port_turn` cases in the bench's `config` run: longest wait 6 cycles against a flush stream, 11 with packets on both ports (bench bound 16), at most three items of the other port in one wait (the interface's bound is four, which these cases do not reach); the same cases failed on 1.3's RTL (four items at cycle 34, then waits of up to 402 cycles) | R55 (5f65fef) |
 | Group size | a group that opened before its node shrank completes full with every dword; a beat that would open a group is tested against its node's size, and a dropped beat opens, evicts and waits for nothing | the `group_size` cases in the bench's `config` run and the slice bench's `traffic` run pass, and the four model tests; on 1.3's RTL the group never launched (unit bench, cycle 314) and the slice opened a group for a dropped beat (cycle 304) | R55 (5f65fef) |
 | Latency and rates | not worse than 1.3's: 11 cycles, slice 0.914 / 0.918, unit 2.000 / 1.969 beats per cycle | 11 cycles; slice 0.954 write / 0.966 read; unit 2.000 / 1.969 | R55 (5f65fef) |
 | Sign-off | SIGNOFF PASS at `rgu_slice` and `rgu` in one `make signoff` from a clean checkout; then the release bars at both on that build | `rgu_slice` SIGNOFF PASS (29), `rgu` SIGNOFF PASS (30) in one `make -j2 signoff` from a clean clone with an empty build folder, record included at both; the slice's release bars SIGNOFF PASS on the same build; the top's release bars stopped by the out-of-memory killer with no verdict; run again, 25 checks passed at 09:20, no verdict recorded | R55 (5f65fef) |
@@ -212,7 +212,7 @@ Other targets: `make model` (scheduler rate table), `make place-slice`,
 `make views` and `make check-views` (hand-off views of both levels and their
 read-back), `make compare-views` (every port arc and the LEF against an
 earlier release's views in `VIEWS_BEFORE`, by default
-`build/release_1.2/views`), `make checks` (the project's own checks beside
+`build/release_1.3/views`), `make checks` (the project's own checks beside
 sign-off, the spare checks of both levels among them), `make spare-list`
 (`runs/spare_cells.csv`), `make test-spare-check` (the spare check on four
 broken layouts), `make picture-spares`, and `make signoff`, which rebuilds
