@@ -1363,6 +1363,59 @@ module rgu_tb;
     end
   endtask
 
+  // Two slices on one stalled launch port. The first group of slice b waits whole in
+  // port 0's stage, port 0 is then reserved for slice a, and slice b closes its next
+  // group while port 1 is ready and free. That group must wait until the first beat
+  // of b's first group has transferred on port 0 (Launch order).
+  task automatic case_launch_order_slices();
+    for (int round = 0; round < 2; round++) begin
+      int b = round == 0 ? 18 : 21;
+      int a = round == 0 ? 21 : 18;
+      case_start($sformatf("launch_order_two_slices round %0d", round));
+      if (model.slice_of(6'(a)) == model.slice_of(6'(b)))
+        finish_fail($sformatf("bench: nodes %0d and %0d share a slice under mask %h", a, b, tb_mask));
+      set_size(0, b, 8, 2);
+      set_size(0, a, 8, 2);
+      wait_sent(0);
+      lch_mode[0] = 2;
+      lch_mode[1] = 0;
+      send_group(0, b, 60 + round, 2);
+      wait_sent(0);
+      cycles(40);
+      send_group(0, a, 62 + round, 2);
+      wait_sent(0);
+      cycles(40);
+      send_group(0, b, 64 + round, 2);
+      wait_sent(0);
+      cycles(100);
+      all_ready();
+      wait_launched();
+    end
+    // The same on port 1. With both ports stalled, slice c fills port 0's stage and
+    // then holds port 0, so that b's first group takes port 1 and a then holds port 1.
+    // Port 0 is released first: b's next group must wait for port 1.
+    case_start("launch_order_two_slices round 2");
+    set_size(0, 16, 8, 2);
+    set_size(0, 18, 8, 2);
+    set_size(0, 21, 8, 2);
+    wait_sent(0);
+    if (model.slice_of(6'd16) == model.slice_of(6'd18) || model.slice_of(6'd16) == model.slice_of(6'd21))
+      finish_fail($sformatf("bench: node 16 shares a slice with node 18 or 21 under mask %h", tb_mask));
+    lch_mode[0] = 2;
+    lch_mode[1] = 2;
+    for (int g = 0; g < 5; g++) begin
+      // c, c, b, a, b
+      int node = g < 2 ? 16 : (g == 3 ? 21 : 18);
+      send_group(0, node, 70 + g, 2);
+      wait_sent(0);
+      cycles(40);
+    end
+    lch_mode[0] = 0;
+    cycles(100);
+    all_ready();
+    wait_launched();
+  endtask
+
   task automatic run_errors();
     case_repeats();
     case_dropped();
@@ -1371,6 +1424,7 @@ module rgu_tb;
     case_backlog();
     case_one_half();
     case_launch_order();
+    case_launch_order_slices();
     case_tracker_ordering();
     case_backpressure();
   endtask
