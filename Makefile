@@ -49,6 +49,7 @@ help:
 	@echo "make signoff     both levels to GDS, the sign-off command at each level, the own checks and the views"
 	@echo "make -k checks   the project's own checks of the targets beside sign-off (scripts/checks.mk)"
 	@echo "make compare-views   the unit's views against an earlier release's (VIEWS_BEFORE)"
+	@echo "make views-1.3       release 1.3's views from its commit, the comparison's default"
 	@echo "make spare-list / test-spare-check / picture-spares   list, check test and picture of the spare cells"
 
 # Models
@@ -109,9 +110,10 @@ signoff-top: signoff-slice final-top
 
 # The own checks read the sign-off runs' databases and parasitics, so they come after the runs,
 # and run even when a level fails; the views, their read-back and their comparison follow.
+# Release 1.3's views, which the comparison reads by default, are built beside the two levels.
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k signoff-top $(filter $(RELEASE_13_DIR)/views,$(VIEWS_BEFORE)) || status=1; \
 	$(MAKE) -k checks views-check || status=1; \
 	exit $$status
 

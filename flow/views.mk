@@ -90,11 +90,34 @@ check-views:
 	  --tech-lef $(TECH_LEF_ASAP7) --platform $(FLOW_HOME)/platforms/asap7
 
 # Every port's arcs at each corner and the LEF against the views of an earlier release, by default
-# release 1.3's (built from its commit); a missing folder fails the comparison
-VIEWS_BEFORE ?= build/release_1.3/views
-VIEWS_COMPARE = $(UNIT_VIEWS)/compare
+# release 1.3's, which the rule below builds from its commit; a missing folder fails the comparison
+RELEASE_13     = e7e2afd
+RELEASE_13_DIR = build/release_1.3
+VIEWS_BEFORE  ?= $(RELEASE_13_DIR)/views
+VIEWS_COMPARE  = $(UNIT_VIEWS)/compare
 
-compare-views:
+# Release 1.3's views, made as R48 made them: its commit's files in
+# $(RELEASE_13_DIR)/src with a build folder of their own, both levels laid out and signed off by
+# that commit's own rules, then its views, whose parasitics are its sign-off's extraction. The
+# folder is made only when every step succeeded; the logs stay in $(RELEASE_13_DIR).
+.PHONY: views-1.3
+views-1.3: $(RELEASE_13_DIR)/views
+
+$(RELEASE_13_DIR)/views:
+	@git cat-file -e $(RELEASE_13)^{commit} 2>/dev/null \
+	  || { echo "FAIL views-1.3: commit $(RELEASE_13) is not in this checkout's history; clone the whole repository, or set VIEWS_BEFORE"; exit 1; }
+	@echo "release 1.3 ($(RELEASE_13)) to GDS, sign-off and views in $(RELEASE_13_DIR); logs there"
+	rm -rf $(RELEASE_13_DIR)/src $(RELEASE_13_DIR)/build
+	mkdir -p $(RELEASE_13_DIR)/src $(RELEASE_13_DIR)/build
+	git archive $(RELEASE_13) | tar -x -C $(RELEASE_13_DIR)/src
+	ln -s ../build $(RELEASE_13_DIR)/src/build
+	$(MAKE) -C $(RELEASE_13_DIR)/src signoff-top > $(RELEASE_13_DIR)/signoff.log 2>&1 \
+	  || { grep -h "^SIGNOFF\|^FAIL" $(RELEASE_13_DIR)/signoff.log; echo "FAIL views-1.3: release 1.3's layouts or sign-off failed, see $(RELEASE_13_DIR)/signoff.log"; exit 1; }
+	$(MAKE) -C $(RELEASE_13_DIR)/src views-top > $(RELEASE_13_DIR)/views.log 2>&1 \
+	  || { tail -20 $(RELEASE_13_DIR)/views.log; echo "FAIL views-1.3: release 1.3's views failed, see $(RELEASE_13_DIR)/views.log"; exit 1; }
+	ln -s build/top/views $@
+
+compare-views: $(filter $(RELEASE_13_DIR)/views,$(VIEWS_BEFORE))
 	mkdir -p $(VIEWS_COMPARE)
 	python3 tests/views/compare_views.py --before $(VIEWS_BEFORE) --after $(UNIT_VIEWS) --out $(VIEWS_COMPARE)
 

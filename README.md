@@ -67,8 +67,8 @@ patch and make rules stay in `eco/` and its sign-off configuration in
 `signoff/rgu_eco.toml`, outside the build and CI, since the sources hold its
 change. They run at 3412638, whose Makefile includes `eco/eco.mk`, and
 `make signoff` there applies the ECO. The comparison of 1.4's views with 1.3's reads 1.3's views
-from `build/release_1.3/views`: build 1.3 at its commit and copy its
-`build/top/views` there, or set `VIEWS_BEFORE`. The tags `v1.0` to `v1.3`
+from `build/release_1.3/views`, which `make views-1.3` builds from 1.3's
+commit (below), or from a folder named by `VIEWS_BEFORE`. The tags `v1.0` to `v1.3`
 name the same commits where a clone has them. The sign-off command's lock
 check compares a checkout with the lock of the day, which held the RTL and the
 bench as well as the limits up to 1.3, so an older release's sign-off needs the
@@ -212,12 +212,20 @@ Other targets: `make model` (scheduler rate table), `make place-slice`,
 `make views` and `make check-views` (hand-off views of both levels and their
 read-back), `make compare-views` (every port arc and the LEF against an
 earlier release's views in `VIEWS_BEFORE`, by default
-`build/release_1.3/views`), `make checks` (the project's own checks beside
+`build/release_1.3/views`), `make views-1.3` (that folder: release 1.3's
+files, taken from its commit e7e2afd by `git archive` into
+`build/release_1.3/src`, laid out, signed off and given their views by that
+commit's own rules, as R48 built them; it needs a clone with the history,
+and `make compare-views` runs it when the folder is missing), `make checks`
+(the project's own checks beside
 sign-off, the spare checks of both levels among them), `make spare-list`
 (`runs/spare_cells.csv`), `make test-spare-check` (the spare check on four
 broken layouts), `make picture-spares`, and `make signoff`, which rebuilds
 both levels to GDS and runs the sign-off command at `rgu_slice` and `rgu`, the
-own checks, and the views with their read-back and comparison. `make help`
+own checks, and the views with their read-back and comparison, and builds
+1.3's views beside the two levels when the comparison takes the default
+folder and it is missing. `make signoff` exits non-zero when any of these
+fails; at this commit the comparison fails (see Targets and results). `make help`
 lists them all.
 
 The build folder is `build/`. The project needs the sign-off command
