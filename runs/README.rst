@@ -205,4 +205,17 @@ R55  all        5f65fef make signoff     +48.7     0         +4.4     16       0
                         levels PASS,
                         slice release
                         bars PASS
+R56  all        9bd2adf make signoff     +48.7     0         +4.4     --       0     --             ``release.rst``
+                        from a clean
+                        checkout: exit
+                        2, no 1.3 views
+                        to compare;
+                        top sign-off
+                        stopped by the
+                        memory killer,
+                        PASS run again
+R57  both       d0a72e5 make views-1.3:  +66.8     0         +6.1     --       0     --             ``release.rst``
+                        1.3 rebuilt,
+                        both PASS,
+                        views written
 ==== ========== ======= ================ ========= ========= ======== ======== ===== ============== ==========================

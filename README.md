@@ -36,7 +36,13 @@ chains, four-state reset, DEF wires and the spare checks of both levels). The
 views were rebuilt and read back (`make check-views` PASS); their comparison
 with 1.3's fails on 42 moved test pins, so `make signoff` ended with an error
 for that step alone. R55's final DEFs equal the development build's byte for
-byte (`runs/producer_fix.rst`). Nothing is on the pending list. The
+byte (`runs/producer_fix.rst`). `make -j2 signoff` from a clean checkout at
+9bd2adf (R56) exited with 2: the comparison found no views of 1.3, which no
+rule built there, and the out-of-memory killer stopped the top's sign-off,
+which ran beside other runs; run again alone on the same build, it gave
+SIGNOFF PASS. `make views-1.3` now builds 1.3's views from its commit (R57),
+and with them R56's views compare exactly as R55's did. R56 gave R55's
+figures at both levels (`runs/release.rst`). Nothing is on the pending list. The
 aims that stay missed are listed below the tables.
 
 ## Releases
@@ -141,9 +147,9 @@ the unit's targets, which 1.4 keeps.
 | Gated flops, SRAM enables, scan shift, four-state reset | at least 90% with the spare flops counted; PASS with the spare flops in the chains | slice 98.79%, top 97.77%, unit 99.57%; SRAM enables PASS; 4 slice chains of 6,024 flops and 36 unit chains of 59,745 shift; no control output unknown after reset | R55 (5f65fef) |
 | Power | full load within 2% of 1.3's; idle and partial within the limits | 537.2 mW against 538.6 (-0.2%); idle 8.4%, partial 37.2% for the unit (power check; limits 15% and 40%) | R55 (5f65fef) |
 | IR drop | within each level's share | slice 0.34% (0.6%); top VDD 1.40%, VSS 1.58% (1.8%) | R55 (5f65fef) |
-| Mutants, coverage | the sign-off command's bars; survivors listed | top 27/30, 17/20 (survivors 11, 19 and 21, and 97, 103 and 108); slice 29/30, 19/20 (survivors 5 and 90); 100% lines and branches at both | R55 (5f65fef) |
-| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.3's | rebuilt; `make check-views` PASS (every port within 1.4 ps of the netlist, budgets met, board setup +78.7 ps at SS and hold +24.5 ps at FF); comparison with 1.3's FAIL: 42 west-edge test pins moved by 0.1 to 4.5 um (miss); same ports and arcs, 7,578 of 7,812 arc tables at SS moved by more than 5 ps over their range and 7,085 at the board's point, named in `runs/views_14.rst` | R55 (5f65fef) |
-| CI | near 20 minutes, time and load stated | 1,995 s, 8 of 8 steps passed, from a clean clone with an empty `HOME`, beside the release run (load 10 to 22 on 15 cores) | CI (5f65fef) |
+| Mutants, coverage | the sign-off command's bars; survivors listed | top 27/30, 17/20 (survivors 11, 19 and 21, and 97, 103 and 108); slice 29/30, 19/20 (survivors 5 and 90); 100% lines and branches at both; the bench case `launch_order_two_slices` fails with the launch arbiter's first-beat record held in reset (`rgu_launch_arbiter.sv` line 181 inverted), which the sample does not hold | R55 (5f65fef); case at cfcbc32 |
+| Hand-off views | rebuilt, `make check-views` PASS, compared with 1.3's | rebuilt; `make check-views` PASS (every port within 1.4 ps of the netlist, budgets met, board setup +78.7 ps at SS and hold +24.5 ps at FF); comparison with 1.3's FAIL: 42 west-edge test pins moved by 0.1 to 4.5 um (miss); same ports and arcs, 7,578 of 7,812 arc tables at SS moved by more than 5 ps over their range and 7,085 at the board's point, named in `runs/views_14.rst`; R56's views against R57's views of 1.3 give the same figures | R55 (5f65fef); R56 (9bd2adf), R57 (d0a72e5) |
+| CI | near 20 minutes, time and load stated | 1,491 s, 8 of 8 steps passed, from a clean clone with an empty `HOME`, beside R56's top sign-off; 1,995 s at 5f65fef beside the release run (load 10 to 22 on 15 cores) | CI (d0a72e5), CI (5f65fef) |
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
