@@ -185,7 +185,12 @@ register group bit 4 stuck at 1 in the match of a record's other half, which
 only changes which port keeps a slice for a record's second half. The order
 between ports is free at the unit's ports, and no test of the bench yet checks
 the keep rule of the interface's table of requests that meet cycle by cycle,
-so no test catches it. The mutant 13 of 1.3's sample (the producer gate's
+so no test catches it. `make -j2 signoff` from a clean checkout builds 1.3's
+layouts and sign-off beside 1.4's, so two sign-offs of the top can run at
+once. Its peak memory has not been measured in one run of the whole target: in
+R56 the out-of-memory killer stopped 1.4's top sign-off at 13.7 GB with 1.3's
+runs (R57) beside it on the 47 GB machine, and `make -j1 signoff` or a
+`VIEWS_BEFORE` folder built beforehand avoids the overlap. The mutant 13 of 1.3's sample (the producer gate's
 valid term) is not in 1.4's sample, and `make proof-mutant13` still proves
 every output of the port stage that the router reads equal under it.
 
